@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: ordinary operation, limits and mode
+changes, and the budgets. A second reading of the plan added the last three
+rows. Each row gives the failing case, the fix that the specification now
+carries and the test or run that covers it. Where the covering run does not
+exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - In scan shift the dock's ``clk_en`` register is itself a scan flop, so
+       a shifted 0101 pattern opens a partition's root gate on every other
+       edge and chains 0 to 15 advance at half rate.
+     - high
+     - Every clock gate is ``sg13g2_slgcp_1`` behind ``wfl_clock_gate`` with
+       its test enable on the level's ``scan_en``, so the gate passes the
+       clock in shift whatever ``clk_en`` holds.
+     - scan shift simulation through every chain of the assembled top
+       (not built yet)
+   * - 2
+     - Filter entries kept across sweeps drop every record of the next trial
+       set for the same bursts, because each fail bit is already seen, so the
+       next set reports nothing or a partial history.
+     - high
+     - Every filter entry is invalidated at reset and on ``cfg_sweep``.
+     - bench run ``two_sets``
+   * - 3
+     - A sweep command not ordered against traffic misses a record still in
+       the ingress or a dock, which then lands in the next set as a stray
+       disturb fail. A second command mid-sweep clears the counts and changes
+       the masks part-way.
+     - high
+     - The top stops the ingress, drains ingress, docks and partitions, and
+       only then starts the sweep. A command during a pending or running
+       sweep is rejected and flagged.
+     - bench run ``sweep_cmd``
+   * - 4
+     - ``clk_en`` falls before the partition's registered ``sts_busy`` can
+       hold it, so a command or an isolated record to an idle partition is
+       stranded.
+     - medium
+     - ``clk_en`` holds for K = 4 cycles after each handshake or command and
+       while a result is offered; the dock's ``sts_busy`` copy resets high.
+     - bench run ``isolated``
+   * - 5
+     - Single-cycle events across the 2:1 clocks are lost or doubled: a core
+       pulse falls between AXI edges, and an AXI pulse is seen on two core
+       edges and starts two sweeps.
+     - medium
+     - Core events are sticky bits or counts read as levels. AXI commands are
+       toggles that the core edge-detects once.
+     - bench run ``status``
+   * - 6
+     - The result fields added up to 56 bits, leaving bit positions open.
+     - medium
+     - ``set_id`` is 20 bits and the result is exactly 64 bits with every
+       field placed (the specification, section Result).
+     - every bench run checks every bit of ``hf_data`` and ``hl_data``
+   * - 7
+     - With an XOR-folded index, a lane chosen by key parity sees only the
+       256 sets of one parity, so a partition tracks half the planned cells.
+     - medium
+     - The lane hash depends on tag bits that the index does not cancel, and
+       the specification shows that each lane reaches all 512 sets.
+     - bench run ``lane_fill`` (1,024 cells in one lane, then one overflow)
+   * - 8
+     - Skew counted at clock-gate pins can never meet 0.7 ns, because a root
+       gate is clocked about 1.3 ns ahead of its leaves.
+     - medium
+     - Skew counts flip-flop and SRAM clock pins only; gates are judged by
+       their gating checks.
+     - skew script over both levels (not built yet)
+   * - 9
+     - After one sweep the AXI command toggle and its core copy are both 1.
+       An AXI reset alone returns the toggle to 0, the core sees an edge and
+       runs an unrequested sweep that erases the tables mid-set. A core reset
+       alone has the mirror fault.
+     - high
+     - Every command toggle and its core copy are reset by the core reset
+       alone, so an AXI reset changes neither.
+     - bench run ``resets``, each reset alone after an odd number of commands
+   * - 10
+     - A pending sweep copied the masks only when the drain ended, so masks
+       written for the next set right after the command classify the old set.
+     - high
+     - Masks and set id are copied in the core cycle that accepts the command
+       and held until the sweep ends.
+     - bench run ``sweep_cmd``, masks written during the drain
+   * - 11
+     - Sweep done taken from ``sts_sweep`` alone comes before the results
+       still held in the docks are counted, so counts read at done are short
+       when the host log is stalled.
+     - medium
+     - Sweep done means every partition has finished and every result has
+       left the docks and arbiters and been counted at its queue.
+     - bench run ``queues``, counts read at done under a stalled host log

@@ -1,0 +1,175 @@
+Wazn-FL interface
+=================
+
+Every valid/ready link transfers on a rising edge of its clock at which
+valid and ready are both high. A source holds valid and data stable until
+the transfer. Every data and handshake port meets a register next to its
+pin, and every output is driven from a register. Bit positions of the
+record and result words are given in the specification (doc/spec.rst,
+section Formats).
+
+Top ports (``wfl_top``)
+-----------------------
+
+================== ==== ====== ============== =================================================
+Port               Dir  Width  Clock          Function
+================== ==== ====== ============== =================================================
+``clk``            in   1                     core clock, 128 MHz
+``rst_n``          in   1      async          core reset, low active
+``axi_clk``        in   1                     AXI4-Lite clock, 64 MHz, rising edges on every
+                                              second ``clk`` rising edge
+``axi_rst_n``      in   1      async          AXI-domain reset, low active
+``in_valid``       in   1      ``clk``        a record is offered
+``in_data``        in   96     ``clk``        the record
+``in_ready``       out  1      ``clk``        the ingress takes a record at this edge
+``hf_valid``       out  1      ``clk``        a hard-class result is offered
+``hf_data``        out  64     ``clk``        the result
+``hf_ready``       in   1      ``clk``        the spare allocator takes it
+``hl_valid``       out  1      ``clk``        a result of class 1, 2 or 3 is offered
+``hl_data``        out  64     ``clk``        the result
+``hl_ready``       in   1      ``clk``        the host DMA takes it
+``s_axi_*``        both        ``axi_clk``    AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``        in   1                     scan shift enable, 0 in func
+``test_mode``      in   1                     test mode, bypasses the reset synchronizers
+``scan_in``        in   20     ``clk``/``axi_clk`` chain inputs (16 to 18 core, 19 AXI)
+``scan_out``       out  20     ``clk``/``axi_clk`` chain outputs
+================== ==== ====== ============== =================================================
+
+The AXI4-Lite signals are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[11:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. There is no protection input.
+
+Chains 0 to 15 are the partitions' chains (chain ``4*N + i`` is chain ``i`` of
+``u_partN``), 16 to 18 cover the top's core-domain flip-flops and 19 its
+AXI-domain flip-flops. Until the chains are stitched in the layout, each
+``scan_out`` bit follows its ``scan_in`` bit.
+
+Partition ports (``wfl_part``)
+------------------------------
+
+All partition pins lie on one edge. Every input but ``clk``, ``rst_n``,
+``clk_en``, ``part_id`` and the test ports is sampled on the partition's
+gated clock, into a register next to its pin.
+
+================== ==== ====== ===================================================
+Port               Dir  Width  Function
+================== ==== ====== ===================================================
+``clk``            in   1      core clock, before the root clock gate
+``rst_n``          in   1      synchronized core reset, low active
+``clk_en``         in   1      enable of the root clock gate, from the dock
+``rec_valid``      in   1      a record is offered
+``rec_data``       in   96     the record (parity already checked)
+``rec_ready``      out  1      the skid buffer has room; low during the clear and
+                               the sweep
+``hard_valid``     out  1      a hard-class result is offered
+``hard_data``      out  64     the result
+``hard_ready``     in   1      the dock takes it
+``log_valid``      out  1      a result of class 1 to 3 is offered
+``log_data``       out  64     the result
+``log_ready``      in   1      the dock takes it
+``part_id``        in   2      strapped bank group number
+``cfg_hard_mask``  in   8      hard mask of the sweep
+``cfg_ret_mask``   in   8      retention mask of the sweep
+``cfg_dist_mask``  in   8      disturb mask of the sweep
+``cfg_set_id``     in   20     set id of the sweep
+``cfg_sweep``      in   1      one-cycle pulse that starts the sweep
+``sts_busy``       out  1      anything is in flight: clear, record, update,
+                               sweep or result
+``sts_sweep``      out  1      the sweep runs (see the specification, section Sweep)
+``sts_overflow``   out  1      one pulse per counted overflow
+``scan_en``        in   1      scan shift enable; test enable of the root gate
+``test_mode``      in   1      test mode; read by nothing inside the partition
+``scan_in``        in   4      chain inputs
+``scan_out``       out  4      chain outputs
+================== ==== ====== ===================================================
+
+The ``cfg_*`` masks and set id are held stable by the top from before the
+``cfg_sweep`` pulse until ``sts_sweep`` has fallen. ``sts_busy`` and
+``sts_sweep`` reset high and low respectively, and ``sts_busy`` stays high
+through the 512-cycle clear after reset.
+
+Register map
+------------
+
+The register file sits on ``axi_clk``. Addresses are byte addresses; bits
+1:0 of an address are ignored. A write takes effect on the bytes that
+``s_axi_wstrb`` enables.
+
+======= ==================== ====== ======== ==================================================
+Address Name                 Access Reset    Function
+======= ==================== ====== ======== ==================================================
+0x000   ``ID``               RO     0x57464C01 identification
+0x004   ``CMD``              WO     0        bit 0 ``SWEEP``: writing 1 issues a sweep command;
+                                             reads 0
+0x008   ``STATUS``           RO     0        bit 0 ``SWEEP_PENDING``, bit 1 ``SWEEP_RUNNING``,
+                                             bit 2 ``INIT_BUSY`` (post-reset clear)
+0x00C   ``EVENTS``           RW1C   0        bit 0 ``SWEEP_DONE``, bit 1 ``CMD_REJECTED``,
+                                             bit 2 ``PARITY_DROP``, bits 7:4 ``OVERFLOW[3:0]``
+                                             (one per partition); sticky, core domain
+0x010   ``HARD_MASK``        RW     0x3F     bits 7:0
+0x014   ``RET_MASK``         RW     0x3E     bits 7:0
+0x018   ``DIST_MASK``        RW     0xC0     bits 7:0
+0x01C   ``SET_ID``           RO     0        bits 19:0, the set id that the next accepted
+                                             sweep takes
+0x020   ``PARITY_COUNT``     RO     0        bits 15:0, records dropped for parity, saturating
+0x030   ``OVERFLOW_COUNT0``  RO     0        bits 15:0, overflows of ``u_part0``, saturating;
+                                             0x034, 0x038 and 0x03C for partitions 1 to 3
+0x100   ``CLASS_COUNT``      RO     0        64 words: address ``0x100 + 4 * (4 * B + C)`` holds
+                                             the 16-bit saturating count of bank ``B`` (``{bg,
+                                             bank}``, 0 to 15) and class ``C`` of the last sweep
+======= ==================== ====== ======== ==================================================
+
+Writing 1 to a bit of ``EVENTS`` clears that sticky bit. Writing 1 to
+``EVENTS.PARITY_DROP`` also clears ``PARITY_COUNT``, and writing 1 to
+``EVENTS.OVERFLOW[n]`` also clears ``OVERFLOW_COUNTn``. The clear reaches the
+core domain as a toggle with the written bits held beside it. A clear and an
+event in the same core cycle leave the event set (and the count at one).
+
+An access to an address that is not in the table gets ``SLVERR`` (``2'b10``)
+and read data 0. A write to a read-only register is ignored and gets
+``OKAY``. Every other access gets ``OKAY``.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+* ``s_axi_awready`` and ``s_axi_wready`` rise together when both ``s_axi_awvalid``
+  and ``s_axi_wvalid`` are high and no write response is waiting. The write
+  response follows on ``s_axi_bvalid`` one cycle after the transfer.
+* ``s_axi_arready`` rises when ``s_axi_arvalid`` is high and no read response is
+  waiting. ``s_axi_rvalid`` and ``s_axi_rdata`` follow one cycle after the
+  transfer.
+* Read and write channels are independent. When a read and a write of the
+  same register transfer at the same edge, the read returns the value from
+  before the write.
+* No channel is ready while ``axi_rst_n`` or the AXI-domain copy of ``rst_n``
+  holds the AXI domain in reset.
+
+Where requests meet
+-------------------
+
+=========================================== ====================================================
+Case                                        Outcome
+=========================================== ====================================================
+two docks offer a result to one queue       round robin; one result a cycle enters the queue,
+                                            the other waits in its dock
+a hard and a log result of one bank at once different counters; both count
+a count increment and a count clear         cannot meet: counts clear only after the drain,
+                                            when no result flows; if forced, the clear wins
+AXI read and write of one register at once  the read returns the old value
+a mask write during a sweep                 the register changes at once; the sweep keeps the
+                                            masks copied when its command was accepted
+a sweep command during a pending or         not queued; ``EVENTS.CMD_REJECTED`` is set
+running sweep
+a record for a partition that is sweeping   cannot arrive: ``in_ready`` is low from the cycle
+                                            after the command is accepted until the sweep ends,
+                                            and ``rec_ready`` is low during the sweep
+overflow during a burst                     each dropped update adds one to the partition's
+                                            count and sets its ``EVENTS.OVERFLOW`` bit; the
+                                            table is unchanged by the dropped update
+an event clear and a new event at once      the event stays set
+a record that repeats bits already seen     the repeated bits are removed by the filter and do
+                                            not count as overflows
+=========================================== ====================================================

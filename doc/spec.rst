@@ -1,0 +1,442 @@
+Wazn-FL specification
+=====================
+
+Wazn-FL is the bank-level fail logger of one DDR4 x8 device under test. The
+pattern compare engine sends burst fail records. The logger folds them into a
+per-cell history of failed trials and, after each trial set, a sweep
+classifies every tracked cell and queues it for the spare allocator (hard
+fails) or the host log (every other class). The design is built in IHP
+SG13G2 for a 128 MHz core clock as a top level, ``wfl_top``, and four
+placed instances of one hardened partition, ``wfl_part``.
+
+Ports and registers are listed in the interface document (doc/interface.rst).
+This document states the function, the formats, the pipelines and the
+timing plan. Where the two seem to disagree, the interface document holds
+for what is seen at a port or register.
+
+Levels and units
+----------------
+
+=============== ============================ ===========================================
+Level           Module                       Units
+=============== ============================ ===========================================
+partition       ``wfl_part`` (four copies)   ``wfl_rec_in``, ``wfl_filter``,
+                                             ``wfl_expand``, ``wfl_lane`` (``LANES``),
+                                             ``wfl_sweep``, ``wfl_clock_gate``
+top             ``wfl_top``                  ``wfl_ingress``, ``wfl_dock`` (four),
+                                             ``wfl_result_arb`` (two), ``wfl_queue`` (two),
+                                             ``wfl_class_count``, ``wfl_axi_regs``,
+                                             ``wfl_reset_sync``
+=============== ============================ ===========================================
+
+Instance ``u_partN`` owns bank group N, and its ``part_id`` input is strapped
+to N. ``LANES`` is 2, so each partition holds four SRAMs and the design holds
+20 SRAMs in all (16 in the partitions and four in the queues). Every SRAM is
+an ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind the wrapper
+``wfl_sram_2p_512x32``. Its BIST pins are tied off, and ``A_DLY`` and
+``B_DLY`` are tied to 1.
+
+Formats
+-------
+
+Ingress record
+~~~~~~~~~~~~~~
+
+The record is 96 bits wide (``in_data``).
+
+========= ============= ==================================================
+Bits      Field         Meaning
+========= ============= ==================================================
+95        ``parity``    makes the number of ones in all 96 bits even
+94:93     ``bg``        bank group, selects the partition
+92:91     ``bank``      bank within the group
+90:74     ``row``       row address
+73:67     ``burst_col`` column address of the BL8 burst (column bits 9:3)
+66:64     ``trial``     0 base, 1 to 5 refresh intervals, 6 and 7 hammer
+63:0      ``mask``      bit ``8*beat + dq`` is set when DQ ``dq`` failed in
+                        beat ``beat``
+========= ============= ==================================================
+
+A record with odd parity is dropped at the top and counted. A record with an
+empty mask is legal and changes nothing.
+
+Cell key
+~~~~~~~~
+
+A set mask bit ``m`` of a record becomes one cell update with the 32-bit key
+below and the record's trial. The cell's column is ``col = {burst_col, beat}``
+with ``beat = m[5:3]`` and ``dq = m[2:0]``.
+
+======= ========== 
+Bits    Field
+======= ==========
+31:30   ``bank``
+29:13   ``row``
+12:3    ``col``
+2:0     ``dq``
+======= ==========
+
+Set index, tag and lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag is the top 23 bits of the key, and the set index is the low nine
+bits folded with the tag::
+
+    tag   = key[31:9]
+    fold  = tag[8:0] ^ tag[17:9] ^ {4'b0, tag[22:18]}
+    index = key[8:0] ^ fold
+
+The map from key to (tag, index) is a bijection, because ``key[8:0] = index ^
+fold`` rebuilds the key from the entry and its set. The sweep uses this to
+report every cell.
+
+The lane is a fixed linear hash of the key::
+
+    lane_bit = key[0] ^ key[3] ^ key[9] ^ key[13]     (dq[0], beat[0], burst_col[3], row[0])
+
+With ``LANES = 2`` the lane is ``lane_bit``. With ``LANES = 1`` every update
+goes to lane 0.
+
+Each lane reaches every one of its 512 sets. Written in terms of the tag and
+index, ``lane_bit = index[0] ^ index[3] ^ tag[3] ^ tag[4] ^ tag[9] ^ tag[12] ^
+tag[18] ^ tag[21]``, because ``key[0] = index[0] ^ tag[0] ^ tag[9] ^ tag[18]``,
+``key[3] = index[3] ^ tag[3] ^ tag[12] ^ tag[21]``, ``key[9] = tag[0]`` and
+``key[13] = tag[4]``. For a fixed index, flipping ``tag[4]`` (row bit 0) flips
+the lane, so both lanes hold keys of every index. A lane hash of the key's
+parity would instead reduce to the parity of the index, and each lane would
+see only the 256 sets of one parity.
+
+Within one record the lane of mask bit ``m`` is ``m[0] ^ m[3] ^ c`` with
+``c = burst_col[3] ^ row[0]``, so each lane takes exactly half of the 64 bit
+positions of any record.
+
+Table entry
+~~~~~~~~~~~
+
+Each set of a lane has two ways, one in each of the lane's two SRAMs, at the
+set index as address.
+
+======= ============ =====================================================
+Bits    Field        Meaning
+======= ============ =====================================================
+31      ``valid``    the way holds a cell
+30:8    ``tag``      ``key[31:9]`` of the cell
+7:0     ``history``  bit ``t`` set when the cell failed in trial ``t``
+======= ============ =====================================================
+
+Result
+~~~~~~
+
+Results leave on ``hf_data`` (hard class) and ``hl_data`` (every other class).
+Inside the design the same 64-bit word travels on ``hard_data`` and
+``log_data``.
+
+======= ============ ==================================================
+Bits    Field        Meaning
+======= ============ ==================================================
+63:44   ``set_id``   number of the sweep, counted from 0 after core reset
+43:42   ``class``    0 hard, 1 retention, 2 disturb, 3 intermittent
+41:40   ``bg``       the partition's ``part_id``
+39:38   ``bank``
+37:21   ``row``
+20:11   ``col``      ``{burst_col, beat}``
+10:8    ``dq``
+7:0     ``history``
+======= ============ ==================================================
+
+Normal operation
+----------------
+
+Record path
+~~~~~~~~~~~
+
+The top registers ``in_valid`` and ``in_data`` at the west edge, checks
+parity and steers the record to the dock of the partition that ``bg``
+selects. A record with odd parity is dropped, counted in ``PARITY_COUNT`` and
+flagged in ``EVENTS``. The ingress stalls (``in_ready`` low) when the dock
+that the head record needs is full; records are never reordered.
+
+In the partition a record passes the port register and a two-entry skid
+buffer (``wfl_rec_in``), then the filter, then the expander, which splits
+the mask into cell updates for the lanes.
+
+Filter
+~~~~~~
+
+The filter holds 16 entries, each ``{bank, row, burst_col, trial}`` and the 64
+fail bits already seen for that burst in that trial. For each record:
+
+* When an entry matches, the record's mask loses the bits already seen, and
+  the entry's seen bits gain the record's bits.
+* When no entry matches and the mask is not empty, the entry at the
+  allocation pointer is replaced by the record, and the pointer advances by
+  one (modulo 16).
+* A record whose mask is empty after this step is dropped.
+
+Every entry is invalidated at reset and on ``cfg_sweep``, because a trial
+index repeats in every trial set. The pointer returns to entry 0 at both.
+The filter accepts one record per cycle, and a record sees the entry
+changes of the record just before it.
+
+Expander
+~~~~~~~~
+
+The expander keeps, for each lane, the mask bits of the current record that
+fall in that lane, and issues the lowest remaining bit position to the lane
+each cycle as one update ``{key, trial}``. It takes the next record in the
+cycle in which every lane issues its last bit of the current one (or has none
+left), so records follow each other with no idle cycle in a lane. A record
+with ``b`` bits in its busiest lane thus occupies the expander for ``b``
+cycles (at least one).
+
+Lane
+~~~~
+
+Each lane takes one update per cycle through five stages:
+
+===== ======== ===============================================================
+Stage Name     Work
+===== ======== ===============================================================
+I     issue    the set index drives port A address of both way SRAMs
+A     access   the SRAMs read; both words are captured in registers at the
+               macro pins at the end of the cycle
+M     merge    tag compare, way select, history merge and forwarding, from
+               the registered words alone
+W     write    the chosen way's SRAM is written through port B from registers
+D     done     the write of the previous cycle is in the SRAM
+===== ======== ===============================================================
+
+The merge stage works as follows, after forwarding:
+
+* A hit (a valid way with the update's tag) sets bit ``trial`` of that way's
+  history. Way 0 is checked first.
+* A miss takes the first invalid way, way 0 first, and writes
+  ``{1, tag, 1 << trial}``.
+* A miss with both ways valid is an overflow. The update is dropped, nothing
+  is written and the partition counts one overflow.
+
+Forwarding
+~~~~~~~~~~
+
+An update ``Y`` issued ``d`` cycles after an older update ``X`` to the same set
+reads the SRAM before ``X``'s write is visible when ``d`` is 1, 2 or 3. For
+``d = 3`` the read and the write fall on the same clock edge, where the
+two-port macro gives undefined read data. Therefore, in stage M, each way's
+word is taken from the youngest of these sources that wrote that set and way:
+
+===== ==================== ===============================================
+``d`` where ``X`` is       source
+===== ==================== ===============================================
+1     in stage W           the write register
+2     one cycle after W    the first done register
+3     two cycles after W   the second done register
+===== ==================== ===============================================
+
+and otherwise from the captured read word. A source that dropped its update
+(overflow) wrote nothing and forwards nothing. A miss allocates its way in
+stage M, and the write register carries that way, so two misses to one set
+in consecutive cycles take different ways. Updates with ``d`` of 4 or more
+read the written data from the SRAM. Index matches against the three sources
+may be computed in stage A and registered, since the index of every source
+is known a cycle ahead.
+
+A dependent update to the same set issues on the next cycle, with no stall.
+The merge-update loop (the write register fed back into stage M) therefore
+closes in one cycle.
+
+Sweep
+~~~~~
+
+Updates and sweeps never overlap. On ``cfg_sweep`` the partition stops taking
+records, lets its lanes drain, invalidates the filter, then for lane 0 and
+then lane 1 reads sets 0 to 511 in order. Each valid way, way 0 before way 1,
+is classified and sent as a result, and the set is then written to zero in
+both ways. The sweep stalls while the result port that it needs is not
+ready. ``sts_sweep`` is high from the cycle after ``cfg_sweep`` is sampled
+until the last set is cleared and the last result has been handed to the
+dock.
+
+Classification
+~~~~~~~~~~~~~~
+
+The class is taken from the history ``h`` and the three masks of the sweep
+(``HM`` hard, ``RM`` retention, ``DM`` disturb), in this priority:
+
+=============== =================================================================
+Class           Condition
+=============== =================================================================
+0 hard          ``HM != 0`` and ``(h & HM) == HM``
+1 retention     ``(h & ~RM) == 0``, ``r = h & RM`` is not zero, and ``r`` is
+                monotonic: ``r == RM & ~(low(r) - 1)``, where ``low(r)`` is the
+                lowest set bit of ``r``
+2 disturb       ``(h & ~DM) == 0`` (``h`` is never zero for a valid entry)
+3 intermittent  every other valid entry
+=============== =================================================================
+
+The reset values are ``HM = 0x3F`` (the base trial and every refresh
+interval), ``RM = 0x3E`` (the five refresh intervals) and ``DM = 0xC0`` (the
+two hammer patterns). With these, a cell that fails from interval 3 on
+(``h = 0x38``) is a retention fail, ``h = 0x28`` is intermittent, ``h = 0x40``
+is a disturb fail and ``h = 0xFF`` is hard. A retention mask with gaps is
+legal: the monotonic test then runs over the selected bits only.
+
+Class 0 goes to the hard-fail queue (``hf_*``) and classes 1 to 3 to the host
+log (``hl_*``). Each result adds one to the class count of its bank
+(``{bg, bank}``, 16 banks) and class when it is written into its queue.
+
+Result order
+~~~~~~~~~~~~
+
+The results of one partition leave each queue in sweep order (lane, then set,
+then way). Between partitions the order is free: each queue takes results
+from the four docks round robin, one per cycle.
+
+Queues
+~~~~~~
+
+Each queue holds 512 results of 64 bits in two SRAMs (bits 31:0 and 63:32 of
+each entry). An output stage of flip-flops drives ``hf_valid``/``hf_data``
+(``hl_valid``/``hl_data``) and holds a result until its ready input takes it.
+When a queue is full, its arbiter stops, then the docks and the partitions'
+sweeps stall. The hard-fail and host-log queues stall independently.
+
+Top control
+-----------
+
+Clock enables
+~~~~~~~~~~~~~
+
+Each partition's clock passes a root clock gate whose enable is the dock's
+``clk_en`` register. The dock raises ``clk_en`` while it holds a record,
+while its copy of ``sts_busy`` is high, while the partition presents
+``hard_valid`` or ``log_valid``, and for ``K = 4`` cycles after the last
+handshake or command pulse. The top changes or pulses a signal into a
+partition, and counts a handshake on ``rec_*``, ``hard_*`` or ``log_*``, only
+in a cycle in which that partition's ``clk_en`` is high.
+
+``K`` follows from the latency of the busy loop. A record taken by the
+partition at edge ``k`` is in ``wfl_rec_in`` after that edge, the partition's
+``sts_busy`` register rises at ``k+1``, the dock's copy at ``k+2``, and from
+then on the copy holds ``clk_en`` high. The hold-over must keep ``clk_en``
+high for edges ``k+1`` to ``k+3``, which is three cycles. ``K = 4`` leaves
+one cycle of margin. The dock's copy of ``sts_busy`` and ``clk_en`` reset
+high, so the clock runs for the post-reset clear.
+
+In shift mode the gate's test enable (the level's ``scan_en``) passes the
+clock, whatever ``clk_en`` holds.
+
+Sweep command
+~~~~~~~~~~~~~
+
+The host writes 1 to ``CMD.SWEEP``. The AXI domain flips a command toggle,
+and the core domain takes one command for each change of that toggle. The
+core handles a command as follows:
+
+1. In state idle the command is accepted. In the same core cycle the top
+   copies ``HARD_MASK``, ``RET_MASK``, ``DIST_MASK`` and the sweep counter
+   into shadow registers, which hold until the sweep ends, and the counter
+   advances. The sweep is then pending. Records that the ingress took at or
+   before the edge that accepts the command belong to this trial set, and
+   ``in_ready`` is low from the next cycle.
+2. While pending, the top waits until the ingress, every dock and every
+   partition are empty, a partition counting as empty when the dock's copy
+   of ``sts_busy`` is low and no handshake or command has happened for ``K``
+   cycles. It then clears the class counts, pulses ``cfg_sweep`` to all
+   four partitions and the sweep runs.
+3. The sweep ends when every partition has raised and dropped ``sts_sweep``,
+   and every result has left the docks and arbiters and been counted at its
+   queue. ``EVENTS.SWEEP_DONE`` is then set, the class counts are final and
+   ``in_ready`` can rise again.
+
+A command that arrives while a sweep is pending or running is not queued. It
+sets ``EVENTS.CMD_REJECTED`` and changes nothing else. A command during the
+post-reset clear is accepted, and its drain waits for the clear to end.
+
+Masks written during a pending or running sweep take effect at the next
+command.
+
+Events and counts across the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clocks are synchronous, so every path between them is timed and no
+synchronizer sits between them. A core-domain event (overflow, parity drop,
+sweep done, rejected command) is kept in the core domain as a sticky bit or
+a saturating count, and the AXI domain reads it as a level. A command from
+the AXI domain (sweep, event clear) is a toggle that the core domain
+edge-detects once. A one-cycle AXI pulse would be seen on two core edges,
+and a one-cycle core pulse can fall between two AXI edges, so neither is
+used across the clocks.
+
+Every command toggle and its core-side copy are reset by the core reset
+alone (in the AXI domain through the AXI-domain copy of the core reset). An
+AXI reset changes neither, so it can never look like a command.
+
+Overflow counting
+~~~~~~~~~~~~~~~~~
+
+Each lane flags its dropped updates. The partition adds them into a pending
+count of up to 15 and emits one ``sts_overflow`` pulse per cycle while the
+count is not zero, so every drop is counted while fewer than 16 wait. Beyond
+that the count is a lower bound, and the sticky flag stays exact. The top
+counts the pulses in ``OVERFLOW_COUNTn``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both assert
+asynchronously and release through ``wfl_reset_sync`` (two flip-flops) in the
+top. The core reset also reaches the AXI domain through a synchronizer of
+its own. ``test_mode`` bypasses every synchronizer, so the reset pins act
+directly in test.
+
+Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
+
+* Records, updates and results in flight are lost, both queues empty, class
+  counts, overflow and parity counts, sticky events and the sweep counter
+  return to zero, and a pending or running sweep is abandoned.
+* ``in_ready``, ``hf_valid`` and ``hl_valid`` are low. After release every
+  partition clears its 512 sets of each lane (512 cycles), and ``in_ready``
+  stays low until every partition has finished.
+* The AXI domain keeps its registers. A read or write response already due
+  is still given; no new AXI address or data is accepted until the AXI-domain
+  copy of the core reset has released. A read of a core-domain register
+  returns its reset value during the reset.
+* The command toggles reset with it, so no command follows the reset.
+
+AXI reset alone (``axi_rst_n`` low, ``rst_n`` high):
+
+* The masks return to their reset values, and any AXI transaction in flight
+  is abandoned (``bvalid`` and ``rvalid`` low). No AXI channel is ready until
+  release.
+* The core domain runs on: records flow, the tables keep their histories and
+  a pending or running sweep completes with the masks copied at its command.
+  Sticky events and counts are kept.
+
+Throughput
+----------
+
+Each lane takes one update per cycle. The workload offers a record every
+cycle, bank groups in rotation, each with eight fail bits of which four fall
+in each lane of its partition. Each partition then receives one record every
+four cycles, and each lane four updates, so every lane is fully loaded and
+the ingress must accept every record: 1,000 records per 1,000 cycles.
+
+Records with more bits in one lane than four, repeated fail bits that the
+filter removes, and parity drops change the rate, and the ingress then
+stalls.
+
+Clocks and modes
+----------------
+
+=============== ========== =============== ========== ========================
+SDC clock       Port       func            shift      Domain
+=============== ========== =============== ========== ========================
+``core_clk``    ``clk``    7.8125 ns       40 ns      all but the register file
+``axi_clk``     ``axi_clk`` 15.625 ns       40 ns      AXI4-Lite and registers
+=============== ========== =============== ========== ========================
+
+The chip divides ``axi_clk`` from the core clock, and its rising edges
+coincide with every second core edge at the logger's pins. The modes are
+``func`` and ``shift`` (``scan_en = 1``, ``test_mode = 1``).
+
+.. include:: floorplan.rst
