@@ -428,12 +428,12 @@ stalls.
 Clocks and modes
 ----------------
 
-=============== ========== =============== ========== ========================
-SDC clock       Port       func            shift      Domain
-=============== ========== =============== ========== ========================
-``core_clk``    ``clk``    7.8125 ns       40 ns      all but the register file
-``axi_clk``     ``axi_clk`` 15.625 ns       40 ns      AXI4-Lite and registers
-=============== ========== =============== ========== ========================
+=============== =========== =========== ======== ==========================
+SDC clock       Port        func        shift    Domain
+=============== =========== =========== ======== ==========================
+``core_clk``    ``clk``     7.8125 ns   40 ns    all but the register file
+``axi_clk``     ``axi_clk`` 15.625 ns   40 ns    AXI4-Lite and registers
+=============== =========== =========== ======== ==========================
 
 The chip divides ``axi_clk`` from the core clock, and its rising edges
 coincide with every second core edge at the logger's pins. The modes are

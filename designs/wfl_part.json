@@ -1,0 +1,60 @@
+{
+  "top": "wfl_part",
+  "files": [
+    "rtl/wfl_sram_2p_512x32.sv",
+    "rtl/wfl_clock_gate.sv",
+    "rtl/wfl_rec_in.sv",
+    "rtl/wfl_filter.sv",
+    "rtl/wfl_expand.sv",
+    "rtl/wfl_lane.sv",
+    "rtl/wfl_sweep.sv",
+    "rtl/wfl_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.8125, "target_ns": 7.8125}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "wfl_tb",
+    "instance": "dut.u_part0",
+    "files": [
+      "rtl/wfl_reset_sync.sv",
+      "rtl/wfl_ingress.sv",
+      "rtl/wfl_dock.sv",
+      "rtl/wfl_result_arb.sv",
+      "rtl/wfl_queue.sv",
+      "rtl/wfl_class_count.sv",
+      "rtl/wfl_axi_regs.sv",
+      "rtl/wfl_sweep_ctrl.sv",
+      "rtl/wfl_top.sv",
+      "model/wfl_model.sv",
+      "tb/wfl_bench.sv",
+      "tb/wfl_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=hazards",
+      "+test=lane_fill",
+      "+test=two_sets",
+      "+test=sweep_cmd",
+      "+test=isolated",
+      "+test=status",
+      "+test=queues",
+      "+test=regs",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wfl_model.sv",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/wfl_part/config.tcl", "sdc": ["constraints/wfl_part.func.sdc"]},
+  "goal": {"figure": "bench_records_per_kcycle", "claimed": 1000},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,140 @@
+# SCAN FLOPS
+# Every plain flop becomes its scan twin in place, with its test enable on the level's scan_en.
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    return [$bterm getNet]
+}
+
+proc swap_scan_flops {scan_enable {keep_plain {}}} {
+    global scan_twins
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [port_net $block $scan_enable]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set plain [[$inst getMaster] getName]
+        if {![dict exists $scan_twins $plain]} continue
+        if {[lsearch -regexp $keep_plain $name] >= 0} continue
+        set twin [$db findMaster [dict get $scan_twins $plain]]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set pins [[$iterm getMTerm] getName] $net }
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $pins { [$scan findITerm $pin] connect $net }
+        [$scan findITerm SCE] connect $enable
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped"
+    return $swapped
+}
+
+# CLOCK GATES
+# Synthesis ties the test enable of the gates it infers; in shift every gate must pass the clock.
+proc connect_gate_test_enables {scan_enable} {
+    global clock_gate_master
+    set block [ord::get_db_block]
+    set enable [port_net $block $scan_enable]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+        set sce [$inst findITerm SCE]
+        if {[$sce getNet] eq $enable} continue
+        set old [$sce getNet]
+        $sce disconnect
+        $sce connect $enable
+        incr moved
+        if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+            set tie [[lindex [$old getITerms] 0] getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old
+        }
+    }
+    puts "scan: $moved clock gates moved to $scan_enable"
+}
+
+# CHAINS
+# The clock port behind a register's clock pin, through buffers, inverters and clock gates.
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other; break }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Chains are filled in a serpentine over horizontal bands, so neighbours in a chain are neighbours on the die.
+proc stitch_scan_chains {chains band_height} {
+    global scan_twins
+    set block [ord::get_db_block]
+    set scan_masters [dict values $scan_twins]
+    set by_clock {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $scan_masters} continue
+        set clock [clock_source [$inst findITerm CLK]]
+        lassign [$inst getLocation] x y
+        set band [expr {int($y / ($band_height * 1000.0))}]
+        set key [expr {$band % 2 ? -$x : $x}]
+        dict lappend by_clock $clock [list $band $key $inst]
+    }
+
+    foreach clock [lsort -unique [lmap chain $chains { lindex $chain 2 }]] {
+        set mine [lsearch -all -inline -index 2 $chains $clock]
+        if {![dict exists $by_clock $clock]} { error "scan: no scan flop on clock $clock" }
+        set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_clock $clock]]]
+        set flops [lmap entry $ordered { lindex $entry 2 }]
+        set count [llength $mine]
+        set size [expr {([llength $flops] + $count - 1) / $count}]
+        set start 0
+        foreach chain $mine {
+            lassign $chain scan_in scan_out
+            set part [lrange $flops $start [expr {$start + $size - 1}]]
+            incr start $size
+            stitch_chain $block $scan_in $scan_out $part
+            puts "scan: chain $scan_in -> $scan_out on $clock, [llength $part] flops"
+        }
+    }
+}
+
+proc stitch_chain {block scan_in scan_out flops} {
+    set previous [port_net $block $scan_in]
+    foreach inst $flops {
+        set scd [$inst findITerm SCD]
+        if {[$scd getNet] ne "NULL"} { $scd disconnect }
+        $scd connect $previous
+        set q [$inst findITerm Q]
+        set previous [$q getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            $q connect $previous
+        }
+    }
+
+    # The output keeps the buffer that synthesis left between the two ports.
+    set out_net [port_net $block $scan_out]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "scan: nothing drives $scan_out" }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { error "scan: $scan_out is not driven by a buffer" }
+    $input disconnect
+    $input connect $previous
+}

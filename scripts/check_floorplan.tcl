@@ -1,0 +1,309 @@
+if {![info exists env(CHECK_LEVEL)]} { puts "check: CHECK_LEVEL is not set"; exit 2 }
+set level $env(CHECK_LEVEL)
+set def [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "build/$level/place/place.def"}]
+foreach file [list flow/$level/config.tcl signoff/$level.limits.toml $def] {
+    if {![file exists $file]} { puts "check: missing $file"; exit 2 }
+}
+
+source flow/common/settings.tcl
+source flow/$level/config.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lef [expr {[info exists block_lefs] ? $block_lefs : {}}] { read_lef $lef }
+read_def $def
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {text} {
+    global failures
+    puts "FAIL $text"
+    incr failures
+}
+
+proc pass {text} { puts "ok   $text" }
+
+proc um {value} { expr {$value / double($::dbu)} }
+
+proc on_grid {value pitch} {
+    set steps [expr {$value / double($pitch)}]
+    expr {abs($steps - round($steps)) < 1e-6}
+}
+
+# UTILIZATION
+# Standard cells, with scan flops and before the clock tree, over the core that the macros leave.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![string match *fill* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set text [format "utilization %.2f %% (cells %.0f um2, core %.0f um2, macros %.0f um2), plan %s %%" \
+    $utilization $cell_area $core_area $macro_area $utilization_pct]
+if {$utilization > $utilization_pct || $utilization < $utilization_pct - 2.0} { fail $text } else { pass $text }
+
+# OUTLINE
+if {$four_orientations} {
+    set width [um [$die dx]]
+    set height [um [$die dy]]
+    if {![on_grid $width $site_width] || ![on_grid $height $row_height]} {
+        fail "outline $width x $height um is not a multiple of $site_width x $row_height um"
+    } else {
+        pass "outline $width x $height um on the site and row grid"
+    }
+}
+
+# MACROS
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$inst getName]
+    set expected ""
+    foreach rule $macro_orientations {
+        lassign $rule pattern orient
+        if {[regexp -- $pattern $name]} { set expected $orient; break }
+    }
+    if {$expected eq ""} { fail "macro $name matches no orientation rule"; continue }
+    if {[$inst getOrient] ne $expected} {
+        fail "macro $name is [$inst getOrient], the plan has $expected"
+    } else {
+        pass "macro $name $expected"
+    }
+    if {![$inst isFixed]} { fail "macro $name is not fixed" }
+
+    # Keep-out: a placement blockage over the halo, and no cell inside it.
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - round($macro_halo_x * $dbu)}]
+    set y0 [expr {[$box yMin] - round($macro_halo_y * $dbu)}]
+    set x1 [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
+    set y1 [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set b [$blockage getBBox]
+        if {[$b xMin] <= $x0 && [$b yMin] <= $y0 && [$b xMax] >= $x1 && [$b yMax] >= $y1} { set covered 1 }
+    }
+    if {!$covered} { fail "macro $name has no keep-out of $macro_halo_x x $macro_halo_y um" }
+    set intruders 0
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
+        set o [$other getBBox]
+        if {[$o xMax] > $x0 && [$o xMin] < $x1 && [$o yMax] > $y0 && [$o yMin] < $y1} { incr intruders }
+    }
+    if {$intruders} { fail "macro $name has $intruders cells inside its keep-out" }
+}
+
+# PINS
+# Each pin lies on its side and on a track of its layer; for a partition also once the outline is
+# mirrored in x or y, which covers all four orientations.
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+proc side_of {box} {
+    global die_x0 die_y0 die_x1 die_y1
+    if {[$box xMin] == $die_x0} { return west }
+    if {[$box xMax] == $die_x1} { return east }
+    if {[$box yMin] == $die_y0} { return south }
+    if {[$box yMax] == $die_y1} { return north }
+    return inside
+}
+
+proc track_positions {layer} {
+    global block
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} { return {} }
+    if {[$layer getDirection] eq "HORIZONTAL"} { return [list y [$grid getGridPatternY 0]] }
+    return [list x [$grid getGridPatternX 0]]
+}
+
+set wrong_side 0
+set off_track 0
+set above_top 0
+set limits [open signoff/$level.limits.toml]
+if {![regexp {top_layer *= *"([^"]+)"} [read $limits] -> top_layer]} { puts "check: no top_layer in the limits"; exit 2 }
+close $limits
+set top_routing [$tech findLayer $top_layer]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side ""
+    foreach rule $pin_sides {
+        lassign $rule pattern edge
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} { set side $edge; break }
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > [$top_routing getRoutingLevel]} { incr above_top }
+            set actual [side_of $box]
+            if {$side ne "" && $actual ne $side} {
+                if {$wrong_side < 5} { puts "     $name is on the $actual edge, the plan has $side" }
+                incr wrong_side
+            }
+            lassign [track_positions $layer] axis grid
+            if {$grid eq ""} { incr off_track; continue }
+            lassign $grid offset count pitch
+            if {$axis eq "y"} {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2 - $die_y0}]
+                set mirrored [expr {$die_y1 - $die_y0 - $centre}]
+            } else {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2 - $die_x0}]
+                set mirrored [expr {$die_x1 - $die_x0 - $centre}]
+            }
+            set ok [expr {($centre - $offset) % $pitch == 0}]
+            if {$four_orientations && ($mirrored - $offset) % $pitch != 0} { set ok 0 }
+            if {!$ok} {
+                if {$off_track < 5} { puts "     $name at $centre on $axis is off the [$layer getName] tracks" }
+                incr off_track
+            }
+        }
+    }
+}
+set pins [llength [lsearch -all -inline -not -regexp [lmap b [$block getBTerms] {[$b getNet] getSigType}] {POWER|GROUND}]]
+if {$wrong_side} { fail "$wrong_side of $pins pins are on the wrong side" } else { pass "$pins pins on their sides" }
+if {$off_track} { fail "$off_track pins are off track" } else { pass "pins on track[expr {$four_orientations ? { in all four orientations} : {}}]" }
+if {$above_top} { fail "$above_top pins above $top_layer" }
+
+# Pins of hardened partitions placed in this level land on its tracks.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_masters} continue
+    set misses 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach box [$iterm getGeometries] {
+            lassign [track_positions [$box getTechLayer]] axis grid
+            lassign $grid offset count pitch
+            if {$axis eq "y"} { set centre [expr {([$box yMin] + [$box yMax]) / 2}] } else { set centre [expr {([$box xMin] + [$box xMax]) / 2}] }
+            if {$grid eq "" || ($centre - $offset) % $pitch != 0} { incr misses }
+        }
+    }
+    if {$misses} { fail "[$inst getName]: $misses pins off the tracks" } else { pass "[$inst getName]: pins on track" }
+}
+
+# ROUTING LAYERS
+if {$max_routing_layer ne $top_layer} {
+    fail "the flow routes signals up to $max_routing_layer, the limit is $top_layer"
+} else {
+    pass "signals routed up to $top_layer"
+}
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach {layer} [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getRoutingLevel }]] {
+        if {$layer > [$top_routing getRoutingLevel]} { incr high_wires; break }
+    }
+}
+if {$high_wires} { fail "$high_wires signal nets are routed above $top_layer" }
+
+# SCAN
+# Every flop is a scan flop, every scan flop and clock gate has its test enable on the scan enable
+# (through buffers and pairs of inverters), and each chain runs from its scan input to its scan output.
+proc through_buffers {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT" && !$inverted} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return "" }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match *_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match *_buf_* $master]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+set plain 0
+set scan 0
+set bad_enable 0
+set scan_masters [dict values $scan_twins]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_twins $master] && [lsearch -regexp $scan_keep_plain [$inst getName]] < 0} {
+        if {$plain < 5} { puts "     [$inst getName] is a plain $master" }
+        incr plain
+    }
+    if {$master in $scan_masters || $master eq $clock_gate_master} {
+        if {$master ne $clock_gate_master} { incr scan }
+        set net [[$inst findITerm SCE] getNet]
+        if {$net eq "NULL" || [through_buffers $net] ne $scan_enable} { incr bad_enable }
+    }
+}
+if {$plain} { fail "$plain flops are not swapped" } else { pass "$scan scan flops, none plain" }
+if {$bad_enable} { fail "$bad_enable scan flops or clock gates have their test enable off $scan_enable" } else { pass "test enables on $scan_enable" }
+
+# The next scan flop or port after a net, through the buffers and inverters of repair.
+proc chain_step {net scan_out} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $scan_out} { return [list port $scan_out] }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                # A hardened partition carries the chain from its scan input to the same scan output.
+                if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} [[$iterm getMTerm] getName] -> bit]} {
+                    set out [$inst findITerm scan_out$bit]
+                    if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] ne "A"} continue
+                if {[string match *_buf_* $master]} { set out [$inst findITerm X] } elseif {[string match *_inv_* $master]} { set out [$inst findITerm Y] } else continue
+                if {[$out getNet] ne "NULL"} { lappend further [$out getNet] }
+            }
+        }
+        set nets $further
+    }
+    return {}
+}
+
+set chained 0
+foreach chain $scan_chains {
+    lassign $chain scan_in scan_out
+    set net [[$block findBTerm $scan_in] getNet]
+    set length 0
+    set ended 0
+    while {$length <= $scan} {
+        lassign [chain_step $net $scan_out] kind object
+        if {$kind eq "port"} { set ended 1; break }
+        if {$kind ne "flop"} break
+        incr length
+        set net [[$object findITerm Q] getNet]
+        if {$net eq "NULL"} break
+    }
+    if {!$ended || !$length} { fail "chain $scan_in does not reach $scan_out" } else { pass "chain $scan_in -> $scan_out, $length flops" }
+    incr chained $length
+}
+if {$chained != $scan} { fail "chains hold $chained of $scan scan flops" }
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: pass"

@@ -1,0 +1,31 @@
+include = "signoff/wfl_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/wfl_top/synth/synth.v"
+def = "build/wfl_top/final/final.def"
+gds = "build/wfl_top/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "wfl_part"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wfl_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wfl_top.shift.sdc"]
+
+# PORT BUDGETS
+# Test ports, shift mode and the clock and reset pins: the chip's test controller sits beside the west edge.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
