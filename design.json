@@ -21,14 +21,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.8125, "target_ns": 7.8125},
-    {"port": "axi_clk", "period_ns": 15.625, "target_ns": 15.625}
+    {
+      "port": "clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 15.625,
+      "target_ns": 15.625
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wfl_tb",
-    "files": ["model/wfl_model.sv", "tb/wfl_bench.sv", "tb/wfl_tb.sv"],
+    "files": [
+      "model/wfl_model.sv",
+      "tb/wfl_bench.sv",
+      "tb/wfl_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,9 +71,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/wfl_model.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "wfl_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/wfl_top/config.tcl", "sdc": ["constraints/wfl_top.func.sdc"]},
-  "goal": {"figure": "bench_records_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/wfl_top/config.tcl",
+    "sdc": [
+      "constraints/wfl_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

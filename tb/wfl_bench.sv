@@ -1,0 +1,1715 @@
+`timescale 1ns/1ps
+
+interface wfl_pins;
+  logic        clk = 1'b0;
+  logic        axi_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        axi_rst_n = 1'b1;
+  logic        in_valid = 1'b0;
+  logic [95:0] in_data = '0;
+  logic        in_ready;
+  logic        hf_valid;
+  logic [63:0] hf_data;
+  logic        hf_ready = 1'b0;
+  logic        hl_valid;
+  logic [63:0] hl_data;
+  logic        hl_ready = 1'b0;
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic  [3:0] s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic  [1:0] s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic  [1:0] s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+  event        cycle_done;
+endinterface
+
+package wfl_bench;
+  import wfl_model::*;
+
+  localparam int QUEUE_HOLD = 514;          // results a stalled queue holds, its read pipeline and output stage included
+  localparam int CLEAR_CYCLES = 512;
+  localparam int POLL_LIMIT = 40000;
+
+  class testbench;
+    virtual wfl_pins pins;
+
+    // BENCH STATE
+    real         period_ns = 7.8125;
+    string       test_name = "workload";
+    int          seed = 1;
+    longint      cycle = 0;
+    longint      cycle_budget = 200000;
+    int          errors = 0;
+    bit          armed = 1'b0;
+    bit          finished = 1'b0;
+    wfl_reference model;
+
+    bit          want_rst_n = 1'b1;
+    bit          want_axi_rst_n = 1'b1;
+    longint      core_release_cycle = -100000;
+    longint      axi_release_cycle = -100000;
+
+    // Records to offer, an entry with gap set is one idle cycle.
+    typedef struct {
+      bit          gap;
+      logic [95:0] data;
+    } offer_t;
+    offer_t      offers[$];
+    bit          holding = 1'b0;
+    longint      accepted = 0;
+
+    // A command is accepted; its records are held until the sweep is known to have cut the ingress.
+    bit          cut_pending = 1'b0;
+    logic [95:0] limbo[$];
+    int          ready_low_run = 0;
+    bit          overflow_exact = 1'b1;
+
+    // Result ports
+    int          ready_mode[2] = '{0, 0};     // 0 always, 1 never, 2 random runs
+    int          ready_percent[2] = '{100, 100};
+    int          ready_longest[2] = '{1, 1};
+    int          ready_run[2] = '{0, 0};
+    bit          ready_level[2] = '{1'b1, 1'b1};
+    longint      results_taken[2] = '{0, 0};
+    bit          last_valid[2] = '{1'b0, 1'b0};
+    logic [63:0] last_data[2];
+    bit          last_taken[2] = '{1'b1, 1'b1};
+
+    // AXI master
+    typedef struct {
+      logic [11:0] address;
+      logic [31:0] data;
+      logic  [3:0] strobe;
+      int          lead;                      // AXI cycles of address alone before the data
+      int          id;
+    } axi_request_t;
+    axi_request_t write_queue[$];
+    axi_request_t read_queue[$];
+    axi_request_t write_now;
+    axi_request_t read_now;
+    int          write_state = 0;             // 0 idle, 1 offered, 2 transferred, 3 response due
+    int          read_state = 0;
+    int          next_id = 1;
+    bit          access_done[int];
+    bit          access_aborted[int];
+    logic [31:0] access_data[int];
+    logic  [1:0] access_response[int];
+    logic [31:0] access_expect[int];
+    logic  [1:0] access_expect_response[int];
+    longint      access_cycle[int];
+    bit          hold_rready = 1'b0;
+    bit          waiting_bvalid = 1'b0;
+    bit          waiting_rvalid = 1'b0;
+    logic [31:0] waiting_rdata = '0;
+    logic  [1:0] waiting_bresp = '0;
+
+    // RANDOM NUMBERS
+    longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+    function int unsigned random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[31:0] ^ random_state[63:32];
+    endfunction
+
+    function int unsigned random_below(int unsigned limit);
+      return (limit == 0) ? 0 : random32() % limit;
+    endfunction
+
+    function logic [63:0] random64();
+      logic [31:0] high;
+      high = random32();
+      return {high, random32()};
+    endfunction
+
+    function logic [25:0] random_burst();
+      return random32() & 32'h03FF_FFFF;
+    endfunction
+
+    // REPORTS
+    function void fail(string why);
+      errors++;
+      if (errors <= 25) begin
+        $display("BENCH FAIL %s [test %s, cycle %0d, %0.3f ns]", why, test_name, cycle, $realtime);
+        $error("%s", why);
+      end
+    endfunction
+
+    function void expect_equal(string what, logic [31:0] actual, logic [31:0] expected);
+      if (actual !== expected) fail($sformatf("%s is 0x%08h, expected 0x%08h", what, actual, expected));
+    endfunction
+
+    // CYCLE
+    // Every input changes a quarter period before the rising edge that samples it; outputs are read at that point.
+    task run_cycles();
+      forever begin
+        @(negedge pins.clk);
+        apply_resets();
+        #(period_ns / 4.0);
+        cycle++;
+        if (cycle > cycle_budget) begin
+          fail($sformatf("watchdog: cycle budget of %0d cycles used up", cycle_budget));
+          finish_run();
+        end
+        check_pins();
+        drive_results();
+        drive_records();
+        if (pins.axi_clk == 1'b0) axi_step();
+        watch_command();
+        ->pins.cycle_done;
+      end
+    endtask
+
+    task tick();
+      @(pins.cycle_done);
+    endtask
+
+    task ticks(int count);
+      repeat (count) @(pins.cycle_done);
+    endtask
+
+    function void apply_resets();
+      if (want_rst_n != pins.rst_n) begin
+        pins.rst_n = want_rst_n;
+        if (!pins.rst_n) begin
+          model.core_reset();
+          cut_pending = 0;
+          limbo.delete();
+        end else begin
+          core_release_cycle = cycle + 1;
+        end
+      end
+      if (want_axi_rst_n != pins.axi_rst_n) begin
+        pins.axi_rst_n = want_axi_rst_n;
+        if (!pins.axi_rst_n) begin
+          model.axi_reset();
+          axi_abort();
+        end else begin
+          axi_release_cycle = cycle + 1;
+        end
+      end
+    endfunction
+
+    // Pin rules that hold in every cycle once reset has acted.
+    function void check_pins();
+      if (!armed) return;
+      if ($isunknown({pins.in_ready, pins.hf_valid, pins.hl_valid}))
+        fail($sformatf("unknown handshake output: in_ready %b hf_valid %b hl_valid %b", pins.in_ready, pins.hf_valid, pins.hl_valid));
+      if ($isunknown({pins.s_axi_awready, pins.s_axi_wready, pins.s_axi_arready, pins.s_axi_bvalid, pins.s_axi_rvalid}))
+        fail("unknown AXI handshake output");
+      if (!pins.rst_n) begin
+        if (pins.in_ready !== 1'b0) fail("in_ready high during core reset");
+        if (pins.hf_valid !== 1'b0) fail("hf_valid high during core reset");
+        if (pins.hl_valid !== 1'b0) fail("hl_valid high during core reset");
+      end
+      if (!pins.rst_n || !pins.axi_rst_n) begin
+        if (pins.s_axi_awready !== 1'b0 || pins.s_axi_wready !== 1'b0 || pins.s_axi_arready !== 1'b0)
+          fail($sformatf("AXI channel ready during reset (rst_n %b axi_rst_n %b)", pins.rst_n, pins.axi_rst_n));
+      end
+      if (!pins.axi_rst_n) begin
+        if (pins.s_axi_bvalid !== 1'b0 || pins.s_axi_rvalid !== 1'b0) fail("AXI response valid during AXI reset");
+      end
+      if (pins.in_ready === 1'b1 && cycle - core_release_cycle < CLEAR_CYCLES)
+        fail($sformatf("in_ready high %0d cycles after core reset, before the clear can end", cycle - core_release_cycle));
+    endfunction
+
+    // RESULT PORTS
+    function bit choose_ready(int queue);
+      case (ready_mode[queue])
+        0: return 1'b1;
+        1: return 1'b0;
+        default: begin
+          if (ready_run[queue] <= 0) begin
+            ready_level[queue] = random_below(100) < ready_percent[queue];
+            ready_run[queue] = 1 + random_below(ready_longest[queue]);
+          end
+          ready_run[queue]--;
+          return ready_level[queue];
+        end
+      endcase
+    endfunction
+
+    function void drive_results();
+      bit valid;
+      logic [63:0] data;
+      string why;
+      for (int queue = 0; queue < 2; queue++) begin
+        valid = (queue == 0) ? pins.hf_valid : pins.hl_valid;
+        data = (queue == 0) ? pins.hf_data : pins.hl_data;
+        if (queue == 0) pins.hf_ready = choose_ready(0);
+        else pins.hl_ready = choose_ready(1);
+        if (!armed || !pins.rst_n) begin
+          last_valid[queue] = 0;
+          continue;
+        end
+        if (last_valid[queue] && !last_taken[queue]) begin
+          if (valid !== 1'b1) fail($sformatf("%s_valid dropped before its result was taken", queue ? "hl" : "hf"));
+          else if (data !== last_data[queue]) fail($sformatf("%s_data changed while waiting", queue ? "hl" : "hf"));
+        end
+        if (valid === 1'b1 && !cut_pending && model.outstanding(queue) == 0)
+          fail($sformatf("%s_valid high with no result due: %s", queue ? "hl" : "hf", result_text(data)));
+        last_valid[queue] = (valid === 1'b1);
+        last_data[queue] = data;
+        last_taken[queue] = (valid === 1'b1) && (queue == 0 ? pins.hf_ready : pins.hl_ready);
+        if (last_taken[queue]) begin
+          if (cut_pending) cut();
+          why = model.take_result(queue, data);
+          results_taken[queue]++;
+          if (why != "") fail($sformatf("%s: %s", queue ? "hl" : "hf", why));
+        end
+      end
+    endfunction
+
+    // INGRESS
+    function void drive_records();
+      offer_t next;
+      if (!holding) begin
+        pins.in_valid = 1'b0;
+        pins.in_data = '0;
+        if (offers.size() > 0) begin
+          next = offers.pop_front();
+          if (!next.gap) begin
+            pins.in_valid = 1'b1;
+            pins.in_data = next.data;
+            holding = 1'b1;
+          end
+        end
+      end
+      if (holding && pins.in_ready === 1'b1 && armed) begin
+        holding = 1'b0;
+        accepted++;
+        if (!pins.rst_n) fail("record accepted during core reset");
+        if (model.sweep_active && !cut_pending && (model.outstanding(0) > QUEUE_HOLD || model.outstanding(1) > QUEUE_HOLD))
+          fail("record accepted while the sweep still has results outside the queues");
+        if (cut_pending) limbo.push_back(pins.in_data);
+        else model.record(pins.in_data);
+      end
+    endfunction
+
+    function void offer(logic [95:0] data);
+      offer_t entry;
+      entry.gap = 0;
+      entry.data = data;
+      offers.push_back(entry);
+    endfunction
+
+    function void offer_gap(int count);
+      offer_t entry;
+      entry.gap = 1;
+      entry.data = '0;
+      repeat (count) offers.push_back(entry);
+    endfunction
+
+    // SWEEP BOUNDARY
+    // Records taken after the command write belong to its set if they came before the ingress stopped. The sweep
+    // holds in_ready low for more than 1,024 cycles, and no result leaves before the drain, so either event shows
+    // that the ingress has stopped.
+    function void cut();
+      foreach (limbo[i]) model.record(limbo[i]);
+      limbo.delete();
+      model.sweep();
+      cut_pending = 0;
+    endfunction
+
+    function void watch_command();
+      if (!cut_pending) return;
+      if (pins.in_ready !== 1'b1) ready_low_run++;
+      else ready_low_run = 0;
+      if (ready_low_run >= 1000) cut();
+    endfunction
+
+    function void command_accepted();
+      cut_pending = 1;
+      limbo.delete();
+      ready_low_run = 0;
+    endfunction
+
+    // AXI MASTER
+    function void axi_abort();
+      if (write_state != 0) begin
+        access_done[write_now.id] = 1;
+        access_aborted[write_now.id] = 1;
+      end
+      if (read_state != 0) begin
+        access_done[read_now.id] = 1;
+        access_aborted[read_now.id] = 1;
+      end
+      foreach (write_queue[i]) begin
+        access_done[write_queue[i].id] = 1;
+        access_aborted[write_queue[i].id] = 1;
+      end
+      foreach (read_queue[i]) begin
+        access_done[read_queue[i].id] = 1;
+        access_aborted[read_queue[i].id] = 1;
+      end
+      write_queue.delete();
+      read_queue.delete();
+      write_state = 0;
+      read_state = 0;
+      pins.s_axi_awvalid = 0;
+      pins.s_axi_wvalid = 0;
+      pins.s_axi_arvalid = 0;
+      pins.s_axi_bready = 0;
+      pins.s_axi_rready = 0;
+      waiting_bvalid = 0;
+      waiting_rvalid = 0;
+    endfunction
+
+    // One step for each axi_clk rising edge; the outputs read here are those that edge samples.
+    function void axi_step();
+      bit accepted_command;
+      logic [1:0] response;
+      if (!pins.axi_rst_n) return;
+      if (armed) begin
+        if (pins.s_axi_awready !== pins.s_axi_wready) fail($sformatf("awready %b and wready %b differ", pins.s_axi_awready, pins.s_axi_wready));
+        if (waiting_bvalid && pins.s_axi_bvalid !== 1'b1) fail("bvalid dropped before the response was taken");
+        if (waiting_bvalid && pins.s_axi_bresp !== waiting_bresp) fail("bresp changed while waiting");
+        if (waiting_rvalid && pins.s_axi_rvalid !== 1'b1) fail("rvalid dropped before the response was taken");
+        if (waiting_rvalid && pins.s_axi_rdata !== waiting_rdata) fail("rdata changed while waiting");
+        if (pins.s_axi_bvalid === 1'b1 && write_state < 2) fail("bvalid with no write response due");
+        if (pins.s_axi_rvalid === 1'b1 && read_state < 2) fail("rvalid with no read response due");
+      end
+
+      // Read channel first, so a read at the edge of a write returns the old value.
+      if (read_state == 2) begin
+        pins.s_axi_arvalid = 1'b0;
+        read_state = 3;
+        if (pins.s_axi_rvalid !== 1'b1) fail($sformatf("rvalid not one cycle after the read of 0x%03h", read_now.address));
+      end
+      if (read_state == 0 && read_queue.size() > 0) begin
+        read_now = read_queue.pop_front();
+        pins.s_axi_araddr = read_now.address;
+        pins.s_axi_arvalid = 1'b1;
+        read_state = 1;
+      end
+      if (read_state == 1 && pins.s_axi_arready === 1'b1) begin
+        access_cycle[read_now.id] = cycle;
+        access_expect[read_now.id] = model.read_value(read_now.address);
+        access_expect_response[read_now.id] = mapped(read_now.address) ? RESP_OKAY : RESP_SLVERR;
+        read_state = 2;
+      end
+      pins.s_axi_rready = (read_state >= 2) && !hold_rready;
+      if (read_state == 3 && pins.s_axi_rvalid === 1'b1 && pins.s_axi_rready) begin
+        access_data[read_now.id] = pins.s_axi_rdata;
+        access_response[read_now.id] = pins.s_axi_rresp;
+        access_done[read_now.id] = 1;
+        read_state = 0;
+        if (pins.s_axi_rresp !== access_expect_response[read_now.id])
+          fail($sformatf("read of 0x%03h answered %b, expected %b", read_now.address, pins.s_axi_rresp, access_expect_response[read_now.id]));
+        if (!mapped(read_now.address) && pins.s_axi_rdata !== 32'h0)
+          fail($sformatf("read of unmapped 0x%03h returned 0x%08h", read_now.address, pins.s_axi_rdata));
+      end
+
+      // Write channel
+      if (write_state == 2) begin
+        pins.s_axi_awvalid = 1'b0;
+        pins.s_axi_wvalid = 1'b0;
+        write_state = 3;
+        if (pins.s_axi_bvalid !== 1'b1) fail($sformatf("bvalid not one cycle after the write of 0x%03h", write_now.address));
+      end
+      if (write_state == 0 && write_queue.size() > 0) begin
+        write_now = write_queue.pop_front();
+        pins.s_axi_awaddr = write_now.address;
+        pins.s_axi_wdata = write_now.data;
+        pins.s_axi_wstrb = write_now.strobe;
+        pins.s_axi_awvalid = 1'b1;
+        pins.s_axi_wvalid = (write_now.lead == 0);
+        write_state = 1;
+      end else if (write_state == 1 && !pins.s_axi_wvalid) begin
+        if (pins.s_axi_awready === 1'b1) fail("awready high before wvalid");
+        write_now.lead--;
+        pins.s_axi_wvalid = (write_now.lead <= 0);
+      end
+      if (write_state == 1 && pins.s_axi_wvalid && pins.s_axi_awready === 1'b1 && pins.s_axi_wready === 1'b1) begin
+        access_cycle[write_now.id] = cycle;
+        accepted_command = model.axi_write(write_now.address, write_now.data, write_now.strobe, response);
+        access_expect_response[write_now.id] = response;
+        if (accepted_command) command_accepted();
+        write_state = 2;
+      end
+      pins.s_axi_bready = (write_state >= 2);
+      if (write_state == 3 && pins.s_axi_bvalid === 1'b1 && pins.s_axi_bready) begin
+        access_response[write_now.id] = pins.s_axi_bresp;
+        access_done[write_now.id] = 1;
+        write_state = 0;
+        if (pins.s_axi_bresp !== access_expect_response[write_now.id])
+          fail($sformatf("write of 0x%03h answered %b, expected %b", write_now.address, pins.s_axi_bresp, access_expect_response[write_now.id]));
+      end
+
+      waiting_bvalid = (pins.s_axi_bvalid === 1'b1) && !pins.s_axi_bready;
+      waiting_bresp = pins.s_axi_bresp;
+      waiting_rvalid = (pins.s_axi_rvalid === 1'b1) && !pins.s_axi_rready;
+      waiting_rdata = pins.s_axi_rdata;
+    endfunction
+
+    function int start_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF, int lead = 0);
+      axi_request_t request;
+      request.address = address;
+      request.data = data;
+      request.strobe = strobe;
+      request.lead = lead;
+      request.id = next_id++;
+      access_done[request.id] = 0;
+      access_aborted[request.id] = 0;
+      write_queue.push_back(request);
+      return request.id;
+    endfunction
+
+    function int start_read(logic [11:0] address);
+      axi_request_t request;
+      request.address = address;
+      request.data = '0;
+      request.strobe = '0;
+      request.lead = 0;
+      request.id = next_id++;
+      access_done[request.id] = 0;
+      access_aborted[request.id] = 0;
+      read_queue.push_back(request);
+      return request.id;
+    endfunction
+
+    task wait_access(int id, int limit = 4000);
+      int waited;
+      waited = 0;
+      while (!access_done[id]) begin
+        tick();
+        if (++waited > limit) begin
+          fail($sformatf("AXI access %0d not answered after %0d cycles", id, limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    task write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+      int id;
+      id = start_write(address, data, strobe);
+      wait_access(id);
+    endtask
+
+    task read_register(logic [11:0] address, output logic [31:0] data);
+      int id;
+      id = start_read(address);
+      wait_access(id);
+      data = access_data[id];
+    endtask
+
+    // Reads a register and compares it with the model, which must then be quiet.
+    task check_register(logic [11:0] address, string name);
+      logic [31:0] value;
+      read_register(address, value);
+      expect_equal(name, value, model.read_value(address));
+    endtask
+
+    task check_overflow_count(int part);
+      logic [31:0] value;
+      read_register(ADDR_OVERFLOW_COUNT + 12'(4 * part), value);
+      if (overflow_exact) expect_equal($sformatf("OVERFLOW_COUNT%0d", part), value, model.overflow_count[part]);
+      else if (value > model.overflow_count[part] || (model.overflow_count[part] > 0 && value == 0) || value > 16'hFFFF)
+        fail($sformatf("OVERFLOW_COUNT%0d is %0d, expected 1 to %0d", part, value, model.overflow_count[part]));
+    endtask
+
+    task check_status_registers();
+      logic [31:0] value;
+      check_register(ADDR_EVENTS, "EVENTS");
+      check_register(ADDR_PARITY_COUNT, "PARITY_COUNT");
+      for (int p = 0; p < PARTS; p++) check_overflow_count(p);
+      check_register(ADDR_SET_ID, "SET_ID");
+      read_register(ADDR_STATUS, value);
+      expect_equal("STATUS", value, 32'h0);
+      check_register(ADDR_HARD_MASK, "HARD_MASK");
+      check_register(ADDR_RET_MASK, "RET_MASK");
+      check_register(ADDR_DIST_MASK, "DIST_MASK");
+    endtask
+
+    task check_class_counts();
+      for (int index = 0; index < 64; index++)
+        check_register(ADDR_CLASS_COUNT + 12'(4 * index), $sformatf("CLASS_COUNT bank %0d class %0d", index / 4, index % 4));
+    endtask
+
+    task write_masks(logic [7:0] hard, logic [7:0] retention, logic [7:0] disturb);
+      write_register(ADDR_HARD_MASK, {24'h0, hard});
+      write_register(ADDR_RET_MASK, {24'h0, retention});
+      write_register(ADDR_DIST_MASK, {24'h0, disturb});
+    endtask
+
+    // FLOW HELPERS
+    task finish_run();
+      if (finished) return;
+      finished = 1;
+      $display("FIGURE cycles %0d", cycle);
+      $display("records accepted %0d, results %0d hard and %0d log, updates %0d, overflows %0d, sweeps %0d",
+               accepted, results_taken[0], results_taken[1], model.updates, model.overflows, model.sweeps_run);
+      if (errors == 0 && offers.size() == 0) $display("BENCH PASS");
+      else begin
+        if (offers.size() != 0) $display("BENCH FAIL %0d records never offered", offers.size());
+        $display("BENCH FAIL %0d checks failed in test %s", errors, test_name);
+      end
+      $finish;
+    endtask
+
+    // Both resets from power-up, released together.
+    task power_up();
+      #1;
+      want_rst_n = 0;
+      want_axi_rst_n = 0;
+      pins.rst_n = 0;
+      pins.axi_rst_n = 0;
+      model.core_reset();
+      model.axi_reset();
+      ticks(2);
+      armed = 1;
+      ticks(6);
+      want_rst_n = 1;
+      want_axi_rst_n = 1;
+    endtask
+
+    task start();
+      power_up();
+      wait_clear();
+    endtask
+
+    task wait_clear();
+      int waited;
+      waited = 0;
+      while (pins.in_ready !== 1'b1) begin
+        tick();
+        if (++waited > 3000) begin
+          fail("in_ready still low 3,000 cycles after reset");
+          finish_run();
+        end
+      end
+    endtask
+
+    task pulse_core_reset(int length);
+      want_rst_n = 0;
+      ticks(length);
+      want_rst_n = 1;
+    endtask
+
+    // Lets every offered record in and the partitions drain.
+    task settle(int quiet = 300);
+      int waited;
+      waited = 0;
+      while (offers.size() > 0 || holding) begin
+        tick();
+        if (++waited > 60000) begin
+          fail("records not taken for 60,000 cycles");
+          finish_run();
+        end
+      end
+      ticks(quiet);
+    endtask
+
+    task command(bit expect_accept = 1);
+      int id;
+      bit was_active;
+      was_active = model.sweep_active;
+      id = start_write(ADDR_CMD, 32'h1);
+      wait_access(id);
+      if (expect_accept && was_active) fail("bench issued a command during a sweep by mistake");
+    endtask
+
+    task wait_sweep_done(int limit = POLL_LIMIT);
+      logic [31:0] value;
+      longint begun;
+      begun = cycle;
+      forever begin
+        read_register(ADDR_EVENTS, value);
+        if (value[0] === 1'b1) break;
+        if (cycle - begun > limit) begin
+          fail($sformatf("EVENTS.SWEEP_DONE not set %0d cycles after the command", cycle - begun));
+          finish_run();
+        end
+      end
+      if (cut_pending) cut();
+      for (int q = 0; q < 2; q++)
+        if (model.outstanding(q) > QUEUE_HOLD)
+          fail($sformatf("SWEEP_DONE set while %0d %s results are not yet in the queue", model.outstanding(q), q ? "log" : "hard"));
+      model.sweep_finished();
+    endtask
+
+    task wait_results(int limit = 30000);
+      int waited;
+      waited = 0;
+      while (model.outstanding(0) + model.outstanding(1) > 0) begin
+        tick();
+        if (++waited > limit) begin
+          fail($sformatf("%0d hard and %0d log results still due after %0d cycles", model.outstanding(0),
+                         model.outstanding(1), limit));
+          for (int q = 0; q < 2; q++)
+            for (int p = 0; p < PARTS; p++)
+              if (model.expected[q][p].size() > 0)
+                $display("  next %s result of partition %0d: %s", q ? "log" : "hard", p, result_text(model.expected[q][p][0]));
+          finish_run();
+        end
+      end
+      ticks(8);
+    endtask
+
+    // Clears SWEEP_DONE, issues a command, waits for the sweep and checks counts and results.
+    task sweep(bit read_counts = 1);
+      if (model.event_sweep_done) write_register(ADDR_EVENTS, 32'h1);
+      command();
+      wait_sweep_done();
+      if (read_counts) check_class_counts();
+      wait_results();
+    endtask
+
+    // STIMULUS HELPERS
+    function logic [63:0] pick_positions(logic [63:0] allowed, int count);
+      logic [63:0] chosen;
+      int place, left;
+      chosen = '0;
+      left = count;
+      while (left > 0 && (allowed & ~chosen) != '0) begin
+        place = random_below(64);
+        if (allowed[place] && !chosen[place]) begin
+          chosen[place] = 1'b1;
+          left--;
+        end
+      end
+      return chosen;
+    endfunction
+
+    // Whether a record would add no third cell to any set of the plan.
+    function bit fits(wfl_reference plan, int part, logic [25:0] burst, logic [63:0] mask);
+      logic [31:0] key;
+      int lane, set;
+      for (int m = 0; m < 64; m++) begin
+        if (!mask[m]) continue;
+        key = cell_key(burst, m);
+        lane = key_lane(key);
+        set = key_index(key);
+        if (plan.way_valid[part][lane][set][0] && plan.way_tag[part][lane][set][0] == key_tag(key)) continue;
+        if (plan.way_valid[part][lane][set][1] && plan.way_tag[part][lane][set][1] == key_tag(key)) continue;
+        if (plan.occupancy(part, lane, set) >= 2) return 0;
+      end
+      return 1;
+    endfunction
+
+    function logic [63:0] fitting_positions(wfl_reference plan, int part, logic [25:0] burst);
+      logic [63:0] positions;
+      positions = '0;
+      for (int m = 0; m < 64; m++) positions[m] = fits(plan, part, burst, 64'h1 << m);
+      return positions;
+    endfunction
+
+    function logic [95:0] cell_record(int part, logic [31:0] key, logic [2:0] trial);
+      return make_record(2'(part), key[31:6], trial, 64'h1 << key[5:0]);
+    endfunction
+
+    // A tag whose cells at this set fall in the given lane.
+    function logic [22:0] tag_for(int set, int lane);
+      logic [22:0] tag;
+      logic [8:0] index;
+      index = 9'(set);
+      do tag = random32() & 23'h7FFFFF;
+      while ((tag_lane(tag) ^ index[0] ^ index[3]) != lane[0]);
+      return tag;
+    endfunction
+
+    // Trials for a class pattern: hard, retention from a random interval, disturb or random.
+    function logic [7:0] trial_pattern(int style);
+      case (style)
+        0: return 8'hFF;
+        1: return 8'h3E & ~((8'h1 << (1 + random_below(5))) - 8'h1);
+        2: return {2'(1 + random_below(3)), 6'h00};
+        default: return 8'(random32() | 1);
+      endcase
+    endfunction
+
+    function logic [2:0] trial_from(logic [7:0] pattern, int pass);
+      int ones, seen;
+      ones = 0;
+      for (int t = 0; t < 8; t++) ones += int'(pattern[t]);
+      if (ones == 0) return 3'd0;
+      seen = 0;
+      for (int t = 0; t < 8; t++)
+        if (pattern[t]) begin
+          if (seen == pass % ones) return 3'(t);
+          seen++;
+        end
+      return 3'd0;
+    endfunction
+
+    // A burst of fail bits spread evenly over the lanes, four in each.
+    function logic [63:0] even_mask(logic [25:0] burst);
+      logic [63:0] first;
+      first = pick_positions(lane_positions(burst, 0), 4);
+      return first | pick_positions(lane_positions(burst, 1), 4);
+    endfunction
+
+    // FULL-LOAD TRAFFIC
+    // Per partition, 64 bursts of eight cells that fit the table, each failing in a trial pattern of its own.
+    logic [25:0] load_burst[PARTS][64];
+    logic [63:0] load_mask[PARTS][64];
+    logic  [7:0] load_pattern[PARTS][64];
+    int          load_next[PARTS];
+
+    function void plan_load();
+      wfl_reference plan;
+      logic [25:0] burst;
+      logic [63:0] mask;
+      plan = new();
+      for (int p = 0; p < PARTS; p++) begin
+        load_next[p] = 0;
+        for (int b = 0; b < 64; b++) begin
+          do begin
+            burst = random_burst();
+            mask = even_mask(burst);
+          end while (!fits(plan, p, burst, mask));
+          load_burst[p][b] = burst;
+          load_mask[p][b] = mask;
+          load_pattern[p][b] = trial_pattern(random_below(4));
+          plan.record(make_record(2'(p), burst, 3'd0, mask));
+        end
+      end
+    endfunction
+
+    // The next record of the rotation; no (burst, trial) repeats within 64 records of a partition.
+    function logic [95:0] load_record(int part);
+      int index, pass;
+      index = load_next[part] % 64;
+      pass = load_next[part] / 64;
+      load_next[part]++;
+      return make_record(2'(part), load_burst[part][index], trial_from(load_pattern[part][index], pass + index),
+                         load_mask[part][index]);
+    endfunction
+
+    task offer_load(int count);
+      for (int i = 0; i < count; i++) offer(load_record(i % 4));
+    endtask
+
+    // TESTS
+    task test_workload();
+      longint window_start, window_count;
+      real start_ns;
+      int warm, window;
+      warm = 400;
+      window = 2000;
+      cycle_budget = 12000;
+      start();
+      plan_load();
+      offer_load(warm + window + 16);
+      while (accepted < warm) tick();
+      window_start = accepted;
+      start_ns = $realtime + period_ns / 4.0;
+      ticks(window);
+      window_count = accepted - window_start;
+      $display("FIGURE full_start_ns %0.3f", start_ns);
+      $display("FIGURE full_end_ns %0.3f", start_ns + window * period_ns);
+      $display("FIGURE records_per_kcycle %0.1f", 1000.0 * window_count / window);
+      if (window_count != window) fail($sformatf("ingress took %0d records in %0d full-load cycles", window_count, window));
+      settle(200);
+      start_ns = $realtime + period_ns / 4.0;
+      ticks(window);
+      $display("FIGURE idle_start_ns %0.3f", start_ns);
+      $display("FIGURE idle_end_ns %0.3f", start_ns + window * period_ns);
+      check_status_registers();
+      sweep();
+      check_status_registers();
+    endtask
+
+    task test_resets();
+      int id, read_id;
+      longint first_accept;
+      logic [31:0] value;
+      cycle_budget = 26000;
+      start();
+
+      // Set 0 with events, under changed masks
+      write_masks(8'h01, 8'h0E, 8'hF0);
+      plan_load();
+      offer_load(200);
+      for (int i = 0; i < 3; i++) offer(make_record(2'(i), random_burst(), 3'd1, 64'h0F, 1));
+      hazard_overflow(1, 0);
+      settle();
+      sweep();
+      check_status_registers();
+
+      // Core reset alone, after one command, with a write response due and records offered
+      offer_load(300);
+      ticks(150);
+      id = start_write(ADDR_RET_MASK, 32'h1E);
+      while (write_state < 2) tick();
+      want_rst_n = 0;
+      ticks(7);
+      want_rst_n = 1;
+      read_id = start_read(ADDR_HARD_MASK);
+      wait_access(id);
+      if (access_aborted[id]) fail("write response lost in core reset");
+      wait_access(read_id);
+      expect_equal("HARD_MASK after core reset", access_data[read_id], 32'h01);
+      read_register(ADDR_STATUS, value);
+      if (cycle - core_release_cycle < CLEAR_CYCLES) expect_equal("STATUS during the clear", value, 32'h4);
+      wait_clear();
+      ticks(1500);
+      if (offers.size() > 0 || holding) settle();
+      ticks(200);
+      check_status_registers();
+      check_class_counts();
+
+      // Set 0 again, then an AXI reset alone after one command
+      offer_load(200);
+      settle();
+      sweep();
+      offer_load(400);
+      ticks(100);
+      hold_rready = 1;
+      read_id = start_read(ADDR_DIST_MASK);
+      while (read_state < 3 || pins.s_axi_rvalid !== 1'b1) tick();
+      first_accept = accepted;
+      want_axi_rst_n = 0;
+      ticks(8);
+      if (accepted == first_accept) fail("no record taken during the AXI reset");
+      hold_rready = 0;
+      if (!access_aborted[read_id]) fail("read not abandoned by the AXI reset");
+      want_axi_rst_n = 1;
+      read_id = start_read(ADDR_HARD_MASK);
+      wait_access(read_id);
+      if (access_cycle[read_id] - axi_release_cycle < 2) fail("AXI read taken in the first cycle after the AXI reset");
+      expect_equal("HARD_MASK after AXI reset", access_data[read_id], 32'h3F);
+      settle();
+      ticks(1500);
+      if (model.outstanding(0) + model.outstanding(1) != 0) fail("results due with no sweep");
+      check_status_registers();
+
+      // The tables kept their histories
+      sweep();
+      check_status_registers();
+
+      // AXI reset during a running sweep keeps the masks it copied
+      write_masks(8'h07, 8'h3C, 8'hC0);
+      offer_load(300);
+      settle();
+      ready_mode[0] = 1;
+      ready_mode[1] = 1;
+      write_register(ADDR_EVENTS, 32'h1);
+      command();
+      ticks(300);
+      want_axi_rst_n = 0;
+      ticks(6);
+      want_axi_rst_n = 1;
+      ticks(4);
+      ready_mode[0] = 0;
+      ready_mode[1] = 0;
+      wait_sweep_done();
+      check_class_counts();
+      wait_results();
+      check_status_registers();
+
+      // Core reset during a running sweep abandons it
+      offer_load(300);
+      settle();
+      ready_mode[0] = 1;
+      ready_mode[1] = 1;
+      write_register(ADDR_EVENTS, 32'h1);
+      command();
+      ticks(400);
+      pulse_core_reset(5);
+      ready_mode[0] = 0;
+      ready_mode[1] = 0;
+      wait_clear();
+      ticks(400);
+      check_status_registers();
+    endtask
+
+    // Cells at one set for the forwarding cases.
+    function logic [31:0] set_cell(int set, int lane);
+      return entry_key(tag_for(set, lane), 9'(set));
+    endfunction
+
+    // One update in the lane that the case does not use, or in another set of the same lane.
+    function void offer_fillers(int part, int lane, int count, ref bit used[512]);
+      int set;
+      logic [31:0] key;
+      for (int i = 0; i < count; i++) begin
+        do set = random_below(512);
+        while (used[set]);
+        used[set] = 1;
+        key = set_cell(set, (i % 2) ? lane : 1 - lane);
+        offer(cell_record(part, key, 3'(random_below(8))));
+      end
+    endfunction
+
+    function int fresh_set(ref bit used[512]);
+      int set;
+      do set = random_below(512);
+      while (used[set]);
+      used[set] = 1;
+      return set;
+    endfunction
+
+    // Two cells fill a set, then a third misses it.
+    function void hazard_overflow(int part, int lane);
+      bit used[512];
+      int set;
+      logic [31:0] a, b, c;
+      foreach (used[i]) used[i] = 0;
+      set = fresh_set(used);
+      a = set_cell(set, lane);
+      b = set_cell(set, lane);
+      c = set_cell(set, lane);
+      offer(cell_record(part, a, 3'd0));
+      offer(cell_record(part, b, 3'd0));
+      offer(cell_record(part, c, 3'd0));
+    endfunction
+
+    function void hazard_cases(int part, int lane);
+      bit used[512];
+      int set;
+      logic [31:0] a, b, c;
+      foreach (used[i]) used[i] = 0;
+      for (int distance = 1; distance <= 4; distance++) begin
+        // hit after hit
+        set = fresh_set(used);
+        a = set_cell(set, lane);
+        offer(cell_record(part, a, 3'd0));
+        offer_fillers(part, lane, distance - 1, used);
+        offer(cell_record(part, a, 3'd1));
+        // two misses
+        set = fresh_set(used);
+        a = set_cell(set, lane);
+        b = set_cell(set, lane);
+        offer(cell_record(part, a, 3'd2));
+        offer_fillers(part, lane, distance - 1, used);
+        offer(cell_record(part, b, 3'd3));
+        // a third miss to a full set, then hits behind the dropped update
+        set = fresh_set(used);
+        a = set_cell(set, lane);
+        b = set_cell(set, lane);
+        c = set_cell(set, lane);
+        offer(cell_record(part, a, 3'd0));
+        offer(cell_record(part, b, 3'd1));
+        offer_fillers(part, lane, distance - 1, used);
+        offer(cell_record(part, c, 3'd2));
+        offer(cell_record(part, a, 3'd4));
+        offer(cell_record(part, b, 3'd5));
+        offer(cell_record(part, c, 3'd6));
+        // miss then hit at this distance
+        set = fresh_set(used);
+        a = set_cell(set, lane);
+        b = set_cell(set, lane);
+        offer(cell_record(part, a, 3'd7));
+        offer(cell_record(part, b, 3'd6));
+        offer_fillers(part, lane, distance - 1, used);
+        offer(cell_record(part, b, 3'd5));
+        offer_fillers(part, lane, distance - 1, used);
+        offer(cell_record(part, a, 3'd3));
+      end
+      // a chain of hits, one per cycle
+      set = fresh_set(used);
+      a = set_cell(set, lane);
+      for (int t = 0; t < 8; t++) offer(cell_record(part, a, 3'(t)));
+      // two cells taking turns with a third that overflows
+      set = fresh_set(used);
+      a = set_cell(set, lane);
+      b = set_cell(set, lane);
+      c = set_cell(set, lane);
+      offer(cell_record(part, a, 3'd0));
+      offer(cell_record(part, b, 3'd1));
+      offer(cell_record(part, a, 3'd2));
+      offer(cell_record(part, b, 3'd3));
+      offer(cell_record(part, c, 3'd4));
+      offer(cell_record(part, a, 3'd5));
+      offer(cell_record(part, b, 3'd6));
+      offer(cell_record(part, c, 3'd7));
+      // a repeat that the filter removes, between two hits
+      set = fresh_set(used);
+      a = set_cell(set, lane);
+      b = set_cell(set, lane);
+      offer(cell_record(part, a, 3'd1));
+      offer(cell_record(part, b, 3'd1));
+      offer(cell_record(part, a, 3'd1));
+      offer(cell_record(part, b, 3'd2));
+      // hits three cycles apart, the distance where read and write share an edge
+      set = fresh_set(used);
+      a = set_cell(set, lane);
+      b = set_cell(set, lane);
+      for (int t = 0; t < 4; t++) begin
+        offer(cell_record(part, (t % 2) ? b : a, 3'(t)));
+        offer_fillers(part, lane, 2, used);
+      end
+      offer(cell_record(part, a, 3'd7));
+      offer(cell_record(part, b, 3'd7));
+    endfunction
+
+    // A tag for the set whose cell sits mid-record, so that lane bits can issue before and after it.
+    function logic [22:0] ordered_tag(int set, int lane);
+      logic [22:0] tag;
+      logic [8:0] place;
+      do begin
+        tag = tag_for(set, lane);
+        place = 9'(set) ^ tag_fold(tag);
+      end while (place[5:0] < 6'd16 || place[5:0] > 6'd47);
+      return tag;
+    endfunction
+
+    // A record of one tag whose lane bits issue in order, the k-th of them (from 1) at the given set. Its other
+    // bits go to sets that no case uses where it can.
+    function logic [95:0] ordered_record(int part, int lane, int set, logic [22:0] tag, logic [2:0] trial, int k,
+                                         int after, ref bit used[512]);
+      logic [8:0] place;
+      logic [25:0] burst;
+      logic [63:0] in_lane, mask;
+      int below, above, index;
+      place = 9'(set) ^ tag_fold(tag);
+      burst = {tag, place[8:6]};
+      in_lane = lane_positions(burst, lane);
+      mask = 64'h1 << place[5:0];
+      below = 0;
+      above = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int m = int'(place[5:0]) - 1; m >= 0 && below < k - 1; m--) begin
+          index = key_index(cell_key(burst, m));
+          if (in_lane[m] && !mask[m] && (pass == 1 || !used[index])) begin
+            mask[m] = 1'b1;
+            used[index] = 1;
+            below++;
+          end
+        end
+        for (int m = int'(place[5:0]) + 1; m < 64 && above < after; m++) begin
+          index = key_index(cell_key(burst, m));
+          if (in_lane[m] && !mask[m] && (pass == 1 || !used[index])) begin
+            mask[m] = 1'b1;
+            used[index] = 1;
+            above++;
+          end
+        end
+      end
+      if (below != k - 1 || above != after) fail("ordered record short of lane bits");
+      return make_record(2'(part), burst, trial, mask);
+    endfunction
+
+    // Updates to one set at lane distances 1 to 4, with the expander kept busy by the records' other bits.
+    function void ordered_cases(int part, int lane);
+      bit used[512];
+      int set;
+      logic [22:0] a, b, c;
+      foreach (used[i]) used[i] = 0;
+      for (int distance = 1; distance <= 4; distance++) begin
+        // hit after hit
+        set = fresh_set(used);
+        a = ordered_tag(set, lane);
+        offer(ordered_record(part, lane, set, a, 3'd0, 3, 0, used));
+        offer(ordered_record(part, lane, set, a, 3'd1, distance, 1, used));
+        // two misses
+        set = fresh_set(used);
+        a = ordered_tag(set, lane);
+        b = ordered_tag(set, lane);
+        offer(ordered_record(part, lane, set, a, 3'd2, 3, 0, used));
+        offer(ordered_record(part, lane, set, b, 3'd3, distance, 0, used));
+        // a third miss, then a hit behind the dropped update
+        c = ordered_tag(set, lane);
+        offer(ordered_record(part, lane, set, c, 3'd4, distance, 0, used));
+        offer(ordered_record(part, lane, set, b, 3'd5, distance, 2, used));
+        offer(ordered_record(part, lane, set, a, 3'd6, distance, 0, used));
+        // a miss, then hits on both ways
+        set = fresh_set(used);
+        a = ordered_tag(set, lane);
+        b = ordered_tag(set, lane);
+        offer(ordered_record(part, lane, set, a, 3'd7, 4, 0, used));
+        offer(ordered_record(part, lane, set, b, 3'd0, distance, 0, used));
+        offer(ordered_record(part, lane, set, a, 3'd1, distance, 0, used));
+        offer(ordered_record(part, lane, set, b, 3'd2, distance, 0, used));
+      end
+    endfunction
+
+    task test_hazards();
+      cycle_budget = 12000;
+      start();
+      hazard_cases(0, 0);
+      hazard_cases(0, 1);
+      hazard_cases(3, 0);
+      offer_gap(30);
+      hazard_cases(2, 1);
+      offer_gap(30);
+      ordered_cases(1, 0);
+      ordered_cases(1, 1);
+      ordered_cases(2, 0);
+      settle();
+      check_status_registers();
+      sweep();
+      check_status_registers();
+    endtask
+
+    task test_lane_fill();
+      logic [22:0] tags[4];
+      logic [22:0] tag;
+      logic [25:0] burst;
+      int part;
+      logic [95:0] repeats[$];
+      logic [2:0] trial;
+      cycle_budget = 12000;
+      part = 1;
+      start();
+      // Two tags of each lane parity give two cells in every set of lane 0.
+      for (int i = 0; i < 4; i++) begin
+        do tag = random32() & 23'h7FFFFF;
+        while (tag_lane(tag) != i[1] || (i % 2 == 1 && tag == tags[i - 1]));
+        tags[i] = tag;
+      end
+      for (int i = 0; i < 4; i++)
+        for (int column = 0; column < 8; column++) begin
+          burst = {tags[i], 3'(column)};
+          offer(make_record(2'(part), burst, 3'(random_below(8)), lane_positions(burst, 0)));
+          if (random_below(4) == 0) begin
+            trial = random_below(8);
+            repeats.push_back(make_record(2'(part), burst, trial, lane_positions(burst, 0)));
+          end
+        end
+      foreach (repeats[i]) offer(repeats[i]);
+      settle(200);
+      for (int p = 0; p < PARTS; p++)
+        for (int s = 0; s < SETS; s++)
+          if (model.occupancy(p, 0, s) != (p == part ? 2 : 0) || model.occupancy(p, 1, s) != 0)
+            fail($sformatf("fill plan wrong at partition %0d set %0d", p, s));
+      check_status_registers();
+      // One more cell to a full set
+      do tag = random32() & 23'h7FFFFF;
+      while (tag == tags[0] || tag == tags[1] || tag == tags[2] || tag == tags[3]);
+      burst = {tag, 3'(random_below(8))};
+      offer(make_record(2'(part), burst, 3'd5, pick_positions(lane_positions(burst, 0), 1)));
+      settle();
+      if (model.overflow_count[part] != 1) fail("fill plan did not give one overflow");
+      check_overflow_count(part);
+      check_register(ADDR_EVENTS, "EVENTS");
+      check_status_registers();
+      sweep();
+      check_status_registers();
+    endtask
+
+    task test_two_sets();
+      logic [95:0] records[$];
+      logic [25:0] burst;
+      logic [63:0] mask;
+      logic [7:0] pattern;
+      cycle_budget = 12000;
+      start();
+      // Per partition 15 records, fewer than the filter's entries
+      for (int p = 0; p < PARTS; p++)
+        for (int style = 0; style < 4; style++) begin
+          burst = random_burst();
+          mask = pick_positions(64'hFFFF_FFFF_FFFF_FFFF, 1 + random_below(6));
+          case (style)
+            0: pattern = 8'hFF;
+            1: pattern = 8'h38;
+            2: pattern = 8'hC0;
+            default: pattern = 8'h14;
+          endcase
+          for (int t = 0; t < 8; t++)
+            if (pattern[t]) records.push_back(make_record(2'(p), burst, 3'(t), mask));
+        end
+      for (int i = records.size() - 1; i > 0; i--) begin
+        int other;
+        logic [95:0] swap;
+        other = random_below(i + 1);
+        swap = records[i];
+        records[i] = records[other];
+        records[other] = swap;
+      end
+      foreach (records[i]) offer(records[i]);
+      settle();
+      sweep();
+      check_status_registers();
+      foreach (records[i]) offer(records[i]);
+      settle();
+      sweep();
+      check_status_registers();
+    endtask
+
+    task test_sweep_cmd();
+      int id;
+      longint sent;
+      logic [31:0] value;
+      cycle_budget = 16000;
+      start();
+      plan_load();
+
+      // Command under full load, and a second one during the sweep
+      offer_load(1600);
+      while (accepted < 500) tick();
+      id = start_write(ADDR_CMD, 32'h1);
+      while (write_state < 2) tick();
+      sent = cycle;
+      while (pins.in_ready === 1'b1) begin
+        tick();
+        if (cycle - sent > 12) begin
+          fail("in_ready still high 12 cycles after the command");
+          break;
+        end
+      end
+      wait_access(id);
+      ready_mode[1] = 2;
+      ready_percent[1] = 50;
+      ready_longest[1] = 20;
+      while (results_taken[0] + results_taken[1] < 100) tick();
+      command(0);
+      wait_sweep_done();
+      check_class_counts();
+      ready_mode[1] = 0;
+      wait_results();
+      check_status_registers();
+      write_register(ADDR_EVENTS, 32'h3);
+      ticks(1500);
+      check_status_registers();
+      settle();
+
+      // New masks written while the drain still runs
+      write_masks(8'h03, 8'h38, 8'h40);
+      for (int i = 0; i < 6; i++) offer(make_record(2'd2, random_burst(), 3'(i), 64'hFFFF_FFFF_FFFF_FFFF));
+      while (offers.size() > 3) tick();
+      command();
+      write_masks(8'h81, 8'h06, 8'hE0);
+      read_register(ADDR_STATUS, value);
+      if (value[1:0] == 2'b00) fail($sformatf("STATUS 0x%08h shows no sweep right after the command", value));
+      wait_sweep_done();
+      check_class_counts();
+      wait_results();
+      check_status_registers();
+
+      // The next command takes the new masks
+      offer_load(400);
+      settle();
+      sweep();
+      check_status_registers();
+    endtask
+
+    task test_isolated();
+      logic [25:0] burst;
+      cycle_budget = 14000;
+      power_up();
+      ticks(20);
+      command();
+      wait_sweep_done();
+      wait_results();
+      check_status_registers();
+      ticks(400);
+      burst = random_burst();
+      offer(make_record(2'd2, burst, 3'd3, even_mask(burst)));
+      ticks(400);
+      check_status_registers();
+      sweep();
+      ticks(400);
+      sweep();
+      for (int p = 0; p < PARTS; p++) begin
+        ticks(300);
+        burst = random_burst();
+        offer(make_record(2'(p), burst, 3'(p + 2), even_mask(burst)));
+      end
+      ticks(400);
+      sweep();
+      ticks(400);
+      offer(make_record(2'd1, random_burst(), 3'd6, 64'h1));
+      ticks(1);
+      offer(make_record(2'd3, random_burst(), 3'd7, 64'h8000_0000_0000_0000));
+      ticks(400);
+      sweep();
+      check_status_registers();
+    endtask
+
+    // Records of tag other whose cells land in the sets of burst's masked cells, in the same lanes.
+    function logic [95:0] shadow_record(int part, logic [25:0] burst, logic [63:0] mask, logic [22:0] other,
+                                                  logic [2:0] trial);
+      logic [8:0] shift;
+      logic [63:0] moved;
+      shift = tag_fold(burst[25:3]) ^ tag_fold(other);
+      moved = '0;
+      for (int m = 0; m < 64; m++)
+        if (mask[m]) moved[6'(m) ^ shift[5:0]] = 1'b1;
+      return make_record(2'(part), {other, burst[2:0] ^ shift[8:6]}, trial, moved);
+    endfunction
+
+    function logic [22:0] same_lane_tag(logic [22:0] tag);
+      logic [22:0] other;
+      do other = random32() & 23'h7FFFFF;
+      while (other == tag || tag_lane(other) != tag_lane(tag));
+      return other;
+    endfunction
+
+    // Fills the sets of a burst's cells, then sends the burst so that every cell overflows.
+    function void overflow_burst(int part, int lane0, int lane1);
+      logic [25:0] burst;
+      logic [63:0] mask;
+      logic [22:0] first, second;
+      burst = random_burst();
+      mask = pick_positions(lane_positions(burst, 0), lane0);
+      mask |= pick_positions(lane_positions(burst, 1), lane1);
+      first = same_lane_tag(burst[25:3]);
+      do second = same_lane_tag(burst[25:3]);
+      while (second == first);
+      offer(shadow_record(part, burst, mask, first, 3'd0));
+      offer(shadow_record(part, burst, mask, second, 3'd1));
+      offer(make_record(2'(part), burst, 3'd2, mask));
+    endfunction
+
+    task test_status();
+      logic [25:0] burst;
+      logic [31:0] value;
+      cycle_budget = 14000;
+      start();
+      check_status_registers();
+
+      // Parity drops back to back, then cleared
+      for (int i = 0; i < 20; i++) begin
+        burst = random_burst();
+        offer(make_record(2'(i), burst, 3'(i), random64(), 1));
+      end
+      settle();
+      check_status_registers();
+      write_register(ADDR_EVENTS, 32'h4);
+      ticks(10);
+      check_status_registers();
+      for (int i = 0; i < 5; i++) begin
+        burst = random_burst();
+        offer(make_record(2'(i), burst, 3'd0, even_mask(burst), i % 2));
+      end
+      settle();
+      check_status_registers();
+
+      // Overflow bursts: 32 in one lane, 10 in both lanes at once
+      overflow_burst(0, 32, 0);
+      settle();
+      check_status_registers();
+      overflow_burst(2, 10, 10);
+      settle();
+      check_status_registers();
+      write_register(ADDR_EVENTS, 32'h10);
+      ticks(10);
+      check_status_registers();
+      write_register(ADDR_EVENTS, 32'h0);
+      ticks(10);
+      check_status_registers();
+
+      // Sweeps, one per command, each cleared
+      for (int i = 0; i < 3; i++) begin
+        burst = random_burst();
+        offer(make_record(2'(i), burst, 3'(i), even_mask(burst)));
+        settle();
+        sweep(i == 0);
+        check_status_registers();
+      end
+      write_register(ADDR_EVENTS, 32'hFF);
+      ticks(10);
+      check_status_registers();
+
+      // 64 overflows in 32 cycles: the count may fall short, the flag may not
+      overflow_exact = 0;
+      overflow_burst(3, 32, 32);
+      settle();
+      read_register(ADDR_OVERFLOW_COUNT + 12'hC, value);
+      if (value < 16) fail($sformatf("OVERFLOW_COUNT3 is %0d after 64 overflows", value));
+      check_status_registers();
+      sweep();
+      check_status_registers();
+    endtask
+
+    task test_queues();
+      wfl_reference plan;
+      logic [25:0] burst;
+      logic [63:0] mask;
+      logic [31:0] value;
+      cycle_budget = 30000;
+      start();
+      write_masks(8'h01, 8'h3E, 8'hC0);
+      plan = new();
+      // About 700 cells per partition, half of them hard
+      for (int round = 0; round < 12; round++)
+        for (int p = 0; p < PARTS; p++) begin
+          burst = random_burst();
+          mask = pick_positions(fitting_positions(plan, p, burst), 56 + random_below(9));
+          plan.record(make_record(2'(p), burst, 3'(round % 2), mask));
+          offer(make_record(2'(p), burst, 3'(round % 2), mask));
+          if (round % 3 == 0) offer(make_record(2'(p), burst, 3'd5, mask));
+        end
+      settle(200);
+      check_status_registers();
+
+      // Both queues full, every partition stalled
+      ready_mode[0] = 1;
+      ready_mode[1] = 1;
+      command();
+      for (int i = 0; i < 12; i++) begin
+        ticks(200);
+        read_register(ADDR_EVENTS, value);
+        if (value[0] !== 1'b0) fail("SWEEP_DONE set while results wait outside the full queues");
+        read_register(ADDR_STATUS, value);
+        if (value[1] !== 1'b1) fail($sformatf("STATUS 0x%08h not running while the queues are full", value));
+      end
+      if (pins.hf_valid !== 1'b1 || pins.hl_valid !== 1'b1) fail("full queues offer no result");
+
+      // Long random stalls on both ports
+      for (int q = 0; q < 2; q++) begin
+        ready_mode[q] = 2;
+        ready_percent[q] = 40;
+        ready_longest[q] = 150;
+      end
+      wait_sweep_done();
+      ready_mode[0] = 1;
+      ready_mode[1] = 1;
+      check_class_counts();
+      for (int q = 0; q < 2; q++) begin
+        ready_mode[q] = 2;
+        ready_percent[q] = 60;
+        ready_longest[q] = 40;
+      end
+      wait_results();
+      ready_mode[0] = 0;
+      ready_mode[1] = 0;
+      check_status_registers();
+
+      // One result more per queue than a stalled queue holds, so the last waits upstream
+      plan = new();
+      offer_exact(plan, 0, QUEUE_HOLD + 1);
+      offer_exact(plan, 1, QUEUE_HOLD + 1);
+      settle();
+      check_status_registers();
+      ready_mode[0] = 1;
+      ready_mode[1] = 1;
+      if (model.event_sweep_done) write_register(ADDR_EVENTS, 32'h1);
+      command();
+      for (int i = 0; i < 8; i++) begin
+        ticks(200);
+        read_register(ADDR_EVENTS, value);
+        if (value[0] !== 1'b0) fail("SWEEP_DONE set while one result per queue waits outside the full queue");
+      end
+      ready_mode[0] = 0;
+      ready_mode[1] = 0;
+      wait_sweep_done();
+      check_class_counts();
+      wait_results();
+      check_status_registers();
+    endtask
+
+    // Records that give exactly count cells of one class under HARD_MASK 0x01: trial 0 is hard, trial 1 is not.
+    function void offer_exact(wfl_reference plan, int queue, int count);
+      logic [25:0] burst;
+      logic [63:0] mask;
+      int part, left;
+      left = count;
+      while (left > 0) begin
+        part = random_below(4);
+        burst = random_burst();
+        mask = pick_positions(fitting_positions(plan, part, burst), left < 40 ? left : 40);
+        left -= count_ones(mask);
+        plan.record(make_record(2'(part), burst, 3'(queue), mask));
+        offer(make_record(2'(part), burst, 3'(queue), mask));
+      end
+    endfunction
+
+    task test_regs();
+      logic [31:0] value;
+      int read_id, write_id;
+      logic [11:0] unmapped[8] = '{12'h024, 12'h028, 12'h02C, 12'h040, 12'h0FC, 12'h200, 12'h804, 12'hFFC};
+      cycle_budget = 14000;
+      power_up();
+
+      // INIT_BUSY during the clear, and a command taken there
+      read_register(ADDR_STATUS, value);
+      expect_equal("STATUS during the clear", value, 32'h4);
+      read_register(ADDR_ID, value);
+      expect_equal("ID", value, ID_VALUE);
+      wait_clear();
+
+      // Reset values
+      check_register(ADDR_ID, "ID");
+      check_register(ADDR_CMD, "CMD");
+      check_status_registers();
+      check_class_counts();
+
+      // Masks, byte strobes and the ignored address bits
+      write_register(ADDR_HARD_MASK, 32'hFFFF_FF5A, 4'b0001);
+      check_register(ADDR_HARD_MASK, "HARD_MASK");
+      write_register(ADDR_HARD_MASK, 32'h0000_00A5, 4'b1110);
+      check_register(ADDR_HARD_MASK, "HARD_MASK with byte 0 off");
+      write_register(ADDR_RET_MASK | 12'h3, 32'h1C);
+      check_register(ADDR_RET_MASK | 12'h2, "RET_MASK by its high byte address");
+      write_register(ADDR_DIST_MASK, 32'h0000_1180, 4'b0011);
+      check_register(ADDR_DIST_MASK, "DIST_MASK");
+      check_register(ADDR_ID | 12'h1, "ID by an odd address");
+
+      // Read-only registers ignore writes
+      write_register(ADDR_ID, 32'h0);
+      write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+      write_register(ADDR_SET_ID, 32'h0001_2345);
+      write_register(ADDR_PARITY_COUNT, 32'h0000_FFFF);
+      write_register(ADDR_OVERFLOW_COUNT + 12'h4, 32'h0000_0077);
+      write_register(ADDR_CLASS_COUNT + 12'h20, 32'h0000_0011);
+      check_status_registers();
+      check_register(ADDR_ID, "ID after a write");
+      check_register(ADDR_CLASS_COUNT + 12'h20, "CLASS_COUNT after a write");
+
+      // Unmapped addresses
+      foreach (unmapped[i]) begin
+        write_register(unmapped[i], 32'hFFFF_FFFF);
+        check_register(unmapped[i], $sformatf("unmapped 0x%03h", unmapped[i]));
+      end
+
+      // CMD reads 0 and needs bit 0 on an enabled byte
+      write_register(ADDR_CMD, 32'hFFFF_FFFE);
+      write_register(ADDR_CMD, 32'h1, 4'b1110);
+      ticks(20);
+      check_register(ADDR_CMD, "CMD");
+      check_status_registers();
+
+      // Address before data
+      write_id = start_write(ADDR_HARD_MASK, 32'h33, 4'hF, 3);
+      wait_access(write_id);
+      check_register(ADDR_HARD_MASK, "HARD_MASK after a late data beat");
+
+      // A read and a write of one register at the same edge
+      for (int i = 0; i < 3; i++) begin
+        read_id = start_read(ADDR_RET_MASK);
+        write_id = start_write(ADDR_RET_MASK, 32'(8'h40 + i));
+        wait_access(read_id);
+        wait_access(write_id);
+        if (access_cycle[read_id] != access_cycle[write_id])
+          $display("note: read and write of one register transferred %0d cycles apart", access_cycle[read_id] - access_cycle[write_id]);
+        expect_equal("RET_MASK read at the edge of its write", access_data[read_id], access_expect[read_id]);
+        check_register(ADDR_RET_MASK, "RET_MASK");
+      end
+
+      // Odd parity records dropped and counted, good ones kept
+      for (int i = 0; i < 12; i++) begin
+        logic [25:0] burst;
+        burst = random_burst();
+        offer(make_record(2'(i), burst, 3'(i), even_mask(burst), (i % 3) != 0));
+      end
+      offer(make_record(2'd0, random_burst(), 3'd0, 64'h0));
+      offer(make_record(2'd1, random_burst(), 3'd0, 64'h0, 1));
+      settle();
+      check_status_registers();
+      write_masks(8'h3F, 8'h3E, 8'hC0);
+      sweep();
+      check_status_registers();
+      write_register(ADDR_EVENTS, 32'h0000_0004, 4'b1110);
+      ticks(10);
+      check_status_registers();
+      write_register(ADDR_EVENTS, 32'hFFFF_FFFF);
+      ticks(10);
+      check_status_registers();
+    endtask
+
+    task random_phase(int count, int density);
+      logic [25:0] pool[96];
+      logic [25:0] burst;
+      logic [63:0] mask;
+      logic [2:0] trial;
+      int part, lane;
+      for (int i = 0; i < 96; i++) pool[i] = random_burst();
+      for (int i = 0; i < count; i++) begin
+        part = random_below(4);
+        burst = pool[random_below(96)];
+        case (random_below(4))
+          0: mask = pick_positions(64'hFFFF_FFFF_FFFF_FFFF, 1 + random_below(density));
+          1: mask = even_mask(burst);
+          2: begin
+            mask = random64();
+            mask &= random64();
+            mask &= random64();
+          end
+          default: begin
+            lane = random_below(2);
+            mask = pick_positions(lane_positions(burst, lane), 1 + random_below(6));
+          end
+        endcase
+        if (random_below(40) == 0) mask = '0;
+        trial = random_below(8);
+        offer(make_record(2'(part), burst, trial, mask, random_below(50) == 0));
+        if (random_below(6) == 0) begin
+          trial = random_below(8);
+          offer(make_record(2'(part), burst, trial, mask));
+        end
+        if (random_below(10) == 0) offer_gap(1 + random_below(8));
+      end
+    endtask
+
+    task test_random();
+      logic [7:0] hard, retention, disturb;
+      cycle_budget = 24000;
+      start();
+      for (int round = 0; round < 2; round++) begin
+        hard = random_below(3) ? 8'(pick_positions(64'hFF, 1 + random_below(2))) : 8'h3F;
+        retention = random32();
+        disturb = random32();
+        write_masks(hard, retention, disturb);
+        for (int q = 0; q < 2; q++) begin
+          ready_mode[q] = 2;
+          ready_percent[q] = 30 + random_below(60);
+          ready_longest[q] = 1 + random_below(60);
+        end
+        random_phase(500, 24);
+        settle();
+        check_status_registers();
+        if (model.event_sweep_done) write_register(ADDR_EVENTS, 32'h1);
+        command();
+        hard = random32();
+        retention = random32();
+        disturb = random32();
+        write_masks(hard, retention, disturb);
+        wait_sweep_done();
+        check_class_counts();
+        wait_results();
+        check_status_registers();
+      end
+    endtask
+
+    // MAIN
+    function new(virtual wfl_pins pins);
+      this.pins = pins;
+      model = new();
+    endfunction
+
+    task run();
+      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.8125;
+      void'($value$plusargs("test=%s", test_name));
+      if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+      if (random_state == 0) random_state = 1;
+      for (int i = 0; i < 8; i++) void'(random32());
+      $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+      fork
+        run_cycles();
+        watchdog();
+      join_none
+      case (test_name)
+        "workload": test_workload();
+        "resets": test_resets();
+        "hazards": test_hazards();
+        "lane_fill": test_lane_fill();
+        "two_sets": test_two_sets();
+        "sweep_cmd": test_sweep_cmd();
+        "isolated": test_isolated();
+        "status": test_status();
+        "queues": test_queues();
+        "regs": test_regs();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (model.outstanding(0) + model.outstanding(1) != 0) fail("results still due at the end");
+      if (cut_pending) fail("a command was never swept");
+      ticks(4);
+      finish_run();
+    endtask
+
+    // Time limit, in case the cycle loop itself stops
+    task watchdog();
+      #(5.0e5);
+      fail("watchdog: 0.5 ms of simulated time");
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
