@@ -11,6 +11,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "wfl_part"
+lef = "build/wfl_part/views/wfl_part.lef"
+gds = "build/wfl_part/final/final.gds"
+lib = { slow = "build/wfl_part/views/wfl_part_slow.lib", typical = "build/wfl_part/views/wfl_part_typ.lib", fast = "build/wfl_part/views/wfl_part_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,93 @@
+# DESIGN
+set design_name wfl_top
+set build_dir build/wfl_top
+set thread_count 4
+set part_master wfl_part
+set partition_masters [list $part_master]
+
+# Inputs from the other flows. The environment may point at other copies of the
+# partition views.
+set netlist_file build/wfl_top/synth/synth.v
+set sdc_file constraints/wfl_top.func.sdc
+set part_view_dir build/wfl_part/views
+foreach {name variable} {WFL_TOP_NETLIST netlist_file WFL_TOP_SDC sdc_file WFL_PART_VIEWS part_view_dir} {
+  if {[info exists env($name)]} {
+    set $variable $env($name)
+  }
+}
+set part_lef $part_view_dir/$part_master.lef
+set part_lib(slow) $part_view_dir/${part_master}_slow.lib
+set part_lib(fast) $part_view_dir/${part_master}_fast.lib
+set block_lefs [list $part_lef]
+
+# FLOORPLAN
+# Die at 1.5:1; the derivation is in the integration notes. The width is whole
+# sites and the height whole tracks, and the cluster sits on whole sites and
+# rows, so every partition pin falls on a top track.
+set utilization_pct 64
+set four_orientations 0
+set die_width 3075.84
+set die_height 2050.44
+set track_pitch 0.42                ;# horizontal layers; vertical ones step by a site
+set core_margin_x 4.80
+set core_margin_y 3.78
+set channel_x 49.92                 ;# between the partition columns
+set channel_y 49.14                 ;# between the partition rows, 13 rows
+set west_strip 85.92                ;# ingress and the docks of u_part0 and u_part1
+set sram_gap 9.60                   ;# between neighbouring queue SRAMs
+set sram_halo 4.80                  ;# keep-out on every side of a queue SRAM
+set macro_halo_x 0.96               ;# least keep-out of every block, partitions too
+set macro_halo_y 0.96
+set macro_orientations {
+  {^u_part0$ R0}
+  {^u_part1$ MX}
+  {^u_part2$ MY}
+  {^u_part3$ R180}
+  {. MX}
+}
+
+# PINS
+set pin_sides {
+  {in_* west} {scan_* west} {test_mode west}
+  {hf_* east} {hl_* east}
+  {clk north} {rst_n north} {axi_* north} {s_axi_* north}
+}
+set pin_layers_x {Metal3 Metal5}    ;# west and east edges
+set pin_layers_y {Metal2 Metal4}    ;# north edge
+set pin_step_x 0.84
+set pin_step_y 0.96
+
+# POWER GRID
+set rail_width 0.44
+set sram_strap_width 2.0            ;# Metal5 over the queue SRAMs
+set sram_strap_pitch 20.0
+set top1_strap_width 4.0            ;# TopMetal1 over the top's own rows and SRAMs
+set top1_strap_pitch 50.0
+set top2_strap_width 10.0           ;# TopMetal2, the chip's straps
+set top2_strap_pitch 75.6
+set supply_pin_length 10.0          ;# strap ends on the west and east die edges
+
+# SCAN
+# Chains 0 to 15 run inside the partitions; the top stitches its own four.
+set scan_enable scan_en
+set scan_keep_plain {}
+set scan_chains {
+  {scan_in[16] scan_out[16] clk}
+  {scan_in[17] scan_out[17] clk}
+  {scan_in[18] scan_out[18] clk}
+  {scan_in[19] scan_out[19] axi_clk}
+}
+set scan_band 30.24                 ;# height of the bands that the chains run along
+
+# PLACEMENT
+set place_density 0.70
+set place_overflow 0.03             ;# cells left over partitions at the end of global placement
+set port_register_levels 3         ;# a port register, behind at most two cells
+set dock_density 0.60               ;# of the port registers in front of each partition
+set dock_margin 10.0                ;# beyond the partition's pins, each way
+set sync_box 30.24                  ;# side of the box that holds the core reset synchronizer
+set route_buffer_cell sg13g2_buf_8  ;# reset branches and the ends of long routes
+
+# ROUTING
+set min_routing_layer Metal1
+set max_routing_layer TopMetal1

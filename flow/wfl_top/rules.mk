@@ -1,0 +1,45 @@
+# TOP FLOW
+# One stage a script; each reads the database of the stage before and writes its own with a DEF.
+# The partition's abstract and timing views come from WFL_PART_VIEWS.
+WFL_PART_VIEWS ?= $(PART)/views
+TOP_THREADS := 4
+TOP_FLOW := flow/wfl_top/session.tcl flow/wfl_top/config.tcl flow/wfl_top/report.tcl
+TOP_VIEWS := $(addprefix $(WFL_PART_VIEWS)/wfl_part,.lef _slow.lib _fast.lib)
+TOP_ENV := WFL_PART_VIEWS=$(WFL_PART_VIEWS) THREADS=$(TOP_THREADS)
+
+# $(call top_stage,STAGE,PREVIOUS OUTPUT)
+define top_stage
+$(TOP)/$(1)/$(1).def: $(TOP)/$(1)/inputs.sha
+	@mkdir -p $(TOP)/$(1)
+	$(TOP_ENV) $$(PNR_CMD) flow/wfl_top/$(1).tcl 2>&1 | tee $(TOP)/$(1)/$(1).log
+
+$(call stamp,$(TOP)/$(1)/inputs.sha,$(2) $(TOP_FLOW) $(TOP_VIEWS) $(FLOW_COMMON) flow/wfl_top/$(1).tcl $(wildcard constraints/wfl_top.*.sdc),$(PNR_CMD))
+
+wfl_top-$(1): $(TOP)/$(1)/$(1).def
+.PHONY: wfl_top-$(1)
+endef
+
+$(eval $(call top_stage,floorplan,$(TOP)/synth/synth.v))
+$(eval $(call top_stage,pins,$(TOP)/floorplan/floorplan.def))
+$(eval $(call top_stage,pdn,$(TOP)/pins/pins.def))
+$(eval $(call top_stage,place,$(TOP)/pdn/pdn.def))
+
+wfl_top: wfl_top-place
+
+# CHECKS
+wfl_top-early: $(TOP)/place/place.def
+	signoff run signoff/wfl_top.toml --early $(TOP)/place/place.def
+
+wfl_top-check-floorplan: $(TOP)/place/place.def
+	CHECK_LEVEL=wfl_top $(TOP_ENV) $(STA_CMD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/place/check_floorplan.log
+
+# $(call top_image,STAGE)
+define top_image
+wfl_top-$(1)-image: $(TOP)/$(1)/$(1).def
+	WFL_STAGE=$(1) $(TOP_ENV) $$(VIEWER_CMD) flow/wfl_top/image.tcl
+.PHONY: wfl_top-$(1)-image
+endef
+
+$(foreach stage,floorplan pdn place,$(eval $(call top_image,$(stage))))
+
+.PHONY: wfl_top wfl_top-early wfl_top-check-floorplan
