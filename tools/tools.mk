@@ -17,6 +17,7 @@ VIEWER_CMD    = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 # SIMULATION
 SIM          := poppy
 SIM_CMD       = $(SIM) sim -nospecify
+SIM_THREADS   = --threads $(1) --build-threads $(1)
 
 # EQUIVALENCE
 EQUIV        := eqcheck
