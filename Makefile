@@ -76,8 +76,52 @@ $(eval $(call part_stage,floorplan,$(PART)/synth/synth.v))
 $(eval $(call part_stage,pins,$(PART)/floorplan/floorplan.def))
 $(eval $(call part_stage,pdn,$(PART)/pins/pins.def))
 $(eval $(call part_stage,place,$(PART)/pdn/pdn.def))
+$(eval $(call part_stage,cts,$(PART)/place/place.def))
+$(eval $(call part_stage,route,$(PART)/cts/cts.def))
+$(eval $(call part_stage,final,$(PART)/route/route.def))
 
-wfl_part: wfl_part-place
+# TIMING VIEWS
+# One session a corner, since a session with several corners gives every view the slow clock-to-output.
+PART_VIEW_CORNERS := slow typ fast
+
+# $(call part_view,CORNER)
+define part_view
+$(PART)/views/wfl_part_$(1).lib: $(PART)/views/$(1).sha
+	VIEW_CORNER=$(1) $$(PNR_CMD) flow/wfl_part/views.tcl 2>&1 | tee $(PART)/views/wfl_part_$(1).log
+
+$(call stamp,$(PART)/views/$(1).sha,$(PART)/final/final.def $(PART)/views/wfl_part.sdc $(FLOW_COMMON) flow/wfl_part/config.tcl flow/wfl_part/views.tcl,$(PNR_CMD))
+endef
+
+# The final stage writes the abstract and the views' constraints beside its database.
+$(PART)/views/wfl_part.lef $(PART)/views/wfl_part.sdc: $(PART)/final/final.def ;
+
+$(foreach corner,$(PART_VIEW_CORNERS),$(eval $(call part_view,$(corner))))
+
+wfl_part-views: $(foreach corner,$(PART_VIEW_CORNERS),$(PART)/views/wfl_part_$(corner).lib)
+
+# GDS
+# The kit's cell and SRAM layouts are merged into the routed DEF by KLayout.
+GDS_CMD = klayout -zz -r flow/common/gds.py
+PART_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+PART_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+$(PART)/final/final.gds: $(PART)/final/gds.sha
+	$(GDS_CMD) -rd design_def=$(PART)/final/final.def -rd output=$@ -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lef_files="$(PART_LEFS)" -rd cell_gds="$(PART_GDS_CELLS)" 2>&1 | tee $(PART)/final/gds.log
+
+$(eval $(call stamp,$(PART)/final/gds.sha,$(PART)/final/final.def flow/common/gds.py,$(GDS_CMD)))
+
+wfl_part-gds: $(PART)/final/final.gds
+
+wfl_part-final-image: $(PART)/final/final.def
+	IMAGE_LEVEL=wfl_part IMAGE_STAGE=final IMAGE_WIDTH=640 $(VIEWER_CMD) flow/common/image.tcl
+
+wfl_part: wfl_part-gds wfl_part-views
+
+.PHONY: wfl_part-views wfl_part-gds wfl_part-final-image
 
 # CHECKS
 # These serve every level; each level's flow gives build/LEVEL/place/place.def.
@@ -106,6 +150,7 @@ wfl_part: wfl_part-place
 # TOP FLOW
 -include flow/wfl_top/rules.mk
 -include ci.mk
+-include checks.mk
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -1,0 +1,91 @@
+# SCAN AND RESET CHECKS
+# Included by the Makefile, whose BUILD, PART, TOP, KIT_MODELS, PART_RTL and TOP_RTL they use.
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 2
+CHECK_SIM = CHECK_TIMEOUT=600 scripts/check_sim.sh
+CHECK_SIM_CMD = $(SIM_CMD) $(call SIM_THREADS,$(CHECK_THREADS))
+
+.PHONY: scan-netlists scan-shift scan-shift-fails xprop xprop-part xprop-top xprop-fails check-sim-threads
+
+# The thread limit comes from tools/tools.mk; without it a run could take every core.
+check-sim-threads:
+	@test -n "$(call SIM_THREADS,$(CHECK_THREADS))" || { echo "checks: tools/tools.mk defines no SIM_THREADS"; exit 1; }
+
+# NETLISTS
+# Written afresh on every run from the partition's routed DEF and the top's placed DEF, so that a
+# missing or stale database fails here and no old netlist is simulated. Chain 4*N+i of the top must
+# be chain i of u_partN and nothing else.
+SCAN := $(CHECKS)/scan
+SCAN_PART_DEF ?= $(PART)/final/final.def
+SCAN_TOP_DEF ?= $(TOP)/place/place.def
+SCAN_PART_LEF = $(or $(WFL_PART_VIEWS),$(PART)/views)/wfl_part.lef
+NETLIST_CMD = THREADS=$(CHECK_THREADS) $(STA_CMD) scripts/netlist_from_def.tcl
+
+scan-netlists:
+	@mkdir -p $(SCAN)
+	rm -f $(SCAN)/wfl_part.* $(SCAN)/wfl_top.*
+	NETLIST_DEF=$(SCAN_PART_DEF) NETLIST_OUT=$(SCAN)/wfl_part.v $(NETLIST_CMD) 2>&1 | tee $(SCAN)/wfl_part.log
+	NETLIST_DEF=$(SCAN_TOP_DEF) NETLIST_OUT=$(SCAN)/wfl_top.v NETLIST_BLOCK_LEFS=$(SCAN_PART_LEF) \
+	    NETLIST_BLOCK_CHAINS=$(SCAN)/wfl_part.chains $(NETLIST_CMD) 2>&1 | tee $(SCAN)/wfl_top.log
+	awk '{ count[$$1]++ } $$3 ~ /^u_part[0-9]+:[0-9]+$$/ { split(substr($$3, 7), index_of, ":"); part[$$1] = 4 * index_of[1] + index_of[2] } \
+	    END { for (c = 0; c < 20; c++) if (c < 16 ? count[c] != 1 || !(c in part) || part[c] != c : c in part) { print "FAIL chain " c " is not the partition chain it should be"; bad = 1 } \
+	    exit bad }' $(SCAN)/wfl_top.order
+
+# SCAN SHIFT
+# $(call scan_shift,PARTITION NETLIST,LOG)
+scan_shift = $(CHECK_SIM) $(2) "scan: PASS" $(CHECK_SIM_CMD) --top scan_tb $(KIT_MODELS) $(1) $(SCAN)/wfl_top.v \
+	tb/scan/scan_tb.sv +chains=$(SCAN)/wfl_top.chains
+
+scan-shift: check-sim-threads scan-netlists
+	$(call scan_shift,$(SCAN)/wfl_part.v,$(SCAN)/scan_shift.log)
+
+# The negative cases must fail on their own chains and nowhere else. Flop 400 of the partition's chain
+# 1 is cut out, which leaves top chains 1, 5, 9 and 13 one flop short. Then the partition's root clock
+# gate loses its test enable, so it follows clk_en as that register shifts, and chains 0 to 15 fail.
+# Last, the partition's DEF with chain 1 open after flop 400 must stop the netlist step.
+# $(call SCAN_FAILED,CHAINS,1 when each must be one flop short) LOG
+SCAN_FAILED = awk '$$1 ~ /^[0-9]+$$/ && NF == 5 { rows++; if ($$5 == "FAIL") { failed = failed " " $$1; if ($$3 != $$2 - 1) other = 1 } } \
+	END { print "failed chains:" failed; exit !(rows == 20 && failed == " $(1)" && !($(2) && other)) }'
+
+scan-shift-fails: check-sim-threads scan-netlists
+	@mkdir -p $(SCAN)/cut $(SCAN)/gate
+	python3 scripts/scan_break.py $(SCAN)/wfl_part.v $(SCAN)/cut/wfl_part.v cut $(SCAN)/wfl_part.order 1 400
+	! $(call scan_shift,$(SCAN)/cut/wfl_part.v,$(SCAN)/cut/scan_shift.log)
+	$(call SCAN_FAILED,1 5 9 13,1) $(SCAN)/cut/scan_shift.log
+	python3 scripts/scan_break.py $(SCAN)/wfl_part.v $(SCAN)/gate/wfl_part.v tie u_clock_gate.u_cell SCE "1'b0"
+	! $(call scan_shift,$(SCAN)/gate/wfl_part.v,$(SCAN)/gate/scan_shift.log)
+	$(call SCAN_FAILED,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,0) $(SCAN)/gate/scan_shift.log
+	@mkdir -p $(SCAN)/open
+	rm -f $(SCAN)/open/wfl_part.*
+	python3 scripts/scan_break.py $(SCAN_PART_DEF) $(SCAN)/open/wfl_part.def open $(SCAN)/wfl_part.order 1 400
+	! NETLIST_DEF=$(SCAN)/open/wfl_part.def NETLIST_OUT=$(SCAN)/open/wfl_part.v $(NETLIST_CMD) > $(SCAN)/open/wfl_part.log 2>&1
+	grep "^FAIL" $(SCAN)/open/wfl_part.log
+	grep -q "^FAIL chain 1: 0 chain loads after 400 flops" $(SCAN)/open/wfl_part.log
+	test ! -e $(SCAN)/open/wfl_part.v
+
+# RESET IN FOUR STATES
+XPROP := $(CHECKS)/xprop
+
+# $(call xprop,LEVEL,RTL,LOG)
+xprop = $(CHECK_SIM) $(3) "xprop: PASS" $(CHECK_SIM_CMD) --top xprop_$(1) $(2) $(KIT_MODELS) tb/xprop/xprop_$(1).sv
+
+xprop-part: check-sim-threads
+	$(call xprop,part,$(PART_RTL),$(XPROP)/wfl_part.log)
+
+xprop-top: check-sim-threads
+	$(call xprop,top,$(TOP_RTL),$(XPROP)/wfl_top.log)
+
+xprop: xprop-part xprop-top
+
+# Each level's copy has the reset taken from one output register, which must be the one output named.
+# $(call reset_removed,RTL FILE,LINE PATTERN)
+reset_removed = sed '/$(2)/d' rtl/$(1) > $(XPROP)/broken/$(1) && test $$(diff rtl/$(1) $(XPROP)/broken/$(1) | grep -c '^<') -eq 1
+
+xprop-fails: check-sim-threads
+	@mkdir -p $(XPROP)/broken
+	$(call reset_removed,wfl_part.sv,^ *sts_overflow <= 1.b0;$$)
+	! $(call xprop,part,$(subst rtl/wfl_part.sv,$(XPROP)/broken/wfl_part.sv,$(PART_RTL)),$(XPROP)/broken/wfl_part.log)
+	test "$$(grep -o '^xprop: [a-z_]* unknown in' $(XPROP)/broken/wfl_part.log)" = "xprop: sts_overflow unknown in"
+	$(call reset_removed,wfl_axi_regs.sv,^ *s_axi_bresp <= OKAY;$$)
+	! $(call xprop,top,$(subst rtl/wfl_axi_regs.sv,$(XPROP)/broken/wfl_axi_regs.sv,$(TOP_RTL)),$(XPROP)/broken/wfl_top.log)
+	test "$$(grep -o '^xprop: [a-z_]* unknown in' $(XPROP)/broken/wfl_top.log)" = "xprop: s_axi_bresp unknown in"
