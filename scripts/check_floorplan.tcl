@@ -34,24 +34,76 @@ proc on_grid {value pitch} {
 }
 
 # UTILIZATION
-# Standard cells, with scan flops and before the clock tree, over the core that the macros leave.
+# Standard cells, with scan flops and before the clock tree, over the core that the macros leave. A
+# level built of partitions also leaves out the channels between them, which take no cells.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
+set partitions {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+        if {[$master getName] in [expr {[info exists partition_masters] ? $partition_masters : {}}]} { lappend partitions $inst }
     } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![string match *fill* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set text [format "utilization %.2f %% (cells %.0f um2, core %.0f um2, macros %.0f um2), plan %s %%" \
-    $utilization $cell_area $core_area $macro_area $utilization_pct]
+
+# CHANNELS
+# The partitions form one cluster, and what its outline holds besides them is channel.
+set channel_area 0.0
+if {[llength $partitions] > 1} {
+    set cluster_x0 [$die xMax]
+    set cluster_y0 [$die yMax]
+    set cluster_x1 [$die xMin]
+    set cluster_y1 [$die yMin]
+    set partition_area 0.0
+    foreach inst $partitions {
+        set box [$inst getBBox]
+        set cluster_x0 [expr {min($cluster_x0, [$box xMin])}]
+        set cluster_y0 [expr {min($cluster_y0, [$box yMin])}]
+        set cluster_x1 [expr {max($cluster_x1, [$box xMax])}]
+        set cluster_y1 [expr {max($cluster_y1, [$box yMax])}]
+        set partition_area [expr {$partition_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+    set channel_area [expr {[um [expr {$cluster_x1 - $cluster_x0}]] * [um [expr {$cluster_y1 - $cluster_y0}]] - $partition_area}]
+
+    # Each gap between neighbouring partitions is a channel of at most channel_limit, and no cell
+    # stands in the cluster outside the partitions.
+    set widest 0.0
+    foreach a $partitions {
+        set p [$a getBBox]
+        foreach b $partitions {
+            set q [$b getBBox]
+            if {[$q xMin] >= [$p xMax] && [$q yMin] < [$p yMax] && [$q yMax] > [$p yMin]} {
+                set widest [expr {max($widest, [um [expr {[$q xMin] - [$p xMax]}]])}]
+            }
+            if {[$q yMin] >= [$p yMax] && [$q xMin] < [$p xMax] && [$q xMax] > [$p xMin]} {
+                set widest [expr {max($widest, [um [expr {[$q yMin] - [$p yMax]}]])}]
+            }
+        }
+    }
+    set in_channels 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set o [$inst getBBox]
+        if {[$o xMax] <= $cluster_x0 || [$o xMin] >= $cluster_x1 || [$o yMax] <= $cluster_y0 || [$o yMin] >= $cluster_y1} continue
+        incr in_channels
+    }
+    set limit [expr {[info exists channel_limit] ? $channel_limit : 0.0}]
+    set text [format "channels %.0f um2, widest %.2f um, limit %.2f um" $channel_area $widest $limit]
+    if {$widest > $limit} { fail $text } else { pass $text }
+    if {$in_channels} { fail "$in_channels cells stand in the channels" }
+}
+
+set free_area [expr {$core_area - $macro_area - $channel_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set text [format "utilization %.2f %% (cells %.0f um2, core %.0f um2, macros %.0f um2, channels %.0f um2), plan %s %%" \
+    $utilization $cell_area $core_area $macro_area $channel_area $utilization_pct]
 if {$utilization > $utilization_pct || $utilization < $utilization_pct - 2.0} { fail $text } else { pass $text }
 
 # OUTLINE
@@ -182,8 +234,8 @@ foreach inst [$block getInsts] {
     set misses 0
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        foreach box [$iterm getGeometries] {
-            lassign [track_positions [$box getTechLayer]] axis grid
+        foreach {layer box} [join [$iterm getGeometries]] {
+            lassign [track_positions $layer] axis grid
             lassign $grid offset count pitch
             if {$axis eq "y"} { set centre [expr {([$box yMin] + [$box yMax]) / 2}] } else { set centre [expr {([$box xMin] + [$box xMax]) / 2}] }
             if {$grid eq "" || ($centre - $offset) % $pitch != 0} { incr misses }
@@ -252,17 +304,18 @@ foreach inst [$block getInsts] {
 if {$plain} { fail "$plain flops are not swapped" } else { pass "$scan scan flops, none plain" }
 if {$bad_enable} { fail "$bad_enable scan flops or clock gates have their test enable off $scan_enable" } else { pass "test enables on $scan_enable" }
 
-# The next scan flop or port after a net, through the buffers and inverters of repair.
+# The next scan flop or port after a net, through the buffer trees and inverter pairs of repair. A
+# net that crosses the die can sit behind a few dozen of them.
 proc chain_step {net scan_out} {
-    set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set nets [list $net 0]
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set further {}
-        foreach net $nets {
+        foreach {net inverted} $nets {
             foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+                if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst] $inverted] }
             }
             foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq $scan_out} { return [list port $scan_out] }
+                if {[$bterm getName] eq $scan_out} { return [list port $scan_out $inverted] }
             }
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
@@ -270,12 +323,20 @@ proc chain_step {net scan_out} {
                 # A hardened partition carries the chain from its scan input to the same scan output.
                 if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} [[$iterm getMTerm] getName] -> bit]} {
                     set out [$inst findITerm scan_out$bit]
-                    if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
+                    if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend further [$out getNet] $inverted }
                     continue
                 }
                 if {[[$iterm getMTerm] getName] ne "A"} continue
-                if {[string match *_buf_* $master]} { set out [$inst findITerm X] } elseif {[string match *_inv_* $master]} { set out [$inst findITerm Y] } else continue
-                if {[$out getNet] ne "NULL"} { lappend further [$out getNet] }
+                if {[string match *_buf_* $master]} {
+                    set out [$inst findITerm X]
+                    set flip 0
+                } elseif {[string match *_inv_* $master]} {
+                    set out [$inst findITerm Y]
+                    set flip 1
+                } else {
+                    continue
+                }
+                if {[$out getNet] ne "NULL"} { lappend further [$out getNet] [expr {$inverted ^ $flip}] }
             }
         }
         set nets $further
@@ -290,7 +351,11 @@ foreach chain $scan_chains {
     set length 0
     set ended 0
     while {$length <= $scan} {
-        lassign [chain_step $net $scan_out] kind object
+        lassign [chain_step $net $scan_out] kind object inverted
+        if {$kind ne "" && $inverted} {
+            puts "     $scan_in passes an odd number of inverters after $length flops"
+            break
+        }
         if {$kind eq "port"} { set ended 1; break }
         if {$kind ne "flop"} break
         incr length

@@ -26,13 +26,14 @@ set block_lefs [list $part_lef]
 # rows, so every partition pin falls on a top track.
 set utilization_pct 64
 set four_orientations 0
-set die_width 3075.84
-set die_height 2050.44
+set die_width 3076.32
+set die_height 2050.86
 set track_pitch 0.42                ;# horizontal layers; vertical ones step by a site
 set core_margin_x 4.80
 set core_margin_y 3.78
 set channel_x 49.92                 ;# between the partition columns
 set channel_y 49.14                 ;# between the partition rows, 13 rows
+set channel_limit 50.0              ;# widest plain channel that the outline rule allows
 set west_strip 85.92                ;# ingress and the docks of u_part0 and u_part1
 set sram_gap 9.60                   ;# between neighbouring queue SRAMs
 set sram_halo 4.80                  ;# keep-out on every side of a queue SRAM
@@ -83,10 +84,11 @@ set scan_band 30.24                 ;# height of the bands that the chains run a
 set place_density 0.70
 set place_overflow 0.03             ;# cells left over partitions at the end of global placement
 set port_register_levels 3         ;# a port register, behind at most two cells
-set dock_density 0.60               ;# of the port registers in front of each partition
-set dock_margin 10.0                ;# beyond the partition's pins, each way
+set unit_fanout_limit 24            ;# nets above this join no cell to a unit
+set unit_density 0.70               ;# sizes the regions of the ingress and the register file
 set sync_box 30.24                  ;# side of the box that holds the core reset synchronizer
 set route_buffer_cell sg13g2_buf_8  ;# reset branches and the ends of long routes
+set record_buffer_cell sg13g2_buf_16 ;# records to the east docks, across the die unbuffered
 
 # ROUTING
 set min_routing_layer Metal1

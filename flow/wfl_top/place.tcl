@@ -61,50 +61,108 @@ proc hold_in_region {name cells x0 y0 x1 y1} {
   foreach cell $cells {
     $group addInst $cell
   }
-  puts [format "region %s: %d registers, %.0f um2, x %.2f to %.2f, y %.2f to %.2f um" \
+  puts [format "region %s: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f um" \
           $name [llength $cells] [cell_area $cells] $x0 $x1 $y0 $y1]
 }
 
-# DOCK REGIONS
-# The registers that meet a partition's pins sit in the strip right in front of
-# those pins, so every partition port reaches its dock register over the same
-# short distance in all four placements. The rest of each dock follows them.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $part_master} {
-    continue
-  }
-  set part [$inst getName]
-  set registers {}
-  set pin_low {}
-  set pin_high {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[$mterm getName] in {clk rst_n scan_en test_mode} || [regexp {^(part_id|scan_)} [$mterm getName]]} {
-      continue
-    }
-    lappend registers {*}[registers_at [get_pins $part/[$mterm getName]] [$mterm getIoType]]
-    set pin [$iterm getBBox]
-    set pin_low [expr {$pin_low eq "" ? [micron [$pin yMin]] : min($pin_low, [micron [$pin yMin]])}]
-    set pin_high [expr {$pin_high eq "" ? [micron [$pin yMax]] : max($pin_high, [micron [$pin yMax]])}]
-  }
-  set registers [lsort -unique $registers]
+# UNITS
+# Synthesis leaves a unit's name on its registers only. A cell that meets the
+# registers of one unit alone, directly or through such cells, joins that unit.
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z_]+[0-9]*)\.} $name -> unit]} { return $unit }
+  return ""
+}
 
-  set box [$inst getBBox]
-  if {[$inst getOrient] in {R0 MX}} {
-    set x0 [micron [$core xMin]]
-    set x1 [expr {[micron [$box xMin]] - $macro_halo_x}]
-  } else {
-    set x0 [expr {[micron [$box xMax]] + $macro_halo_x}]
-    set x1 [micron [$core xMax]]
+proc label_units {fanout_limit rounds} {
+  set block [ord::get_db_block]
+  array set label {}
+  set free {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set unit [unit_of [$inst getName]]
+    if {$unit ne ""} {
+      set label([$inst getName]) $unit
+    } else {
+      lappend free $inst
+    }
   }
-  set height [expr {max($pin_high - $pin_low + 2 * $dock_margin, [cell_area $registers] / (($x1 - $x0) * $dock_density))}]
-  set middle [expr {($pin_low + $pin_high) / 2}]
-  set y0 [expr {max([micron [$box yMin]], floor(($middle - $height / 2) / $row_height) * $row_height)}]
-  set y1 [expr {min([micron [$box yMax]], ceil(($middle + $height / 2) / $row_height) * $row_height)}]
-  hold_in_region ${part}_dock $registers $x0 $y0 $x1 $y1
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added {}
+    foreach inst $free {
+      set name [$inst getName]
+      if {[info exists label($name)]} continue
+      set units {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set others [$net getITerms]
+        if {[llength $others] > $fanout_limit} continue
+        foreach other $others {
+          set other_name [[$other getInst] getName]
+          if {$other_name eq $name} continue
+          if {[info exists label($other_name)]} { dict incr units $label($other_name) }
+        }
+      }
+      if {[dict size $units] == 1} { lappend added $name [lindex [dict keys $units] 0] }
+    }
+    if {![llength $added]} break
+    foreach {name unit} $added { set label($name) $unit }
+  }
+  return [array get label]
+}
+
+# UNIT REGIONS
+# Every dock, with the logic that serves it alone, fills the strip beside its
+# partition. The ingress sits between the two west docks at the level of the
+# channel between the partition rows, so that its records part north, south
+# and east there. The register file takes the north end of the east strip,
+# under its pins. The rest is left to the band.
+array set unit_label [label_units $unit_fanout_limit 8]
+array set unit_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists unit_label($name)]} {
+    lappend unit_cells($unit_label($name)) $inst
+  }
+}
+
+set channel_low [micron [$core yMax]]
+set channel_high [micron [$core yMin]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MX R180}} {
+    set channel_low [micron [$box yMax]]
+  } else {
+    set channel_high [micron [$box yMin]]
+  }
+}
+set channel_level [expr {($channel_low + $channel_high) / 2}]
+set west_x0 [micron [$core xMin]]
+set west_x1 [expr {$channel_west - $part_width - $macro_halo_x}]
+set east_x0 [expr {$channel_east + $part_width + $macro_halo_x}]
+set east_x1 [micron [$core xMax]]
+set strip_bottom [expr {$cluster_bottom + $macro_halo_y}]
+set strip_top [micron [$core yMax]]
+
+proc row_floor {y} { expr {floor($y / $::row_height) * $::row_height} }
+proc row_ceil {y} { expr {ceil($y / $::row_height) * $::row_height} }
+
+set ingress_height [expr {[cell_area $unit_cells(u_ingress)] / (($west_x1 - $west_x0) * $unit_density)}]
+set ingress_y0 [row_floor [expr {$channel_level - $ingress_height / 2}]]
+set ingress_y1 [row_ceil [expr {$channel_level + $ingress_height / 2}]]
+set axi_height [expr {[cell_area $unit_cells(u_axi_regs)] / (($east_x1 - $east_x0) * $unit_density)}]
+set axi_y0 [row_floor [expr {$strip_top - $axi_height}]]
+
+foreach {unit x0 y0 x1 y1} [list \
+    u_ingress $west_x0 $ingress_y0 $west_x1 $ingress_y1 \
+    u_dock0 $west_x0 $ingress_y1 $west_x1 $strip_top \
+    u_dock1 $west_x0 $strip_bottom $west_x1 $ingress_y0 \
+    u_axi_regs $east_x0 $axi_y0 $east_x1 $strip_top \
+    u_dock2 $east_x0 [row_floor $channel_level] $east_x1 $axi_y0 \
+    u_dock3 $east_x0 $strip_bottom $east_x1 [row_floor $channel_level]] {
+  hold_in_region ${unit}_region $unit_cells($unit) $x0 $y0 $x1 $y1
 }
 
 # RESET SYNCHRONIZER
@@ -177,7 +235,82 @@ foreach part $partition_names {
                     -buffer_name $name -net_name $name -location [list $x $band_y]]
   }
 }
+
+# RECORDS TO THE EAST DOCKS
+# The ingress sends the east docks their records along the channel between the
+# partition rows, where no repeater can stand. A strong buffer held at the
+# ingress drives each such net across the die, and repair leaves the net alone.
+set east_units {u_dock2 u_dock3}
+set record_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+  }
+  if {![info exists unit_label($driver)] || $unit_label($driver) ne "u_ingress"} continue
+  set east_loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[info exists unit_label($name)] && $unit_label($name) in $east_units} {
+      lappend east_loads [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $east_loads]} {
+    lappend record_nets $net $east_loads
+  }
+}
+set record_x [expr {$west_x1 - 10.0}]
+set record_wires {}
+set index 0
+foreach {net loads} $record_nets {
+  set buffer [insert_buffer -buffer_cell $record_buffer_cell -load_pins $loads \
+                -buffer_name east_record$index -net_name east_record$index -location [list $record_x $channel_level]]
+  lappend held $buffer
+  lappend record_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+  incr index
+}
+puts "east records: $index nets driven along the channel"
+
+# RESULTS OF THE NORTH DOCKS
+# The strip below a south partition's pins has tracks for its own dock's
+# results, not for those of the dock above. The north docks' results therefore
+# leave their strip at the channel level, through a buffer held there, so that
+# the router can take them along the channel and down TopMetal1 over the south
+# partition to the band. Repair leaves these nets alone, since no repeater can
+# stand on that way.
+set result_wires {}
+foreach part $partition_names {
+  set inst [$block findInst $part]
+  if {[$inst getOrient] ni {R0 MY}} continue
+  regexp {([0-9]+)$} $part -> index
+  set dock u_dock$index
+  set east [expr {[$inst getOrient] eq "MY"}]
+  set x [expr {$east ? $east_x0 + 10.0 : $west_x1 - 10.0}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^$dock\\.(hard|log)_(head|second)_(data|valid)" [$inst getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![$iterm isOutputSignal] && (![info exists unit_label($name)] || $unit_label($name) ne $dock)} {
+        lappend loads [get_pins $name/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {![llength $loads]} continue
+    set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $loads \
+                  -buffer_name ${dock}_result$count -net_name ${dock}_result$count -location [list $x $channel_level]]
+    lappend held $buffer
+    lappend result_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+    incr count
+  }
+  puts "$dock: $count result nets leave at the channel level"
+}
 set_dont_touch $held
+set_dont_touch $record_wires
+set_dont_touch $result_wires
 set held [lmap cell $held {$block findInst [get_full_name $cell]}]
 foreach cell $held {
   $cell setPlacementStatus FIRM
@@ -194,6 +327,15 @@ place_capture_flops $sram_master $sram_halo
 global_placement -timing_driven -routability_driven -density $place_density -overflow $place_overflow \
   -keep_resize_below_overflow 0
 release_capture_flops
+
+# The unit regions steer global placement alone. They go before repair, so that
+# its buffers stand next to their nets and not wherever a strip has room.
+foreach unit [array names unit_cells] {
+  set region [$block findRegion ${unit}_region]
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 foreach cell $held {
   $cell setPlacementStatus PLACED
 }

@@ -23,6 +23,7 @@ $(eval $(call top_stage,floorplan,$(TOP)/synth/synth.v))
 $(eval $(call top_stage,pins,$(TOP)/floorplan/floorplan.def))
 $(eval $(call top_stage,pdn,$(TOP)/pins/pins.def))
 $(eval $(call top_stage,place,$(TOP)/pdn/pdn.def))
+$(eval $(call top_stage,groute,$(TOP)/place/place.def))
 
 wfl_top: wfl_top-place
 
@@ -40,6 +41,6 @@ wfl_top-$(1)-image: $(TOP)/$(1)/$(1).def
 .PHONY: wfl_top-$(1)-image
 endef
 
-$(foreach stage,floorplan pdn place,$(eval $(call top_image,$(stage))))
+$(foreach stage,floorplan pdn place groute,$(eval $(call top_image,$(stage))))
 
 .PHONY: wfl_top wfl_top-early wfl_top-check-floorplan
