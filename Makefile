@@ -151,6 +151,7 @@ wfl_part: wfl_part-gds wfl_part-views
 -include flow/wfl_top/rules.mk
 -include ci.mk
 -include checks.mk
+include tools/equiv.mk
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -14,17 +14,43 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``part-place-1``    placement    +0.344    0.000    -0.419    -          -      339,136 um2, 53.1 %
 ``part-place-2``    placement    +0.344    0.000    -0.521    -          -      338,763 um2, 61.3 %
 ``part-place-3``    placement    +0.267    0.000    -0.480    -          -      348,495 um2, 61.3 %
+``part-route-1``    routing      +0.574    0.000    +0.013    0          0      360,975 um2, 63.5 %
+``part-route-2``    routing      +0.514    0.000    +0.107    0          0      363,272 um2, 63.9 %
+``part-route-3``    routing      +0.578    0.000    +0.119    1          0      361,882 um2, 63.7 %
+``part-route-4``    routing      +0.579    0.000    +0.117    0          0      361,828 um2, 63.7 %
 ``top-synth-1``     synthesis    -0.089    -        -         -          -      374,569 um2, 20,983 cells
 ``top-synth-2``     synthesis    -0.762    -1.563   -         -          -      311,313 um2, 13,580 cells
+``top-place-1``     placement    -8.527    -543.973 -         -          -      504,247 um2 (early netlist)
+``top-place-2``     placement    -0.061    -0.161   -         -          -      485,689 um2 (early netlist)
+``top-place-3``     placement    -2.084    -46.578  -         -          -      482,864 um2 (early netlist)
+``top-place-4``     placement    +0.185    0.000    -         -          -      482,114 um2 (early netlist)
+``top-place-5``     placement    -1.088    -6.351   -0.264    -          -      429,699 um2, 65.3 %
+``top-place-6``     placement    +0.339    0.000    -0.256    -          -      432,373 um2, 63.8 %
+``top-place-7``     placement    +0.320    0.000    -0.264    -          -      431,938 um2, 63.7 %
+``top-groute-1``    global route -1.835    -35.898  -         78,416     -      as ``top-place-6``
+``top-groute-3``    global route -4.039    -135.990 -0.274    101,076    -      as ``top-place-7``
+``top-place-8``     global route -2.982    -151.393 -0.265    108,546 *  -      429,928 um2, 63.4 %
+``top-place-9``     global route -3.290    -96.598  -0.266    126,948 *  -      436,634 um2, 64.4 %
+``top-place-10``    global route -2.295    -11.140  -0.272    35,016     -      428,859 um2, 63.2 %
+``top-place-11``    global route -1.897    -21.172  -0.264    28,058     -      434,057 um2, 64.0 %
+``top-groute-4``    global route -3.937    -21.229  -0.264    35,253     -      pin trial, estimate
+``top-groute-5``    global route -1.513    -12.529  -0.264    29,528     -      pin trial, estimate
+``top-place-12``    placement    +0.339    0.000    -0.269    -          -      434,565 um2, 64.0 %
+``top-groute-6``    global route -1.969    -22.827  -0.271    29,598     -      as ``top-place-12``
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
 before the clock tree is shown only to size the later hold repair: the worst endpoints are the
-SRAMs' write-port inputs.
+SRAMs' write-port inputs. Routed slacks are the flow's, on its nominal extraction, and the area of a
+routed run counts the clock tree and the hold buffers. Overflow is that of global routing (counted on tracks from ``top-groute-3`` on; a star marks a count off tracks), and DRC
+is the router's count.
 
 Records of the runs that decided something:
 
 * ``part-synth-1``: first synthesis of the partition, and its size against the plan;
 * ``part-place-1``: the planned outline was too large for the netlist;
 * ``part-place-3``: the RTL grew past the outline, and the placed worst paths;
+* ``part-route-1``: routing took the hold margin at the SRAM write ports;
+* ``part-route-3``: the SRAM clock lead (with ``part-route-2``) and the routed partition;
+* ``part-route-4``: no overflow at global routing;
 * ``top-synth-1``: inferred clock gates fell short of the gated-flop target.

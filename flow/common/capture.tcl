@@ -1,29 +1,39 @@
 # READ CAPTURE FLOPS
-# Each flop whose D pin a macro's DOUT drives goes into the first free row beside that macro's pin edge,
-# under its pin, and is held there through global placement.
-proc place_capture_flops {master_name halo} {
+# {macro {{pin_x pin_y flop} ...}}: the flops whose D pin a DOUT pin of each macro drives.
+proc capture_loads {master_name} {
     global scan_twins
     set block [ord::get_db_block]
     set flop_masters [concat [dict keys $scan_twins] [dict values $scan_twins]]
-    set rows [$block getRows]
-    set ::capture_flops {}
-
+    set found {}
     foreach macro [$block getInsts] {
         if {[[$macro getMaster] getName] ne $master_name} continue
-        set box [$macro getBBox]
-        set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
         set loads {}
         foreach iterm [$macro getITerms] {
             if {![string match *DOUT* [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
-            lassign [$iterm getAvgXY] found pin_x pin_y
+            lassign [$iterm getAvgXY] found_xy pin_x pin_y
             foreach load [$net getITerms] {
                 set flop [$load getInst]
                 if {[[$load getMTerm] getName] ne "D" || [[$flop getMaster] getName] ni $flop_masters} continue
                 lappend loads [list $pin_x $pin_y $flop]
             }
         }
+        dict set found $macro $loads
+    }
+    return $found
+}
+
+# Each goes into the first free row beside its macro's pin edge, under its pin, and is held there
+# through global placement.
+proc place_capture_flops {master_name halo} {
+    set block [ord::get_db_block]
+    set rows [$block getRows]
+    set ::capture_flops {}
+
+    dict for {macro loads} [capture_loads $master_name] {
+        set box [$macro getBBox]
+        set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
         if {![llength $loads]} { puts "capture: no capture flop at [$macro getName]"; continue }
 
         # The row nearest the pin edge, outside the keep-out.
@@ -63,4 +73,37 @@ proc place_capture_flops {master_name halo} {
 # Placement and repair may move them again by a few sites once the rest is placed.
 proc release_capture_flops {} {
     foreach flop $::capture_flops { $flop setPlacementStatus PLACED }
+}
+
+# Later stages hold the flops where placement left them while the tree and repair place new cells.
+proc hold_capture_flops {master_name} {
+    set ::capture_flops {}
+    dict for {macro loads} [capture_loads $master_name] {
+        foreach load $loads {
+            set flop [lindex $load 2]
+            $flop setPlacementStatus FIRM
+            lappend ::capture_flops $flop
+        }
+    }
+    puts "capture: [llength $::capture_flops] flops held"
+}
+
+proc report_capture_distance {master_name} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    set sum 0.0
+    set worst 0.0
+    dict for {macro loads} [capture_loads $master_name] {
+        foreach load $loads {
+            lassign $load pin_x pin_y flop
+            lassign [[$flop findITerm D] getAvgXY] found_xy d_x d_y
+            set distance [expr {(abs($d_x - $pin_x) + abs($d_y - $pin_y)) / double($dbu)}]
+            set sum [expr {$sum + $distance}]
+            set worst [expr {max($worst, $distance)}]
+            incr count
+        }
+    }
+    if {$count} {
+        puts [format "capture: %d flops, DOUT to D %.1f um on average, %.1f um at most" $count [expr {$sum / $count}] $worst]
+    }
 }

@@ -138,3 +138,11 @@ proc stitch_chain {block scan_in scan_out flops} {
     $input disconnect
     $input connect $previous
 }
+
+# SHIFT TIMING
+# Repair sessions lift the case analysis on the scan enable, so that its net is buffered like any other
+# and the chains' short paths get hold repair at the functional clock. Sign-off holds the enable in each
+# mode.
+proc time_scan_paths {scan_enable} {
+    unset_case_analysis [get_ports $scan_enable]
+}

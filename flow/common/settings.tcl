@@ -3,6 +3,7 @@ set platform_dir $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $sram_dir/lef/$sram_master.lef
@@ -10,6 +11,10 @@ set sram_lef $sram_dir/lef/$sram_master.lef
 set corner_libs [dict create \
     slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
     fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# The timing views also cover the typical corner, which no repair looks at.
+set view_libs [dict merge $corner_libs [dict create \
+    typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]]]
 
 set site CoreSite
 set row_height 3.78
@@ -30,13 +35,14 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 s
 set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 
 # LIBRARIES
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
     global tech_lef cell_lef sram_lef corner_libs
+    if {![llength $corners]} { set corners $corner_libs }
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
-    define_corners {*}[dict keys $corner_libs]
-    dict for {corner files} $corner_libs {
+    define_corners {*}[dict keys $corners]
+    dict for {corner files} $corners {
         foreach file $files { read_liberty -corner $corner $file }
     }
 }
@@ -48,9 +54,9 @@ proc stage_dir {design stage} {
     return $dir
 }
 
-proc load_stage {design stage sdc} {
+proc load_stage {design stage sdc {corners {}}} {
     global platform_dir
-    read_libraries
+    read_libraries $corners
     read_db build/$design/$stage/$stage.odb
     read_sdc $sdc
     source $platform_dir/setRC.tcl

@@ -63,7 +63,22 @@ set strap_tm1_offset 32.00
 set place_density 0.70
 set capture_flops_near_macros 1
 
+# CLOCK TREE
+set cts_cluster_size 8                    ;# the library's fanout limit binds clock nets too
+set cts_max_skew 0.15
+set sram_clock_lead 0.28                  ;# SRAM clock pins ahead of the registers, slow corner
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.10                      ;# IHP's SRAM write ports need it at sign-off
+
 # ROUTING
+# Placement estimates congestion with one adjustment for all layers; the router takes one for each.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set routing_layer_adjustment 0.30
+set route_layer_adjustments {Metal2 0.60 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_setup_floor -0.05               ;# worst setup on global routes that detailed routing may start from
+set diode_master sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
