@@ -33,3 +33,21 @@ modes = ["func", "shift"]
 input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rec_data[93]", "rec_data[94]", "rec_data[95]"]
+reason = "the record's parity is checked at the top, and its bank group is the partition's own part_id"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or test logic of its own; the port stays for the chip's test controller"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin after the floorplan and stitches the chains by location, so scan_out is rewired from the RTL's feedthrough"

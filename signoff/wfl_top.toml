@@ -32,3 +32,10 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin after the floorplan and stitches the chains by location, so scan_out is rewired from the RTL's feedthrough"
