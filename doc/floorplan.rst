@@ -3,7 +3,7 @@ Floorplan
 
 The die holds the four partitions in a 2 x 2 cluster, the top's SRAMs in a queue band along the
 south edge, and the top logic in a strip on each side of the cluster. Every figure below names the
-run in the runs table (``runs/README.rst``) that made it.
+run in the runs table that made it.
 
 Utilization
 ~~~~~~~~~~~
@@ -52,21 +52,10 @@ Die outline
 ~~~~~~~~~~~
 
 The cluster is 2 x 1422.24 + 50 = 2894.5 um wide and 2 x 835.38 + 50 = 1720.8 um tall, with
-channels of 50 um. The die is D wide and D / 1.5 tall, with a queue band of height Q below the
-cluster and side strips of total width S:
-
-* D = 2894.5 + S and D / 1.5 = 1720.8 + Q;
-* the top's own area is D x D / 1.5 less the cluster and its channels.
-
-The top's synthesis ``top-synth-2`` has 311,313 um2 of cells besides its SRAMs. Scan flops add
-about 68,000 um2 (4,685 flops) and repair a few percent, so the top holds about 0.39 mm2 of cells,
-which at 64 % and with its four SRAMs needs 1.21 mm2. Solving for D:
-
-* D x D / 1.5 = 2894.5 x 1720.8 + 1,214,000 um2, so D = 3048 um;
-* Q = 311 um (an SRAM row, its keep-out and about 80 um of logic) and S = 154 um;
-* the die is 3.05 x 2.03 mm (6.19 mm2).
-
-These top figures are an estimate until the top is placed.
+channels of at most 50 um. The die adds the top's own core (its cells at 64 % plus its four SRAMs)
+around the cluster and is drawn at 1.5:1. The first estimate from the top's synthesis was 3.05 x
+2.03 mm. The outline that the placed top uses, 3076.32 x 2050.86 um, is derived from its placed
+cell area in the integration notes, section Outline.
 
 Macros
 ~~~~~~

@@ -5,8 +5,7 @@ Every valid/ready link transfers on a rising edge of its clock at which
 valid and ready are both high. A source holds valid and data stable until
 the transfer. Every data and handshake port meets a register next to its
 pin, and every output is driven from a register. Bit positions of the
-record and result words are given in the specification (doc/spec.rst,
-section Formats).
+record and result words are given in the specification, section Formats.
 
 Top ports (``wfl_top``)
 -----------------------

@@ -9,7 +9,7 @@ fails) or the host log (every other class). The design is built in IHP
 SG13G2 for a 128 MHz core clock as a top level, ``wfl_top``, and four
 placed instances of one hardened partition, ``wfl_part``.
 
-Ports and registers are listed in the interface document (doc/interface.rst).
+Ports and registers are listed in the interface document.
 This document states the function, the formats, the pipelines and the
 timing plan. Where the two seem to disagree, the interface document holds
 for what is seen at a port or register.

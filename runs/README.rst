@@ -37,6 +37,25 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-groute-5``    global route -1.513    -12.529  -0.264    29,528     -      pin trial, estimate
 ``top-place-12``    placement    +0.339    0.000    -0.269    -          -      434,565 um2, 64.0 %
 ``top-groute-6``    global route -1.969    -22.827  -0.271    29,598     -      as ``top-place-12``
+``top-groute-7``    global route -1.177    -15.367  -0.269    38,475     -      as ``top-place-12``, new views
+``top-groute-8``    global route -1.252    -26.503  -0.274    7,184      -      trial: register file in band
+``top-groute-9``    global route -0.986    -4.776   -0.269    10,146     -      trial: strips 95.52/76.80 um
+``top-groute-10``   global route -0.676    -4.039   -0.268    5,324      -      trial: settings via channels
+``top-groute-11``   global route -0.964    -8.680   -0.268    5,258      -      trial: reset tree trunks
+``top-groute-12``   global route -0.617    -2.785   -0.273    6,090      -      trial: ingress pins spread
+``top-groute-13``   global route -0.524    -2.150   -0.270    6,164      -      trial: ingress in band corner
+``top-groute-14``   global route -1.026    -8.346   -0.250    12,144     -      trial: records at one place
+``top-place-13``    placement    +0.340    0.000    -0.263    -          -      432,972 um2, 63.8 %
+``top-groute-15``   global route +0.011    0.000    -0.262    8,545      -      trial: dock in band corner
+``top-groute-16``   global route +0.333    0.000    -0.268    4,843      -      as ``top-place-13``
+``top-groute-17``   global route +0.328    0.000    -0.249    8,855      -      trial: strips 95.52/76.80 um
+``top-groute-18``   global route +0.331    0.000    -0.267    3,517      -      trial: records over both
+``top-place-14``    placement    +0.340    0.000    -0.262    -          -      434,444 um2, 64.0 %
+``top-groute-19``   global route +0.310    0.000    -0.271    1,886      -      as ``top-place-14``
+``top-groute-20``   global route +0.325    0.000    -0.272    1,807      -      trial: buffers spread
+``top-groute-21``   global route +0.205    0.000    -0.248    4,576      -      trial: class counts west
+``top-groute-22``   global route +0.300    0.000    -0.261    4,181      -      trial: all settings via channels
+``top-groute-23``   global route +0.302    0.000    -0.268    2,897      -      trial: records over half width
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -54,3 +73,9 @@ Records of the runs that decided something:
 * ``part-route-3``: the SRAM clock lead (with ``part-route-2``) and the routed partition;
 * ``part-route-4``: no overflow at global routing;
 * ``top-synth-1``: inferred clock gates fell short of the gated-flop target.
+* ``top-place-1`` to ``top-place-4``: dock regions and repair after global placement;
+* ``top-place-5`` to ``top-place-7``: the outline from the utilization rule, and the placed top;
+* ``top-groute-1``: the side strips overflow at global routing;
+* ``top-groute-3`` to ``top-groute-6``: units held by region and long buses led through the channel;
+* ``top-groute-7`` to ``top-groute-23``: the split of the top's area is fixed at 1.5:1, traffic moved
+  out of the strips, what is left, and the change of the architecture that would route.

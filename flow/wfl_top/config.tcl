@@ -57,6 +57,7 @@ set pin_layers_x {Metal3 Metal5}    ;# west and east edges
 set pin_layers_y {Metal2 Metal4}    ;# north edge
 set pin_step_x 0.84
 set pin_step_y 0.96
+set north_pin_overhang 2.4          ;# north pins beyond the channel, joined along the top margin
 
 # POWER GRID
 set rail_width 0.44
@@ -88,8 +89,13 @@ set unit_fanout_limit 24            ;# nets above this join no cell to a unit
 set unit_density 0.70               ;# sizes the regions of the ingress and the register file
 set sync_box 30.24                  ;# side of the box that holds the core reset synchronizer
 set route_buffer_cell sg13g2_buf_8  ;# reset branches and the ends of long routes
-set record_buffer_cell sg13g2_buf_16 ;# records to the east docks, across the die unbuffered
+set record_buffer_cell sg13g2_buf_16 ;# records, up over u_part1 and along the channel unbuffered
+set tree_cell sg13g2_buf_4          ;# reset tree, loads close together
+set tree_trunk_cell sg13g2_buf_16   ;# reset tree, loads far apart
+set tree_trunk_span 400.0           ;# spread of the loads (x plus y, um) that makes a trunk
 
 # ROUTING
 set min_routing_layer Metal1
 set max_routing_layer TopMetal1
+set route_setup_margin 0.05         ;# kept in hand by repair on the global route's wires
+set route_slew_margin 10            ;# percent of each slew limit, likewise

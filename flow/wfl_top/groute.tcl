@@ -10,7 +10,23 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set report_dir $build_dir/groute/reports
 file mkdir $report_dir
 global_route -allow_congestion -keep_to_tracks -verbose \
-  -congestion_report_file $report_dir/congestion.rpt -guide_file $build_dir/groute/groute.guide
+  -congestion_report_file $report_dir/congestion.rpt
+
+# REPAIR ON ROUTE WIRES
+# Placement repair judges a net by its Steiner length. The route's detours round
+# crowded gcells cost the arbiters' grant loop up to a nanosecond more, so slew
+# and setup are repaired again on the route's wires, and the nets that repair
+# touched are routed anew. A second round catches the new detours of the first.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental -allow_congestion
+  repair_design -slew_margin $route_slew_margin
+  repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
+check_placement
+write_guides $build_dir/groute/groute.guide
 
 # TIMING ON ROUTE WIRES
 estimate_parasitics -global_routing

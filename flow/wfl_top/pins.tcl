@@ -38,9 +38,6 @@ proc place_pin_group {ports edge start step layers} {
 set block [ord::get_db_block]
 set west_edge {}
 set east_edge {}
-set east_strip_x {}
-set north_bottom {}
-set south_top {}
 set south_bottom {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $part_master} {
@@ -48,9 +45,9 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   switch [$inst getOrient] {
-    R0   { set west_edge [micron [$box xMax]]; set north_bottom [micron [$box yMin]] }
-    MX   { set south_top [micron [$box yMax]]; set south_bottom [micron [$box yMin]] }
-    MY   { set east_edge [micron [$box xMin]]; set east_strip_x [micron [$box xMax]] }
+    R0   { set west_edge [micron [$box xMax]] }
+    MX   { set south_bottom [micron [$box yMin]] }
+    MY   { set east_edge [micron [$box xMin]] }
   }
 }
 set sram_top 0
@@ -61,18 +58,15 @@ foreach inst [$block getInsts] {
 }
 
 # WEST EDGE
-# The ingress faces the channel between the partition rows, where its records
-# leave for the docks of the east partitions.
+# The ingress stands in the band corner west of the SRAMs, and its pins face it. The test ports
+# face the corner below, beside the SRAM row. Both reach their logic over rows that take repeaters,
+# and neither crosses the west strip.
 set ingress [ports_of in_ready in_valid in_data*]
-set channel_middle [expr {($south_top + $north_bottom) / 2}]
-set start [snap [expr {$channel_middle - [llength $ingress] * $pin_step_x / 2}] $track_pitch]
+set start [snap [expr {($sram_top + $south_bottom) / 2 - [llength $ingress] * $pin_step_x / 2}] $track_pitch]
 place_pin_group $ingress west $start $pin_step_x $pin_layers_x
 
-# The test ports face the queue band, whose rows can take the repeaters of the
-# chains that run to the east partitions; the channel between the partitions
-# cannot.
 set test [ports_of scan_en test_mode scan_in* scan_out*]
-set test_start [snap [expr {($sram_top + $south_bottom) / 2 - [llength $test] * $pin_step_x / 2}] $track_pitch]
+set test_start [snap [expr {$sram_top / 2 - [llength $test] * $pin_step_x / 2}] $track_pitch]
 place_pin_group $test west $test_start $pin_step_x $pin_layers_x
 
 # EAST EDGE
@@ -83,16 +77,17 @@ set log [ports_of hl_ready hl_valid hl_data*]
 place_pin_group $log east [snap [expr {$next + 4.2}] $track_pitch] $pin_step_x $pin_layers_x
 
 # NORTH EDGE
-set clocks [ports_of clk rst_n]
+# The clock, the reset and the AXI4-Lite port enter above the channel between the partition
+# columns, where their nets run down to the queue band with nothing in their way. The register
+# file stands in the band, so its traffic to the class counts and the sweep control stays out of
+# the east strip.
+set north [ports_of clk rst_n axi_clk axi_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*]
+set north_step [expr {$pin_step_y / 2}]
 set channel_centre [expr {($west_edge + $east_edge) / 2}]
-place_pin_group $clocks north [snap [expr {$channel_centre - $pin_step_y / 2}] $site_width] $pin_step_y $pin_layers_y
-
-set axi [ports_of axi_clk axi_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*]
-set axi_step [expr {$pin_step_y / 2}]
-set start [snap [expr {$east_strip_x + 2.4}] $site_width]
-set end [place_pin_group $axi north $start $axi_step $pin_layers_y]
-if {$end > $die_width - $core_margin_x} {
-  error [format "AXI4-Lite pins run %.2f um past the east strip" [expr {$end - $die_width + $core_margin_x}]]
+set start [snap [expr {$channel_centre - ([llength $north] - 1) * $north_step / 2}] $site_width]
+set end [expr {[place_pin_group $north north $start $north_step $pin_layers_y] - $north_step}]
+if {$start < $west_edge - $north_pin_overhang || $end > $east_edge + $north_pin_overhang} {
+  error [format "north pins from %.2f to %.2f um stand too far beyond the channel" $start $end]
 }
 
 # UNPLACED

@@ -114,10 +114,11 @@ proc label_units {fanout_limit rounds} {
 
 # UNIT REGIONS
 # Every dock, with the logic that serves it alone, fills the strip beside its
-# partition. The ingress sits between the two west docks at the level of the
-# channel between the partition rows, so that its records part north, south
-# and east there. The register file takes the north end of the east strip,
-# under its pins. The rest is left to the band.
+# partition, from the band or the core's edge to the channel between the rows.
+# The ingress stands in the band corner west of the SRAMs, so that the west
+# strip holds only the two west docks. The register file stands in the band at
+# the foot of the channel between the columns, down which the nets of its pins
+# run. The rest is left to the band.
 array set unit_label [label_units $unit_fanout_limit 8]
 array set unit_cells {}
 foreach inst [$block getInsts] {
@@ -149,18 +150,26 @@ set strip_top [micron [$core yMax]]
 proc row_floor {y} { expr {floor($y / $::row_height) * $::row_height} }
 proc row_ceil {y} { expr {ceil($y / $::row_height) * $::row_height} }
 
-set ingress_height [expr {[cell_area $unit_cells(u_ingress)] / (($west_x1 - $west_x0) * $unit_density)}]
-set ingress_y0 [row_floor [expr {$channel_level - $ingress_height / 2}]]
-set ingress_y1 [row_ceil [expr {$channel_level + $ingress_height / 2}]]
-set axi_height [expr {[cell_area $unit_cells(u_axi_regs)] / (($east_x1 - $east_x0) * $unit_density)}]
-set axi_y0 [row_floor [expr {$strip_top - $axi_height}]]
+set corner_x1 [micron [$core xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set corner_x1 [expr {min($corner_x1, [micron [[$inst getBBox] xMin]] - $sram_halo)}]
+  }
+}
+set ingress_height [expr {[cell_area $unit_cells(u_ingress)] / (($corner_x1 - $west_x0) * $unit_density)}]
+set ingress_y0 [row_floor [expr {$cluster_bottom - $ingress_height}]]
+set axi_y0 [row_ceil $sram_top]
+set axi_y1 [row_floor [expr {$cluster_bottom - $sync_box}]]
+set axi_width [expr {[cell_area $unit_cells(u_axi_regs)] / (($axi_y1 - $axi_y0) * $unit_density)}]
+set axi_x0 [snap [expr {$sync_x - $axi_width / 2}] $site_width]
+set axi_x1 [snap [expr {$sync_x + $axi_width / 2}] $site_width]
 
 foreach {unit x0 y0 x1 y1} [list \
-    u_ingress $west_x0 $ingress_y0 $west_x1 $ingress_y1 \
-    u_dock0 $west_x0 $ingress_y1 $west_x1 $strip_top \
-    u_dock1 $west_x0 $strip_bottom $west_x1 $ingress_y0 \
-    u_axi_regs $east_x0 $axi_y0 $east_x1 $strip_top \
-    u_dock2 $east_x0 [row_floor $channel_level] $east_x1 $axi_y0 \
+    u_ingress $west_x0 $ingress_y0 $corner_x1 $cluster_bottom \
+    u_dock0 $west_x0 [row_floor $channel_level] $west_x1 $strip_top \
+    u_dock1 $west_x0 $strip_bottom $west_x1 [row_floor $channel_level] \
+    u_axi_regs $axi_x0 $axi_y0 $axi_x1 $axi_y1 \
+    u_dock2 $east_x0 [row_floor $channel_level] $east_x1 $strip_top \
     u_dock3 $east_x0 $strip_bottom $east_x1 [row_floor $channel_level]] {
   hold_in_region ${unit}_region $unit_cells($unit) $x0 $y0 $x1 $y1
 }
@@ -205,6 +214,7 @@ foreach pin [get_pins -of_objects $reset_net -filter "direction == input"] {
 }
 set held [list [insert_buffer -buffer_cell $route_buffer_cell -load_pins $top_resets \
                   -buffer_name top_reset -net_name top_reset -location [list $sync_x $sync_y]]]
+set top_reset_net [get_full_name [get_nets -of_objects [get_pins [get_full_name [lindex $held 0]]/X]]]
 foreach pin $partition_resets {
   set part [get_full_name [get_cells -of_objects $pin]]
   lappend held [insert_buffer -buffer_cell $route_buffer_cell -load_pins $pin \
@@ -236,10 +246,33 @@ foreach part $partition_names {
   }
 }
 
-# RECORDS TO THE EAST DOCKS
-# The ingress sends the east docks their records along the channel between the
-# partition rows, where no repeater can stand. A strong buffer held at the
-# ingress drives each such net across the die, and repair leaves the net alone.
+# AXI4-LITE PORTS
+# The AXI4-Lite pins sit above the channel between the columns. Their port buffers are held at the
+# channel's foot in the band, and the nets between pin and buffer run down the channel unbuffered.
+set axi_port_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match s_axi_* [$bterm getName]] && [$bterm getName] ne "axi_rst_n"} continue
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $buffer swapMaster [[ord::get_db] findMaster $route_buffer_cell]
+    }
+    $buffer setLocation [dbu [expr {$sync_x - 2 * $sync_box}]] [dbu [expr {$band_y - $sync_box / 2}]]
+    lappend held [get_cells [$buffer getName]]
+  }
+  lappend axi_port_nets [get_nets [$net getName]]
+}
+puts "AXI4-Lite: [llength $axi_port_nets] port nets down the channel"
+
+# RECORDS
+# Every record net of the ingress rises from the band through a strong buffer
+# held under the south-west partition, spread evenly across its width,
+# so that the router can take it up TopMetal1 over that partition and along the
+# channel between the rows. A buffer held at each end of the channel feeds the
+# two docks of that side. No repeater can stand on that way, so repair leaves
+# the rising nets alone.
+set west_units {u_dock0 u_dock1}
 set east_units {u_dock2 u_dock3}
 set record_nets {}
 foreach net [$block getNets] {
@@ -249,28 +282,40 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
   }
   if {![info exists unit_label($driver)] || $unit_label($driver) ne "u_ingress"} continue
-  set east_loads {}
+  set loads {}
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
-    if {[info exists unit_label($name)] && $unit_label($name) in $east_units} {
-      lappend east_loads [get_pins $name/[[$iterm getMTerm] getName]]
+    if {![info exists unit_label($name)]} continue
+    if {$unit_label($name) in $west_units} {
+      dict lappend loads west [get_pins $name/[[$iterm getMTerm] getName]]
+    } elseif {$unit_label($name) in $east_units} {
+      dict lappend loads east [get_pins $name/[[$iterm getMTerm] getName]]
     }
   }
-  if {[llength $east_loads]} {
-    lappend record_nets $net $east_loads
+  if {[dict size $loads]} {
+    lappend record_nets $loads
   }
 }
-set record_x [expr {$west_x1 - 10.0}]
+set rise_x0 [expr {$west_x1 + $macro_halo_x}]
 set record_wires {}
 set index 0
-foreach {net loads} $record_nets {
-  set buffer [insert_buffer -buffer_cell $record_buffer_cell -load_pins $loads \
-                -buffer_name east_record$index -net_name east_record$index -location [list $record_x $channel_level]]
+foreach loads $record_nets {
+  set heads {}
+  dict for {side pins} $loads {
+    set x [expr {$side eq "west" ? $west_x1 - 10.0 : $east_x0 + 10.0}]
+    set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $pins \
+                  -buffer_name ${side}_record$index -net_name ${side}_record$index -location [list $x $channel_level]]
+    lappend held $buffer
+    lappend heads [get_pins [get_full_name $buffer]/A]
+  }
+  set x [expr {$rise_x0 + ($index + 0.5) * $part_width / [llength $record_nets]}]
+  set buffer [insert_buffer -buffer_cell $record_buffer_cell -load_pins $heads \
+                -buffer_name rising_record$index -net_name rising_record$index -location [list $x [expr {$cluster_bottom - 2.0}]]]
   lappend held $buffer
   lappend record_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
   incr index
 }
-puts "east records: $index nets driven along the channel"
+puts "records: $index nets rise over the south-west partition"
 
 # RESULTS OF THE NORTH DOCKS
 # The strip below a south partition's pins has tracks for its own dock's
@@ -308,9 +353,51 @@ foreach part $partition_names {
   }
   puts "$dock: $count result nets leave at the channel level"
 }
+
+# SETTINGS TO THE NORTH DOCKS
+# The sweep control sends its settings to all four docks. The branch to each north dock leaves the
+# band through a buffer held at the foot of the channel between the columns, and runs up that channel
+# and along the channel between the rows to a buffer held at the dock's end of it. The strips then
+# carry only the branches to the south docks.
+set north_docks {u_dock0 u_dock2}
+set settings_wires {}
+set index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+  }
+  if {![info exists unit_label($driver)] || $unit_label($driver) ne "u_sweep_ctrl"} continue
+  set north_loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[info exists unit_label($name)] && $unit_label($name) in $north_docks} {
+      dict lappend north_loads $unit_label($name) [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[dict size $north_loads] != 2} continue
+  set heads {}
+  dict for {dock pins} $north_loads {
+    set x [expr {$dock eq "u_dock0" ? $west_x1 - 10.0 : $east_x0 + 10.0}]
+    set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $pins \
+                  -buffer_name ${dock}_setting$index -net_name ${dock}_setting$index -location [list $x $channel_level]]
+    lappend held $buffer
+    lappend heads [get_pins [get_full_name $buffer]/A]
+  }
+  set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $heads \
+                -buffer_name north_setting$index -net_name north_setting$index -location [list $sync_x $sync_y]]
+  lappend held $buffer
+  lappend settings_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+  incr index
+}
+puts "settings: $index nets to the north docks through the channels"
+
 set_dont_touch $held
 set_dont_touch $record_wires
 set_dont_touch $result_wires
+set_dont_touch $axi_port_nets
+set_dont_touch $settings_wires
 set held [lmap cell $held {$block findInst [get_full_name $cell]}]
 foreach cell $held {
   $cell setPlacementStatus FIRM
@@ -339,6 +426,70 @@ foreach unit [array names unit_cells] {
 foreach cell $held {
   $cell setPlacementStatus PLACED
 }
+
+# RESET TREE
+# Left to repair, the top's reset pins hang on one chain of 20 and more small buffers. The tree
+# splits the loads by place, eight to a buffer, and the buffers eight to the next level. A buffer
+# whose loads lie more than the trunk span apart is a strong one and its net stays unbuffered,
+# because repair would string small repeaters along it again.
+proc split_by_place {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -real -index $index $items]
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set cut [expr {(($groups + 1) / 2) * $size}]
+  concat [split_by_place [lrange $items 0 $cut-1] $size] [split_by_place [lrange $items $cut end] $size]
+}
+
+proc span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc build_buffer_tree {net_name fanout} {
+  global tree_cell tree_trunk_cell tree_trunk_span
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+                     [micron [$box xCenter]] [micron [$box yCenter]]]
+  }
+  set trunks {}
+  set level 0
+  set count 0
+  while {[llength $loads] > $fanout} {
+    set next {}
+    foreach group [split_by_place $loads $fanout] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set trunk [expr {[span $group] > $tree_trunk_span}]
+      set buffer [insert_buffer -buffer_cell [expr {$trunk ? $tree_trunk_cell : $tree_cell}] \
+                    -load_pins [lmap item $group {lindex $item 0}] \
+                    -buffer_name ${net_name}_$level -net_name ${net_name}_$level -location [list $x $y]]
+      if {$trunk} {
+        lappend trunks [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+      }
+      lappend next [list [get_pins [get_full_name $buffer]/A] $x $y]
+      incr count
+    }
+    set loads $next
+    incr level
+  }
+  if {[span $loads] > $tree_trunk_span} {
+    lappend trunks [get_nets $net_name]
+  }
+  set_dont_touch $trunks
+  puts "$net_name: tree of $count buffers in $level levels, [llength $trunks] trunk nets"
+}
+build_buffer_tree $top_reset_net 8
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $scan_band
