@@ -18,7 +18,8 @@ ci: ci-clean
 	-$(CI_STEP) equiv_part $(MAKE) wfl_part-equiv wfl_part-equiv-fails
 	-$(CI_STEP) flow_top $(MAKE) wfl_top-place
 	-$(CI_STEP) early_top signoff run signoff/wfl_top.toml -j $(SIGNOFF_JOBS) --early build/wfl_top/place/place.def --out $(CI_OUT)/wfl_top.early
-	-$(CI_STEP) floorplan_top $(MAKE) wfl_top-check-floorplan
+	-$(CI_STEP) floorplan_top $(MAKE) wfl_top-check-floorplan wfl_top-check-floorplan-fails
+	-$(CI_STEP) groute_top $(MAKE) wfl_top-groute
 	-$(CI_STEP) equiv_top $(MAKE) wfl_top-equiv wfl_top-equiv-fails
 	-$(CI_STEP) scan_shift $(MAKE) scan-shift scan-shift-fails
 	scripts/ci_summary.sh
