@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits and mode
-changes, and the budgets. A second reading of the plan added the last three
-rows. Each row gives the failing case, the fix that the specification now
-carries and the test or run that covers it. Where the covering run does not
-exist yet, the row says so.
+changes, and the budgets. A second reading of the plan added rows 9 to 11,
+and the global route of the top added row 12. Each row gives the failing
+case, the fix that the specification now carries and the test or run that
+covers it. Where the covering run does not exist yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +104,19 @@ exist yet, the row says so.
      - Sweep done means every partition has finished and every result has
        left the docks and arbiters and been counted at its queue.
      - bench run ``queues``, counts read at done under a stalled host log
+   * - 12
+     - Each dock sends two result buses to the arbiters in the band (``hard_*``
+       and ``log_*``, 64 data bits and a valid each, with a second valid
+       and a grant),
+       although a partition hands over at most one result a cycle. With the
+       strips fixed at about 86 um by the outline, the strips where the buses
+       leave them and the band where they meet overflow at global route
+       (``top-groute-19``, 1,886 tracks).
+     - high
+     - Each dock forwards at most one result a cycle on one bus (valid, queue
+       select and 64 bits) from a register in the dock to one register for
+       each queue and dock at the band end. Each queue has one credit per
+       dock, returned by the arbiter's grant, so a stalled queue never holds
+       the other queue's results. The partition's ports are unchanged.
+     - every bench run (``queues`` stalls both queues and each at random);
+       global route ``top-groute-25``

@@ -128,9 +128,10 @@ with the net between left alone by repair:
   ``u_part1``, the 96 spread evenly across its width, up TopMetal1 over that partition and along
   the channel between the rows to an ``sg13g2_buf_8`` at each end of the channel, which feeds the
   two docks of that side;
-* each result output of the north docks (``u_dock0`` and ``u_dock2``) towards the arbiters, through
+* each result bus output of the north docks (``u_dock0`` and ``u_dock2``) towards the band, through
   an ``sg13g2_buf_8`` in the strip at the channel level, so that the router can take it along the
-  channel and down TopMetal1 over the south partition (128 nets a dock);
+  channel and down TopMetal1 over the south partition (66 nets a dock from ``top-place-16`` on, 128
+  before);
 * each setting of the sweep control (masks and ``set_id``, 44 nets) on its way to the north docks,
   through an ``sg13g2_buf_8`` at the foot of the channel between the columns, up that channel and
   along the channel between the rows to an ``sg13g2_buf_8`` at each end, so that the strips carry
@@ -207,17 +208,22 @@ class counts, the ingress, the settings and the buffers were tried and were wors
 give them).
 
 The outline rule fixes the strips' width and the band's height (see Outline), so routing the top
-needs fewer wires between the docks and the band. Each dock carries two result buses, ``hard_*``
+needed fewer wires between the docks and the band. Each dock carried two result buses, ``hard_*``
 and ``log_*`` of 65 bits, from the partition pins to the arbiters, although a partition sends at
-most one result a cycle. One result bus per dock would take about 64 nets out of every cut below
-the south partitions' pins and out of TopMetal1 over the south partitions, and with the two
-arbiters side by side it would halve the result nets along the band. That changes the partition's
-ports, the docks and the arbiters.
+most one result a cycle. From ``top-synth-5`` on, each dock sends at most one result a cycle on one
+bus of 66 bits to a register for each queue and dock at the arbiters, and gets one credit back for
+each queue (the specification, section Result path). The partition's ports are unchanged. The
+global route of ``top-place-16`` (``top-groute-25``) ends with 8 tracks of overflow, all of them
+vertical edges in the gcell row over the pins of ``u_hl_queue.u_sram_low``, and 6.9 % of the die
+asks for more than it has. Its cells fill 63.70 % by the floorplan check, against 63.97 % for
+``top-place-14``, so the outline stays.
 
 The global route stage repairs slew and setup twice on the route's wires and routes the touched
 nets again, because the route's detours round crowded gcells cost the arbiters' grant loop up to
 a nanosecond. ``top-groute-19`` then has no slew, capacitance or fanout violation and a worst setup
-slack of +0.310 ns. The global route is the last stage of the top flow (``make wfl_top-groute``). It
+slack of +0.310 ns. With the arbiters' inputs now registered in the band, the worst setup slack of
+``top-groute-25`` (+0.295 ns) lies on the read path from a queue SRAM to its capture flops. The
+global route is the last stage of the top flow (``make wfl_top-groute``). It
 keeps its route even where it overflows, so that its congestion report shows where, and no detailed
 route, clock tree or routed timing of the top exists yet.
 

@@ -153,7 +153,10 @@ Where requests meet
 Case                                        Outcome
 =========================================== ====================================================
 two docks offer a result to one queue       round robin; one result a cycle enters the queue,
-                                            the other waits in its dock
+                                            the other waits in its register at the band
+a hard and a log result in one dock at once the dock takes one result a cycle, the hard
+                                            result first; a stalled queue never holds the
+                                            other queue's result
 a hard and a log result of one bank at once different counters; both count
 a count increment and a count clear         cannot meet: counts clear only after the drain,
                                             when no result flows; if forced, the clear wins

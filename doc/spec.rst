@@ -325,6 +325,67 @@ high, so the clock runs for the post-reset clear.
 In shift mode the gate's test enable (the level's ``scan_en``) passes the
 clock, whatever ``clk_en`` holds.
 
+Result path
+~~~~~~~~~~~
+
+The docks stand in the side strips and the arbiters in the queue band, so
+the results cross most of the die. A partition hands over at most one result
+a cycle, so each dock sends its results to the band on one bus, whatever
+their queue, from a bus register in the dock:
+
+=============== ====== ===== ================================================
+Signal          To     Bits  Meaning
+=============== ====== ===== ================================================
+``band_valid``  band   1     a result is on the bus in this cycle
+``band_log``    band   1     its queue: 0 hard-fail, 1 host log
+``band_data``   band   64    the result
+``hard_credit`` dock   1     the dock's hard-fail register at the band was
+                             granted
+``log_credit``  dock   1     the dock's host-log register at the band was
+                             granted
+=============== ====== ===== ================================================
+
+At the band end each arbiter holds one register for each dock, which takes
+the bus words of its own queue, and runs its round robin over these four
+registers. Flow control is by credit. The dock holds one credit for each
+queue, spends it when it sends a result to that queue, and gets it back
+when the arbiter grants the register, through a copy register at the dock
+end. A word therefore never finds its register full.
+
+The dock raises at most one of ``hard_ready`` and ``log_ready`` at a time,
+so it takes at most one result a cycle. A result that it takes goes
+straight into the bus register when its queue has a credit, and otherwise
+into a skid register, which holds one result of either queue and sends it
+when its credit returns and no result goes straight. The readies are chosen
+as follows, and change only in a cycle with ``clk_en`` high (see Clock
+enables):
+
+* With the skid register empty after the edge, the hard port is ready if a
+  hard result waits or no log result waits, and otherwise the log port.
+* With the skid register full, its own port is not ready, and the other port
+  is ready only while its queue has a credit, so that its result goes
+  straight.
+
+A full queue stops its arbiter, its register at the band stays full and no
+credit returns. The dock then holds at most one result of that queue, in the
+skid register, and goes on taking the other queue's results. The partition
+emits its results one at a time in sweep order, but either port can hold
+results while the other one is offered, so a stalled queue never holds a
+result of the other queue, as before. Results of one queue leave the dock in
+the order in which the partition handed them over.
+
+A credit returns at the earliest four cycles after its result was sent (bus
+register, band register, grant, copy), so one dock sends at most one result
+every four cycles to each queue. The four docks together still give each
+queue one result a cycle. A sweep whose results come mostly from one
+partition and go to one queue takes longer than the queue's rate alone
+would allow.
+
+The dock counts as idle only when its skid and bus registers are empty and
+the partition offers no result, and the arbiter only when its four
+registers, its grant and its write register are empty, so sweep done still
+waits for every result.
+
 Sweep command
 ~~~~~~~~~~~~~
 

@@ -1,4 +1,4 @@
-// Dock beside one partition: record buffer, result buffers, clock enable and sweep start.
+// Dock beside one partition: record buffer, result bus, clock enable and sweep start.
 module wfl_dock #(
   parameter int DEPTH = 2,                 // record slots, one credit each at the ingress
   parameter int HOLD = 4                   // clock enable hold-over after a handshake or pulse
@@ -32,15 +32,12 @@ module wfl_dock #(
   input  logic        sts_sweep,
   input  logic        sts_overflow,
 
-  // results to the arbiters
-  output logic        hard_head_valid,
-  output logic        hard_second_valid,
-  output logic [63:0] hard_head_data,
-  input  logic        hard_grant,
-  output logic        log_head_valid,
-  output logic        log_second_valid,
-  output logic [63:0] log_head_data,
-  input  logic        log_grant,
+  // results to the band
+  output logic        band_valid,
+  output logic        band_log,            // 0 hard-fail queue, 1 host log
+  output logic [63:0] band_data,
+  input  logic        hard_credit,         // the band's hard register was granted
+  input  logic        log_credit,
 
   // sweep control
   input  logic        sweep_start,
@@ -157,89 +154,126 @@ module wfl_dock #(
     rec_data <= slot[read_slot];
   end
 
-  // RESULT BUFFERS
-  // Each port has a head register, which feeds the arbiter, and a second
-  // register behind it. Ready is set while at most one of them is full after
-  // the edge, and changes only in a cycle with clk_en high.
-  logic        hard_second_valid_next;
-  logic        hard_head_load;
-  logic [63:0] hard_second_data;
-  logic        log_second_valid_next;
-  logic        log_head_load;
-  logic [63:0] log_second_data;
+  // CREDITS
+  // Each queue has one register for this dock at the band end, so each port
+  // holds one credit. The arbiter's grant of that register comes back as the
+  // credit and is copied here first, at the far end of its route.
+  logic hard_credit_copy;
+  logic log_credit_copy;
+  logic hard_band_free;
+  logic log_band_free;
+  logic hard_avail;
+  logic log_avail;
+  logic hard_send;
+  logic log_send;
+  logic hard_free_next;
+  logic log_free_next;
 
-  assign hard_head_load = (~hard_head_valid | hard_grant) & (hard_second_valid | hard_fire);
-  assign hard_second_valid_next = hard_second_valid ? ~hard_grant : (hard_fire & hard_head_valid & ~hard_grant);
-  assign log_head_load = (~log_head_valid | log_grant) & (log_second_valid | log_fire);
-  assign log_second_valid_next = log_second_valid ? ~log_grant : (log_fire & log_head_valid & ~log_grant);
+  assign hard_avail = hard_band_free | hard_credit_copy;
+  assign log_avail = log_band_free | log_credit_copy;
+  assign hard_free_next = hard_avail & ~hard_send;
+  assign log_free_next = log_avail & ~log_send;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hard_head_valid <= 1'b0;
-      hard_second_valid <= 1'b0;
+      hard_credit_copy <= 1'b0;
+      log_credit_copy <= 1'b0;
+      hard_band_free <= 1'b1;
+      log_band_free <= 1'b1;
+    end else begin
+      hard_credit_copy <= hard_credit;
+      log_credit_copy <= log_credit;
+      hard_band_free <= hard_free_next;
+      log_band_free <= log_free_next;
+    end
+  end
+
+  // PORT READIES
+  // At most one port is ready in a cycle, so the dock takes at most one
+  // result. With the skid register empty after the edge, a waiting hard
+  // result goes first and the taken result has room either way. A full skid
+  // register stops its own port, and the other port is ready only with a
+  // credit, so a stalled queue never stops the other one. The readies change
+  // only in a cycle with clk_en high.
+  logic        port_fire;
+  logic        port_direct;
+  logic [63:0] port_data;
+  logic        hard_waiting;
+  logic        log_waiting;
+  logic        skid_valid;
+  logic        skid_log;
+  logic        skid_send;
+  logic        skid_load;
+  logic        skid_valid_next;
+  logic        skid_log_next;
+  logic [63:0] skid_data;
+
+  assign port_fire = hard_fire | log_fire;
+  assign port_direct = (hard_fire & hard_avail) | (log_fire & log_avail);
+  assign port_data = hard_ready ? hard_data : log_data;
+  assign hard_waiting = hard_valid & ~hard_fire;
+  assign log_waiting = log_valid & ~log_fire;
+
+  // A taken result goes straight onto the bus when its queue has a credit and
+  // otherwise into the skid register, which sends when no port result does.
+  assign skid_send = skid_valid & (skid_log ? log_avail : hard_avail) & ~port_direct;
+  assign skid_load = port_fire & ~port_direct;
+  assign skid_valid_next = skid_load | (skid_valid & ~skid_send);
+  assign skid_log_next = skid_load ? log_fire : skid_log;
+  assign hard_send = (hard_fire & hard_avail) | (skid_send & ~skid_log);
+  assign log_send = (log_fire & log_avail) | (skid_send & skid_log);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_log <= 1'b0;
       hard_ready <= 1'b0;
-      log_head_valid <= 1'b0;
-      log_second_valid <= 1'b0;
       log_ready <= 1'b0;
     end else begin
-      hard_head_valid <= (hard_head_valid & ~hard_grant) | hard_second_valid | hard_fire;
-      hard_second_valid <= hard_second_valid_next;
-      log_head_valid <= (log_head_valid & ~log_grant) | log_second_valid | log_fire;
-      log_second_valid <= log_second_valid_next;
+      skid_valid <= skid_valid_next;
+      skid_log <= skid_log_next;
       if (clk_en) begin
-        hard_ready <= ~hard_second_valid_next;
-        log_ready <= ~log_second_valid_next;
+        hard_ready <= skid_valid_next ? skid_log_next & hard_free_next : hard_waiting | ~log_waiting;
+        log_ready <= skid_valid_next ? ~skid_log_next & log_free_next : ~hard_waiting & log_waiting;
       end
     end
   end
 
-  logic hard_head_clk;
-  logic hard_second_clk;
-  logic log_head_clk;
-  logic log_second_clk;
+  logic skid_clk;
 
-  wfl_clock_gate u_hard_head_gate (
+  wfl_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (hard_head_load),
+    .enable      (skid_load),
     .test_enable (scan_en),
-    .gated_clk   (hard_head_clk)
+    .gated_clk   (skid_clk)
   );
 
-  wfl_clock_gate u_hard_second_gate (
-    .clk         (clk),
-    .enable      (hard_fire & ~hard_second_valid),
-    .test_enable (scan_en),
-    .gated_clk   (hard_second_clk)
-  );
-
-  wfl_clock_gate u_log_head_gate (
-    .clk         (clk),
-    .enable      (log_head_load),
-    .test_enable (scan_en),
-    .gated_clk   (log_head_clk)
-  );
-
-  wfl_clock_gate u_log_second_gate (
-    .clk         (clk),
-    .enable      (log_fire & ~log_second_valid),
-    .test_enable (scan_en),
-    .gated_clk   (log_second_clk)
-  );
-
-  always_ff @(posedge hard_head_clk) begin
-    hard_head_data <= hard_second_valid ? hard_second_data : hard_data;
+  always_ff @(posedge skid_clk) begin
+    skid_data <= port_data;
   end
 
-  always_ff @(posedge hard_second_clk) begin
-    hard_second_data <= hard_data;
+  // BUS TO THE BAND
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_valid <= 1'b0;
+      band_log <= 1'b0;
+    end else begin
+      band_valid <= hard_send | log_send;
+      band_log <= log_send;
+    end
   end
 
-  always_ff @(posedge log_head_clk) begin
-    log_head_data <= log_second_valid ? log_second_data : log_data;
-  end
+  logic band_clk;
 
-  always_ff @(posedge log_second_clk) begin
-    log_second_data <= log_data;
+  wfl_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (hard_send | log_send),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
+    band_data <= port_direct ? port_data : skid_data;
   end
 
   // SWEEP START
@@ -252,7 +286,7 @@ module wfl_dock #(
   logic sweep_open_next;
   logic results_empty;
 
-  assign results_empty = ~(hard_head_valid | hard_second_valid | log_head_valid | log_second_valid | hard_valid | log_valid);
+  assign results_empty = ~(skid_valid | band_valid | hard_valid | log_valid);
   assign sweep_open_next = sweep_start | (sweep_open & ~(sweep_seen & ~sweep_copy & results_empty));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -334,10 +368,12 @@ module wfl_dock #(
   always_comb begin
     if (rst_n) begin
       assert final (!(in_valid && count == CW'(DEPTH)));
-      assert final (!(hard_fire && hard_second_valid));
-      assert final (!(log_fire && log_second_valid));
-      assert final (!(hard_grant && !hard_head_valid));
-      assert final (!(log_grant && !log_head_valid));
+      assert final (!(hard_ready && log_ready));
+      assert final (!(skid_load && skid_valid && !skid_send));
+      assert final (!(hard_fire && skid_valid && !skid_log));
+      assert final (!(log_fire && skid_valid && skid_log));
+      assert final (!(hard_credit_copy && hard_band_free));
+      assert final (!(log_credit_copy && log_band_free));
     end
   end
 

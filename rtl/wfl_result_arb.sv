@@ -1,17 +1,54 @@
 // Round-robin arbiter that moves one result a cycle from the four docks into a queue.
-module wfl_result_arb (
+module wfl_result_arb #(
+  parameter bit LOG = 1'b0                 // queue select of the words taken from the bus
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic [3:0]       head_valid,
-  input  logic [3:0]       second_valid,
-  input  logic [3:0][63:0] head_data,
-  output logic [3:0]       grant,          // the dock drops its head at the next edge
+  input  logic [3:0]       band_valid,
+  input  logic [3:0]       band_log,
+  input  logic [3:0][63:0] band_data,
+  output logic [3:0]       grant,          // also the dock's credit for this queue
   output logic             push_valid,
   output logic [63:0]      push_data,
   input  logic             slot_free,      // a queue entry has moved to the output stage
   output logic             idle
 );
+
+  // DOCK REGISTERS
+  // One register for each dock, at the band end of the dock's bus. A dock
+  // sends only on a credit, so a word never finds its register full.
+  logic [3:0]       arrive;
+  logic [3:0]       head_valid;
+  logic [3:0][63:0] head_data;
+
+  assign arrive = band_valid & ~(band_log ^ {4{LOG}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 4'd0;
+    end else begin
+      head_valid <= arrive | (head_valid & ~grant);
+    end
+  end
+
+  for (genvar d = 0; d < 4; d++) begin : g_head
+    logic        head_clk;
+    logic [63:0] value;
+
+    wfl_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (arrive[d]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      value <= band_data[d];
+    end
+
+    assign head_data[d] = value;
+  end
 
   // ROOM
   // Entries granted and not yet in the output stage, at most 512. A grant is
@@ -31,8 +68,7 @@ module wfl_result_arb (
   end
 
   // REQUESTS
-  // A dock granted in this cycle still shows that head, so it competes again
-  // only with the entry behind it.
+  // A dock granted in this cycle still shows that head until the edge.
   logic [3:0] request;
   logic [3:0] grant_next;
   logic [1:0] last;
@@ -40,7 +76,7 @@ module wfl_result_arb (
   logic [1:0] candidate;
   logic       found;
 
-  assign request = (grant & second_valid) | (~grant & head_valid);
+  assign request = head_valid & ~grant;
 
   always_comb begin
     grant_next = 4'd0;
@@ -69,8 +105,6 @@ module wfl_result_arb (
   end
 
   // WRITE REGISTER
-  // The heads arrive from registers across the die, and only this one-hot
-  // multiplexer lies between them and the queue's write register.
   logic [63:0] selected;
 
   always_comb begin
@@ -93,12 +127,13 @@ module wfl_result_arb (
     push_data <= selected;
   end
 
-  assign idle = (grant == 4'd0) & ~push_valid;
+  assign idle = (head_valid == 4'd0) & (grant == 4'd0) & ~push_valid;
 
   // CHECKS
   always_comb begin
     if (rst_n) begin
       assert final ((grant & (grant - 4'd1)) == 4'd0);
+      assert final ((arrive & head_valid) == 4'd0);
       assert final (reserved + 10'(grant != 4'd0) <= 10'd512);
     end
   end

@@ -106,13 +106,10 @@ module wfl_top (
   logic [3:0]       dock_idle;
   logic [3:0]       dock_sweep_idle;
   logic [3:0]       dock_overflow;
-  logic [3:0]       hard_head_valid;
-  logic [3:0]       hard_second_valid;
-  logic [3:0][63:0] hard_head_data;
+  logic [3:0]       band_valid;
+  logic [3:0]       band_log;
+  logic [3:0][63:0] band_data;
   logic [3:0]       hard_grant;
-  logic [3:0]       log_head_valid;
-  logic [3:0]       log_second_valid;
-  logic [3:0][63:0] log_head_data;
   logic [3:0]       log_grant;
 
   logic [3:0]       part_clk_en;
@@ -159,14 +156,11 @@ module wfl_top (
     .sts_busy          (part_busy[0]),
     .sts_sweep         (part_sweeping[0]),
     .sts_overflow      (part_overflow[0]),
-    .hard_head_valid   (hard_head_valid[0]),
-    .hard_second_valid (hard_second_valid[0]),
-    .hard_head_data    (hard_head_data[0]),
-    .hard_grant        (hard_grant[0]),
-    .log_head_valid    (log_head_valid[0]),
-    .log_second_valid  (log_second_valid[0]),
-    .log_head_data     (log_head_data[0]),
-    .log_grant         (log_grant[0]),
+    .band_valid        (band_valid[0]),
+    .band_log          (band_log[0]),
+    .band_data         (band_data[0]),
+    .hard_credit       (hard_grant[0]),
+    .log_credit        (log_grant[0]),
     .sweep_start       (sweep_start),
     .sweep_hard_mask   (sweep_hard_mask),
     .sweep_ret_mask    (sweep_ret_mask),
@@ -202,14 +196,11 @@ module wfl_top (
     .sts_busy          (part_busy[1]),
     .sts_sweep         (part_sweeping[1]),
     .sts_overflow      (part_overflow[1]),
-    .hard_head_valid   (hard_head_valid[1]),
-    .hard_second_valid (hard_second_valid[1]),
-    .hard_head_data    (hard_head_data[1]),
-    .hard_grant        (hard_grant[1]),
-    .log_head_valid    (log_head_valid[1]),
-    .log_second_valid  (log_second_valid[1]),
-    .log_head_data     (log_head_data[1]),
-    .log_grant         (log_grant[1]),
+    .band_valid        (band_valid[1]),
+    .band_log          (band_log[1]),
+    .band_data         (band_data[1]),
+    .hard_credit       (hard_grant[1]),
+    .log_credit        (log_grant[1]),
     .sweep_start       (sweep_start),
     .sweep_hard_mask   (sweep_hard_mask),
     .sweep_ret_mask    (sweep_ret_mask),
@@ -245,14 +236,11 @@ module wfl_top (
     .sts_busy          (part_busy[2]),
     .sts_sweep         (part_sweeping[2]),
     .sts_overflow      (part_overflow[2]),
-    .hard_head_valid   (hard_head_valid[2]),
-    .hard_second_valid (hard_second_valid[2]),
-    .hard_head_data    (hard_head_data[2]),
-    .hard_grant        (hard_grant[2]),
-    .log_head_valid    (log_head_valid[2]),
-    .log_second_valid  (log_second_valid[2]),
-    .log_head_data     (log_head_data[2]),
-    .log_grant         (log_grant[2]),
+    .band_valid        (band_valid[2]),
+    .band_log          (band_log[2]),
+    .band_data         (band_data[2]),
+    .hard_credit       (hard_grant[2]),
+    .log_credit        (log_grant[2]),
     .sweep_start       (sweep_start),
     .sweep_hard_mask   (sweep_hard_mask),
     .sweep_ret_mask    (sweep_ret_mask),
@@ -288,14 +276,11 @@ module wfl_top (
     .sts_busy          (part_busy[3]),
     .sts_sweep         (part_sweeping[3]),
     .sts_overflow      (part_overflow[3]),
-    .hard_head_valid   (hard_head_valid[3]),
-    .hard_second_valid (hard_second_valid[3]),
-    .hard_head_data    (hard_head_data[3]),
-    .hard_grant        (hard_grant[3]),
-    .log_head_valid    (log_head_valid[3]),
-    .log_second_valid  (log_second_valid[3]),
-    .log_head_data     (log_head_data[3]),
-    .log_grant         (log_grant[3]),
+    .band_valid        (band_valid[3]),
+    .band_log          (band_log[3]),
+    .band_data         (band_data[3]),
+    .hard_credit       (hard_grant[3]),
+    .log_credit        (log_grant[3]),
     .sweep_start       (sweep_start),
     .sweep_hard_mask   (sweep_hard_mask),
     .sweep_ret_mask    (sweep_ret_mask),
@@ -428,13 +413,15 @@ module wfl_top (
   logic        log_slot_free;
   logic        log_arb_idle;
 
-  wfl_result_arb u_hf_arb (
+  wfl_result_arb #(
+    .LOG (1'b0)
+  ) u_hf_arb (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .head_valid   (hard_head_valid),
-    .second_valid (hard_second_valid),
-    .head_data    (hard_head_data),
+    .band_valid   (band_valid),
+    .band_log     (band_log),
+    .band_data    (band_data),
     .grant        (hard_grant),
     .push_valid   (hard_push_valid),
     .push_data    (hard_push_data),
@@ -442,13 +429,15 @@ module wfl_top (
     .idle         (hard_arb_idle)
   );
 
-  wfl_result_arb u_hl_arb (
+  wfl_result_arb #(
+    .LOG (1'b1)
+  ) u_hl_arb (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .head_valid   (log_head_valid),
-    .second_valid (log_second_valid),
-    .head_data    (log_head_data),
+    .band_valid   (band_valid),
+    .band_log     (band_log),
+    .band_data    (band_data),
     .grant        (log_grant),
     .push_valid   (log_push_valid),
     .push_data    (log_push_data),

@@ -14,9 +14,9 @@ global_route -allow_congestion -keep_to_tracks -verbose \
 
 # REPAIR ON ROUTE WIRES
 # Placement repair judges a net by its Steiner length. The route's detours round
-# crowded gcells cost the arbiters' grant loop up to a nanosecond more, so slew
-# and setup are repaired again on the route's wires, and the nets that repair
-# touched are routed anew. A second round catches the new detours of the first.
+# crowded gcells have cost long paths up to a nanosecond more, so slew and setup
+# are repaired again on the route's wires, and the nets that repair touched are
+# routed anew. A second round catches the new detours of the first.
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
   global_route -start_incremental -allow_congestion

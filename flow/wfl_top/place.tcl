@@ -319,7 +319,7 @@ puts "records: $index nets rise over the south-west partition"
 
 # RESULTS OF THE NORTH DOCKS
 # The strip below a south partition's pins has tracks for its own dock's
-# results, not for those of the dock above. The north docks' results therefore
+# result bus, not for that of the dock above. The north docks' buses therefore
 # leave their strip at the channel level, through a buffer held there, so that
 # the router can take them along the channel and down TopMetal1 over the south
 # partition to the band. Repair leaves these nets alone, since no repeater can
@@ -334,7 +334,7 @@ foreach part $partition_names {
   set x [expr {$east ? $east_x0 + 10.0 : $west_x1 - 10.0}]
   set count 0
   foreach inst [$block getInsts] {
-    if {![regexp "^$dock\\.(hard|log)_(head|second)_(data|valid)" [$inst getName]]} continue
+    if {![regexp "^$dock\\.band_(data|valid|log)" [$inst getName]]} continue
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} continue
     set loads {}
