@@ -3,8 +3,8 @@
 interface wfl_pins;
   logic        clk = 1'b0;
   logic        axi_clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        axi_rst_n = 1'b1;
+  logic        rst_n = 1'b0;
+  logic        axi_rst_n = 1'b0;
   logic        in_valid = 1'b0;
   logic [95:0] in_data = '0;
   logic        in_ready;
@@ -31,6 +31,8 @@ interface wfl_pins;
   logic  [1:0] s_axi_rresp;
   logic        s_axi_rvalid;
   logic        s_axi_rready = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b1;
   event        cycle_done;
 endinterface
 
@@ -56,6 +58,8 @@ package wfl_bench;
     wfl_reference model;
 
     bit          want_rst_n = 1'b1;
+    bit          short_core_reset = 1'b0;     // a core reset pulse between two clock edges
+    bit          short_release = 1'b0;        // both reset pins high between two clock edges
     bit          want_axi_rst_n = 1'b1;
     longint      core_release_cycle = -100000;
     longint      axi_release_cycle = -100000;
@@ -85,6 +89,8 @@ package wfl_bench;
     bit          last_valid[2] = '{1'b0, 1'b0};
     logic [63:0] last_data[2];
     bit          last_taken[2] = '{1'b1, 1'b1};
+    bit          watch_order = 1'b0;
+    int          hard_order[$];               // partition of each hard result taken
 
     // AXI master
     typedef struct {
@@ -109,10 +115,14 @@ package wfl_bench;
     logic  [1:0] access_expect_response[int];
     longint      access_cycle[int];
     bit          hold_rready = 1'b0;
+    bit          slow_responses = 1'b0;       // hold bready and rready low for a few AXI cycles
+    int          bready_delay = 0;
+    int          rready_delay = 0;
     bit          waiting_bvalid = 1'b0;
     bit          waiting_rvalid = 1'b0;
     logic [31:0] waiting_rdata = '0;
     logic  [1:0] waiting_bresp = '0;
+    logic  [1:0] waiting_rresp = '0;
 
     // RANDOM NUMBERS
     longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -157,7 +167,25 @@ package wfl_bench;
       forever begin
         @(negedge pins.clk);
         apply_resets();
-        #(period_ns / 4.0);
+        if (short_core_reset) begin
+          short_core_reset = 0;
+          pins.rst_n = 1'b0;
+          core_reset_taken();
+          #(period_ns / 8.0);
+          pins.rst_n = 1'b1;
+          core_release_cycle = cycle + 1;
+          #(period_ns / 8.0);
+        end else if (short_release) begin
+          short_release = 0;
+          pins.rst_n = 1'b1;
+          pins.axi_rst_n = 1'b1;
+          #(period_ns / 8.0);
+          pins.rst_n = 1'b0;
+          pins.axi_rst_n = 1'b0;
+          #(period_ns / 8.0);
+        end else begin
+          #(period_ns / 4.0);
+        end
         cycle++;
         if (cycle > cycle_budget) begin
           fail($sformatf("watchdog: cycle budget of %0d cycles used up", cycle_budget));
@@ -184,9 +212,7 @@ package wfl_bench;
       if (want_rst_n != pins.rst_n) begin
         pins.rst_n = want_rst_n;
         if (!pins.rst_n) begin
-          model.core_reset();
-          cut_pending = 0;
-          limbo.delete();
+          core_reset_taken();
         end else begin
           core_release_cycle = cycle + 1;
         end
@@ -200,6 +226,12 @@ package wfl_bench;
           axi_release_cycle = cycle + 1;
         end
       end
+    endfunction
+
+    function void core_reset_taken();
+      model.core_reset();
+      cut_pending = 0;
+      limbo.delete();
     endfunction
 
     // Pin rules that hold in every cycle once reset has acted.
@@ -267,6 +299,7 @@ package wfl_bench;
           if (cut_pending) cut();
           why = model.take_result(queue, data);
           results_taken[queue]++;
+          if (watch_order && queue == 0) hard_order.push_back(int'(data[41:40]));
           if (why != "") fail($sformatf("%s: %s", queue ? "hl" : "hf", why));
         end
       end
@@ -365,6 +398,8 @@ package wfl_bench;
       pins.s_axi_rready = 0;
       waiting_bvalid = 0;
       waiting_rvalid = 0;
+      bready_delay = 0;
+      rready_delay = 0;
     endfunction
 
     // One step for each axi_clk rising edge; the outputs read here are those that edge samples.
@@ -378,6 +413,9 @@ package wfl_bench;
         if (waiting_bvalid && pins.s_axi_bresp !== waiting_bresp) fail("bresp changed while waiting");
         if (waiting_rvalid && pins.s_axi_rvalid !== 1'b1) fail("rvalid dropped before the response was taken");
         if (waiting_rvalid && pins.s_axi_rdata !== waiting_rdata) fail("rdata changed while waiting");
+        if (waiting_rvalid && pins.s_axi_rresp !== waiting_rresp) fail("rresp changed while waiting");
+        if (pins.s_axi_bvalid === 1'b1 && pins.s_axi_awready === 1'b1) fail("awready high while a write response waits");
+        if (pins.s_axi_rvalid === 1'b1 && pins.s_axi_arready === 1'b1) fail("arready high while a read response waits");
         if (pins.s_axi_bvalid === 1'b1 && write_state < 2) fail("bvalid with no write response due");
         if (pins.s_axi_rvalid === 1'b1 && read_state < 2) fail("rvalid with no read response due");
       end
@@ -399,8 +437,10 @@ package wfl_bench;
         access_expect[read_now.id] = model.read_value(read_now.address);
         access_expect_response[read_now.id] = mapped(read_now.address) ? RESP_OKAY : RESP_SLVERR;
         read_state = 2;
+        rready_delay = slow_responses ? random_below(6) : 0;
       end
-      pins.s_axi_rready = (read_state >= 2) && !hold_rready;
+      pins.s_axi_rready = (read_state >= 2) && !hold_rready && rready_delay == 0;
+      if (read_state == 3 && rready_delay > 0) rready_delay--;
       if (read_state == 3 && pins.s_axi_rvalid === 1'b1 && pins.s_axi_rready) begin
         access_data[read_now.id] = pins.s_axi_rdata;
         access_response[read_now.id] = pins.s_axi_rresp;
@@ -438,8 +478,10 @@ package wfl_bench;
         access_expect_response[write_now.id] = response;
         if (accepted_command) command_accepted();
         write_state = 2;
+        bready_delay = slow_responses ? random_below(6) : 0;
       end
-      pins.s_axi_bready = (write_state >= 2);
+      pins.s_axi_bready = (write_state >= 2) && bready_delay == 0;
+      if (write_state == 3 && bready_delay > 0) bready_delay--;
       if (write_state == 3 && pins.s_axi_bvalid === 1'b1 && pins.s_axi_bready) begin
         access_response[write_now.id] = pins.s_axi_bresp;
         access_done[write_now.id] = 1;
@@ -452,6 +494,7 @@ package wfl_bench;
       waiting_bresp = pins.s_axi_bresp;
       waiting_rvalid = (pins.s_axi_rvalid === 1'b1) && !pins.s_axi_rready;
       waiting_rdata = pins.s_axi_rdata;
+      waiting_rresp = pins.s_axi_rresp;
     endfunction
 
     function int start_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF, int lead = 0);
@@ -559,15 +602,19 @@ package wfl_bench;
       $finish;
     endtask
 
-    // Both resets from power-up, released together.
+    // Both resets from power-up, released together. The simulator starts an asynchronous reset only on a falling
+    // edge, and a register behind a clock gate sees no clock edge in reset, so from a random start state it would
+    // stay unreset. The pins are therefore low from time zero in test mode, where they act directly, then high for
+    // a fraction of a cycle between two clock edges, and low again before test mode ends.
     task power_up();
-      #1;
       want_rst_n = 0;
       want_axi_rst_n = 0;
-      pins.rst_n = 0;
-      pins.axi_rst_n = 0;
-      model.core_reset();
+      core_reset_taken();
       model.axi_reset();
+      ticks(2);
+      short_release = 1;
+      tick();
+      pins.test_mode = 1'b0;
       ticks(2);
       armed = 1;
       ticks(6);
@@ -826,7 +873,9 @@ package wfl_bench;
       int id, read_id;
       longint first_accept;
       logic [31:0] value;
-      cycle_budget = 26000;
+      wfl_reference plan;
+      logic [25:0] target[PARTS];
+      cycle_budget = 40000;
       start();
 
       // Set 0 with events, under changed masks
@@ -923,6 +972,65 @@ package wfl_bench;
       ready_mode[1] = 0;
       wait_clear();
       ticks(400);
+      check_status_registers();
+
+      // Test mode without shift, where the reset pins act directly and the function is unchanged
+      pins.test_mode = 1'b1;
+      ticks(4);
+      pulse_core_reset(3);
+      read_register(ADDR_STATUS, value);
+      expect_equal("STATUS during the clear in test mode", value, 32'h4);
+      wait_clear();
+      check_status_registers();
+      write_masks(8'h03, 8'h3C, 8'hC0);
+      offer_load(300);
+      settle();
+      sweep();
+      check_status_registers();
+      offer_load(200);
+      ticks(60);
+      want_axi_rst_n = 0;
+      ticks(3);
+      want_axi_rst_n = 1;
+      read_id = start_read(ADDR_RET_MASK);
+      wait_access(read_id);
+      expect_equal("RET_MASK after AXI reset in test mode", access_data[read_id], 32'h3E);
+      settle();
+      sweep();
+      check_status_registers();
+      offer_load(200);
+      ticks(80);
+      want_rst_n = 0;
+      want_axi_rst_n = 0;
+      ticks(4);
+      want_rst_n = 1;
+      want_axi_rst_n = 1;
+      wait_clear();
+      check_status_registers();
+      check_class_counts();
+
+      // A core reset shorter than a clock period, while every partition streams overflow pulses
+      plan = new();
+      for (int p = 0; p < PARTS; p++) target[p] = full_burst_at(plan, p, p, p % 2);
+      settle(100);
+      check_status_registers();
+      first_accept = accepted;
+      for (int trial = 2; trial < 8; trial++)
+        for (int p = 0; p < PARTS; p++) offer(make_record(2'(p), target[p], 3'(trial), '1));
+      while (accepted < first_accept + 8) tick();
+      ticks(40);
+      short_core_reset = 1;
+      tick();
+      read_register(ADDR_STATUS, value);
+      expect_equal("STATUS after a short core reset", value, 32'h4);
+      wait_clear();
+      settle();
+      check_status_registers();
+      pins.test_mode = 1'b0;
+      ticks(4);
+      offer_load(100);
+      settle();
+      sweep();
       check_status_registers();
     endtask
 
@@ -1143,6 +1251,62 @@ package wfl_bench;
       check_status_registers();
       sweep();
       check_status_registers();
+
+      // The other lanes of every partition
+      hazard_cases(1, 0);
+      hazard_cases(1, 1);
+      hazard_cases(2, 0);
+      offer_gap(30);
+      hazard_cases(3, 1);
+      offer_gap(30);
+      ordered_cases(0, 0);
+      ordered_cases(0, 1);
+      ordered_cases(2, 1);
+      ordered_cases(3, 0);
+      ordered_cases(3, 1);
+      settle();
+      check_status_registers();
+      sweep();
+      check_status_registers();
+
+      forward_cases();
+      settle();
+      check_status_registers();
+      sweep();
+      check_status_registers();
+    endtask
+
+    // Hits forwarded from each write stage to each way, in every lane. Two cells fill a set first. Later a long
+    // record ends on one of them, one-bit records in other sets fill the gap, and the same cell comes again.
+    task forward_cases();
+      bit used[PARTS * LANES][512];
+      int set[PARTS * LANES][2][3];
+      logic [22:0] tag[PARTS * LANES][2][3][2];
+      int chain;
+      for (int p = 0; p < PARTS; p++)
+        for (int l = 0; l < LANES; l++) begin
+          chain = LANES * p + l;
+          for (int w = 0; w < 2; w++)
+            for (int d = 0; d < 3; d++) begin
+              set[chain][w][d] = fresh_set(used[chain]);
+              tag[chain][w][d][0] = ordered_tag(set[chain][w][d], l);
+              do tag[chain][w][d][1] = ordered_tag(set[chain][w][d], l);
+              while (tag[chain][w][d][1] == tag[chain][w][d][0]);
+              offer(cell_record(p, entry_key(tag[chain][w][d][0], 9'(set[chain][w][d])), 3'd0));
+              offer(cell_record(p, entry_key(tag[chain][w][d][1], 9'(set[chain][w][d])), 3'd1));
+            end
+        end
+      settle();
+      for (int p = 0; p < PARTS; p++)
+        for (int l = 0; l < LANES; l++) begin
+          chain = LANES * p + l;
+          for (int w = 0; w < 2; w++)
+            for (int d = 0; d < 3; d++) begin
+              offer(ordered_record(p, l, set[chain][w][d], tag[chain][w][d][w], 3'd2, 6, 0, used[chain]));
+              for (int f = 0; f < d; f++) offer(cell_record(p, set_cell(fresh_set(used[chain]), l), 3'd4));
+              offer(cell_record(p, entry_key(tag[chain][w][d][w], 9'(set[chain][w][d])), 3'd5));
+            end
+        end
     endtask
 
     task test_lane_fill();
@@ -1196,7 +1360,7 @@ package wfl_bench;
       logic [25:0] burst;
       logic [63:0] mask;
       logic [7:0] pattern;
-      cycle_budget = 12000;
+      cycle_budget = 20000;
       start();
       // Per partition 15 records, fewer than the filter's entries
       for (int p = 0; p < PARTS; p++)
@@ -1226,6 +1390,92 @@ package wfl_bench;
       check_status_registers();
       foreach (records[i]) offer(records[i]);
       settle();
+      sweep();
+      check_status_registers();
+
+      // Repeats of one burst queued at the filter while the expander is busy
+      for (int round = 0; round < FILTER_ENTRIES + 1; round++)
+        for (int p = 0; p < PARTS; p++) offer_queued_repeats(p);
+      settle();
+      check_status_registers();
+      sweep();
+      check_status_registers();
+
+      filter_compare();
+    endtask
+
+    // A record with eight bits in each lane, then three more of its burst and trial, each with new bits only.
+    function void offer_queued_repeats(int part);
+      logic [25:0] burst;
+      logic [63:0] left, mask;
+      logic [2:0] trial;
+      burst = random_burst();
+      trial = random_below(8);
+      mask = pick_positions(lane_positions(burst, 0), 8) | pick_positions(lane_positions(burst, 1), 8);
+      left = ~mask;
+      offer(make_record(2'(part), burst, trial, mask));
+      for (int i = 0; i < 3; i++) begin
+        mask = pick_positions(left, 3);
+        left &= ~mask;
+        offer(make_record(2'(part), burst, trial, mask));
+      end
+    endfunction
+
+    // Every comparator of the filter, for every key bit and both of its values. A round fills the sixteen entries
+    // with records that differ from a centre record in one bit each, then sends the centre, which must match none.
+    task filter_compare();
+      wfl_reference plan;
+      bit covered[PARTS][FILTER_ENTRIES][58];   // by entry, and by bit + 29 * its value in the centre
+      int left[PARTS];
+      logic [95:0] records[PARTS][$];
+      logic [28:0] centre, near;
+      logic [63:0] mask;
+      bit taken[29];
+      int item[FILTER_ENTRIES];
+      int entry, first_entry, rounds;
+      plan = new();
+      foreach (left[p]) left[p] = FILTER_ENTRIES * 58;
+      rounds = 0;
+      while ((left[0] | left[1] | left[2] | left[3]) != 0) begin
+        for (int p = 0; p < PARTS; p++) begin
+          records[p].delete();
+          if (left[p] == 0) continue;
+          foreach (taken[b]) taken[b] = 0;
+          for (int k = 0; k < FILTER_ENTRIES; k++) begin
+            entry = (plan.filter_pointer[p] + k) % FILTER_ENTRIES;
+            item[k] = -1;
+            for (int i = 0; i < 58 && item[k] < 0; i++)
+              if (!covered[p][entry][i] && !taken[i % 29]) item[k] = i;
+            for (int i = 0; i < 29 && item[k] < 0; i++)
+              if (!taken[i]) item[k] = i;
+            taken[item[k] % 29] = 1;
+            if (!covered[p][entry][item[k]]) begin
+              covered[p][entry][item[k]] = 1;
+              left[p]--;
+            end
+          end
+          centre = 29'(random32());
+          for (int k = 0; k < FILTER_ENTRIES; k++) centre[item[k] % 29] = (item[k] >= 29);
+          mask = 64'h1 << random_below(64);
+          for (int k = 0; k < FILTER_ENTRIES; k++) begin
+            near = centre;
+            near[item[k] % 29] = ~near[item[k] % 29];
+            records[p].push_back(make_record(2'(p), near[28:3], near[2:0], mask));
+          end
+          records[p].push_back(make_record(2'(p), centre[28:3], centre[2:0], mask));
+          first_entry = plan.filter_pointer[p];
+          foreach (records[p][i]) plan.record(records[p][i]);
+          if (plan.filter_pointer[p] != (first_entry + FILTER_ENTRIES + 1) % FILTER_ENTRIES)
+            fail("filter plan: a record of the round did not take an entry");
+        end
+        for (int k = 0; k <= FILTER_ENTRIES; k++)
+          for (int p = 0; p < PARTS; p++)
+            if (records[p].size() > k) offer(records[p][k]);
+        rounds++;
+      end
+      $display("filter comparators covered in %0d rounds", rounds);
+      settle();
+      check_status_registers();
       sweep();
       check_status_registers();
     endtask
@@ -1358,7 +1608,7 @@ package wfl_bench;
     task test_status();
       logic [25:0] burst;
       logic [31:0] value;
-      cycle_budget = 14000;
+      cycle_budget = 50000;
       start();
       check_status_registers();
 
@@ -1411,6 +1661,135 @@ package wfl_bench;
       settle();
       read_register(ADDR_OVERFLOW_COUNT + 12'hC, value);
       if (value < 16) fail($sformatf("OVERFLOW_COUNT3 is %0d after 64 overflows", value));
+      check_status_registers();
+      sweep();
+      check_status_registers();
+      write_register(ADDR_EVENTS, 32'hF0);
+      overflow_exact = 1;
+      ticks(10);
+      check_status_registers();
+      filter_memory();
+      idle_overflows();
+    endtask
+
+    // A burst of the given block of 64 sets and lane parity, whose sets two shadow records fill.
+    function logic [25:0] full_burst_at(wfl_reference plan, int part, int block, int parity);
+      logic [22:0] tag, first, second;
+      logic [8:0] fold;
+      logic [95:0] record;
+      do tag = random32() & 23'h7FFFFF;
+      while (tag_lane(tag) != parity[0]);
+      fold = tag_fold(tag);
+      first = same_lane_tag(tag);
+      do second = same_lane_tag(tag);
+      while (second == first);
+      record = shadow_record(part, {tag, 3'(block) ^ fold[8:6]}, '1, first, 3'd0);
+      plan.record(record);
+      offer(record);
+      record = shadow_record(part, {tag, 3'(block) ^ fold[8:6]}, '1, second, 3'd1);
+      plan.record(record);
+      offer(record);
+      return {tag, 3'(block) ^ fold[8:6]};
+    endfunction
+
+    function void offer_planned(wfl_reference plan, logic [95:0] record);
+      plan.record(record);
+      offer(record);
+    endfunction
+
+    function void expect_overflows(wfl_reference plan, int unsigned earlier[PARTS], int count, string step);
+      for (int p = 0; p < PARTS; p++)
+        if (plan.overflow_count[p] - earlier[p] != count)
+          fail($sformatf("filter plan: %s gave %0d overflows in partition %0d, planned %0d", step,
+                         plan.overflow_count[p] - earlier[p], p, count));
+    endfunction
+
+    // Sixteen bursts whose cells all overflow, one in each filter entry. Every bit of each comes once and then
+    // again. The repeats are removed by the filter and never counted, until the oldest entry is replaced.
+    task filter_memory();
+      wfl_reference plan;
+      logic [25:0] target[PARTS][FILTER_ENTRIES];
+      int unsigned earlier[PARTS];
+      int order[FILTER_ENTRIES];
+      plan = new();
+      for (int t = 0; t < FILTER_ENTRIES; t++)
+        for (int p = 0; p < PARTS; p++) target[p][t] = full_burst_at(plan, p, t / 2, t % 2);
+      for (int p = 0; p < PARTS; p++)
+        for (int s = 0; s < SETS; s++)
+          if (plan.occupancy(p, 0, s) != 2 || plan.occupancy(p, 1, s) != 2)
+            fail($sformatf("filter plan: set %0d of partition %0d not full", s, p));
+
+      // Bits in rising order, every target each time
+      foreach (earlier[p]) earlier[p] = plan.overflow_count[p];
+      for (int m = 0; m < 64; m++)
+        for (int t = 0; t < FILTER_ENTRIES; t++)
+          for (int p = 0; p < PARTS; p++) offer_planned(plan, make_record(2'(p), target[p][t], 3'd3, 64'h1 << m));
+      expect_overflows(plan, earlier, 64 * FILTER_ENTRIES, "the first pass");
+      settle();
+      check_status_registers();
+
+      // The same bits falling, two at a time, with the targets in a new order each time
+      foreach (earlier[p]) earlier[p] = plan.overflow_count[p];
+      foreach (order[t]) order[t] = t;
+      for (int m = 63; m >= 0; m--) begin
+        for (int i = FILTER_ENTRIES - 1; i > 0; i--) begin
+          int pick, swap;
+          pick = random_below(i + 1);
+          swap = order[i];
+          order[i] = order[pick];
+          order[pick] = swap;
+        end
+        for (int i = 0; i < FILTER_ENTRIES; i++)
+          for (int p = 0; p < PARTS; p++)
+            offer_planned(plan, make_record(2'(p), target[p][order[i]], 3'd3,
+                                            (64'h1 << m) | (64'h1 << ((m + 7 * order[i]) % 64))));
+      end
+      expect_overflows(plan, earlier, 0, "the repeats");
+      settle();
+      check_status_registers();
+
+      // Repeats of one target take no entry from the others
+      foreach (earlier[p]) earlier[p] = plan.overflow_count[p];
+      for (int i = 0; i < 2 * FILTER_ENTRIES; i++)
+        for (int p = 0; p < PARTS; p++) offer_planned(plan, make_record(2'(p), target[p][5], 3'd3, 64'h1 << i));
+      for (int t = 0; t < FILTER_ENTRIES; t++)
+        for (int p = 0; p < PARTS; p++) offer_planned(plan, make_record(2'(p), target[p][t], 3'd3, 64'h1 << (t + 20)));
+      expect_overflows(plan, earlier, 0, "the repeats of one target");
+      settle();
+      check_status_registers();
+
+      // One new burst replaces the oldest entry alone
+      for (int p = 0; p < PARTS; p++) offer_planned(plan, make_record(2'(p), random_burst(), 3'd3, 64'h1 << p));
+      foreach (earlier[p]) earlier[p] = plan.overflow_count[p];
+      for (int p = 0; p < PARTS; p++) offer_planned(plan, make_record(2'(p), target[p][2], 3'd3, 64'h1 << (p + 9)));
+      expect_overflows(plan, earlier, 0, "a repeat of the third entry");
+      for (int p = 0; p < PARTS; p++) offer_planned(plan, make_record(2'(p), target[p][0], 3'd3, 64'h1 << (p + 9)));
+      expect_overflows(plan, earlier, 1, "a repeat of the replaced entry");
+      settle();
+      check_status_registers();
+      sweep(0);
+      check_status_registers();
+    endtask
+
+    // A few overflows as the last updates of an idle partition, then a long pause while its clock is gated.
+    task idle_overflows();
+      wfl_reference plan;
+      logic [25:0] target[PARTS];
+      logic [63:0] first, second;
+      plan = new();
+      for (int p = 0; p < PARTS; p++) target[p] = full_burst_at(plan, p, random_below(8), random_below(2));
+      settle(100);
+      check_status_registers();
+      for (int round = 0; round < 4; round++) begin
+        for (int p = 0; p < PARTS; p++) begin
+          first = pick_positions(lane_positions(target[p], 0), 1 + (round + p) % 2);
+          second = pick_positions(lane_positions(target[p], 1), 1 + round % 2);
+          offer_planned(plan, make_record(2'(p), target[p], 3'(round), first | second));
+          offer_gap(60);
+        end
+        ticks(1500);
+        for (int p = 0; p < PARTS; p++) check_overflow_count(p);
+      end
       check_status_registers();
       sweep();
       check_status_registers();
@@ -1491,7 +1870,94 @@ package wfl_bench;
       check_class_counts();
       wait_results();
       check_status_registers();
+
+      // A hard cell in every set of lane 0 in all partitions, swept behind a long stall of the hard port
+      for (int p = 0; p < PARTS; p++) offer_lane_cover(p);
+      settle();
+      check_status_registers();
+      ready_mode[0] = 1;
+      if (model.event_sweep_done) write_register(ADDR_EVENTS, 32'h1);
+      hard_order.delete();
+      watch_order = 1;
+      command();
+      for (int i = 0; i < 6; i++) begin
+        ticks(500);
+        read_register(ADDR_EVENTS, value);
+        if (value[0] !== 1'b0) fail("SWEEP_DONE set while the hard port is stalled");
+      end
+      if (pins.hf_valid !== 1'b1) fail("stalled hard queue offers no result");
+      ready_mode[0] = 2;
+      ready_percent[0] = 60;
+      ready_longest[0] = 30;
+      wait_sweep_done();
+      check_class_counts();
+      wait_results();
+      ready_mode[0] = 0;
+      watch_order = 0;
+      check_round_robin();
+      check_status_registers();
     endtask
+
+    // Two tags of opposite lane parity, eight columns each, give one cell in each of the 512 sets of lane 0.
+    function void offer_lane_cover(int part);
+      logic [22:0] tags[2];
+      logic [25:0] burst;
+      for (int i = 0; i < 2; i++)
+        do tags[i] = random32() & 23'h7FFFFF;
+        while (tag_lane(tags[i]) != i[0]);
+      for (int column = 0; column < 8; column++)
+        for (int i = 0; i < 2; i++) begin
+          burst = {tags[i], 3'(column)};
+          offer(make_record(2'(part), burst, 3'd0, lane_positions(burst, 0)));
+        end
+    endfunction
+
+    // Round robin over the docks: while every partition still has hard results to come, no partition is served
+    // twice before each of the others has been served once.
+    function void check_round_robin();
+      int first[PARTS], last[PARTS], seen[PARTS];
+      int begin_at, end_at, next, faults;
+      foreach (first[p]) begin
+        first[p] = -1;
+        last[p] = -1;
+      end
+      foreach (hard_order[i]) begin
+        if (first[hard_order[i]] < 0) first[hard_order[i]] = i;
+        last[hard_order[i]] = i;
+      end
+      begin_at = 0;
+      end_at = hard_order.size();
+      foreach (first[p]) begin
+        if (first[p] < 0) begin
+          fail($sformatf("round robin: no hard result of partition %0d", p));
+          return;
+        end
+        if (first[p] > begin_at) begin_at = first[p];
+        if (last[p] < end_at) end_at = last[p];
+      end
+      if (end_at - begin_at < 1000) begin
+        fail($sformatf("round robin: every partition had results due at only %0d of %0d hard results (from %0d to %0d)",
+                       end_at > begin_at ? end_at - begin_at : 0, hard_order.size(), begin_at, end_at));
+        return;
+      end
+      $display("round robin checked over hard results %0d to %0d of %0d", begin_at, end_at, hard_order.size());
+      faults = 0;
+      for (int i = begin_at; i < end_at && faults < 5; i++) begin
+        foreach (seen[q]) seen[q] = 0;
+        next = i + 1;
+        while (next < end_at && hard_order[next] != hard_order[i]) begin
+          seen[hard_order[next]] = 1;
+          next++;
+        end
+        if (next >= end_at) continue;
+        foreach (seen[q])
+          if (q != hard_order[i] && !seen[q]) begin
+            fail($sformatf("round robin: partition %0d served at results %0d and %0d while partition %0d waited",
+                           hard_order[i], i, next, q));
+            faults++;
+          end
+      end
+    endfunction
 
     // Records that give exactly count cells of one class under HARD_MASK 0x01: trial 0 is hard, trial 1 is not.
     function void offer_exact(wfl_reference plan, int queue, int count);
@@ -1513,7 +1979,13 @@ package wfl_bench;
       logic [31:0] value;
       int read_id, write_id;
       logic [11:0] unmapped[8] = '{12'h024, 12'h028, 12'h02C, 12'h040, 12'h0FC, 12'h200, 12'h804, 12'hFFC};
+      logic [11:0] writable[5] = '{ADDR_CMD, ADDR_EVENTS, ADDR_HARD_MASK, ADDR_RET_MASK, ADDR_DIST_MASK};
+      logic [11:0] readable[15] = '{ADDR_ID, ADDR_CMD, ADDR_STATUS, ADDR_EVENTS, ADDR_HARD_MASK, ADDR_RET_MASK,
+                                    ADDR_DIST_MASK, ADDR_SET_ID, ADDR_PARITY_COUNT, ADDR_OVERFLOW_COUNT, 12'h034,
+                                    12'h038, 12'h03C, ADDR_CLASS_COUNT, 12'h1FC};
+      logic [11:0] near;
       cycle_budget = 14000;
+      slow_responses = 1;
       power_up();
 
       // INIT_BUSY during the clear, and a command taken there
@@ -1600,6 +2072,21 @@ package wfl_bench;
       write_register(ADDR_EVENTS, 32'hFFFF_FFFF);
       ticks(10);
       check_status_registers();
+
+      // Writes one address bit away from a register change nothing, and reads there answer for their own address
+      for (int i = 0; i < 2; i++) offer(make_record(2'(i), random_burst(), 3'd0, 64'h1, 1));
+      settle();
+      write_masks(8'h11, 8'h22, 8'h44);
+      foreach (writable[w])
+        for (int k = 2; k < 12; k++) begin
+          near = writable[w] ^ (12'h1 << k);
+          if (near inside {writable}) continue;
+          write_register(near, (writable[w] == ADDR_CMD) ? 32'h1 : 32'hFF);
+        end
+      ticks(20);
+      check_status_registers();
+      foreach (readable[r])
+        for (int k = 2; k < 12; k++) check_register(readable[r] ^ (12'h1 << k), $sformatf("register at 0x%03h", readable[r] ^ (12'h1 << k)));
     endtask
 
     task random_phase(int count, int density);
@@ -1645,6 +2132,7 @@ package wfl_bench;
         retention = random32();
         disturb = random32();
         write_masks(hard, retention, disturb);
+        slow_responses = (round == 1);
         for (int q = 0; q < 2; q++) begin
           ready_mode[q] = 2;
           ready_percent[q] = 30 + random_below(60);

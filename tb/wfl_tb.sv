@@ -38,8 +38,8 @@ module wfl_tb;
     .s_axi_rresp   (pins.s_axi_rresp),
     .s_axi_rvalid  (pins.s_axi_rvalid),
     .s_axi_rready  (pins.s_axi_rready),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .scan_en       (pins.scan_en),
+    .test_mode     (pins.test_mode),
     .scan_in       (20'h0),
     .scan_out      (scan_out)
   );
