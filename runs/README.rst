@@ -56,6 +56,13 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-groute-21``   global route +0.205    0.000    -0.248    4,576      -      trial: class counts west
 ``top-groute-22``   global route +0.300    0.000    -0.261    4,181      -      trial: all settings via channels
 ``top-groute-23``   global route +0.302    0.000    -0.268    2,897      -      trial: records over half width
+``top-synth-3``     synthesis    -0.311    -0.511   -         -          -      322,156 um2, 13,491 cells
+``top-synth-4``     synthesis    +0.375    0.000    -         -          -      317,305 um2, 14,069 cells
+``top-place-15``    placement    +0.337    0.000    -0.255    -          -      435,490 um2, 64.13 %
+``top-groute-24``   global route +0.322    0.000    -0.253    14         -      trial: skid, both ports at once
+``top-synth-5``     synthesis    +0.375    0.000    -         -          -      314,804 um2, 13,801 cells
+``top-place-16``    placement    +0.333    0.000    -0.260    -          -      432,564 um2, 63.70 %
+``top-groute-25``   global route +0.295    0.000    -0.259    8          -      as ``top-place-16``
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -79,3 +86,4 @@ Records of the runs that decided something:
 * ``top-groute-3`` to ``top-groute-6``: units held by region and long buses led through the channel;
 * ``top-groute-7`` to ``top-groute-23``: the split of the top's area is fixed at 1.5:1, traffic moved
   out of the strips, what is left, and the change of the architecture that would route.
+* ``top-synth-3`` to ``top-groute-25``: one result bus from each dock to the queue band.
