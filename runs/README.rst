@@ -71,6 +71,9 @@ SRAMs' write-port inputs. Routed slacks are the flow's, on its nominal extractio
 routed run counts the clock tree and the hold buffers. Overflow is that of global routing (counted on tracks from ``top-groute-3`` on; a star marks a count off tracks), and DRC
 is the router's count.
 
+The sign-off command writes ``signoff.csv`` in this folder when it runs with ``--record``, and
+``signoff-wfl_part.txt`` holds the check lines of the partition's whole sign-off run.
+
 Records of the runs that decided something:
 
 * ``part-synth-1``: first synthesis of the partition, and its size against the plan;

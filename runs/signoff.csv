@@ -1,0 +1,19 @@
+name,figure,value
+wfl_part,bench_cycles,7698
+wfl_part,bench_full_end_ns,22933.6
+wfl_part,bench_full_start_ns,7308.59
+wfl_part,bench_idle_end_ns,40246.1
+wfl_part,bench_idle_start_ns,24621.1
+wfl_part,bench_records_per_kcycle,1000
+wfl_part,cell_area_um2,361828
+wfl_part,core_area_um2,1.171e+06
+wfl_part,die_area_um2,1.18811e+06
+wfl_part,excepted_endpoints,0
+wfl_part,exceptions,4
+wfl_part,hold_slack_ns,0.112927
+wfl_part,period_ns,7.8125
+wfl_part,power_mw,19.4198
+wfl_part,setup_slack_ns,0.58304
+wfl_part,synth_cells,16061
+wfl_part,timed_endpoints,14550
+wfl_part,wire_length_um,1.09586e+06
