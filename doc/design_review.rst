@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits and mode
 changes, and the budgets. A second reading of the plan added rows 9 to 11,
-and the global route of the top added row 12. Each row gives the failing
+and the global route of the top added row 12. Row 12 was then reviewed by
+engineers who had no part in it, from the requirements and the
+specification alone, which added rows 13 to 16. Each row gives the failing
 case, the fix that the specification now carries and the test or run that
 covers it. Where the covering run does not exist yet, the row says so.
 
@@ -116,7 +118,41 @@ covers it. Where the covering run does not exist yet, the row says so.
      - Each dock forwards at most one result a cycle on one bus (valid, queue
        select and 64 bits) from a register in the dock to one register for
        each queue and dock at the band end. Each queue has one credit per
-       dock, returned by the arbiter's grant, so a stalled queue never holds
-       the other queue's results. The partition's ports are unchanged.
+       dock, returned by the arbiter's grant, so the dock holds at most one
+       result of a stalled queue. The partition's ports are unchanged.
      - every bench run (``queues`` stalls both queues and each at random);
        global route ``top-groute-25``
+   * - 13
+     - The dock computes each ready one cycle ahead. If the partition
+       registered ``hard_ready`` at its pin, it would still offer a result in
+       the cycle after the transfer, and the dock would take it twice.
+     - low
+     - None in the design: the partition's result registers load on the
+       ready input in the same cycle. The specification now says so in
+       section Result path.
+     - every bench run (the model expects each result exactly once)
+   * - 14
+     - A queue stalled for long fills the dock's skid register and the
+       partition's port and skid registers, and the partition's sweep then
+       stops, so the other queue gets no results from that partition either.
+       The specification and the interface document said the contrary.
+     - low
+     - Both documents now state the blocking. The dock adds none of its own.
+       No requirement bounds the result rate.
+     - ``queues`` (each queue stalled at random)
+   * - 15
+     - Sweep done ANDs the docks' idle flags with the arbiters'. If the two
+       described different cycles, a word between the bus register and the
+       band register could be missed and done could come one result early.
+     - low
+     - None in the design: the dock's flag is registered and the arbiter's
+       describes the current cycle, so every word is seen by one of them.
+       The specification now states the cycles.
+     - ``queues`` and ``two_sets`` (counts read after done)
+   * - 16
+     - No bench run resets either domain while results are in flight between
+       the docks and the queues, with credits out.
+     - low
+     - A core reset and an AXI reset, each alone, during a sweep with the
+       hard-fail queue stalled, then a full trial set and sweep.
+     - ``resets`` (being added)

@@ -155,8 +155,9 @@ Case                                        Outcome
 two docks offer a result to one queue       round robin; one result a cycle enters the queue,
                                             the other waits in its register at the band
 a hard and a log result in one dock at once the dock takes one result a cycle, the hard
-                                            result first; a stalled queue never holds the
-                                            other queue's result
+                                            result first; a queue that stays stalled stops
+                                            the partition's sweep at its third waiting
+                                            result, and with it the other queue's results
 a hard and a log result of one bank at once different counters; both count
 a count increment and a count clear         cannot meet: counts clear only after the drain,
                                             when no result flows; if forced, the clear wins

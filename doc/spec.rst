@@ -298,7 +298,9 @@ Each queue holds 512 results of 64 bits in two SRAMs (bits 31:0 and 63:32 of
 each entry). An output stage of flip-flops drives ``hf_valid``/``hf_data``
 (``hl_valid``/``hl_data``) and holds a result until its ready input takes it.
 When a queue is full, its arbiter stops, then the docks and the partitions'
-sweeps stall. The hard-fail and host-log queues stall independently.
+sweeps stall. A partition's sweep stops at the third waiting result of a
+stalled queue (see Result path), so a long stall of one queue also stops
+that partition's results for the other queue.
 
 Top control
 -----------
@@ -366,13 +368,20 @@ enables):
   is ready only while its queue has a credit, so that its result goes
   straight.
 
+The partition's result registers load on ``hard_ready`` and ``log_ready``
+in the same cycle, because these inputs are not registered at the pins. A
+result taken at an edge is therefore replaced at that edge and is never
+offered twice, although the dock computes its readies one cycle ahead.
+
 A full queue stops its arbiter, its register at the band stays full and no
 credit returns. The dock then holds at most one result of that queue, in the
 skid register, and goes on taking the other queue's results. The partition
-emits its results one at a time in sweep order, but either port can hold
-results while the other one is offered, so a stalled queue never holds a
-result of the other queue, as before. Results of one queue leave the dock in
-the order in which the partition handed them over.
+emits its results one at a time in sweep order and can hold two more results
+of the stalled queue, in its port and skid registers. The next result of
+that queue stops the sweep, so the other queue then gets no further result
+from that partition until the stalled queue drains. The dock adds no such
+blocking of its own. Results of one queue leave the dock in the order in
+which the partition handed them over.
 
 A credit returns at the earliest four cycles after its result was sent (bus
 register, band register, grant, copy), so one dock sends at most one result
@@ -384,7 +393,10 @@ would allow.
 The dock counts as idle only when its skid and bus registers are empty and
 the partition offers no result, and the arbiter only when its four
 registers, its grant and its write register are empty, so sweep done still
-waits for every result.
+waits for every result. The dock's flag is registered, so it reports the
+cycle before, while the arbiter's flag describes the current cycle. A word
+that leaves the bus register at an edge is in the arbiter's register from
+that edge on, so at least one of the two flags sees it in every cycle.
 
 Sweep command
 ~~~~~~~~~~~~~
