@@ -155,4 +155,5 @@ covers it. Where the covering run does not exist yet, the row says so.
      - low
      - A core reset and an AXI reset, each alone, during a sweep with the
        hard-fail queue stalled, then a full trial set and sweep.
-     - ``resets`` (being added)
+     - ``resets`` (both resets alone with the hard-fail queue backed up,
+       the core reset again while the backlog drains)

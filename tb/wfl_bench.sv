@@ -63,6 +63,9 @@ package wfl_bench;
     bit          want_axi_rst_n = 1'b1;
     longint      core_release_cycle = -100000;
     longint      axi_release_cycle = -100000;
+    longint      axi_edges = 0;               // axi_clk rising edges since time zero
+    longint      core_release_edge = 0;       // axi_edges when rst_n last rose
+    longint      axi_release_edge = 0;        // axi_edges when axi_rst_n last rose
 
     // Records to offer, an entry with gap set is one idle cycle.
     typedef struct {
@@ -91,6 +94,8 @@ package wfl_bench;
     bit          last_taken[2] = '{1'b1, 1'b1};
     bit          watch_order = 1'b0;
     int          hard_order[$];               // partition of each hard result taken
+    int          part_taken[2][PARTS];        // results taken, by queue and partition
+    bit          result_kind[PARTS][$];       // queue of each result due from a partition, in sweep order
 
     // AXI master
     typedef struct {
@@ -114,6 +119,8 @@ package wfl_bench;
     logic [31:0] access_expect[int];
     logic  [1:0] access_expect_response[int];
     longint      access_cycle[int];
+    longint      access_edge[int];
+    longint      access_offered[int];         // axi_edges at the first edge that saw the request
     bit          hold_rready = 1'b0;
     bit          slow_responses = 1'b0;       // hold bready and rready low for a few AXI cycles
     int          bready_delay = 0;
@@ -174,6 +181,7 @@ package wfl_bench;
           #(period_ns / 8.0);
           pins.rst_n = 1'b1;
           core_release_cycle = cycle + 1;
+          core_release_edge = axi_edges;
           #(period_ns / 8.0);
         end else if (short_release) begin
           short_release = 0;
@@ -215,6 +223,7 @@ package wfl_bench;
           core_reset_taken();
         end else begin
           core_release_cycle = cycle + 1;
+          core_release_edge = axi_edges;
         end
       end
       if (want_axi_rst_n != pins.axi_rst_n) begin
@@ -224,6 +233,7 @@ package wfl_bench;
           axi_abort();
         end else begin
           axi_release_cycle = cycle + 1;
+          axi_release_edge = axi_edges;
         end
       end
     endfunction
@@ -299,6 +309,7 @@ package wfl_bench;
           if (cut_pending) cut();
           why = model.take_result(queue, data);
           results_taken[queue]++;
+          part_taken[queue][int'(data[41:40])]++;
           if (watch_order && queue == 0) hard_order.push_back(int'(data[41:40]));
           if (why != "") fail($sformatf("%s: %s", queue ? "hl" : "hf", why));
         end
@@ -406,6 +417,7 @@ package wfl_bench;
     function void axi_step();
       bit accepted_command;
       logic [1:0] response;
+      axi_edges++;
       if (!pins.axi_rst_n) return;
       if (armed) begin
         if (pins.s_axi_awready !== pins.s_axi_wready) fail($sformatf("awready %b and wready %b differ", pins.s_axi_awready, pins.s_axi_wready));
@@ -428,12 +440,14 @@ package wfl_bench;
       end
       if (read_state == 0 && read_queue.size() > 0) begin
         read_now = read_queue.pop_front();
+        access_offered[read_now.id] = axi_edges;
         pins.s_axi_araddr = read_now.address;
         pins.s_axi_arvalid = 1'b1;
         read_state = 1;
       end
       if (read_state == 1 && pins.s_axi_arready === 1'b1) begin
         access_cycle[read_now.id] = cycle;
+        access_edge[read_now.id] = axi_edges;
         access_expect[read_now.id] = model.read_value(read_now.address);
         access_expect_response[read_now.id] = mapped(read_now.address) ? RESP_OKAY : RESP_SLVERR;
         read_state = 2;
@@ -461,6 +475,7 @@ package wfl_bench;
       end
       if (write_state == 0 && write_queue.size() > 0) begin
         write_now = write_queue.pop_front();
+        access_offered[write_now.id] = axi_edges;
         pins.s_axi_awaddr = write_now.address;
         pins.s_axi_wdata = write_now.data;
         pins.s_axi_wstrb = write_now.strobe;
@@ -474,6 +489,7 @@ package wfl_bench;
       end
       if (write_state == 1 && pins.s_axi_wvalid && pins.s_axi_awready === 1'b1 && pins.s_axi_wready === 1'b1) begin
         access_cycle[write_now.id] = cycle;
+        access_edge[write_now.id] = axi_edges;
         accepted_command = model.axi_write(write_now.address, write_now.data, write_now.strobe, response);
         access_expect_response[write_now.id] = response;
         if (accepted_command) command_accepted();
@@ -875,7 +891,7 @@ package wfl_bench;
       logic [31:0] value;
       wfl_reference plan;
       logic [25:0] target[PARTS];
-      cycle_budget = 40000;
+      cycle_budget = 60000;
       start();
 
       // Set 0 with events, under changed masks
@@ -1031,6 +1047,227 @@ package wfl_bench;
       offer_load(100);
       settle();
       sweep();
+      check_status_registers();
+
+      // Resets with results in flight between the partitions and the queues
+      axi_reset_in_backlog();
+      core_reset_in_backlog(0);
+      core_reset_in_backlog(1);
+    endtask
+
+    // RESETS WITH RESULTS IN FLIGHT
+    // Per partition and block of 64 sets, one burst of 64 trial-0 cells and a shadow burst of other-trial cells in
+    // the same sets, so that hard and log results alternate in sweep order. Under HARD_MASK 0x01 every trial-0 cell
+    // is hard, and the log trials give retention, disturb or intermittent cells.
+    function void offer_result_pairs(int blocks);
+      wfl_reference plan;
+      logic [22:0] tag;
+      logic [8:0] fold;
+      logic [25:0] burst;
+      logic [2:0] log_trial[3] = '{3'd1, 3'd3, 3'd6};
+      logic [95:0] hard_record[PARTS], log_record[PARTS];
+      plan = new();
+      for (int block = 0; block < blocks; block++) begin
+        for (int p = 0; p < PARTS; p++) begin
+          tag = random32() & 23'h7FFFFF;
+          fold = tag_fold(tag);
+          burst = {tag, 3'(block) ^ fold[8:6]};
+          hard_record[p] = make_record(2'(p), burst, 3'd0, '1);
+          log_record[p] = shadow_record(p, burst, '1, same_lane_tag(tag), log_trial[(block + p) % 3]);
+        end
+        for (int step = 0; step < 2; step++)
+          for (int p = 0; p < PARTS; p++) offer_planned(plan, (step == block % 2) ? hard_record[p] : log_record[p]);
+      end
+      if (plan.overflows != 0 || plan.misses != 128 * blocks * PARTS)
+        fail($sformatf("result plan gave %0d cells and %0d overflows", plan.misses, plan.overflows));
+    endfunction
+
+    // Takes the order of the next sweep's results from the model, with the masks that the command will copy.
+    function void note_result_order();
+      for (int p = 0; p < PARTS; p++) begin
+        result_kind[p].delete();
+        for (int q = 0; q < 2; q++) part_taken[q][p] = 0;
+        for (int l = 0; l < LANES; l++)
+          for (int s = 0; s < SETS; s++)
+            for (int w = 0; w < 2; w++)
+              if (model.way_valid[p][l][s][w])
+                result_kind[p].push_back(classify(model.way_history[p][l][s][w], model.hard_mask, model.ret_mask,
+                                                  model.dist_mask) != 2'd0);
+      end
+    endfunction
+
+    // A partition emits its results in sweep order, so once its k-th log result is taken, every hard result before
+    // that one has left the partition.
+    function int hard_past_partitions();
+      int total, logs;
+      total = 0;
+      for (int p = 0; p < PARTS; p++) begin
+        logs = 0;
+        foreach (result_kind[p][i]) begin
+          if (logs == part_taken[1][p]) break;
+          if (result_kind[p][i]) logs++;
+          else total++;
+        end
+      end
+      return total;
+    endfunction
+
+    // Waits with hf_ready low until the log results stop, with every partition stalled behind a hard result. More
+    // hard results past the partitions than the queue, the band and arbiter registers and the partitions' ports can
+    // hold shows that hard results wait in the docks, whose hard credits are then spent.
+    task wait_hard_backlog();
+      longint last;
+      int quiet, waited, past;
+      logic [31:0] value;
+      last = results_taken[1];
+      quiet = 0;
+      waited = 0;
+      while (quiet < 300) begin
+        tick();
+        if (results_taken[1] != last) begin
+          last = results_taken[1];
+          quiet = 0;
+        end else quiet++;
+        if (++waited > 8000) begin
+          fail("log results still flowing 8,000 cycles into the sweep with hf_ready low");
+          finish_run();
+        end
+      end
+      if (cut_pending) fail("no log result left before the hard-fail queue backed up");
+      for (int p = 0; p < PARTS; p++)
+        if (model.expected[1][p].size() == 0)
+          fail($sformatf("partition %0d sent its last log result before the hard-fail queue backed up", p));
+      if (pins.hf_valid !== 1'b1) fail("hf_valid low with the hard-fail queue backed up");
+      past = hard_past_partitions();
+      if (past <= QUEUE_HOLD + 2 * PARTS + 2)
+        fail($sformatf("only %0d hard results past the partitions when the log results stopped", past));
+      read_register(ADDR_STATUS, value);
+      expect_equal("STATUS with the hard-fail queue backed up", value, 32'h2);
+      read_register(ADDR_EVENTS, value);
+      if (value[0] !== 1'b0) fail("SWEEP_DONE set with the hard-fail queue backed up");
+      $display("hard-fail backlog at cycle %0d: %0d hard results past the partitions, %0d of %0d log results taken",
+               cycle, past, part_taken[1][0] + part_taken[1][1] + part_taken[1][2] + part_taken[1][3],
+               part_taken[1][0] + part_taken[1][1] + part_taken[1][2] + part_taken[1][3] + model.outstanding(1));
+    endtask
+
+    // The reset synchronizer releases on the second axi_clk edge after the pin, so the third edge is the earliest
+    // that can take a transfer.
+    function void check_first_transfer(int id, longint release_edge, string what);
+      longint edges;
+      edges = access_edge[id] - release_edge;
+      if (access_offered[id] - release_edge != 1)
+        fail($sformatf("%s first offered at AXI edge %0d after release", what, access_offered[id] - release_edge));
+      if (edges < 3) fail($sformatf("%s transferred at AXI edge %0d after release", what, edges));
+      else $display("%s offered from the first AXI edge after release, transferred at edge %0d", what, edges);
+    endfunction
+
+    // Fills a set whose sweep backs up the hard-fail queue, and commands it with hf_ready low.
+    task start_hard_backlog(int parity_drops = 0);
+      write_masks(8'h01, 8'h0E, 8'hF0);
+      offer_result_pairs(5);
+      for (int i = 0; i < parity_drops; i++) offer(make_record(2'(i), random_burst(), 3'd2, 64'h30, 1));
+      settle();
+      check_status_registers();
+      if (model.event_sweep_done) write_register(ADDR_EVENTS, 32'h1);
+      ready_mode[0] = 1;
+      note_result_order();
+      command();
+      wait_hard_backlog();
+    endtask
+
+    // AXI reset alone with the hard-fail queue backed up. The sweep drains during the reset and keeps its masks.
+    task axi_reset_in_backlog();
+      int read_id, write_id;
+      longint hard_before, log_before;
+      start_hard_backlog(2);
+      command(0);
+      hold_rready = 1;
+      read_id = start_read(ADDR_SET_ID);
+      while (read_state < 3 || pins.s_axi_rvalid !== 1'b1) tick();
+      hard_before = results_taken[0];
+      log_before = results_taken[1];
+      want_axi_rst_n = 0;
+      ticks(40);
+      ready_mode[0] = 2;
+      ready_percent[0] = 50;
+      ready_longest[0] = 8;
+      ticks(161);
+      hold_rready = 0;
+      if (!access_aborted[read_id]) fail("read response not abandoned by the AXI reset");
+      if (results_taken[0] == hard_before || results_taken[1] == log_before)
+        fail("no hard or no log result taken during the AXI reset");
+
+      // First AXI cycle after release
+      want_axi_rst_n = 1;
+      read_id = start_read(ADDR_HARD_MASK);
+      write_id = start_write(ADDR_RET_MASK, 32'h1E);
+      wait_access(read_id);
+      wait_access(write_id);
+      check_first_transfer(read_id, axi_release_edge, "read of HARD_MASK after the AXI reset");
+      check_first_transfer(write_id, axi_release_edge, "write of RET_MASK after the AXI reset");
+      expect_equal("HARD_MASK after the AXI reset", access_data[read_id], 32'h3F);
+
+      wait_sweep_done();
+      check_class_counts();
+      wait_results();
+      ready_mode[0] = 0;
+      check_status_registers();
+    endtask
+
+    // Core reset alone with the hard-fail queue backed up, or while the backlog drains. A read response is due
+    // across the reset, and a record and two AXI accesses are offered from the first cycle after it.
+    task core_reset_in_backlog(bit draining);
+      int read_id, write_id;
+      longint taken, hard_before;
+      start_hard_backlog();
+      if (draining) begin
+        ready_mode[0] = 2;
+        ready_percent[0] = 50;
+        ready_longest[0] = 6;
+        hard_before = results_taken[0];
+        ticks(97);
+        if (results_taken[0] == hard_before) fail("no hard result taken while the backlog drains");
+      end
+      hold_rready = 1;
+      read_id = start_read(ADDR_HARD_MASK);
+      while (read_state < 3 || pins.s_axi_rvalid !== 1'b1) tick();
+      want_rst_n = 0;
+      ready_mode[0] = 0;
+      ticks(3);
+      hold_rready = 0;
+      ticks(4);
+      if (!access_done[read_id] || access_aborted[read_id]) fail("read response lost in the core reset");
+      else expect_equal("HARD_MASK read across the core reset", access_data[read_id], 32'h01);
+      taken = results_taken[0] + results_taken[1];
+
+      // First cycle after release
+      want_rst_n = 1;
+      offer_result_pairs(5);
+      read_id = start_read(ADDR_STATUS);
+      write_id = start_write(ADDR_DIST_MASK, 32'hF2);
+      tick();
+      if (cycle != core_release_cycle || pins.in_valid !== 1'b1)
+        fail("no record offered in the first cycle after the core reset");
+      wait_access(read_id);
+      wait_access(write_id);
+      check_first_transfer(read_id, core_release_edge, "read of STATUS after the core reset");
+      check_first_transfer(write_id, core_release_edge, "write of DIST_MASK after the core reset");
+      expect_equal("STATUS in the clear after the core reset", access_data[read_id], 32'h4);
+
+      // Nothing of the old set
+      wait_clear();
+      ticks(300);
+      if (results_taken[0] + results_taken[1] != taken) fail("results taken after the core reset before a sweep");
+      settle();
+      check_status_registers();
+      check_class_counts();
+
+      // The next set, swept through a stalling hard port
+      ready_mode[0] = 2;
+      ready_percent[0] = 40;
+      ready_longest[0] = 40;
+      sweep();
+      ready_mode[0] = 0;
       check_status_registers();
     endtask
 
