@@ -1,7 +1,7 @@
 # DESIGN
 set design_name wfl_top
 set build_dir build/wfl_top
-set thread_count 4
+set thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 set part_master wfl_part
 set partition_masters [list $part_master]
 
@@ -62,9 +62,9 @@ set north_pin_overhang 2.4          ;# north pins beyond the channel, joined alo
 # POWER GRID
 set rail_width 0.44
 set sram_strap_width 2.0            ;# Metal5 over the queue SRAMs
-set sram_strap_pitch 20.0
+set sram_strap_pitch 60.0            ;# leaves Metal5 over the SRAMs to the east-west routes
 set top1_strap_width 4.0            ;# TopMetal1 over the top's own rows and SRAMs
-set top1_strap_pitch 50.0
+set top1_strap_pitch 75.0            ;# routes that cross the SRAM row change tracks on TopMetal1
 set top2_strap_width 10.0           ;# TopMetal2, the chip's straps
 set top2_strap_pitch 75.6
 set supply_pin_length 10.0          ;# strap ends on the west and east die edges
@@ -87,6 +87,7 @@ set place_overflow 0.03             ;# cells left over partitions at the end of 
 set port_register_levels 3         ;# a port register, behind at most two cells
 set unit_fanout_limit 24            ;# nets above this join no cell to a unit
 set unit_density 0.70               ;# sizes the regions of the ingress and the register file
+set axi_density 0.50                ;# the register file at the channel foot, where the channel routes turn
 set sync_box 30.24                  ;# side of the box that holds the core reset synchronizer
 set route_buffer_cell sg13g2_buf_8  ;# reset branches and the ends of long routes
 set record_buffer_cell sg13g2_buf_16 ;# records, up over u_part1 and along the channel unbuffered
@@ -94,8 +95,22 @@ set tree_cell sg13g2_buf_4          ;# reset tree, loads close together
 set tree_trunk_cell sg13g2_buf_16   ;# reset tree, loads far apart
 set tree_trunk_span 400.0           ;# spread of the loads (x plus y, um) that makes a trunk
 
+# CLOCK TREE
+set cts_cluster_size 8              ;# the library's fanout limit binds clock nets too
+set cts_max_skew 0.15
+set sram_clock_lead 0.28            ;# queue SRAM clock pins ahead of the registers, slow corner
+set cts_ndr root_only               ;# wider rules on the trunk alone, which crosses the crowded channel foot
+set sram_hold_cell sg13g2_dlygate4sd3_1
+set setup_margin 0.05
+set hold_margin 0.10                ;# IHP's SRAM write ports need it at sign-off
+
 # ROUTING
 set min_routing_layer Metal1
 set max_routing_layer TopMetal1
 set route_setup_margin 0.05         ;# kept in hand by repair on the global route's wires
 set route_slew_margin 10            ;# percent of each slew limit, likewise
+set route_setup_floor -0.05         ;# worst setup on global routes that detailed routing may start from
+set route_overflow_limit 10         ;# single-track overflows over the SRAM row that detailed routing may start from
+set diode_master sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -145,6 +145,15 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# The row pieces left between the queue SRAMs and east of the last one lie
+# wholly under the SRAM keep-outs. They go, so that the TopMetal1 straps need
+# not land on their rails.
+foreach row [$block getRows] {
+  if {[micron [[$row getBBox] dx]] < 2 * $sram_halo + $sram_gap} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # CHANNELS
 # The channels carry routes only: their rows go, and a blockage keeps the
 # global placer out of them too.

@@ -160,7 +160,7 @@ set ingress_height [expr {[cell_area $unit_cells(u_ingress)] / (($corner_x1 - $w
 set ingress_y0 [row_floor [expr {$cluster_bottom - $ingress_height}]]
 set axi_y0 [row_ceil $sram_top]
 set axi_y1 [row_floor [expr {$cluster_bottom - $sync_box}]]
-set axi_width [expr {[cell_area $unit_cells(u_axi_regs)] / (($axi_y1 - $axi_y0) * $unit_density)}]
+set axi_width [expr {[cell_area $unit_cells(u_axi_regs)] / (($axi_y1 - $axi_y0) * $axi_density)}]
 set axi_x0 [snap [expr {$sync_x - $axi_width / 2}] $site_width]
 set axi_x1 [snap [expr {$sync_x + $axi_width / 2}] $site_width]
 

@@ -74,3 +74,40 @@ proc report_stage {stage} {
   }
   close $out
 }
+
+# CLOCK ARRIVALS
+# Mean, least and latest clock arrival of each group of clock pins; at a
+# partition pin that is where the partition's own tree starts.
+proc report_clock_arrivals {sram_master} {
+  global part_master
+  set groups [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    if {$master eq $sram_master} {
+      dict lappend groups "SRAMs" $pin
+    } elseif {$master eq $part_master} {
+      dict lappend groups "partition pins" $pin
+    } else {
+      dict lappend groups "$clock registers" $pin
+    }
+  }
+  foreach corner [dict keys $::corner_libs] {
+    dict for {group pins} $groups {
+      set values {}
+      foreach pin $pins {
+        with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+        if {[regexp {\((?:core|axi)_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+          lappend values [expr {($early + $late) / 2}]
+        }
+      }
+      if {![llength $values]} {
+        puts "report: $corner corner, no clock arrival at the $group"
+        continue
+      }
+      puts [format "report: %s corner, %-20s %5d pins, clock %.3f ns mean, %.3f to %.3f ns" $corner $group \
+              [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+              [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+}

@@ -5,13 +5,16 @@ WFL_PART_VIEWS ?= $(PART)/views
 TOP_THREADS := 4
 TOP_FLOW := flow/wfl_top/session.tcl flow/wfl_top/config.tcl flow/wfl_top/report.tcl
 TOP_VIEWS := $(addprefix $(WFL_PART_VIEWS)/wfl_part,.lef _slow.lib _fast.lib)
-TOP_ENV := WFL_PART_VIEWS=$(WFL_PART_VIEWS) THREADS=$(TOP_THREADS)
+TOP_ENV := WFL_PART_VIEWS=$(WFL_PART_VIEWS)
+# Detailed routing is most of the run.
+TOP_THREADS_route := 8
+TOP_THREADS_eco := 8
 
 # $(call top_stage,STAGE,PREVIOUS OUTPUT)
 define top_stage
 $(TOP)/$(1)/$(1).def: $(TOP)/$(1)/inputs.sha
 	@mkdir -p $(TOP)/$(1)
-	$(TOP_ENV) $$(PNR_CMD) flow/wfl_top/$(1).tcl 2>&1 | tee $(TOP)/$(1)/$(1).log
+	$(TOP_ENV) THREADS=$(or $(TOP_THREADS_$(1)),$(TOP_THREADS)) $$(PNR_CMD) flow/wfl_top/$(1).tcl 2>&1 | tee $(TOP)/$(1)/$(1).log
 
 $(call stamp,$(TOP)/$(1)/inputs.sha,$(2) $(TOP_FLOW) $(TOP_VIEWS) $(FLOW_COMMON) flow/wfl_top/$(1).tcl $(wildcard constraints/wfl_top.*.sdc),$(PNR_CMD))
 
@@ -24,23 +27,41 @@ $(eval $(call top_stage,pins,$(TOP)/floorplan/floorplan.def))
 $(eval $(call top_stage,pdn,$(TOP)/pins/pins.def))
 $(eval $(call top_stage,place,$(TOP)/pdn/pdn.def))
 $(eval $(call top_stage,groute,$(TOP)/place/place.def))
+$(eval $(call top_stage,cts,$(TOP)/groute/groute.def))
+$(eval $(call top_stage,route,$(TOP)/cts/cts.def))
+$(eval $(call top_stage,eco,$(TOP)/route/route.def))
+$(eval $(call top_stage,final,$(TOP)/eco/eco.def))
 
-wfl_top: wfl_top-place
+# GDS
+# The partition's own GDS stands in for its abstract.
+TOP_GDS_CELLS := $(PART_GDS_CELLS) $(PART)/final/final.gds
+TOP_LEFS := $(PART_LEFS) $(WFL_PART_VIEWS)/wfl_part.lef
+
+$(TOP)/final/final.gds: $(TOP)/final/gds.sha
+	$(GDS_CMD) -rd design_def=$(TOP)/final/final.def -rd output=$@ -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lef_files="$(TOP_LEFS)" -rd cell_gds="$(TOP_GDS_CELLS)" 2>&1 | tee $(TOP)/final/gds.log
+
+$(eval $(call stamp,$(TOP)/final/gds.sha,$(TOP)/final/final.def $(PART)/final/final.gds $(WFL_PART_VIEWS)/wfl_part.lef flow/common/gds.py,$(GDS_CMD)))
+
+wfl_top-gds: $(TOP)/final/final.gds
+.PHONY: wfl_top-gds
+
+wfl_top: wfl_top-gds
 
 # CHECKS
 wfl_top-early: $(TOP)/place/place.def
 	signoff run signoff/wfl_top.toml --early $(TOP)/place/place.def
 
 wfl_top-check-floorplan: $(TOP)/place/place.def
-	CHECK_LEVEL=wfl_top $(TOP_ENV) $(STA_CMD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/place/check_floorplan.log
+	CHECK_LEVEL=wfl_top $(TOP_ENV) THREADS=$(TOP_THREADS) $(STA_CMD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/place/check_floorplan.log
 
 # $(call top_image,STAGE)
 define top_image
 wfl_top-$(1)-image: $(TOP)/$(1)/$(1).def
-	WFL_STAGE=$(1) $(TOP_ENV) $$(VIEWER_CMD) flow/wfl_top/image.tcl
+	WFL_STAGE=$(1) $(TOP_ENV) THREADS=$(TOP_THREADS) $$(VIEWER_CMD) flow/wfl_top/image.tcl
 .PHONY: wfl_top-$(1)-image
 endef
 
-$(foreach stage,floorplan pdn place groute,$(eval $(call top_image,$(stage))))
+$(foreach stage,floorplan pdn place groute final,$(eval $(call top_image,$(stage))))
 
 .PHONY: wfl_top wfl_top-early wfl_top-check-floorplan

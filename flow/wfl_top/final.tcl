@@ -1,0 +1,26 @@
+source flow/wfl_top/session.tcl
+source flow/wfl_top/report.tcl
+open_top_stage eco
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+
+# CHECKS
+check_placement -verbose
+if {[check_antennas] > 0} {
+  error "final: antenna violations"
+}
+set drc_report $build_dir/final/drc.rpt
+detailed_route -check_only -output_drc $drc_report
+if {[file size $drc_report] > 0} {
+  error "final: router violations, see $drc_report"
+}
+
+# DATABASE AND NETLIST
+save_stage $design_name final
+write_verilog -remove_cells $fill_masters $build_dir/final/final.v
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_stage final
+report_clock_arrivals $sram_master
