@@ -9,7 +9,7 @@ EQUIV_PART_LEF = $(or $(WFL_PART_VIEWS),$(PART)/views)/wfl_part.lef
 
 # Each level is checked on the first of these stages that has a DEF.
 EQUIV_STAGES_wfl_part := final place
-EQUIV_STAGES_wfl_top := place
+EQUIV_STAGES_wfl_top := final place
 
 .PHONY: wfl_part-equiv wfl_top-equiv wfl_part-equiv-fails wfl_top-equiv-fails equiv
 
