@@ -12,12 +12,12 @@ check-sim-threads:
 	@test -n "$(call SIM_THREADS,$(CHECK_THREADS))" || { echo "checks: tools/tools.mk defines no SIM_THREADS"; exit 1; }
 
 # NETLISTS
-# Written afresh on every run from the partition's routed DEF and the top's placed DEF, so that a
+# Written afresh on every run from both levels' final DEFs, so that a
 # missing or stale database fails here and no old netlist is simulated. Chain 4*N+i of the top must
 # be chain i of u_partN and nothing else.
 SCAN := $(CHECKS)/scan
 SCAN_PART_DEF ?= $(PART)/final/final.def
-SCAN_TOP_DEF ?= $(TOP)/place/place.def
+SCAN_TOP_DEF ?= $(TOP)/final/final.def
 SCAN_PART_LEF = $(or $(WFL_PART_VIEWS),$(PART)/views)/wfl_part.lef
 NETLIST_CMD = THREADS=$(CHECK_THREADS) $(STA_CMD) scripts/netlist_from_def.tcl
 
