@@ -63,6 +63,15 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-synth-5``     synthesis    +0.375    0.000    -         -          -      314,804 um2, 13,801 cells
 ``top-place-16``    placement    +0.333    0.000    -0.260    -          -      432,564 um2, 63.70 %
 ``top-groute-25``   global route +0.295    0.000    -0.259    8          -      as ``top-place-16``
+``top-groute-26``   global route +0.329    0.000    -0.252    1          -      TopMetal1 straps every 75 um
+``top-cts-1``       clock tree   +0.531    0.000    +0.100    -          -      427 hold buffers
+``top-route-1``     global route -         -        -         22         -      from ``top-cts-1``, stopped
+``top-cts-2``       clock tree   +0.446    0.000    +0.100    -          -      99 SRAM delay cells, root rules
+``top-route-2``     routing      -1.288    -11.173  -0.180    29         25     trial from ``top-cts-2``, stopped
+``top-route-3``     global route -1.632    -        -         231        -      trial: no TopMetal1 over SRAMs
+``top-route-4``     routing      -1.491    -4.654   -0.407    8          8      trial: Metal5 straps every 60 um
+``top-route-5``     routing      +0.446    0.000    +0.100    8          0      repair on route wires
+``top-final-1``     final        +0.447    0.000    +0.101    -          0      ``top-route-5`` with its ECO
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -90,3 +99,4 @@ Records of the runs that decided something:
 * ``top-groute-7`` to ``top-groute-23``: the split of the top's area is fixed at 1.5:1, traffic moved
   out of the strips, what is left, and the change of the architecture that would route.
 * ``top-synth-3`` to ``top-groute-25``: one result bus from each dock to the queue band.
+* ``top-groute-26`` to ``top-final-1``: the top's clock trees, routing and GDS.

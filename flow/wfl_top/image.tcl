@@ -12,4 +12,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground Misc/Instances/Pins} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 2.0 {*}$options $build_dir/$stage/$stage.png
+set size [expr {[info exists ::env(IMAGE_WIDTH)] ? [list -width $::env(IMAGE_WIDTH)] : [list -resolution 2.0]}]
+save_image {*}$size {*}$options $build_dir/$stage/$stage.png
