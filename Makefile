@@ -151,7 +151,21 @@ wfl_part: wfl_part-gds wfl_part-views
 -include flow/wfl_top/rules.mk
 -include ci.mk
 -include checks.mk
+-include timing.mk
+-include power.mk
 include tools/equiv.mk
 
 clean:
 	rm -rf $(PART) $(TOP)
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks.
+SIGNOFF_RECORD ?= --record
+OWN_CHECKS := xprop scan-shift wfl_part-check-floorplan wfl_top-check-floorplan flat-timing skew idle-power gated-share
+
+signoff: wfl_part wfl_top
+	signoff run signoff/wfl_part.toml -j $(THREADS) $(SIGNOFF_RECORD)
+	signoff run signoff/wfl_top.toml -j $(THREADS) $(SIGNOFF_RECORD)
+	$(MAKE) -k $(OWN_CHECKS)
+
+.PHONY: signoff
