@@ -101,16 +101,18 @@ set cts_max_skew 0.15
 set sram_clock_lead 0.28            ;# queue SRAM clock pins ahead of the registers, slow corner
 set cts_ndr root_only               ;# wider rules on the trunk alone, which crosses the crowded channel foot
 set sram_hold_cell sg13g2_dlygate4sd3_1
+set axi_clock_cell sg13g2_buf_4      ;# delay ahead of the axi_clk tree
+set axi_clock_step 0.10             ;# least gap between the clocks' mean arrivals that a further buffer closes
 set setup_margin 0.05
 set hold_margin 0.10                ;# IHP's SRAM write ports need it at sign-off
 
 # ROUTING
-set min_routing_layer Metal1
+set min_routing_layer Metal2              ;# Metal1 stays with the cells' pins and rails
 set max_routing_layer TopMetal1
 set route_setup_margin 0.05         ;# kept in hand by repair on the global route's wires
 set route_slew_margin 10            ;# percent of each slew limit, likewise
 set route_setup_floor -0.05         ;# worst setup on global routes that detailed routing may start from
-set route_overflow_limit 10         ;# single-track overflows over the SRAM row that detailed routing may start from
+set route_overflow_limit 20         ;# single-track overflows over the SRAM row and at the channel foot that detailed routing may start from
 set diode_master sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

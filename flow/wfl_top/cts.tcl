@@ -23,6 +23,48 @@ read_top_constraints
 set_propagated_clock [all_clocks]
 time_scan_paths $scan_enable
 
+# AXI CLOCK DELAY
+# The two clocks are one synchronous pair, but axi_clk has the shorter tree.
+# Buffers at its root bring its registers to the mean arrival of core_clk's,
+# so that the crossings see no skew from the trees.
+proc mean_arrival {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [list $::sram_master $::part_master]} {
+      continue
+    }
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {[regexp {\((?:core|axi)_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: no clock arrival at the registers of $clock"
+  }
+  expr {$sum / $count}
+}
+estimate_parasitics -placement
+set axi_port [get_ports axi_clk]
+set root_net [get_nets -of_objects $axi_port]
+lassign [[[ord::get_db_block] findBTerm axi_clk] getFirstPinLocation] found port_x port_y
+set core_mean [mean_arrival core_clk slow]
+set chain 0
+while {[mean_arrival axi_clk slow] < $core_mean - $axi_clock_step} {
+  set loads [get_pins -of_objects $root_net -filter "direction == input"]
+  set buffer [insert_buffer -buffer_cell $axi_clock_cell -load_pins $loads -location [list [micron $port_x] [micron $port_y]] \
+                -buffer_name axi_clock_delay_$chain -net_name axi_clock_delay_$chain]
+  set root_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  incr chain
+  estimate_parasitics -placement
+  if {$chain > 40} {
+    error "cts: 40 buffers ahead of the axi_clk tree do not reach core_clk's arrival"
+  }
+}
+puts [format "cts: %d buffers ahead of the axi_clk tree, registers at %.3f ns against %.3f ns of core_clk (slow)" \
+        $chain [mean_arrival axi_clk slow] $core_mean]
+
 # SRAM INPUT DELAYS
 # The queue SRAMs ask about 0.4 ns of hold on their inputs at the fast corner.
 # Repair would string buffers beside the pins, in the row through which every
@@ -49,7 +91,7 @@ puts "cts: $delayed SRAM inputs get a delay cell"
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -skip_pin_swap -skip_last_gasp -setup_margin $setup_margin -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
 release_capture_flops

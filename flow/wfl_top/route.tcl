@@ -60,7 +60,7 @@ global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file 
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $route_slew_margin
-repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
+repair_timing -setup -skip_pin_swap -skip_last_gasp -setup_margin $route_setup_margin
 detailed_placement
 set congestion_report $report_dir/congestion.rpt
 file delete $congestion_report
@@ -98,7 +98,7 @@ set drc_report $report_dir/drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
 # ROUTED REPAIR
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_args [list -skip_last_gasp] \
   -extract_args [list -ext_model_file $rcx_rules] \
   -route_args [list -output_drc $drc_report]
 detailed_route -check_only -output_drc $drc_report
