@@ -8,6 +8,7 @@ output = globals()["output"]
 lef_files = globals()["lef_files"].split()
 cell_gds = globals()["cell_gds"].split()
 layer_map = globals()["layer_map"]
+block_cells = globals().get("block_cells", "").split()
 
 # CELL LAYOUTS
 # Every cell of the DEF must come from the kit's GDS. LEF geometry is never drawn in its place.
@@ -40,6 +41,23 @@ options.lefdef_config = config
 layout = db.Layout()
 layout.read(design_def, options)
 top = layout.top_cell()
+
+# HARDENED BLOCKS
+# The reader turns a block taken from its own GDS about the DEF location, where
+# DEF places the turned outline's lower-left corner, so each turned block is
+# moved back onto its outline.
+moved = 0
+for instance in list(top.each_inst()):
+    if instance.cell.name not in block_cells:
+        continue
+    trans = instance.dcplx_trans
+    corner = instance.dbbox().p1
+    shift = db.DVector(trans.disp.x - corner.x, trans.disp.y - corner.y)
+    if shift.length() > 0:
+        instance.transform(db.DCplxTrans(shift))
+        moved += 1
+if block_cells:
+    print(f"gds: {moved} turned blocks moved onto their outlines")
 
 # CHECK
 # A cell that the GDS files lack would stay empty and pass unnoticed until the decks.

@@ -39,7 +39,7 @@ TOP_LEFS := $(PART_LEFS) $(WFL_PART_VIEWS)/wfl_part.lef
 
 $(TOP)/final/final.gds: $(TOP)/final/gds.sha
 	$(GDS_CMD) -rd design_def=$(TOP)/final/final.def -rd output=$@ -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	    -rd lef_files="$(TOP_LEFS)" -rd cell_gds="$(TOP_GDS_CELLS)" 2>&1 | tee $(TOP)/final/gds.log
+	    -rd lef_files="$(TOP_LEFS)" -rd cell_gds="$(TOP_GDS_CELLS)" -rd block_cells=wfl_part 2>&1 | tee $(TOP)/final/gds.log
 
 $(eval $(call stamp,$(TOP)/final/gds.sha,$(TOP)/final/final.def $(PART)/final/final.gds $(WFL_PART_VIEWS)/wfl_part.lef flow/common/gds.py,$(GDS_CMD)))
 
