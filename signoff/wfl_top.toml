@@ -1,6 +1,10 @@
 include = "signoff/wfl_top.limits.toml"
 design = "design.json"
 
+# The chip divides axi_clk from the same source as clk, with each rising edge of axi_clk on every
+# second rising edge of clk at the pins, and the SDC times the two as one synchronous pair.
+related_clocks = [["core_clk", "axi_clk"]]
+
 [files]
 synth = "build/wfl_top/synth/synth.v"
 def = "build/wfl_top/final/final.def"
@@ -39,3 +43,62 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin after the floorplan and stitches the chains by location, so scan_out is rewired from the RTL's feedthrough"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_axi_reset_sync.first_stage", "u_core_axi_reset_sync.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through two-flop synchronizers, one for each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.first_stage", "u_axi_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the AXI reset is asserted at once and released through a two-flop synchronizer on axi_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the chip's test controller drives the resets directly in shift"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]",
+  "s_axi_araddr[0]",
+  "s_axi_araddr[1]",
+  "s_axi_wdata[8]",
+  "s_axi_wdata[9]",
+  "s_axi_wdata[10]",
+  "s_axi_wdata[11]",
+  "s_axi_wdata[12]",
+  "s_axi_wdata[13]",
+  "s_axi_wdata[14]",
+  "s_axi_wdata[15]",
+  "s_axi_wdata[16]",
+  "s_axi_wdata[17]",
+  "s_axi_wdata[18]",
+  "s_axi_wdata[19]",
+  "s_axi_wdata[20]",
+  "s_axi_wdata[21]",
+  "s_axi_wdata[22]",
+  "s_axi_wdata[23]",
+  "s_axi_wdata[24]",
+  "s_axi_wdata[25]",
+  "s_axi_wdata[26]",
+  "s_axi_wdata[27]",
+  "s_axi_wdata[28]",
+  "s_axi_wdata[29]",
+  "s_axi_wdata[30]",
+  "s_axi_wdata[31]",
+  "s_axi_wstrb[1]",
+  "s_axi_wstrb[2]",
+  "s_axi_wstrb[3]",
+]
+reason = "addresses are of 32-bit words, so bits 1:0 are ignored, and every writable register field lies in bits 7:0, which only the first write strobe enables"
