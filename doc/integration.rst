@@ -315,6 +315,16 @@ whole beside its pins brought them down to 1.85 to 3.50 ns, but the placement of
 not firm until the top routes, so the proposal keeps the larger of the two figures. The partition
 can meet it, because each of these ports leaves a register next to its pin.
 
+On the routed top (``top-final-2``) the budgets of the specification hold: flat timing of both
+levels, with each partition's own parasitics under its four instances, gives every partition port
+positive slack in all four placements. The smallest setup slacks are at the scan outputs of the
+east partitions (+0.094 ns at ``u_part3``) and at ``rst_n`` (+0.595 ns at ``u_part2``), and the
+smallest hold slack is +0.233 ns. The proposal above is therefore not taken. The table below gives each
+port's budget, its flat slack (setup at the slow corner / hold at the fast corner) in each placement,
+and the pin order of the abstract. It is written by ``make port-budgets``.
+
+.. include:: port_budgets.rst
+
 The scan ports of the partition are wired straight to the top's ``scan_in`` and ``scan_out``
 ports, whose own budgets are 3.5 ns in both modes, so the partition's 2.0 ns cannot hold for them
 in either mode. Their budgets need the top's 3.5 ns plus the route across the die (up to about
