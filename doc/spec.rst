@@ -512,4 +512,22 @@ The chip divides ``axi_clk`` from the core clock, and its rising edges
 coincide with every second core edge at the logger's pins. The modes are
 ``func`` and ``shift`` (``scan_en = 1``, ``test_mode = 1``).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e29b104``. From there on, a change to the design's function is an
+ECO on the frozen database, and the RTL and flow scripts of the frozen design stay as they are.
+
+The outline that the utilization rule gives is the one the layouts carry:
+
+=============== ======================== ==========
+Level           Width x height           Area
+=============== ======================== ==========
+``wfl_top``     3076.32 x 2050.86 um     6.31 mm2
+``wfl_part``    1422.24 x 835.38 um      1.19 mm2
+=============== ======================== ==========
+
+The partition is placed four times in the top. Both outlines are read from the DIEAREA of each
+level's final DEF.
+
 .. include:: floorplan.rst
