@@ -31,8 +31,10 @@ power-windows:
 	    || { echo "FAIL RTL run of the workload"; exit 1; }
 
 # IDLE POWER
+# The power session runs in the router's timer, which joins the top's and the partition's parasitics
+# at the partition pins. OpenROAD's left 604 drivers on nets through those pins partly annotated.
 # $(call idle_power,FOLDER,PARTITION NETLIST)
-idle_power = POWER_STA_CMD="$(STA_CMD)" POWER_PARASITICS="$(POWER_PARASITICS)" POWER_THREADS=$(POWER_THREADS) \
+idle_power = POWER_STA_CMD="$(PNR_CMD)" POWER_PARASITICS="$(POWER_PARASITICS)" POWER_THREADS=$(POWER_THREADS) \
 	scripts/idle_power.sh $(POWER)/$(1) $(2) $(POWER_TOP_NETLIST) $(POWER)/rtl/workload.log \
 	$(POWER_SIM_CMD) --top power_tb $(KIT_MODELS) $(BENCH) tb/power/power_tb.sv
 
