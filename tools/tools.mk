@@ -11,7 +11,9 @@ SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 # The router reads OpenROAD's command set; pictures are drawn by openroad itself, which reads the DEF.
 PNR          := laypnr
+PNR_HOOKS    := tools/router.tcl
 PNR_CMD       = $(PNR) -exit -no_splash
+export ROUTER_HOOKS := $(PNR_HOOKS)
 VIEWER_CMD    = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 # SIMULATION

@@ -1,0 +1,44 @@
+# ROUTER HOOKS
+# The layout scripts call these for the steps whose commands or options are the router's own. A
+# router without them needs its own version of this file.
+
+# CLOCK TREE
+# Pin latencies set ahead of the tree are built as skew, and the skew bound holds.
+proc hook_clock_tree {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew -latency_as_skew
+}
+
+# GLOBAL ROUTE
+proc hook_global_route {args} {
+  global_route -keep_to_tracks {*}$args
+}
+
+# ROUTE CHECK
+proc hook_route_check {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+# EXTRACTION
+# A share above zero adds that much capacitance for late timing and takes half of it off for early.
+proc extraction_options {rules share} {
+  set options [list -ext_model_file $rules]
+  if {$share > 0} {
+    lappend options -roughly $share
+  }
+  return $options
+}
+
+proc hook_extract {rules {share 0}} {
+  extract_parasitics -for_timing {*}[extraction_options $rules $share]
+}
+
+# REPAIR ON ROUTED WIRES
+# Repairs on extracted wires, routes the touched nets again, and undoes a round that made things worse.
+proc hook_routed_repair {rules share setup_margin hold_margin drc_report {repair_args {}}} {
+  set options [list -setup_margin $setup_margin -hold_margin $hold_margin \
+                 -extract_args [extraction_options $rules $share] -route_args [list -output_drc $drc_report]]
+  if {[llength $repair_args]} {
+    lappend options -repair_args $repair_args
+  }
+  repair_routed_timing {*}$options
+}
