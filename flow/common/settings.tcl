@@ -49,7 +49,7 @@ proc read_libraries {{corners {}}} {
 
 # STAGES
 proc stage_dir {design stage} {
-    set dir build/$design/$stage
+    set dir [expr {[info exists ::build_dir] ? $::build_dir : "build/$design"}]/$stage
     file mkdir $dir
     return $dir
 }
@@ -66,4 +66,10 @@ proc save_stage {design stage} {
     set dir [stage_dir $design $stage]
     write_db $dir/$stage.odb
     write_def $dir/$stage.def
+}
+
+# ROUTER HOOKS
+# The router's own steps stand in the file that the make include names.
+if {[info exists env(ROUTER_HOOKS)]} {
+    source $env(ROUTER_HOOKS)
 }

@@ -18,10 +18,8 @@ set block [ord::get_db_block]
 set root_net [[[$block findInst u_clock_gate.u_cell] findITerm GCLK] getNet]
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name =~ ?_CLK"]
 set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
-clock_tree_synthesis -clk_nets [$root_net getName] \
-    -sink_clustering_size $cts_cluster_size \
-    -max_skew $cts_max_skew \
-    -latency_as_skew
+hook_clock_tree $cts_max_skew -clk_nets [$root_net getName] \
+    -sink_clustering_size $cts_cluster_size
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean arrival.

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 check_placement -verbose
 if {[check_antennas] > 0} { error "final: antenna violations" }
 set drc_report [stage_dir $design final]/drc.rpt
-detailed_route -check_only -output_drc $drc_report
+hook_route_check $drc_report
 if {[file size $drc_report] > 0} { error "final: router violations, see $drc_report" }
 
 # DATABASE AND NETLIST
@@ -56,6 +56,6 @@ puts $file [join [inline_constraints $sdc_func] \n]
 close $file
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+hook_extract $rcx_rules
 report_stage $design final
 report_clock_arrivals $sram_master

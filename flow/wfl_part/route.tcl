@@ -62,20 +62,18 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set drc_report [stage_dir $design route]/drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+detailed_route -output_drc $drc_report
 
 # ROUTED REPAIR
 # Routing takes most of the hold margin that the tree stage left at the SRAM write ports, so hold is
 # repaired again on extracted wires, and the touched nets are routed again.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -output_drc $drc_report]
-detailed_route -check_only -output_drc $drc_report
+hook_routed_repair $rcx_rules 0 $setup_margin $hold_margin $drc_report
+hook_route_check $drc_report
 check_antennas -report_file [stage_dir $design route]/antenna.rpt
 
 save_stage $design route
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+hook_extract $rcx_rules
 report_stage $design route
 report_clock_arrivals $sram_master

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # The scan enable is left free, so that the view also carries the chains' checks for shift.
 time_scan_paths $scan_enable
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
-write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+hook_extract $rcx_rules
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 report_checks -path_delay max -group_path_count 1 -digits 3
 report_checks -path_delay min -group_path_count 1 -digits 3

@@ -1,6 +1,6 @@
 # DESIGN
 set design_name wfl_top
-set build_dir build/wfl_top
+set build_dir [expr {[info exists env(TOP_BUILD_DIR)] ? $env(TOP_BUILD_DIR) : "build/wfl_top"}]   ;# a trial run goes elsewhere
 set thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 set part_master wfl_part
 set partition_masters [list $part_master]
@@ -109,6 +109,7 @@ set hold_margin 0.10                ;# IHP's SRAM write ports need it at sign-of
 # ROUTING
 set min_routing_layer Metal2              ;# Metal1 stays with the cells' pins and rails
 set max_routing_layer TopMetal1
+set signoff_capacitance_share 0.12 ;# sign-off extracts 12 % more capacitance at the slow corner
 set route_setup_margin 0.05         ;# kept in hand by repair on the global route's wires
 set route_slew_margin 10            ;# percent of each slew limit, likewise
 set route_setup_floor -0.05         ;# worst setup on global routes that detailed routing may start from

@@ -14,8 +14,7 @@ hold_capture_flops $sram_master
 # its own from its port.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "name =~ ?_CLK"]
 set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -latency_as_skew \
-  -apply_ndr $cts_ndr
+hook_clock_tree $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1

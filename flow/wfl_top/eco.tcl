@@ -13,7 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set report_dir $build_dir/eco/reports
 file mkdir $report_dir
 set before $report_dir/drc_before.rpt
-detailed_route -check_only -output_drc $before
+hook_route_check $before
 set block [ord::get_db_block]
 set nets {}
 set file [open $before]
@@ -40,7 +40,7 @@ if {[llength $nets]} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  detailed_route -output_drc $report_dir/drc.rpt
 }
 
 # ANTENNAS
@@ -54,13 +54,13 @@ if {[check_antennas] > 0} {
     }
   }
   repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  detailed_route -output_drc $report_dir/drc.rpt
 }
-detailed_route -check_only -output_drc $report_dir/drc.rpt
+hook_route_check $report_dir/drc.rpt
 check_antennas -report_file $report_dir/antenna.rpt
 
 save_stage $design_name eco
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+hook_extract $rcx_rules $signoff_capacitance_share
 report_stage eco

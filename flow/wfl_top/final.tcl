@@ -11,7 +11,7 @@ if {[check_antennas] > 0} {
   error "final: antenna violations"
 }
 set drc_report $build_dir/final/drc.rpt
-detailed_route -check_only -output_drc $drc_report
+hook_route_check $drc_report
 if {[file size $drc_report] > 0} {
   error "final: router violations, see $drc_report"
 }
@@ -21,6 +21,6 @@ save_stage $design_name final
 write_verilog -remove_cells $fill_masters $build_dir/final/final.v
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+hook_extract $rcx_rules $signoff_capacitance_share
 report_stage final
 report_clock_arrivals $sram_master

@@ -9,7 +9,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # picture can show where; the overflow count decides whether routing goes on.
 set report_dir $build_dir/groute/reports
 file mkdir $report_dir
-global_route -allow_congestion -keep_to_tracks -verbose \
+hook_global_route -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion.rpt
 
 # REPAIR ON ROUTE WIRES

@@ -51,7 +51,7 @@ check_placement -verbose
 # GLOBAL ROUTE
 set report_dir $build_dir/route/reports
 file mkdir $report_dir
-global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $report_dir/congestion_first.rpt
+hook_global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion_first.rpt
 
 # REPAIR ON ROUTE WIRES
 # The tree and its repair moved cells since the routes were last judged, and a
@@ -95,18 +95,29 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set drc_report $report_dir/drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+detailed_route -output_drc $drc_report
 
 # ROUTED REPAIR
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_args [list -skip_last_gasp] \
-  -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args [list -output_drc $drc_report]
-detailed_route -check_only -output_drc $drc_report
+# The long nets that were held through the channels now have their routes, and
+# repair may size and buffer them for slew. Sign-off scales every capacitance
+# by 1.12 at the slow corner, so repair judges the extracted wires likewise.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 0
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+hook_routed_repair $rcx_rules $signoff_capacitance_share $setup_margin $hold_margin $drc_report [list -skip_last_gasp]
+hook_route_check $drc_report
 check_antennas -report_file $report_dir/antenna.rpt
 
 save_stage $design_name route
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+hook_extract $rcx_rules $signoff_capacitance_share
 report_stage route
 report_clock_arrivals $sram_master
