@@ -34,9 +34,15 @@ proc hook_extract {rules {share 0}} {
 
 # REPAIR ON ROUTED WIRES
 # Repairs on extracted wires, routes the touched nets again, and undoes a round that made things worse.
+# Its extraction takes no added share (RCX-0612). The share goes in as fill to come instead: a tenth
+# of it is kept in hand as a share of the period, and the whole of it is added to wire capacitance
+# near the target.
 proc hook_routed_repair {rules share setup_margin hold_margin drc_report {repair_args {}}} {
   set options [list -setup_margin $setup_margin -hold_margin $hold_margin \
-                 -extract_args [extraction_options $rules $share] -route_args [list -output_drc $drc_report]]
+                 -extract_args [extraction_options $rules 0] -route_args [list -output_drc $drc_report]]
+  if {$share > 0} {
+    lappend options -fill_share [expr {$share / 10.0}]
+  }
   if {[llength $repair_args]} {
     lappend options -repair_args $repair_args
   }
