@@ -102,3 +102,9 @@ names = [
   "s_axi_wstrb[3]",
 ]
 reason = "addresses are of 32-bit words, so bits 1:0 are ignored, and every writable register field lies in bits 7:0, which only the first write strobe enables"
+
+# DRC
+# The kit's main rules only, as sign-off runs them at a release for a block of over 10,000 cells. With
+# the extra rules the run on the merged GDS was killed after 81 minutes.
+[decks]
+extra_rules = false
