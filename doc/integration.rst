@@ -315,10 +315,10 @@ whole beside its pins brought them down to 1.85 to 3.50 ns, but the placement of
 not firm until the top routes, so the proposal keeps the larger of the two figures. The partition
 can meet it, because each of these ports leaves a register next to its pin.
 
-On the routed top (``top-final-2``) the budgets of the specification hold: flat timing of both
+On the routed top (``top-final-3``) the budgets of the specification hold: flat timing of both
 levels, with each partition's own parasitics under its four instances, gives every partition port
 positive slack in all four placements. The smallest setup slacks are at the scan outputs of the
-east partitions (+0.094 ns at ``u_part3``) and at ``rst_n`` (+0.595 ns at ``u_part2``), and the
+east partitions (+0.064 ns at ``u_part3``) and at ``rst_n`` (+0.535 ns at ``u_part2``), and the
 smallest hold slack is +0.233 ns. The proposal above is therefore not taken. The table below gives each
 port's budget, its flat slack (setup at the slow corner / hold at the fast corner) in each placement,
 and the pin order of the abstract. It is written by ``make port-budgets``.
