@@ -74,6 +74,11 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-final-1``     final        +0.447    0.000    +0.101    -          0      ``top-route-5`` with its ECO
 ``top-route-6``     routing      -         -         -         15         404,315 trial: axi_clk delay, stopped
 ``top-final-2``     final        -0.465    -1.246   +0.041    11         0      signals from Metal2, sign-off
+``top-route-7``     routing      -         -        -         11         -      trial: repair at +12 % capacitance, stopped
+``top-route-8``     routing      +0.031    0.000    +0.043    11         0      trial: repair as fill to come, sign-off
+``top-place-17``    global route -         -        -         370        -      trial: repeaters in the channel, stopped
+``top-place-18``    global route -         -        -         369        -      trial: heads of u_dock0 moved west, stopped
+``top-final-3``     final        +0.031    0.000    +0.043    11         0      hooks, ``top-route-8`` rebuilt, sign-off
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -102,3 +107,5 @@ Records of the runs that decided something:
   out of the strips, what is left, and the change of the architecture that would route.
 * ``top-synth-3`` to ``top-groute-25``: one result bus from each dock to the queue band.
 * ``top-groute-26`` to ``top-final-1``: the top's clock trees, routing and GDS.
+* ``top-route-7`` to ``top-final-3``: repair at sign-off's slow-corner capacitance, the slew of the
+  long result and record nets, and the gate-level bench.
