@@ -157,3 +157,18 @@ covers it. Where the covering run does not exist yet, the row says so.
        hard-fail queue stalled, then a full trial set and sweep.
      - ``resets`` (both resets alone with the hard-fail queue backed up,
        the core reset again while the backlog drains)
+   * - 17
+     - The plan keeps the channels between the partitions free of cells and
+       gives the top no horizontal signal layer over a partition. The result
+       bus of ``u_dock0`` and the records' branch to the east docks therefore
+       cross the die on about 2.9 mm of Metal4 and Metal5 with no place for a
+       repeater, and their far ends see slews of up to 4.07 ns at the slow
+       corner, against the library's 2.507 ns.
+     - medium
+     - Open. Sizing does not help, since the wire alone makes the slew.
+       Moving the arbiters' heads for ``u_dock0`` west under the south-west
+       partition shortened the bus but overflowed the queue band with the
+       heads' own nets. A repeater site in the channel, or a dock and band
+       arrangement with a shorter way for the north-west dock, needs a change
+       of the plan.
+     - sign-off electrical check of the top (``top-final-3``)

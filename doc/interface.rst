@@ -30,8 +30,8 @@ Port               Dir  Width  Clock          Function
 ``s_axi_*``        both        ``axi_clk``    AXI4-Lite slave, 12-bit address, 32-bit data
 ``scan_en``        in   1                     scan shift enable, 0 in func
 ``test_mode``      in   1                     test mode, bypasses the reset synchronizers
-``scan_in``        in   20     ``clk``/``axi_clk`` chain inputs (16 to 18 core, 19 AXI)
-``scan_out``       out  20     ``clk``/``axi_clk`` chain outputs
+``scan_in``        in   20     both clocks    chain inputs (0 to 18 on ``clk``, 19 on ``axi_clk``)
+``scan_out``       out  20     both clocks    chain outputs
 ================== ==== ====== ============== =================================================
 
 The AXI4-Lite signals are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``,
@@ -97,29 +97,29 @@ The register file sits on ``axi_clk``. Addresses are byte addresses; bits
 1:0 of an address are ignored. A write takes effect on the bytes that
 ``s_axi_wstrb`` enables.
 
-======= ==================== ====== ======== ==================================================
-Address Name                 Access Reset    Function
-======= ==================== ====== ======== ==================================================
+======= ==================== ====== ========== ==================================================
+Address Name                 Access Reset      Function
+======= ==================== ====== ========== ==================================================
 0x000   ``ID``               RO     0x57464C01 identification
-0x004   ``CMD``              WO     0        bit 0 ``SWEEP``: writing 1 issues a sweep command;
-                                             reads 0
-0x008   ``STATUS``           RO     0        bit 0 ``SWEEP_PENDING``, bit 1 ``SWEEP_RUNNING``,
-                                             bit 2 ``INIT_BUSY`` (post-reset clear)
-0x00C   ``EVENTS``           RW1C   0        bit 0 ``SWEEP_DONE``, bit 1 ``CMD_REJECTED``,
-                                             bit 2 ``PARITY_DROP``, bits 7:4 ``OVERFLOW[3:0]``
-                                             (one per partition); sticky, core domain
-0x010   ``HARD_MASK``        RW     0x3F     bits 7:0
-0x014   ``RET_MASK``         RW     0x3E     bits 7:0
-0x018   ``DIST_MASK``        RW     0xC0     bits 7:0
-0x01C   ``SET_ID``           RO     0        bits 19:0, the set id that the next accepted
-                                             sweep takes
-0x020   ``PARITY_COUNT``     RO     0        bits 15:0, records dropped for parity, saturating
-0x030   ``OVERFLOW_COUNT0``  RO     0        bits 15:0, overflows of ``u_part0``, saturating;
-                                             0x034, 0x038 and 0x03C for partitions 1 to 3
-0x100   ``CLASS_COUNT``      RO     0        64 words: address ``0x100 + 4 * (4 * B + C)`` holds
-                                             the 16-bit saturating count of bank ``B`` (``{bg,
-                                             bank}``, 0 to 15) and class ``C`` of the last sweep
-======= ==================== ====== ======== ==================================================
+0x004   ``CMD``              WO     0          bit 0 ``SWEEP``: writing 1 issues a sweep command;
+                                               reads 0
+0x008   ``STATUS``           RO     0          bit 0 ``SWEEP_PENDING``, bit 1 ``SWEEP_RUNNING``,
+                                               bit 2 ``INIT_BUSY`` (post-reset clear)
+0x00C   ``EVENTS``           RW1C   0          bit 0 ``SWEEP_DONE``, bit 1 ``CMD_REJECTED``,
+                                               bit 2 ``PARITY_DROP``, bits 7:4 ``OVERFLOW[3:0]``
+                                               (one per partition); sticky, core domain
+0x010   ``HARD_MASK``        RW     0x3F       bits 7:0
+0x014   ``RET_MASK``         RW     0x3E       bits 7:0
+0x018   ``DIST_MASK``        RW     0xC0       bits 7:0
+0x01C   ``SET_ID``           RO     0          bits 19:0, the set id that the next accepted
+                                               sweep takes
+0x020   ``PARITY_COUNT``     RO     0          bits 15:0, records dropped for parity, saturating
+0x030   ``OVERFLOW_COUNT0``  RO     0          bits 15:0, overflows of ``u_part0``, saturating;
+                                               0x034, 0x038 and 0x03C for partitions 1 to 3
+0x100   ``CLASS_COUNT``      RO     0          64 words: address ``0x100 + 4 * (4 * B + C)`` holds
+                                               the 16-bit saturating count of bank ``B`` (``{bg,
+                                               bank}``, 0 to 15) and class ``C`` of the last sweep
+======= ==================== ====== ========== ==================================================
 
 Writing 1 to a bit of ``EVENTS`` clears that sticky bit. Writing 1 to
 ``EVENTS.PARITY_DROP`` also clears ``PARITY_COUNT``, and writing 1 to

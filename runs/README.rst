@@ -72,7 +72,7 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-route-4``     routing      -1.491    -4.654   -0.407    8          8      trial: Metal5 straps every 60 um
 ``top-route-5``     routing      +0.446    0.000    +0.100    8          0      repair on route wires
 ``top-final-1``     final        +0.447    0.000    +0.101    -          0      ``top-route-5`` with its ECO
-``top-route-6``     routing      -         -         -         15         404,315 trial: axi_clk delay, stopped
+``top-route-6``     routing      -         -        -         15         404315 trial: axi_clk delay, stopped
 ``top-final-2``     final        -0.465    -1.246   +0.041    11         0      signals from Metal2, sign-off
 ``top-route-7``     routing      -         -        -         11         -      trial: repair at +12 % capacitance, stopped
 ``top-route-8``     routing      +0.031    0.000    +0.043    11         0      trial: repair as fill to come, sign-off
