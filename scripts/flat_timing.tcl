@@ -106,9 +106,13 @@ proc open_flat {name mode corner} {
     set names [lmap line [split $text \n] { if {![regexp {^\s+(\S+)\s*$} $line -> driver]} continue; set driver }]
     foreach driver [lsort -unique $names] {
         set object [get_pins -quiet [literal $driver]]
-        if {![llength $object]} { set object [get_ports -quiet [literal $driver]] }
+        set own_pins 1
+        if {![llength $object]} {
+            set object [get_ports -quiet [literal $driver]]
+            set own_pins 0
+        }
         if {![llength $object]} { stop $name "no driver $driver, which report_parasitic_annotation names" }
-        if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $object]]] > [expr {[get_property $object is_port] ? 0 : 1}]} {
+        if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $object]]] > $own_pins} {
             lappend loaded $driver
         }
     }
