@@ -86,5 +86,6 @@ release for a block of over 10,000 cells, and found nothing. LVS compared every 
 GDS, with the partition taken from its own passing run. Power in the workload is 89.96 mW, the four
 partitions' 19.42 mW each included, and the static drop is 0.11 % (1.34 mV).
 
-Not done in these runs: the strict antenna deck on the top's GDS, and the kit's extra DRC rules on
-it.
+A copy of the kit's antenna deck that does not credit a driver joined only by a higher metal ran on
+the GDS of ``top-final-3`` in 12 minutes and gave no marker. It was not tried on a layout with a
+known antenna fault. The kit's extra DRC rules were not run on the top's GDS.
