@@ -44,9 +44,10 @@ Width and height on the site and row grid keep every pin on a track in all four 
 because a mirrored coordinate ``H - y`` is a multiple of the track pitch whenever ``y`` and ``H``
 are.
 
-The first synthesis (``part-synth-1``) gave 14,719 cells against the 25,000 of the plan, and the
-RTL has since grown to 16,065 cells (``part-place-3``). The partition is therefore smaller than the
-1.46 x 0.86 mm first drawn. ``LANES`` stays at 2, which the 20 SRAMs require.
+The first synthesis (``part-synth-1``) gave 14,719 cells against the 25,000 first estimated, and
+the RTL has since grown to 16,065 cells (``part-place-3``). The partition is therefore smaller than
+the 1.46 x 0.86 mm first drawn, and the planned size is now about 16,000 cells. ``LANES`` stays at
+2, which the 20 SRAMs require.
 
 Die outline
 ~~~~~~~~~~~

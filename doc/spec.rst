@@ -36,6 +36,13 @@ an ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind the wrapper
 ``wfl_sram_2p_512x32``. Its BIST pins are tied off, and ``A_DLY`` and
 ``B_DLY`` are tied to 1.
 
+The planned size is about 16,000 cells for each partition and 14,000 of the
+top's own, about 78,000 in all. First synthesis gave 14,719 cells for each
+partition and 13,801 at the top, and the frozen RTL 16,061 for each partition.
+``LANES`` stays at 2, because 3 lanes would need six SRAMs in each partition,
+28 in all, and an outline past the 7 mm2 that the die may take. The cell
+ceilings of sign-off's size check are twice the planned sizes.
+
 Formats
 -------
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 50000
+cells = 32000                  # ceiling: twice the planned 16,000 cells, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 1.5
@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 1422.24 x 835.38 um, from 62 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1188200

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+cells = 28000                  # ceiling: twice the planned 14,000 cells of the top's own, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 1.5
@@ -62,3 +62,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 3076.32 x 2050.86 um, 1.5:1, from 64 % utilization at the top and 62 % in the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 6309200
