@@ -185,6 +185,12 @@ flat-timing-fails:
 # and its neighbours on the net late at every corner.
 FAILS_CLOCK_PIN := g_lane\[0\]\.u_lane\.m_index\[3\]\$$_DFF_P_:CLK
 
+# The read clock net of one SRAM in u_part2 gets 180 times its capacitance, which makes that pin
+# arrive after the SRAM's capture flops at every corner. The factor is kept low enough that no
+# spread exceeds its limit, so only the lead check sees it.
+FAILS_SRAM := g_lane[1].u_lane.u_way0.u_macro
+FAILS_SRAM_CLOCK_PIN := g_lane\[1\]\.u_lane\.u_way0\.u_macro:A_CLK
+
 skew-fails:
 	@$(call prepare,skew-fails,slow typ fast)
 	@mkdir -p $(FAILS)/skew
@@ -198,5 +204,15 @@ skew-fails:
 	    grep -E "^FAIL core_clk partitions from their clock pins spread .* to u_part2/" $(FAILS)/skew/broken/func_$$corner.log || exit 1; \
 	    $(call only_new,$(FAILS)/skew/baseline/func_$$corner.log,$(FAILS)/skew/broken/func_$$corner.log,-e ' to u_part2/') || \
 	        { echo "skew-fails: the broken run at $$corner fails for other reasons too"; exit 1; }; \
+	done
+	for corner in slow typ fast; do \
+	    PIN='$(FAILS_SRAM_CLOCK_PIN)' FACTOR=180 $(SPEF_SCALE) $(FLAT_PART_SPEF_DIR)/wfl_part_$$corner.spef > $(FAILS)/skew/wfl_part_sram_$$corner.spef || exit 1; \
+	done
+	$(call sessions,scripts/skew.tcl,$(FAILS)/skew/late_sram,$(SKEW_RUNS),FLAT_SPEF_u_part2='$(FAILS)/skew/wfl_part_sram_{corner}.spef')
+	for corner in slow typ fast; do \
+	    test "$$(cat $(FAILS)/skew/late_sram/func_$$corner.rc)" = 1 || exit 1; \
+	    grep -F 'FAIL core_clk lead u_part2/$(FAILS_SRAM) min -' $(FAILS)/skew/late_sram/func_$$corner.log || exit 1; \
+	    $(call only_new,$(FAILS)/skew/baseline/func_$$corner.log,$(FAILS)/skew/late_sram/func_$$corner.log,-e 'lead u_part2/$(FAILS_SRAM) ') || \
+	        { echo "skew-fails: the run with a late SRAM clock at $$corner fails for other reasons too"; exit 1; }; \
 	done
 	@echo "skew-fails: PASS"

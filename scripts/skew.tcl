@@ -18,12 +18,14 @@ set sram_pins {A_CLK B_CLK}
 set gates {}
 set flops {}
 set srams {}
+set sram_cells {}
 foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0"] {
     set master [get_property $cell ref_name]
     if {[get_property $cell is_clock_gate]} {
         dict lappend gates $master [get_full_name $cell]
     } elseif {$master eq $sram_master} {
         foreach pin $sram_pins { lappend srams [get_pins [get_full_name $cell]/$pin] }
+        lappend sram_cells [get_full_name $cell]
     }
 }
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -56,6 +58,8 @@ foreach instance $partitions {
 }
 set unclocked {}
 set arrivals {}
+set arrival_of {}
+set clock_of {}
 foreach pin [concat $flops $srams] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
@@ -71,6 +75,8 @@ foreach pin [concat $flops $srams] {
     }
     set full_name [get_full_name $pin]
     set arrival [expr {($early + $late) / 2}]
+    dict set arrival_of $full_name $arrival
+    dict set clock_of $full_name $clock
     set instance [lindex [split $full_name /] 0]
     set level [expr {[dict exists $entry $instance] ? "partitions" : "top"}]
     dict lappend arrivals [list $clock $level] [list $full_name $arrival]
@@ -85,15 +91,20 @@ if {[llength $unclocked]} {
     fail "[llength $unclocked] clock pins without one clock: [join [lrange $unclocked 0 9] {, }][expr {[llength $unclocked] > 10 ? " ..." : ""}]"
 }
 
+proc insertion {label pins} {
+    set total 0.0
+    foreach item $pins { set total [expr {$total + [lindex $item 1]}] }
+    set values [lmap item $pins { lindex $item 1 }]
+    pass [format "%s insertion min %.3f, mean %.3f, max %.3f ns over %d pins" $label \
+        [tcl::mathfunc::min {*}$values] [expr {$total / [llength $pins]}] [tcl::mathfunc::max {*}$values] [llength $pins]]
+}
+
 proc spread {label pins} {
     global limit
+    insertion $label $pins
     set sorted [lsort -real -index 1 $pins]
     lassign [lindex $sorted 0] first_pin first
     lassign [lindex $sorted end] last_pin last
-    set total 0.0
-    foreach item $pins { set total [expr {$total + [lindex $item 1]}] }
-    pass [format "%s insertion min %.3f, mean %.3f, max %.3f ns over %d pins" $label $first \
-        [expr {$total / [llength $pins]}] $last [llength $pins]]
     set text [format "%s spread %.3f ns (limit %.2f) from %s at %.3f to %s at %.3f" $label \
         [expr {$last - $first}] $limit $first_pin $first $last_pin $last]
     if {$last - $first > $limit} { fail $text } else { pass $text }
@@ -110,6 +121,136 @@ foreach clock $clocks {
 # The two clocks are timed as one synchronous pair, so their trees must also agree.
 if {[llength $clocks] > 1} {
     spread "[join $clocks { and }] together" [concat {*}[lmap clock $clocks { dict get $arrivals [list $clock all] }]]
+}
+
+# CAPTURE FLOPS
+# By SRAM, the flops whose D pin a DOUT pin drives. A DOUT pin that reaches a buffer or logic first
+# would leave its capture flop out of the lead check, so it fails.
+set flop_of_cell {}
+foreach pin $flops { dict set flop_of_cell [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin] }
+set captures {}
+foreach cell $sram_cells {
+    set found {}
+    set indirect 0
+    foreach dout [get_pins -quiet [concat $cell/A_DOUT* $cell/B_DOUT*]] {
+        set loads [lmap load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $dout]] {
+            if {[get_property $load direction] ne "input"} continue
+            set load
+        }]
+        set direct 0
+        foreach load $loads {
+            set load_cell [get_full_name [get_cells -of_objects $load]]
+            if {[get_property $load lib_pin_name] eq "D" && [dict exists $flop_of_cell $load_cell]} {
+                lappend found [dict get $flop_of_cell $load_cell]
+                set direct 1
+            }
+        }
+        if {[llength $loads] && !$direct} { incr indirect }
+    }
+    dict set captures $cell [lsort -unique $found]
+    if {$indirect} { fail "$cell: $indirect DOUT pins drive no flop's D pin directly" }
+    if {![llength $found]} { fail "$cell: no flop captures its read data" }
+}
+
+# GROUPS
+# Every sink falls in exactly one group, and a partition copy's own line sums its two groups.
+set queues {u_hf_queue u_hl_queue}
+set docks {u_dock0 u_dock1 u_dock2 u_dock3}
+set kind {}
+foreach pin $flops { dict set kind [get_full_name $pin] flop }
+foreach pin $srams { dict set kind [get_full_name $pin] sram }
+set queue_captures {}
+dict for {cell pins} $captures {
+    if {[lindex [split $cell .] 0] in $queues} { foreach pin $pins { dict set queue_captures $pin 1 } }
+}
+set members {}
+foreach sink [dict keys $arrival_of] {
+    set instance [lindex [split $sink /] 0]
+    set block [lindex [split $instance .] 0]
+    set is_sram [expr {[dict get $kind $sink] eq "sram"}]
+    if {$instance in $partitions} {
+        set group $instance/[expr {$is_sram ? "srams" : "flops"}]
+    } elseif {$is_sram} {
+        set group top_srams
+    } elseif {$block eq "u_axi_regs" || [dict get $clock_of $sink] eq "axi_clk"} {
+        set group axi
+    } elseif {[dict exists $queue_captures $sink]} {
+        set group queue_capture
+    } elseif {$block in $queues} {
+        set group queue_other
+    } elseif {$block in $docks} {
+        set group $block
+    } elseif {[dict get $kind $sink] eq "flop" && [llength [split $sink /]] == 2} {
+        set group top_flops
+    } else {
+        set group other
+    }
+    dict lappend members $group [list $sink [dict get $arrival_of $sink]]
+}
+
+proc group_line {name items} {
+    global clock_of
+    set clocks [lsort -unique [lmap item $items { dict get $clock_of [lindex $item 0] }]]
+    insertion "[join $clocks +] group $name" $items
+}
+
+set named {}
+foreach instance $partitions { lappend named $instance/srams $instance/flops }
+lappend named {*}$docks queue_capture queue_other axi top_srams top_flops
+foreach group $named {
+    if {![dict exists $members $group]} {
+        fail "group $group holds no sink"
+        continue
+    }
+    if {[string match */srams $group]} {
+        set instance [lindex [split $group /] 0]
+        set both [dict get $members $group]
+        if {[dict exists $members $instance/flops]} { lappend both {*}[dict get $members $instance/flops] }
+        group_line $instance $both
+    }
+    group_line $group [dict get $members $group]
+}
+if {[dict exists $members other]} {
+    group_line other [dict get $members other]
+} else {
+    pass "no sink falls outside the named groups"
+}
+set grouped 0
+dict for {group items} $members { incr grouped [llength $items] }
+set sinks [expr {[llength $flops] + [llength $srams]}]
+if {$grouped != $sinks} {
+    fail "the groups hold $grouped pins of $sinks sinks"
+} else {
+    pass "the groups hold all $sinks sinks once, a partition copy by its srams and flops groups"
+}
+
+# SRAM CLOCK LEAD
+# The lead is a capture flop's arrival less that of a clock pin of its SRAM, taken over every pair.
+# The slow corner keeps it within a window, and the others must never let it go negative.
+set lead_windows {slow {0.1 0.3} typ {0.0 {}} fast {0.0 {}}}
+if {![dict exists $lead_windows $corner]} { stop $name "no lead window for corner $corner" }
+lassign [dict get $lead_windows $corner] lead_low lead_high
+set window [expr {$lead_high eq "" ? [format ">= %.2f" $lead_low] : [format "%.2f to %.2f" $lead_low $lead_high]}]
+foreach cell $sram_cells {
+    if {![llength [dict get $captures $cell]]} continue
+    set pins {}
+    foreach pin [concat [lmap pin $sram_pins { string cat $cell/$pin }] [dict get $captures $cell]] {
+        if {![dict exists $arrival_of $pin]} { lappend pins $pin }
+    }
+    if {[llength $pins]} {
+        fail "$cell: no lead, [join $pins {, }] without arrival"
+        continue
+    }
+    set clock_arrivals [lsort -real [lmap pin $sram_pins { dict get $arrival_of $cell/$pin }]]
+    set capture_pins [lsort -real -index 1 [lmap pin [dict get $captures $cell] { list $pin [dict get $arrival_of $pin] }]]
+    lassign [lindex $capture_pins 0] first_pin first
+    lassign [lindex $capture_pins end] last_pin last
+    set lead_min [expr {$first - [lindex $clock_arrivals end]}]
+    set lead_max [expr {$last - [lindex $clock_arrivals 0]}]
+    set text [format "%s lead %s min %.3f, max %.3f ns (limit %s), clock pins at %.3f to %.3f, %d capture flops from %s at %.3f to %s at %.3f" \
+        [dict get $clock_of $cell/[lindex $sram_pins 0]] $cell $lead_min $lead_max $window \
+        [lindex $clock_arrivals 0] [lindex $clock_arrivals end] [llength $capture_pins] $first_pin $first $last_pin $last]
+    if {$lead_min < $lead_low || ($lead_high ne "" && $lead_max > $lead_high)} { fail $text } else { pass $text }
 }
 
 verdict $name
