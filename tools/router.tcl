@@ -48,3 +48,19 @@ proc hook_routed_repair {rules share setup_margin hold_margin drc_report {repair
   }
   repair_routed_timing {*}$options
 }
+
+# PARASITICS AT SIGN-OFF'S CORNERS
+# The router's extraction gives the wires less resistance than OpenROAD's, which sign-off runs, and the
+# router has no adjust_rc. Each corner's SPEF is therefore written by OpenROAD from the DEF with the
+# flow's spef.tcl and read back for that corner.
+proc hook_corner_parasitics {level def corners dir} {
+  foreach corner $corners {
+    set spef $dir/${level}_$corner.spef
+    set log $dir/${level}_${corner}_spef.log
+    if {[catch {exec env LEVEL=$level CORNER=$corner SPEF_DEF=$def SPEF_OUT=$spef \
+                  openroad -exit -no_splash flow/common/spef.tcl >& $log}]} {
+      error "extraction of $level at the $corner corner failed, see $log"
+    }
+    read_spef -corner $corner $spef
+  }
+}
