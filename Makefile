@@ -82,6 +82,7 @@ $(eval $(call part_stage,final,$(PART)/route/route.def))
 
 # TIMING VIEWS
 # One session a corner, since a session with several corners gives every view the slow clock-to-output.
+# Each view is timed on its corner's parasitics from the flat timing's rules.
 PART_VIEW_CORNERS := slow typ fast
 
 # $(call part_view,CORNER)
@@ -89,7 +90,7 @@ define part_view
 $(PART)/views/wfl_part_$(1).lib: $(PART)/views/$(1).sha
 	VIEW_CORNER=$(1) $$(PNR_CMD) flow/wfl_part/views.tcl 2>&1 | tee $(PART)/views/wfl_part_$(1).log
 
-$(call stamp,$(PART)/views/$(1).sha,$(PART)/final/final.def $(PART)/views/wfl_part.sdc $(FLOW_COMMON) flow/wfl_part/config.tcl flow/wfl_part/views.tcl,$(PNR_CMD))
+$(call stamp,$(PART)/views/$(1).sha,$(PART)/final/final.def $(PART)/spef/wfl_part_$(1).spef $(PART)/views/wfl_part.sdc $(FLOW_COMMON) flow/wfl_part/config.tcl flow/wfl_part/views.tcl,$(PNR_CMD))
 endef
 
 # The final stage writes the abstract and the views' constraints beside its database.

@@ -79,6 +79,7 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-place-17``    global route -         -        -         370        -      trial: repeaters in the channel, stopped
 ``top-place-18``    global route -         -        -         369        -      trial: heads of u_dock0 moved west, stopped
 ``top-final-3``     final        +0.031    0.000    +0.043    11         0      hooks, ``top-route-8`` rebuilt, sign-off
+``correlation-1``   final        +0.029    0.000    +0.043    -          0      ``top-final-3`` on sign-off's parasitics
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold

@@ -16,6 +16,10 @@ set corner_libs [dict create \
 set view_libs [dict merge $corner_libs [dict create \
     typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]]]
 
+# Sign-off extracts once with IHP's nominal rules and scales every capacitance, coupling included, by
+# the corner's factor, with the resistance left as extracted.
+set capacitance_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
 set site CoreSite
 set row_height 3.78
 set site_width 0.48

@@ -16,12 +16,9 @@ proc fail {text} {
 }
 
 # CORNERS
-# Sign-off extracts once with IHP's nominal rules and scales every capacitance, coupling included, by
-# 1.12 at the slow corner and 0.88 at the fast one, with the resistance left as extracted. The same
-# factors are applied here through adjust_rc. What still differs is rounding: sign-off scales the
-# printed nominal values through the SPEF's capacitance unit, and this file holds scaled values
-# rounded to the writer's six digits.
-set capacitance_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+# Sign-off's factors from the settings are applied through adjust_rc. What still differs is rounding:
+# sign-off scales the printed nominal values through the SPEF's capacitance unit, and this file holds
+# scaled values rounded to the writer's six digits.
 if {![dict exists $capacitance_scale $corner]} { fail "spef: no capacitance scale for corner $corner" }
 set scale [dict get $capacitance_scale $corner]
 

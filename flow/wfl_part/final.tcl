@@ -56,6 +56,8 @@ puts $file [join [inline_constraints $sdc_func] \n]
 close $file
 
 # REPORTS
-hook_extract $rcx_rules
+# Timed on sign-off's parasitics at each corner, from the DEF just written.
+set final_dir [stage_dir $design final]
+hook_corner_parasitics $design $final_dir/final.def [dict keys $corner_libs] $final_dir
 report_stage $design final
 report_clock_arrivals $sram_master

@@ -12,7 +12,13 @@ set_propagated_clock [all_clocks]
 # The scan enable is left free, so that the view also carries the chains' checks for shift.
 time_scan_paths $scan_enable
 
-hook_extract $rcx_rules
+# PARASITICS
+# The corner's SPEF from flow/common/spef.tcl, extracted and scaled as sign-off does it. The router's
+# own extraction gives the wires less resistance, and left the slow view's clock tree 82 ps early.
+set spef build/$design/spef/${design}_$corner.spef
+if {![file exists $spef]} { error "views: missing $spef" }
+read_spef $spef
+
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 report_checks -path_delay max -group_path_count 1 -digits 3
 report_checks -path_delay min -group_path_count 1 -digits 3

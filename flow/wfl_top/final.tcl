@@ -21,6 +21,9 @@ save_stage $design_name final
 write_verilog -remove_cells $fill_masters $build_dir/final/final.v
 
 # REPORTS
-hook_extract $rcx_rules $signoff_capacitance_share
+# Timed on sign-off's parasitics at each corner, from the DEF just written. The extraction reads the
+# partitions' abstract from the same views as this session.
+set ::env(WFL_PART_VIEWS) $part_view_dir
+hook_corner_parasitics $design_name $build_dir/final/final.def [dict keys $corner_libs] $build_dir/final
 report_stage final
 report_clock_arrivals $sram_master
