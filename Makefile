@@ -155,6 +155,7 @@ wfl_part: wfl_part-gds wfl_part-views
 -include timing.mk
 -include power.mk
 include tools/equiv.mk
+-include handoff.mk
 
 clean:
 	rm -rf $(PART) $(TOP)

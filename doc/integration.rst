@@ -1,30 +1,30 @@
 Integration notes
 =================
 
-``wfl_top`` is a rectangular block of 3076.32 x 2050.86 um. It holds the four copies of the
-hardened partition ``wfl_part`` in a 2 x 2 cluster, the four SRAMs of the two result queues in a
-row along the south edge, and the top's own logic in a strip on the west and east sides of the
-cluster and in a queue band between the cluster and the SRAMs. The two channels between the
-partitions are 49.92 um (between the columns) and 49.14 um (between the rows) wide and carry
-routes only. Top signals use Metal1 to TopMetal1, and TopMetal2 carries the chip's supply straps.
+``wfl_top`` is a rectangular block of 3076.32 x 2050.86 um, delivered in R0 with its origin at the
+lower-left corner. It holds the four copies of the hardened partition ``wfl_part`` in a 2 x 2
+cluster, the four SRAMs of the two result queues in a row along the south edge, and the top's own
+logic in a strip on the west and east sides of the cluster and in a queue band between the cluster
+and the SRAMs. The two channels between the partitions are 49.92 um (between the columns) and
+49.14 um (between the rows) wide and carry routes only.
 
-The figures below come from run ``top-place-14`` (see the runs table), which placed the top with the
-abstract and timing views that the partition flow wrote from its routed partition
-(``part-route-4``). They are placement figures, ideal clocks and wires estimated from the
-placement, unless they name a global route. Every slack at a partition pin is an estimate.
+Figures name the run in the runs table that made them. The routed top is ``top-final-3``, built on
+the partition of ``part-route-4``. The views that the chip team receives, and how each is checked
+before it leaves, are listed under Hand-off.
 
 Outline
 -------
 
-The outline follows the utilization rule of the specification: the four partitions as the
-partition flow sized them (for 62 %), the top's own standard-cell area at 64 % of the core area
-that its SRAMs leave, and the two channels, drawn as a 1.5:1 rectangle. The top's cell area is
-its placed area in ``top-place-14`` (scan flops, port buffers, tie cells, the buffers held on the
-long routes, the reset tree and placement repair, no clock tree). The outline was first drawn from
-``top-place-5`` and grew by 4.32 x 2.94 um to bring the top under 64 %, and by one site and one track
-more when the held buffers of the long routes (below) added about 2,600 um2. The reset tree and
-the buffers held on the routes through the channels leave ``top-place-14`` within 121 um2 of
-``top-place-12``, so the outline stays.
+The outline was derived on the placed top of run ``top-place-14`` and has not changed since. It
+follows the utilization rule of the specification: the four partitions as the partition flow sized
+them (for 62 %), the top's own standard-cell area at 64 % of the core area that its SRAMs leave, and
+the two channels, drawn as a 1.5:1 rectangle. The top's cell area is its placed area in
+``top-place-14`` (scan flops, port buffers, tie cells, the buffers held on the long routes, the
+reset tree and placement repair, no clock tree). The outline was first drawn from ``top-place-5``
+and grew by 4.32 x 2.94 um to bring the top under 64 %, and by one site and one track more when the
+held buffers of the long routes (below) added about 2,600 um2. The reset tree and the buffers held
+on the routes through the channels leave ``top-place-14`` within 121 um2 of ``top-place-12``, so the
+outline stays.
 
 ================================= ================= ==========================================
 Item                              Area (um2)        Rule
@@ -62,8 +62,6 @@ east strip       ``u_dock2``, ``u_dock3``                   98,297       67 %
 queue band       ingress, class counts, queues, arbiters,   237,426      66 %
                  sweep control, register file
 ================ ========================================== ============ ============
-
-The outline does not route yet (see Routing below).
 
 Placement
 ---------
@@ -181,62 +179,33 @@ band's rows take their repeaters. The north group lies above the channel between
 one pin every 0.48 um on Metal2 and Metal4 in turn. It is 52.32 um long, so its end pins stand about
 1 um beyond the channel's edges and reach the channel along the die's top margin. ``clk`` reaches
 both strips and the band through the channels, and the AXI4-Lite nets run down to the register file
-in the band. The supply pins are described under Power.
+in the band. The supply pins are described under Power. The hand-off lists every pin of the
+partition abstract in order (see Hand-off).
 
-Routing
--------
-
-Top signals are routed on Metal1 to TopMetal1, with no capacity reduction on any layer. The
-partition abstract obstructs Metal1 to Metal5 over the whole partition and leaves TopMetal1 open
-between its supply straps (4.0 um wide, one every 34.2 um), so the top has no horizontal layer over
-a partition. A wire reaches TopMetal1 over a south partition only from the channel between the
-rows or from the band. The global router offers about 7 TopMetal1 tracks in each strap period
-there, where the spacing rules leave room for 12, and it does not follow a per-net layer range.
-
-The global route of ``top-place-14`` (``top-groute-19``, held to the tracks) ends with 1,886 tracks
-of overflow, and 18 % of the die asks for more than it has, against 38,475 and 32 % for the flow of
-``top-place-12`` on the same partition views (``top-groute-7``). Three moves took the traffic out
-of the strips: the register file into the band below the AXI4-Lite pins, the north docks' settings
-through the channels, and the ingress into the band corner with its records rising over TopMetal1.
-Each strip now holds its two docks at 67 % and carries 244 to 339 nets at a cut, against the 358
-vertical tracks on Metal2 and Metal4 and about 30 on TopMetal1 that it offers. What is left lies
-mostly in the band west of the channel's foot (572 tracks), where the results of all four docks
-run to the arbiters, the host-log data runs to the east edge and the register file reads the class
-counts, and where the router spills onto Metal5 over the SRAMs. Smaller parts lie where the south
-docks' results leave their strips and in front of the partition pins. Other placements of the
-class counts, the ingress, the settings and the buffers were tried and were worse (the run records
-give them).
-
-The outline rule fixes the strips' width and the band's height (see Outline), so routing the top
-needed fewer wires between the docks and the band. Each dock carried two result buses, ``hard_*``
-and ``log_*`` of 65 bits, from the partition pins to the arbiters, although a partition sends at
-most one result a cycle. From ``top-synth-5`` on, each dock sends at most one result a cycle on one
-bus of 66 bits to a register for each queue and dock at the arbiters, and gets one credit back for
-each queue (the specification, section Result path). The partition's ports are unchanged. The
-global route of ``top-place-16`` (``top-groute-25``) ends with 8 tracks of overflow, all of them
-vertical edges in the gcell row over the pins of ``u_hl_queue.u_sram_low``, and 6.9 % of the die
-asks for more than it has. Its cells fill 63.70 % by the floorplan check, against 63.97 % for
-``top-place-14``, so the outline stays.
-
-The global route stage repairs slew and setup twice on the route's wires and routes the touched
-nets again, because the route's detours round crowded gcells cost the arbiters' grant loop up to
-a nanosecond. ``top-groute-19`` then has no slew, capacitance or fanout violation and a worst setup
-slack of +0.310 ns. With the arbiters' inputs now registered in the band, the worst setup slack of
-``top-groute-25`` (+0.295 ns) lies on the read path from a queue SRAM to its capture flops. The
-global route is the last stage of the top flow (``make wfl_top-groute``). It
-keeps its route even where it overflows, so that its congestion report shows where, and no detailed
-route, clock tree or routed timing of the top exists yet.
-
-Clocks
+Layers
 ------
 
-``clk`` (128 MHz) and ``axi_clk`` (64 MHz) are timed as one synchronous pair, with both clocks
-ideal at their pins and no synchronizer between them. The chip must deliver ``axi_clk`` divided
-from the same source as ``clk``, with each rising edge of ``axi_clk`` on every second rising edge
-of ``clk`` at the logger's pins. The clock trees start at the two pins, so any offset that
-the chip leaves between the two pins adds directly to the skew between the domains, which the
-specification limits to 0.7 ns across both levels, and to the hold requirement of every crossing.
-The logger uses only rising edges of ``axi_clk``.
+=================== =========================================== ==============================================
+Layer               Top                                         Partitions
+=================== =========================================== ==============================================
+Metal1              cell pins and rails                         cell pins and rails
+Metal2 to Metal5    signals, and Metal5 supply straps over      signals, and Metal5 supply straps over the
+                    the queue SRAMs                             SRAMs
+TopMetal1           signals and supply straps                   supply straps, which are its supply pins, with
+                                                                the top's vertical wires between them
+TopMetal2           supply straps across the whole die          not used
+=================== =========================================== ==============================================
+
+No layer is left free over the outline. The top routes its signals from Metal2 to TopMetal1 with no
+capacity reduction and no blockage, so wires of the top may lie anywhere under the outline, and
+TopMetal2 carries the supply straps. We have not written an abstract of the top, so the chip must
+treat Metal1 to TopMetal2 as taken over the whole outline and may only continue the TopMetal2 straps
+at the west and east edges.
+
+The top's route in ``top-final-3`` ends with no marker of the router. The long result and record
+nets that cross the channel between the partition rows keep a slew of up to 4.07 ns at their far
+ends, where the limit is 2.507 ns, because the plan allows no repeater in the channels (see What was
+run). The layouts tried on the way there are in the run records.
 
 Power
 -----
@@ -245,21 +214,276 @@ The partitions bring their supply to their TopMetal1 straps (4.0 um wide, 68.4 u
 net). The top builds:
 
 * Metal1 rails on its own rows;
-* TopMetal1 straps, 4.0 um wide, one for each net every 50 um, over its strips and the queue band,
+* TopMetal1 straps, 4.0 um wide, one for each net every 75 um, over its strips and the queue band,
   kept off the partitions;
-* Metal5 straps, 2.0 um wide, one for each net every 20 um, over the queue SRAMs, joined to
-  their Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and to TopMetal1;
+* Metal5 straps, 2.0 um wide, one for each net every 60 um, over the queue SRAMs, joined to their
+  Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and to TopMetal1;
 * TopMetal2 straps across the whole die, 10 um wide, 27 for each net, one every 37.8 um
-  alternating ``VSS`` (first at y = 18.78 um) and ``VDD`` (first at y = 56.58 um), joined by
-  TopVia2 to every TopMetal1 strap of the top and of the partitions.
+  alternating ``VSS`` (lower edge at y = 18.78 um) and ``VDD`` (lower edge at y = 56.58 um), joined
+  by TopVia2 to every TopMetal1 strap of the top and of the partitions.
 
 The supply pins ``VDD`` and ``VSS`` are the 10 um ends of the TopMetal2 straps on the west and east
-die edges. The chip's mesh continues there, and the IR-drop analysis feeds the grid at those ends.
-Of the 3 % static drop, the top takes 1.5 % from these ends to the partition pins and the
-partition 1.5 % from its pins.
+die edges, on TopMetal2. The chip's mesh continues there, and the IR-drop analysis feeds the grid at
+those ends. The core supply is 1.2 V at the typical corner. Of the 3 % static drop, each level
+has 1.5 %: the top from these ends to the partition pins, and the partition from its pins.
 
-What the top needs of the partition abstract
---------------------------------------------
+=================== ============ ============== ==================================
+Level               Share        Static drop    Run
+=================== ============ ============== ==================================
+top                 1.5 %        0.11 %         ``top-final-3`` sign-off (1.34 mV)
+partition           1.5 %        0.99 %         ``part-route-4`` sign-off
+=================== ============ ============== ==================================
+
+Clocks
+------
+
+``clk`` (128 MHz, ``core_clk`` in the constraints) clocks everything but the register file, and
+``axi_clk`` (64 MHz) clocks the AXI4-Lite register file and scan chain 19. The chip divides
+``axi_clk`` from the core clock by two, and each rising edge of ``axi_clk`` must coincide with every
+second rising edge of ``clk`` at the logger's pins. The two are timed as one synchronous pair, and
+no synchronizer stands between them, so the chip must keep the two pins in phase. Any offset
+between them adds to the skew between the domains, which the specification limits to 0.7 ns across
+both levels, and to the hold requirement of every crossing. The logger uses only rising edges of
+``axi_clk``.
+
+The clock trees start at the two pins. The mean insertion delay at the top's own registers is the
+reference of every port budget (see Port budgets):
+
+=============== ============ ============ ============
+Clock           slow (ns)    typ (ns)     fast (ns)
+=============== ============ ============ ============
+``core_clk``    3.706        2.428        1.693
+``axi_clk``     3.368        2.172        1.510
+=============== ============ ============ ============
+
+These are the means over the top's own clock pins in the ``skew`` run on ``top-final-3``. The
+budgets' reference leaves out the eight SRAM clock pins among the 4,605 of ``core_clk``, which
+moves it by less than a picosecond. The spread of each leaf group and partition is in Results
+across both levels, section Skew and insertion delay.
+
+In shift both clocks run at 40 ns and rise together.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain, both active low. Each asserts
+asynchronously and is released through a two-flop synchronizer on its own clock in the top, and the
+core reset also reaches the AXI domain through a synchronizer of its own. The chip can therefore
+release either reset at any time. The constraints bound each reset pin's paths by one core period
+(7.8125 ns, or 40 ns in shift) without clock latency, and check no hold on them. ``test_mode``
+bypasses every synchronizer, so in test the reset pins act directly.
+
+A reset of one domain alone does the following (the specification, section Resets):
+
+* Core reset alone: records, updates and results in flight are lost, both queues empty, the class,
+  overflow and parity counts, the sticky events and the sweep counter return to zero, and a
+  pending or running sweep is abandoned. ``in_ready``, ``hf_valid`` and ``hl_valid`` are low, and
+  after the release every partition clears its tables in 512 cycles, during which ``in_ready``
+  stays low. The AXI domain keeps its registers and gives a response already due, but takes no new
+  address or data until its copy of the core reset is released, and a read of a core-domain
+  register returns its reset value. No command follows the reset.
+* AXI reset alone: the masks return to their reset values, any AXI transaction in flight is
+  abandoned and no AXI channel is ready until the release. The core domain runs on, and a pending or
+  running sweep completes with the masks that its command copied. Events and counts are kept.
+
+Port budgets
+------------
+
+Every input and output delay counts from the mean clock arrival at the top's registers of its
+clock, so the chip's own flip-flops must see the clock edge at about the insertion delays above.
+Inputs must hold for 0 ns after that arrival. Every input is driven by an ``sg13g2_buf_4`` and every
+output drives 20 fF, in both modes.
+
+========================================== ============ =================== ===================
+Ports                                      Clock        func                shift
+========================================== ============ =================== ===================
+``in_valid``, ``in_data``, ``in_ready``    ``core_clk`` 3.5 ns              3.5 ns
+``hf_ready``, ``hf_valid``, ``hf_data``    ``core_clk`` 4.3 ns              4.3 ns
+``hl_ready``, ``hl_valid``, ``hl_data``    ``core_clk`` 3.9 ns              3.9 ns
+``s_axi_*``                                ``axi_clk``  7.0 ns              7.0 ns
+``scan_in``, ``scan_out``, chains 0 to 18  ``core_clk`` 3.5 ns              3.5 ns
+``scan_in[19]``, ``scan_out[19]``          ``axi_clk``  3.5 ns              3.5 ns
+``rst_n``, ``axi_rst_n``                   none         7.8125 ns at most   40 ns at most
+``scan_en``, ``test_mode``                 none         held at 0           held at 1
+========================================== ============ =================== ===================
+
+A budget is the part of the period outside the logger: the latest input arrival, or the time the
+chip needs after an output leaves, both counted from the mean arrival. The shift constraints keep
+the functional budgets, while sign-off's configuration gives every port 3.5 ns in shift. At 40 ns
+either leaves ample time.
+
+Flat timing of both levels on ``top-final-3`` misses hold by 0.051 ns at the fast corner from
+``in_valid``, ``in_data`` and ``hl_ready`` to their first registers. Until the top is mended, the
+chip must hold these inputs 0.051 ns past the mean arrival, or treat the 0 ns hold budget as not
+met.
+
+Partition port budgets at the top
+---------------------------------
+
+The partition's budgets are derived in the floorplan chapter of the specification: 2.0 ns outside
+the partition for every port but ``rst_n``, which has 3.0 ns, counted from the mean clock arrival at
+the partition's registers. At the top, the outside part of an input is the arrival at the partition
+pin, and that of an output is the period less the setup uncertainty less the pin's required time.
+Estimates of these on the placed top, and a proposal to widen the handshake outputs' budgets, are in
+the run records. The proposal was not taken, because the routed top meets the specification's
+budgets.
+
+On ``top-final-3`` flat timing of both levels, with each partition's own parasitics under its four
+instances, gives every partition port positive slack in all four placements. The smallest setup
+slacks are at the scan outputs of the east partitions (+0.064 ns at ``u_part3``) and at ``rst_n``
+(+0.535 ns at ``u_part2``), and the smallest hold slack is +0.233 ns. The table below gives each
+port's budget, its flat slack (setup at the slow corner / hold at the fast corner) in each placement,
+and the pin order of the abstract. It is written by ``make port-budgets``.
+
+.. include:: port_budgets.rst
+
+The scan ports of the partition are wired straight to the top's ``scan_in`` and ``scan_out``
+ports, whose own budgets are 3.5 ns in both modes, so the partition's 2.0 ns cannot hold for them
+in either mode as a budget of its own. In flat timing the whole path from the top's port to the
+partition's first flop is timed, and it passes in ``top-final-3``.
+
+Scan
+----
+
+Every flip-flop of both levels is a scan flop on one of 20 chains, stitched by location after the
+first placement. ``scan_en`` high makes every flop take its scan input and every clock gate pass its
+clock. ``test_mode`` high bypasses the reset synchronizers. In shift both are high, and both clocks
+run at 40 ns. No capture mode is constrained, so capture with ``test_mode`` high is not timed.
+
+=========== ============ ============================================== ==========================
+Chains      Clock        Flops                                          Length
+=========== ============ ============================================== ==========================
+0 to 15     ``core_clk`` chain ``i`` of ``u_partN`` for chain ``4*N+i``   832, or 831 for ``i`` = 3
+16, 17, 18  ``core_clk`` the top's own flops on the core clock          1533, 1533, 1531
+19          ``axi_clk``  the register file                              112
+=========== ============ ============================================== ==========================
+
+The 18,017 flops are the 4 x 3,327 of the partitions and the 4,709 of the top. No chain inverts.
+The lengths are those that the layout flows' stitching reports for ``top-final-3`` and for the
+partition, and the scan-shift simulation on both levels' final netlists of ``top-final-3`` shifts
+every chain by its length (``make scan-shift``).
+
+SRAM models and estimates
+-------------------------
+
+Every SRAM is the kit's ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 16 in the partitions and four in the
+queues, with BIST pins tied off and ``A_DLY`` and ``B_DLY`` tied to 1. The layouts use the kit's
+LEF and GDS of it, timing uses its Liberty at each corner (slow 1.08 V and 125 C, typical 1.2 V and
+25 C, fast 1.32 V and -55 C, where the cells' fast corner is at -40 C), and every simulation uses
+the kit's Verilog model with its behavioural core, which has no timing.
+
+Some figures rest on a reduced view and are estimates:
+
+* Power and the idle ratio are computed at the typical corner alone, with the typical views of the
+  cells and the SRAM. No slow or fast power figure exists.
+* Sign-off times the top with the partition's Liberty views, so its setup and hold slacks of the top
+  (+0.031 ns and +0.043 ns in ``top-final-3``) leave out every path inside the partitions. Flat
+  timing of both levels (Results across both levels, section Flat timing) times those paths, and
+  misses.
+* Sign-off's clock checks of the top count its own registers only. The skew over both levels is
+  ours (``skew``), and misses at the slow corner.
+* The top's abstract of the partition covers its outline, pins and obstructions. LVS and DRC of the
+  top ran on the merged GDS, with the partition's own layout in place of the abstract.
+
+What was run
+------------
+
+=========================== ================ ====================================================================
+Check                       Run              Result
+=========================== ================ ====================================================================
+partition, whole sign-off   ``part-route-4`` SIGNOFF PASS, 28 checks
+top, whole sign-off         ``top-final-3``  SIGNOFF OPEN: every check passes but electrical, whose slew miss is
+                                             listed as pending
+flat timing, both levels    ``top-final-3``  setup -0.402 ns (func, slow), hold -0.051 ns (func and shift, fast)
+skew, both levels           ``top-final-3``  0.955 ns at the slow corner, limit 0.7 ns
+idle power                  ``top-final-3``  4.77 % of full load, limit 15 %
+gated flip-flops            ``top-final-3``  98.39 %, limit 92 %
+scan shift, 20 chains       ``top-final-3``  every chain shifts its length
+=========================== ================ ====================================================================
+
+Design rules were checked as follows:
+
+* The top's DRC in sign-off ran the kit's main rules on the merged GDS (``extra_rules = false``), as
+  sign-off does at a release of a block of over 10,000 cells, and found nothing. A run with the extra
+  rules was stopped after 81 minutes, and the kit's extra rules have not been run on the top.
+* The partition's DRC passed in its whole sign-off run with the rule set that its configuration
+  gives.
+* No density check and no metal fill were run at either level.
+* Sign-off's antenna check passed at both levels. A stricter copy of the kit's antenna deck, which
+  does not credit a driver joined only by a higher metal, ran once on the top's GDS of
+  ``top-final-3`` and gave no marker. That copy was never tried on a layout with a known antenna
+  fault, so its silence shows little.
+* LVS passed at both levels in sign-off.
+
+The top's GDS holds the kit's cells twice: under their own names for the top's instances, and under
+names ending in ``$1`` for those of the partition's GDS, which the merge takes whole.
+
+Hand-off
+--------
+
+``make handoff`` gathers the views below into ``build/handoff/``. It first looks for every layout
+file of both levels and fails when one is missing, without making anything. It then brings both
+levels up to date through their own make rules, which may run stages whose inputs have changed,
+copies every view into a staging folder, reads each copy back, and writes ``MANIFEST.tsv``. The
+staging folder replaces ``build/handoff/`` only when every read-back has passed. ``make
+handoff-views`` does the same without bringing the levels up to date first.
+
+================================ ==================================================================
+File                             Contents
+================================ ==================================================================
+``wfl_part/wfl_part.gds``        the partition's GDS
+``wfl_part/wfl_part.lef``        the partition abstract
+``wfl_part/wfl_part_*.lib``      the partition's Liberty at the slow, typical and fast corners
+``wfl_part/wfl_part.v``          the partition's final netlist, fill removed, antenna diodes kept
+``wfl_part/wfl_part_physical.v`` the same with every cell of the layout, fill included
+``wfl_part/wfl_part_*.spef``     the partition's parasitics at each corner
+``wfl_part/wfl_part.*.sdc``      the partition's constraints for ``func`` and ``shift``
+``wfl_part/wfl_part_pins.tsv``   every signal pin of the abstract, north to south
+``wfl_top/wfl_top.gds``          the merged GDS of the top
+``wfl_top/wfl_top.v``            the top's final netlist, fill removed, decap and antenna cells kept
+``wfl_top/wfl_top_physical.v``   the same with every cell of the layout, fill included
+``wfl_top/wfl_top_*.spef``       the top's parasitics at each corner
+``wfl_top/wfl_top.*.sdc``        the top's constraints for ``func`` and ``shift``
+``doc/port_budgets.rst``         the partition port budgets against flat slack
+``doc/pin_order.rst``            the partition's pin order from the floorplan chapter
+``doc/flat-timing.log``          the summary of flat timing of both levels
+``doc/idle-power.log``           the idle-power result
+``MANIFEST.tsv``                 every file with its size, SHA-256, the log of the stage that wrote
+                                 it and whether that stage's inputs have changed since
+================================ ==================================================================
+
+Each constraint file has the project's sourced files written in. It still sources the sign-off
+command's budget procedures (``/opt/signoff/sdc.tcl``), which place the port delays at the mean
+clock arrival, and a chip flow without them must give the delays against its own reference. Each
+SPEF names nets as the netlist beside it does, and a partition's SPEF is read under each instance
+(``read_spef -path u_partN``).
+
+Every view is read back once from its copy:
+
+* Each GDS in KLayout: one top cell of the level's name, the bounding box equal to the outline,
+  one instance for every component of the final DEF, every SRAM and partition at its DEF place and
+  orientation, 4 or 20 SRAMs through the hierarchy, and no placed master without layout.
+* The abstract in the router: a block of the partition's outline, ``VDD`` and ``VSS`` on
+  TopMetal1 alone, and 293 signal pins on Metal3 at the west edge on the 0.42 um tracks, from
+  ``scan_en`` to ``log_data[0]``.
+* Each Liberty file in the router's timer: one cell ``wfl_part`` in a library named for its corner,
+  the abstract's signal pins with their directions, ``clk`` as a clock pin, and timing arcs.
+* Each SPEF in the router's timer, with the netlist beside it: every driver of a net with loads
+  annotated whole. The functional constraints are read with the slow files and the shift
+  constraints with the fast, and every name in them must match.
+* The netlists in the simulator: the testbench's workload on both final netlists, and again on both
+  physical netlists, must end in ``BENCH PASS``.
+* The flat timing and idle-power results must hold their verdict line and be newer than the
+  netlists and parasitics they were made from. They are handed over whatever their verdict.
+
+``make handoff-fails`` shows the hand-off failing: on a missing partition view before any level is
+made, on an abstract one site too wide (the LEF check and the top's GDS check fail, and no
+hand-off is written), and on a partition SPEF without its second half of nets.
+
+Partition views
+---------------
+
+The top reads these views of the partition:
 
 * LEF: a size of whole 0.48 um sites by whole 3.78 um rows; every signal pin on one edge (west in
   R0) on Metal3, centred on a multiple of 0.42 um from the south edge; obstructions on Metal1 to
@@ -274,60 +498,3 @@ What the top needs of the partition abstract
   edge.
 * All of these in ``build/wfl_part/views/``, where the partition flow's ``wfl_part-views`` target
   writes them. The top flow reads them from ``WFL_PART_VIEWS``, which points there by default.
-
-Partition port budgets at the top
----------------------------------
-
-The partition's budgets are derived in the floorplan chapter of the specification: 2.0 ns outside
-the partition for every port but ``rst_n``, which has 3.0 ns. At the top, the outside part of an
-input is the arrival at the partition pin, and that of an output is the period less the setup
-uncertainty less the pin's required time. The worst of each group over all four partitions, with
-ideal clocks and placement wires, is below for ``top-place-7`` (port registers held in front of the
-pins), ``top-place-12`` (whole docks held in their strips) and ``top-place-14`` (the ingress and the
-register file in the band). The proposed budget adds about 0.8 ns to the worse of the first two for
-the clock skew between dock and partition and for the detours of a congested route, rounded up to
-half a nanosecond, and ``top-place-14`` stays within it. ``hard_valid`` and the scan ports are held
-at 6.5 ns, which leaves the partition 1.08 ns for its register and port buffer. These are estimates
-on the partition's abstract, and the constraints still carry the specification's budgets.
-
-=================================================== ======== ============= ============= ============= ==========
-Ports                                               Budget   top-place-7   top-place-12  top-place-14  Proposed
-=================================================== ======== ============= ============= ============= ==========
-``rec_valid``, ``rec_data``                         2.0      1.08          0.82          0.93          2.0
-``clk_en``                                          2.0      1.45          0.88          0.96          2.5
-``hard_ready``, ``log_ready``                       2.0      0.77          0.70          0.67          2.0
-``cfg_*``                                           2.0      0.89          0.98          0.83          2.0
-``hard_data``                                       2.0      1.59          1.13          1.14          2.5
-``log_data``                                        2.0      2.68          0.99          1.13          3.5
-``sts_busy``, ``sts_sweep``, ``sts_overflow``       2.0      1.59          0.95          1.50          2.5
-``log_valid``                                       2.0      4.03          3.50          3.00          5.0
-``rec_ready``                                       2.0      4.57          2.01          1.94          5.5
-``hard_valid``                                      2.0      5.91          1.85          3.05          6.5
-``rst_n``                                           3.0      2.04          -             -             3.0
-``scan_in``                                         2.0      6.20          -             -             6.5
-``scan_out``                                        2.0      6.00          -             -             6.5
-=================================================== ======== ============= ============= ============= ==========
-
-The handshake outputs of the partition (``hard_valid``, ``log_valid`` and ``rec_ready``) feed logic
-in the dock (the clock enable, the dock's idle state and the enables of its result buffers) before
-they reach a register, so the top needs far more than 2.0 ns after those pins. Holding each dock
-whole beside its pins brought them down to 1.85 to 3.50 ns, but the placement of the dock logic is
-not firm until the top routes, so the proposal keeps the larger of the two figures. The partition
-can meet it, because each of these ports leaves a register next to its pin.
-
-On the routed top (``top-final-3``) the budgets of the specification hold: flat timing of both
-levels, with each partition's own parasitics under its four instances, gives every partition port
-positive slack in all four placements. The smallest setup slacks are at the scan outputs of the
-east partitions (+0.064 ns at ``u_part3``) and at ``rst_n`` (+0.535 ns at ``u_part2``), and the
-smallest hold slack is +0.233 ns. The proposal above is therefore not taken. The table below gives each
-port's budget, its flat slack (setup at the slow corner / hold at the fast corner) in each placement,
-and the pin order of the abstract. It is written by ``make port-budgets``.
-
-.. include:: port_budgets.rst
-
-The scan ports of the partition are wired straight to the top's ``scan_in`` and ``scan_out``
-ports, whose own budgets are 3.5 ns in both modes, so the partition's 2.0 ns cannot hold for them
-in either mode. Their budgets need the top's 3.5 ns plus the route across the die (up to about
-2.7 ns to the east partitions in ``top-place-7``). In shift, at 40 ns, that leaves the partition
-ample time. The reports of ``top-place-12`` and ``top-place-14`` do not trace the reset and scan
-pins, so their ``top-place-7`` figures stand.

@@ -1,0 +1,115 @@
+# HAND-OFF
+# Included by the Makefile after the timing and power includes, whose TIMING and POWER it uses. The
+# views of both levels are copied into a staging folder, read back there and listed in a manifest,
+# and the staging folder replaces build/handoff only when every read-back has passed.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_STAGE := $(BUILD)/handoff_stage
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_FAILS := $(BUILD)/handoff_fails
+HANDOFF_THREADS := 4
+HANDOFF_RUN ?=
+
+# Outlines of the specification, width and height in um
+HANDOFF_PART_OUTLINE := 1422.24 835.38
+HANDOFF_TOP_OUTLINE := 3076.32 2050.86
+
+HANDOFF_LEVELS := wfl_part wfl_top-gds wfl_part-spef wfl_top-spef
+HANDOFF_PART_STAMPS := $(foreach stage,synth floorplan pins pdn place cts route final,$(PART)/$(stage)/inputs.sha)
+HANDOFF_TOP_STAMPS := $(foreach stage,synth floorplan pins pdn place groute cts route eco final,$(TOP)/$(stage)/inputs.sha)
+
+# LAYOUT FILES
+# Looked for before any level is made. A missing one fails the hand-off, so that it never starts a
+# level's flow from the beginning.
+HANDOFF_LAYOUT = $(addprefix $(PART)/final/,final.def final.v final.gds) \
+	$(addprefix $(WFL_PART_VIEWS)/,wfl_part.lef wfl_part_slow.lib wfl_part_typ.lib wfl_part_fast.lib) \
+	$(addprefix $(TOP)/final/,final.def final.v final.gds)
+
+# $(call handoff_views,OUTPUT,STAGING FOLDER,PARTITION VIEWS)
+handoff_views = HANDOFF=$(1) HANDOFF_STAGE=$(2) HANDOFF_JOBS=$(HANDOFF_THREADS) HANDOFF_RUN='$(HANDOFF_RUN)' \
+	HANDOFF_PART_FINAL=$(PART)/final HANDOFF_TOP_FINAL=$(TOP)/final HANDOFF_PART_VIEWS=$(3) \
+	HANDOFF_PART_SPEF=$(PART)/spef HANDOFF_TOP_SPEF=$(TOP)/spef \
+	HANDOFF_PART_STAMPS='$(HANDOFF_PART_STAMPS)' HANDOFF_TOP_STAMPS='$(HANDOFF_TOP_STAMPS)' \
+	HANDOFF_PART_OUTLINE='$(HANDOFF_PART_OUTLINE)' HANDOFF_TOP_OUTLINE='$(HANDOFF_TOP_OUTLINE)' \
+	HANDOFF_FLAT_LOG=$(TIMING)/flat-timing.log HANDOFF_POWER_LOG=$(POWER)/idle-power.log \
+	HANDOFF_READ='$(PNR_CMD)' HANDOFF_GDS_READ='klayout -zz -r' HANDOFF_CELL_LEFS='$(PART_LEFS)' \
+	HANDOFF_SIM='$(SIM_CMD) $(call SIM_THREADS,$(HANDOFF_THREADS))' HANDOFF_SIM_FILES='$(KIT_MODELS) $(BENCH)' \
+	scripts/handoff_views.sh
+
+.PHONY: handoff handoff-views handoff-fails
+
+handoff:
+	@missing=0; for file in $(HANDOFF_LAYOUT); do test -f $$file || { echo "FAIL handoff: missing $$file"; missing=1; }; done; \
+	    test $$missing = 0 || { echo "handoff: FAIL"; exit 1; }
+	$(MAKE) --no-print-directory $(HANDOFF_LEVELS)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_views,$(HANDOFF),$(HANDOFF_STAGE),$(WFL_PART_VIEWS)) 2>&1 | tee $(HANDOFF_LOGS)/handoff.log
+
+# The views as the levels stand, without making them first. The manifest marks every file whose
+# stages are stale.
+handoff-views:
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_views,$(HANDOFF),$(HANDOFF_STAGE),$(WFL_PART_VIEWS)) 2>&1 | tee $(HANDOFF_LOGS)/handoff.log
+
+# NEGATIVE CASES
+# First the partition views are taken from an empty folder, and the hand-off must stop on the four
+# missing files before it makes any level. Then the abstract is one site too wide. Against a baseline
+# run on the real views, the hand-off must fail on that size alone and on the partitions that the
+# top's GDS check places by it, and leave no hand-off. Last, the partition's typical parasitics lose
+# their second half of nets.
+HANDOFF_WIDE := 1422.72
+
+handoff-fails:
+	rm -rf $(HANDOFF_FAILS)
+	mkdir -p $(HANDOFF_FAILS)/views
+	! $(MAKE) --no-print-directory handoff WFL_PART_VIEWS=$(HANDOFF_FAILS)/none > $(HANDOFF_FAILS)/missing.log 2>&1
+	cat $(HANDOFF_FAILS)/missing.log
+	grep -qx "FAIL handoff: missing $(HANDOFF_FAILS)/none/wfl_part.lef" $(HANDOFF_FAILS)/missing.log
+	test $$(grep -c "^FAIL handoff: missing $(HANDOFF_FAILS)/none/" $(HANDOFF_FAILS)/missing.log) -eq 4
+	! grep -q -e "$(HANDOFF_LEVELS)" -e "^handoff: staging" $(HANDOFF_FAILS)/missing.log
+
+	cp -p $(WFL_PART_VIEWS)/wfl_part_*.lib $(WFL_PART_VIEWS)/wfl_part_*.log $(WFL_PART_VIEWS)/*.sha $(HANDOFF_FAILS)/views/
+	sed 's/^  SIZE $(word 1,$(HANDOFF_PART_OUTLINE)) BY/  SIZE $(HANDOFF_WIDE) BY/' $(WFL_PART_VIEWS)/wfl_part.lef > $(HANDOFF_FAILS)/views/wfl_part.lef
+	test $$(diff $(WFL_PART_VIEWS)/wfl_part.lef $(HANDOFF_FAILS)/views/wfl_part.lef | grep -c '^>') -eq 1
+	-$(call handoff_views,$(HANDOFF_FAILS)/baseline,$(HANDOFF_FAILS)/baseline_stage,$(WFL_PART_VIEWS)) > $(HANDOFF_FAILS)/baseline.log 2>&1
+	! $(call handoff_views,$(HANDOFF_FAILS)/out,$(HANDOFF_FAILS)/stage,$(HANDOFF_FAILS)/views) > $(HANDOFF_FAILS)/wide.log 2>&1
+	grep -E "^FAIL|^handoff: " $(HANDOFF_FAILS)/wide.log
+	grep -qxF "FAIL lef: wfl_part is BLOCK, $(HANDOFF_WIDE)0 x 835.380 um, outline 1422.240 x 835.380 um" $(HANDOFF_FAILS)/wide.log
+	test -z "$$(grep '^FAIL' $(HANDOFF_FAILS)/wide.log | grep -vxF -f <(grep '^FAIL' $(HANDOFF_FAILS)/baseline.log) \
+	    | grep -v -e '^FAIL lef: ' -e '^FAIL gds_wfl_top: u_part[23]: no wfl_part ' \
+	    -e '^FAIL gds_wfl_top: 6 of 8 macros of the DEF in place' -e '^FAIL gds_wfl_top: gds wfl_top: FAIL$$')"
+	test "$$(tail -n 1 $(HANDOFF_FAILS)/wide.log)" = "handoff: FAIL"
+	test ! -e $(HANDOFF_FAILS)/out
+
+	awk -v half=$$(( $$(grep -c '^\*D_NET' $(PART)/spef/wfl_part_typ.spef) / 2 )) '/^\*D_NET/ && ++nets > half { exit } { print }' \
+	    $(PART)/spef/wfl_part_typ.spef > $(HANDOFF_FAILS)/wfl_part_typ.spef
+	! THREADS=1 SPEF_LEVEL=wfl_part SPEF_CORNER=typ SPEF_FILE=$(HANDOFF_FAILS)/wfl_part_typ.spef SPEF_NETLIST=$(PART)/final/final.v \
+	    $(PNR_CMD) scripts/handoff_spef.tcl > $(HANDOFF_FAILS)/spef.log 2>&1
+	grep -E "^FAIL|^spef " $(HANDOFF_FAILS)/spef.log | cut -c 1-200
+	grep -qE "^FAIL $(HANDOFF_FAILS)/wfl_part_typ.spef: [1-9][0-9]* loaded drivers without parasitics" $(HANDOFF_FAILS)/spef.log
+	test $$(grep -c "^FAIL" $(HANDOFF_FAILS)/spef.log) -eq 1
+	@echo "handoff-fails: PASS"
+
+# RESULTS TABLES
+# Written into the results document from the build outputs. RESULTS_RUN names the run that made them,
+# as the runs table does.
+RESULTS_RUN ?=
+RESULTS_FAILS := $(BUILD)/results_fails
+
+.PHONY: results results-fails
+
+results:
+	@test -n "$(RESULTS_RUN)" || { echo "FAIL results: RESULTS_RUN names no run"; exit 1; }
+	python3 scripts/results_tables.py --run '$(RESULTS_RUN)' --flat $(TIMING)/flat --power $(POWER) --skew $(TIMING)/skew
+
+# The negative case: skew logs without their group lines must stop the tables and leave the
+# document as it was.
+results-fails:
+	rm -rf $(RESULTS_FAILS)
+	mkdir -p $(RESULTS_FAILS)/skew
+	for corner in slow typ fast; do grep -v ' group ' $(TIMING)/skew/func_$$corner.log > $(RESULTS_FAILS)/skew/func_$$corner.log || exit 1; done
+	cp doc/results.rst $(RESULTS_FAILS)/results.rst
+	! python3 scripts/results_tables.py --run check --doc $(RESULTS_FAILS)/results.rst --skew $(RESULTS_FAILS)/skew > $(RESULTS_FAILS)/results.log 2>&1
+	cat $(RESULTS_FAILS)/results.log
+	grep -qx "FAIL skew: func_slow.log has no group lines" $(RESULTS_FAILS)/results.log
+	test $$(grep -c "^FAIL" $(RESULTS_FAILS)/results.log) -eq 1
+	cmp doc/results.rst $(RESULTS_FAILS)/results.rst
