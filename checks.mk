@@ -67,7 +67,7 @@ scan-shift-fails: check-sim-threads scan-netlists
 XPROP := $(CHECKS)/xprop
 
 # $(call xprop,LEVEL,RTL,LOG)
-xprop = $(CHECK_SIM) $(3) "xprop: PASS" $(CHECK_SIM_CMD) --top xprop_$(1) $(2) $(KIT_MODELS) tb/xprop/xprop_$(1).sv
+xprop = $(CHECK_SIM) $(3) "xprop: PASS" $(CHECK_SIM_CMD) --top xprop_$(1) $(2) $(KIT_MODELS) tb/xprop/gating.sv tb/xprop/xprop_$(1).sv
 
 xprop-part: check-sim-threads
 	$(call xprop,part,$(PART_RTL),$(XPROP)/wfl_part.log)
@@ -89,3 +89,33 @@ xprop-fails: check-sim-threads
 	$(call reset_removed,wfl_axi_regs.sv,^ *s_axi_bresp <= OKAY;$$)
 	! $(call xprop,top,$(subst rtl/wfl_axi_regs.sv,$(XPROP)/broken/wfl_axi_regs.sv,$(TOP_RTL)),$(XPROP)/broken/wfl_top.log)
 	test "$$(grep -o '^xprop: [a-z_]* unknown in' $(XPROP)/broken/wfl_top.log)" = "xprop: s_axi_bresp unknown in"
+
+# The checks of traffic across a reset and of the clock enables each fail on a copy with one fault
+# of their own: the partition's root gate held open, a dock hold-over one cycle short, a record port
+# left ready through reset, and reset synchronizers bypassed.
+# $(call one_fault,RTL FILE,SED SCRIPT,FOLDER)
+one_fault = mkdir -p $(XPROP)/$(3) && sed '$(2)' rtl/$(1) > $(XPROP)/$(3)/$(1) \
+	&& test $$(diff rtl/$(1) $(XPROP)/$(3)/$(1) | grep -c '^<') -eq 1
+
+# $(call faulty_rtl,RTL LIST,RTL FILE,FOLDER)
+faulty_rtl = $(subst rtl/$(2),$(XPROP)/$(3)/$(2),$(1))
+
+xprop-fails: xprop-faults
+
+xprop-faults: check-sim-threads
+	$(call one_fault,wfl_part.sv,s/^\( *\.enable *\)(clk_en)/\1(1)/,gate)
+	! $(call xprop,part,$(call faulty_rtl,$(PART_RTL),wfl_part.sv,gate),$(XPROP)/gate/wfl_part.log)
+	grep -q "gating: xprop_part.dut.u_gating_check: root gate passed a clock edge" $(XPROP)/gate/wfl_part.log
+	! grep -q '^xprop: [a-z_]* unknown in' $(XPROP)/gate/wfl_part.log
+	$(call one_fault,wfl_dock.sv,s/(HOLD - 1)/(HOLD - 2)/,hold)
+	! $(call xprop,top,$(call faulty_rtl,$(TOP_RTL),wfl_dock.sv,hold),$(XPROP)/hold/wfl_top.log)
+	grep -q "gating: xprop_top.dut.u_dock[0-3].u_hold_check: hold-over counter at" $(XPROP)/hold/wfl_top.log
+	$(call one_fault,wfl_rec_in.sv,/^ *rec_ready <= 1.b0;$$/d,ready)
+	! $(call xprop,part,$(call faulty_rtl,$(PART_RTL),wfl_rec_in.sv,ready),$(XPROP)/ready/wfl_part.log)
+	grep -q "xprop: rec_ready 1 hard_valid 0 log_valid 0 in reset" $(XPROP)/ready/wfl_part.log
+	$(call one_fault,wfl_reset_sync.sv,s/? rst_n : second_stage;/? rst_n : rst_n;/,sync)
+	! $(call xprop,top,$(call faulty_rtl,$(TOP_RTL),wfl_reset_sync.sv,sync),$(XPROP)/sync/wfl_top.log)
+	grep -qE "xprop: AXI (transfer while the AXI domain is in reset|channel ready in reset)" $(XPROP)/sync/wfl_top.log
+	! grep -q '^xprop: [a-z_]* unknown in' $(XPROP)/sync/wfl_top.log
+
+.PHONY: xprop-faults

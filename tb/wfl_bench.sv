@@ -83,10 +83,12 @@ package wfl_bench;
     bit          overflow_exact = 1'b1;
 
     // Result ports
-    int          ready_mode[2] = '{0, 0};     // 0 always, 1 never, 2 random runs
+    int          ready_mode[2] = '{0, 0};     // 0 always, 1 never, 2 random runs, 3 after a wait
     int          ready_percent[2] = '{100, 100};
     int          ready_longest[2] = '{1, 1};
     int          ready_run[2] = '{0, 0};
+    int          ready_wait[2] = '{3, 3};     // cycles a result is offered before mode 3 takes it
+    int          offered_for[2] = '{0, 0};
     bit          ready_level[2] = '{1'b1, 1'b1};
     longint      results_taken[2] = '{0, 0};
     bit          last_valid[2] = '{1'b0, 1'b0};
@@ -204,6 +206,7 @@ package wfl_bench;
         drive_records();
         if (pins.axi_clk == 1'b0) axi_step();
         watch_command();
+        watch_timing();
         ->pins.cycle_done;
       end
     endtask
@@ -268,10 +271,16 @@ package wfl_bench;
     endfunction
 
     // RESULT PORTS
-    function bit choose_ready(int queue);
+    function bit choose_ready(int queue, bit valid);
       case (ready_mode[queue])
         0: return 1'b1;
         1: return 1'b0;
+        3: begin
+          offered_for[queue] = valid ? offered_for[queue] + 1 : 0;
+          if (offered_for[queue] <= ready_wait[queue]) return 1'b0;
+          offered_for[queue] = 0;
+          return 1'b1;
+        end
         default: begin
           if (ready_run[queue] <= 0) begin
             ready_level[queue] = random_below(100) < ready_percent[queue];
@@ -290,8 +299,8 @@ package wfl_bench;
       for (int queue = 0; queue < 2; queue++) begin
         valid = (queue == 0) ? pins.hf_valid : pins.hl_valid;
         data = (queue == 0) ? pins.hf_data : pins.hl_data;
-        if (queue == 0) pins.hf_ready = choose_ready(0);
-        else pins.hl_ready = choose_ready(1);
+        if (queue == 0) pins.hf_ready = choose_ready(0, valid === 1'b1);
+        else pins.hl_ready = choose_ready(1, valid === 1'b1);
         if (!armed || !pins.rst_n) begin
           last_valid[queue] = 0;
           continue;
@@ -1097,27 +1106,30 @@ package wfl_bench;
     endfunction
 
     // A partition emits its results in sweep order, so once its k-th log result is taken, every hard result before
-    // that one has left the partition.
-    function int hard_past_partitions();
-      int total, logs;
-      total = 0;
+    // that one has left the partition. With the log results stopped behind a hard result, at least one hard result
+    // before the next log result is still inside. The two bounds meet where hard and log results alternate.
+    function void hard_past_partitions(output int lower, output int upper);
+      int logs, between;
+      lower = 0;
+      between = 0;
       for (int p = 0; p < PARTS; p++) begin
         logs = 0;
         foreach (result_kind[p][i]) begin
-          if (logs == part_taken[1][p]) break;
+          if (logs > part_taken[1][p]) break;
           if (result_kind[p][i]) logs++;
-          else total++;
+          else if (logs == part_taken[1][p]) between++;
+          else lower++;
         end
       end
-      return total;
+      upper = lower + between - PARTS;
     endfunction
 
-    // Waits with hf_ready low until the log results stop, with every partition stalled behind a hard result. More
-    // hard results past the partitions than the queue, the band and arbiter registers and the partitions' ports can
-    // hold shows that hard results wait in the docks, whose hard credits are then spent.
+    // Waits with hf_ready low until the log results stop, with every partition stalled behind a hard result. The
+    // hard results past the partitions' emitters must then fill exactly the queue, and for each partition its
+    // register at the band, the dock's skid register and the partition's port and skid registers.
     task wait_hard_backlog();
       longint last;
-      int quiet, waited, past;
+      int quiet, waited, past, most;
       logic [31:0] value;
       last = results_taken[1];
       quiet = 0;
@@ -1138,15 +1150,16 @@ package wfl_bench;
         if (model.expected[1][p].size() == 0)
           fail($sformatf("partition %0d sent its last log result before the hard-fail queue backed up", p));
       if (pins.hf_valid !== 1'b1) fail("hf_valid low with the hard-fail queue backed up");
-      past = hard_past_partitions();
-      if (past <= QUEUE_HOLD + 2 * PARTS + 2)
-        fail($sformatf("only %0d hard results past the partitions when the log results stopped", past));
+      hard_past_partitions(past, most);
+      if (past > QUEUE_HOLD + 4 * PARTS || most < QUEUE_HOLD + 4 * PARTS)
+        fail($sformatf("%0d to %0d hard results past the partitions' emitters when the log results stopped, not %0d",
+                       past, most, QUEUE_HOLD + 4 * PARTS));
       read_register(ADDR_STATUS, value);
       expect_equal("STATUS with the hard-fail queue backed up", value, 32'h2);
       read_register(ADDR_EVENTS, value);
       if (value[0] !== 1'b0) fail("SWEEP_DONE set with the hard-fail queue backed up");
-      $display("hard-fail backlog at cycle %0d: %0d hard results past the partitions, %0d of %0d log results taken",
-               cycle, past, part_taken[1][0] + part_taken[1][1] + part_taken[1][2] + part_taken[1][3],
+      $display("hard-fail backlog at cycle %0d: %0d to %0d hard results past the partitions, %0d of %0d log results taken",
+               cycle, past, most, part_taken[1][0] + part_taken[1][1] + part_taken[1][2] + part_taken[1][3],
                part_taken[1][0] + part_taken[1][1] + part_taken[1][2] + part_taken[1][3] + model.outstanding(1));
     endtask
 
@@ -1776,8 +1789,12 @@ package wfl_bench;
 
     task test_isolated();
       logic [25:0] burst;
-      cycle_budget = 14000;
+      cycle_budget = 22000;
       power_up();
+
+      // Every result is left waiting a few cycles, the last of a sweep alone in its queue
+      ready_mode[0] = 3;
+      ready_mode[1] = 3;
       ticks(20);
       command();
       wait_sweep_done();
@@ -1805,6 +1822,71 @@ package wfl_bench;
       ticks(400);
       sweep();
       check_status_registers();
+      ready_mode[0] = 0;
+      ready_mode[1] = 0;
+      sweep_timing();
+    endtask
+
+    // SWEEP TIMING
+    // The four partitions and their docks are alike, so a sweep of the same cells takes the same cycles
+    // in each. One partition at a time holds a hard cell in the first set of lane 0 and one in the last
+    // set of lane 1. The times of the sweep's first and last results and of its end are counted from the
+    // fall of in_ready, which follows the command's edge.
+    longint timing_fall;
+    longint timing_first;
+    longint timing_last;
+    longint timing_rise;
+    bit     timing_watch = 1'b0;
+    bit     timing_offered = 1'b0;
+
+    function void watch_timing();
+      if (!timing_watch) return;
+      if (timing_fall < 0) begin
+        if (pins.in_ready === 1'b0) timing_fall = cycle;
+        return;
+      end
+      if (pins.hf_valid === 1'b1 && !timing_offered) begin
+        if (timing_first < 0) timing_first = cycle;
+        timing_last = cycle;
+      end
+      timing_offered = pins.hf_valid === 1'b1;
+      if (timing_rise < 0 && pins.in_ready === 1'b1) timing_rise = cycle;
+    endfunction
+
+    task sweep_timing();
+      longint first[PARTS], last[PARTS], span[PARTS];
+      int id;
+      write_masks(8'h01, 8'h3E, 8'hC0);
+      for (int p = 0; p < PARTS; p++) begin
+        offer(cell_record(p, set_cell(0, 0), 3'd0));
+        offer(cell_record(p, set_cell(SETS - 1, 1), 3'd0));
+        settle(200);
+        check_status_registers();
+        if (model.event_sweep_done) write_register(ADDR_EVENTS, 32'h1);
+        ticks(20);
+        timing_fall = -1;
+        timing_first = -1;
+        timing_last = -1;
+        timing_rise = -1;
+        timing_watch = 1;
+        id = start_write(ADDR_CMD, 32'h1);
+        wait_access(id);
+        wait_sweep_done();
+        wait_results();
+        while (timing_rise < 0) tick();
+        timing_watch = 0;
+        first[p] = timing_first - timing_fall;
+        last[p] = timing_last - timing_fall;
+        span[p] = timing_rise - timing_fall;
+        $display("sweep of partition %0d: first result %0d, last result %0d, in_ready back %0d cycles after it fell",
+                 p, first[p], last[p], span[p]);
+        check_status_registers();
+      end
+      for (int p = 1; p < PARTS; p++) begin
+        if (first[p] != first[0] || last[p] != last[0] || span[p] != span[0])
+          fail($sformatf("sweep of partition %0d took %0d/%0d/%0d cycles, partition 0 %0d/%0d/%0d", p,
+                         first[p], last[p], span[p], first[0], last[0], span[0]));
+      end
     endtask
 
     // Records of tag other whose cells land in the sets of burst's masked cells, in the same lanes.

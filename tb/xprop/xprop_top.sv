@@ -4,14 +4,33 @@ module xprop_top;
 
   localparam time CORE_PERIOD = 7.8125ns;
   localparam int RESET_CYCLES = 16;
-  localparam int RUN_CYCLES = 1200;       // beyond the 512-cycle clear of the partitions
+  localparam int CLEAR_CYCLES = 512;
+  localparam int SYNC_EDGES = 2;           // axi_clk edges of the reset synchronizer after a release
+  localparam int WAIT_LIMIT = 4000;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CMD = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_HARD_MASK = 12'h010;
 
   // PINS
-  // Power comes up with the resets unknown. Data inputs stay unknown while their valid is low.
+  // Power comes up with the resets unknown. Data inputs stay unknown while their valid is low. Inputs change
+  // at the falling edge of clk, the AXI inputs only at one that falls in the high phase of axi_clk.
   logic        clk = 1'b0;
   logic        axi_clk = 1'b0;
   logic        rst_n;
   logic        axi_rst_n;
+  logic        in_valid = 1'b0;
+  logic [95:0] in_data = 'x;
+  logic        hf_ready = 1'b1;
+  logic        hl_ready = 1'b1;
+  logic [11:0] s_axi_awaddr = 'x;
+  logic        s_axi_awvalid = 1'b0;
+  logic [31:0] s_axi_wdata = 'x;
+  logic [3:0]  s_axi_wstrb = 'x;
+  logic        s_axi_wvalid = 1'b0;
+  logic [11:0] s_axi_araddr = 'x;
+  logic        s_axi_arvalid = 1'b0;
 
   logic        in_ready;
   logic        hf_valid;
@@ -40,27 +59,27 @@ module xprop_top;
     .rst_n         (rst_n),
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
-    .in_valid      (1'b0),
-    .in_data       ('x),
+    .in_valid      (in_valid),
+    .in_data       (in_data),
     .in_ready      (in_ready),
     .hf_valid      (hf_valid),
     .hf_data       (hf_data),
-    .hf_ready      (1'b1),
+    .hf_ready      (hf_ready),
     .hl_valid      (hl_valid),
     .hl_data       (hl_data),
-    .hl_ready      (1'b1),
-    .s_axi_awaddr  ('x),
-    .s_axi_awvalid (1'b0),
+    .hl_ready      (hl_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   ('x),
-    .s_axi_wstrb   ('x),
-    .s_axi_wvalid  (1'b0),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
     .s_axi_wready  (s_axi_wready),
     .s_axi_bresp   (s_axi_bresp),
     .s_axi_bvalid  (s_axi_bvalid),
     .s_axi_bready  (1'b1),
-    .s_axi_araddr  ('x),
-    .s_axi_arvalid (1'b0),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (s_axi_arready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
@@ -77,6 +96,11 @@ module xprop_top;
   int unknown [string];
   int samples;
   int failures;
+  int cycle;
+  int axi_edge;
+  int core_release_cycle = -1;
+  int core_release_edge = -1;
+  int axi_release_edge = -1;
 
   task automatic expect_known(string name, logic [63:0] value);
     if ($isunknown(value)) begin
@@ -85,7 +109,17 @@ module xprop_top;
     end
   endtask
 
+  // Each kind of failure is reported at its first time only.
+  int reported [string];
+
+  function automatic void fail(string why);
+    failures++;
+    if (!reported.exists(why)) $error("xprop: %s at %t", why, $time);
+    reported[why]++;
+  endfunction
+
   always @(negedge clk) begin
+    cycle++;
     if (checking) begin
       samples++;
       expect_known("in_ready", in_ready);
@@ -101,12 +135,225 @@ module xprop_top;
       if (hf_valid === 1'b1) expect_known("hf_data", hf_data);
       if (hl_valid === 1'b1) expect_known("hl_data", hl_data);
       if (s_axi_rvalid === 1'b1) expect_known("s_axi_rdata", s_axi_rdata);
+
+      // Nothing offered or taken by a domain in reset
+      if (rst_n === 1'b0 && {in_ready, hf_valid, hl_valid} !== 3'b000)
+        fail($sformatf("in_ready %b hf_valid %b hl_valid %b in core reset", in_ready, hf_valid, hl_valid));
+      if (axi_rst_n === 1'b0 && {s_axi_bvalid, s_axi_rvalid} !== 2'b00)
+        fail($sformatf("bvalid %b rvalid %b in AXI reset", s_axi_bvalid, s_axi_rvalid));
+      if (axi_in_reset() && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+        fail($sformatf("AXI channel ready in reset (rst_n %b axi_rst_n %b)", rst_n, axi_rst_n));
+      if (core_release_cycle >= 0 && cycle - core_release_cycle <= CLEAR_CYCLES && in_ready === 1'b1)
+        fail($sformatf("in_ready high %0d cycles after core reset, in the clear", cycle - core_release_cycle));
     end
   end
 
+  // The AXI domain stays in reset while either pin is low and until both synchronizers have released.
+  function automatic bit axi_in_reset();
+    return rst_n !== 1'b1 || axi_rst_n !== 1'b1
+        || (core_release_edge >= 0 && axi_edge - core_release_edge < SYNC_EDGES)
+        || (axi_release_edge >= 0 && axi_edge - axi_release_edge < SYNC_EDGES);
+  endfunction
+
+  // TRANSFERS
+  // Taken from the values just before the rising edge.
+  bit record_taken;
+  bit write_taken;
+  bit read_taken;
+  int records_taken;
+  int results_taken;
+  int writes_taken;
+  int reads_taken;
+  int write_edge;
+  int read_edge;
+
+  always @(posedge clk) begin
+    record_taken = 1'b0;
+    if (rst_n !== 1'b1 && in_valid && in_ready !== 1'b0) fail("record offered and in_ready not low in core reset");
+    if (rst_n === 1'b1) begin
+      record_taken = in_valid && in_ready === 1'b1;
+      if (record_taken) records_taken++;
+      if (hf_valid === 1'b1 && hf_ready) results_taken++;
+      if (hl_valid === 1'b1 && hl_ready) results_taken++;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    write_taken = s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+    read_taken = s_axi_arvalid && s_axi_arready === 1'b1;
+    if ((write_taken || read_taken) && axi_in_reset()) fail("AXI transfer while the AXI domain is in reset");
+    axi_edge++;
+    if (write_taken) begin
+      writes_taken++;
+      write_edge = axi_edge;
+    end
+    if (read_taken) begin
+      reads_taken++;
+      read_edge = axi_edge;
+    end
+  end
+
+  // STIMULUS
+  logic [31:0] random_state = 32'h6A09_E667;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Records of one to four cells with even parity, in every bank group
+  logic [95:0] offers[$];
+
+  function automatic void offer(logic [94:0] record);
+    offers.push_back({^record, record});
+  endfunction
+
+  // Three cells of one set and lane: the tags differ in bits 1 and 10 (row bits 1 and 10 of the key), which
+  // leaves the fold, the index and the lane as they are. The third cell overflows.
+  function automatic void offer_overflow(logic [1:0] bg);
+    logic [31:0] key, member;
+    key = random32();
+    for (int i = 0; i < 3; i++) begin
+      member = key ^ (32'(i) << 10) ^ (32'(i) << 19);
+      offer({bg, member[31:6], 3'(i), 64'h1 << member[5:0]});
+    end
+  endfunction
+
+  function automatic void offer_records(int count);
+    logic [94:0] record;
+    for (int i = 0; i < count; i++) begin
+      record = {29'(random32()), 66'h0};
+      repeat (1 + random32() % 4) record[random32() % 64] = 1'b1;
+      offer(record);
+      if (i % 32 == 31) offer_overflow(2'(random32()));
+    end
+  endfunction
+
+  // AXI accesses: background writes of HARD_MASK and reads, and the sweep command on request
+  bit axi_traffic;
+  bit command_due;
+
+  always @(negedge clk) begin
+    if (record_taken) begin
+      record_taken = 1'b0;
+      in_valid = 1'b0;
+      in_data = 'x;
+    end
+    if (!in_valid && offers.size() > 0) begin
+      in_valid = 1'b1;
+      in_data = offers.pop_front();
+    end
+    hf_ready = random32() % 4 != 0;
+    hl_ready = random32() % 4 != 0;
+
+    if (axi_clk) begin
+      if (write_taken) begin
+        write_taken = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_awaddr = 'x;
+        s_axi_wdata = 'x;
+        s_axi_wstrb = 'x;
+      end
+      if (read_taken) begin
+        read_taken = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = 'x;
+      end
+      if (!s_axi_awvalid && (command_due || (axi_traffic && (axi_in_reset() || random32() % 2 == 0)))) begin
+        s_axi_awaddr = command_due ? ADDR_CMD : ADDR_HARD_MASK;
+        s_axi_wdata = 32'h1;
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        command_due = 1'b0;
+      end
+      if (!s_axi_arvalid && axi_traffic && (axi_in_reset() || random32() % 2 == 0)) begin
+        s_axi_araddr = (random32() % 2) ? ADDR_ID : ADDR_STATUS;
+        s_axi_arvalid = 1'b1;
+      end
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_in_ready(string step);
+    int waited = 0;
+    while (in_ready !== 1'b1) begin
+      @(negedge clk);
+      if (++waited > WAIT_LIMIT) begin
+        fail($sformatf("in_ready still low %0d cycles after %s", WAIT_LIMIT, step));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_results(int count, string step);
+    int first = results_taken, waited = 0;
+    while (results_taken < first + count) begin
+      @(negedge clk);
+      if (++waited > WAIT_LIMIT) begin
+        fail($sformatf("fewer than %0d results %0d cycles after %s", count, WAIT_LIMIT, step));
+        return;
+      end
+    end
+  endtask
+
+  // A command with records still in flight; its sweep sends results once the records have drained.
+  task automatic start_sweep();
+    command_due = 1'b1;
+    while (command_due || s_axi_awvalid) @(negedge clk);
+    wait_results(30, "a sweep command");
+  endtask
+
+  // An AXI write and read offered from the first AXI edge after a release must be taken, though not before
+  // the synchronizers let them.
+  task automatic first_accesses(int release_edge, string step);
+    int writes = writes_taken, reads = reads_taken, waited = 0;
+    if (!s_axi_awvalid || !s_axi_arvalid) fail($sformatf("no AXI access in flight at the release %s", step));
+    while (writes_taken == writes || reads_taken == reads) begin
+      @(negedge clk);
+      if (++waited > 40) begin
+        fail($sformatf("AXI accesses offered at the release %s not taken", step));
+        return;
+      end
+    end
+    $display("xprop: reset %s, first write at AXI edge %0d and read at edge %0d after release", step,
+             write_edge - release_edge, read_edge - release_edge);
+  endtask
+
+  // The record offered in the first cycle after a core release waits out the clear and is then taken.
+  task automatic first_record(string step);
+    int taken = records_taken;
+    @(negedge clk);
+    #1ps;
+    if (!in_valid) fail($sformatf("no record offered in the first cycle after the reset %s", step));
+    wait_in_ready(step);
+    wait_cycles(2);
+    if (records_taken == taken) fail($sformatf("the record offered after the reset %s was not taken", step));
+    $display("xprop: reset %s, in_ready back %0d cycles after release", step, cycle - core_release_cycle);
+  endtask
+
+  // Every reset falls and rises an eighth of a period after a falling edge of clk, away from both clocks.
+  task automatic set_resets(logic core, logic axi);
+    @(negedge clk);
+    #(CORE_PERIOD / 8);
+    if (core && !rst_n) begin
+      core_release_cycle = cycle + 1;
+      core_release_edge = axi_edge;
+    end
+    if (axi && !axi_rst_n) axi_release_edge = axi_edge;
+    rst_n = core;
+    axi_rst_n = axi;
+  endtask
+
   // RESET
-  // Both resets fall together and the outputs are checked from the second edge of axi_clk on.
   initial begin
+    int results;
     $timeformat(-9, 3, " ns", 0);
 
     // A run that starts from known registers proves nothing, so the outputs must be unknown here.
@@ -116,25 +363,89 @@ module xprop_top;
       failures++;
     end
 
+    // Power-up, both resets with idle inputs
     #0.5ns;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     repeat (4) @(negedge clk);
     checking = 1'b1;
     repeat (RESET_CYCLES) @(negedge clk);
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    repeat (RUN_CYCLES) @(negedge clk);
+    set_resets(1'b1, 1'b1);
+    wait_in_ready("power-up");
+
+    // Both resets in a sweep, with records, results and AXI accesses in flight
+    axi_traffic = 1'b1;
+    offer_records(200);
+    wait_cycles(100);
+    start_sweep();
+    offer_records(4);
+    set_resets(1'b0, 1'b0);
+    wait_cycles(6);
+    set_resets(1'b1, 1'b1);
+    first_accesses(axi_release_edge, "of both domains");
+    first_record("of both domains");
+
+    // Core reset alone in record traffic
+    offers.delete();
+    offer_records(600);
+    wait_cycles(150);
+    set_resets(1'b0, 1'b1);
+    wait_cycles(6);
+    set_resets(1'b1, 1'b1);
+    first_accesses(core_release_edge, "of the core alone");
+    first_record("of the core alone");
+
+    // AXI reset alone in a sweep: results keep leaving while no AXI channel is ready
+    offers.delete();
+    offer_records(200);
+    wait_cycles(100);
+    start_sweep();
+    results = results_taken;
+    set_resets(1'b1, 1'b0);
+    wait_cycles(8);
+    if (results_taken == results) fail("no result taken during the AXI reset");
+    set_resets(1'b1, 1'b1);
+    first_accesses(axi_release_edge, "of the AXI domain alone");
+    offers.delete();
+    offer_records(50);
+    wait_in_ready("the sweep after the AXI reset");
+    wait_cycles(100);
+
+    // Overflows as the last updates of each partition, then idle, so that the docks gate the clocks
+    axi_traffic = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      offer_overflow(2'(p));
+      wait_cycles(100);
+    end
+    wait_cycles(300);
+    if (gating::gated_edges == 0) fail("no partition clock edge gated when idle");
+    if (gating::hold_overs == 0) fail("no clock enable hold-over ran its length");
 
     foreach (unknown[name]) $display("xprop: %s unknown in %0d of %0d samples", name, unknown[name], samples);
     if (unknown.num() != 0) begin
       $error("xprop: wfl_top has %0d unknown outputs after reset", unknown.num());
       failures++;
     end
-    if (failures == 0 && samples > 0) begin
+    $display("xprop: %0d records, %0d results, %0d AXI writes and %0d reads taken, %0d partition clock edges gated",
+             records_taken, results_taken, writes_taken, reads_taken, gating::gated_edges);
+    if (failures == 0 && gating::failures == 0 && samples > 0) begin
       $display("xprop: PASS, wfl_top outputs known in all %0d samples after reset", samples);
     end
     $finish;
   end
 
 endmodule
+
+bind wfl_dock dock_hold_check #(.WIDTH(2)) u_hold_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .clk_en     (clk_en),
+  .rec_valid  (rec_valid),
+  .rec_ready  (rec_ready),
+  .hard_valid (hard_valid),
+  .hard_ready (hard_ready),
+  .log_valid  (log_valid),
+  .log_ready  (log_ready),
+  .cfg_sweep  (cfg_sweep),
+  .hold_count (hold_count)
+);

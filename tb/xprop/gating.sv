@@ -1,0 +1,102 @@
+`timescale 1ns/1ps
+
+package gating;
+  localparam int HOLD = 4;                // clock enable hold-over, K of the specification
+  int failures = 0;
+  int gated_edges = 0;                    // rising edges that a partition's root gate held back
+  int hold_overs = 0;                     // hold-overs that ran their whole length
+
+  function automatic void fail(string why);
+    failures++;
+    if (failures <= 20) $error("gating: %s", why);
+  endfunction
+endpackage
+
+// ROOT CLOCK GATE AND OVERFLOW PULSES
+// The cell's latch is open while clk is low, so the enable that counts for a rising edge is the one held
+// just before it. Both checks are made at the falling edge that follows, where nothing else moves.
+module part_gating_check (
+  input logic clk,
+  input logic rst_n,
+  input logic clk_en,
+  input logic scan_en,
+  input logic gated_clk,
+  input logic sts_busy,
+  input logic sts_overflow
+);
+
+  logic enabled;
+  bit   passed;
+
+  always @(posedge clk) enabled = clk_en | scan_en;
+
+  always @(posedge gated_clk) passed = 1'b1;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && enabled === 1'b0) begin
+      if (passed) gating::fail($sformatf("%m: root gate passed a clock edge with clk_en and scan_en low"));
+      else gating::gated_edges++;
+    end
+    passed = 1'b0;
+
+    // An overflow pulse still to be counted keeps the dock's clock enable through the copy of sts_busy.
+    if (rst_n === 1'b1 && sts_overflow === 1'b1 && sts_busy !== 1'b1)
+      gating::fail($sformatf("%m: sts_overflow high with sts_busy %b", sts_busy));
+  end
+
+endmodule
+
+bind wfl_part part_gating_check u_gating_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .clk_en       (clk_en),
+  .scan_en      (scan_en),
+  .gated_clk    (gclk),
+  .sts_busy     (sts_busy),
+  .sts_overflow (sts_overflow)
+);
+
+// CLOCK ENABLE HOLD-OVER
+// A handshake or command pulse counts only in a cycle with clk_en high. After the last one, clk_en must
+// stay high for HOLD cycles, and the dock's hold-over counter must run for exactly HOLD - 1 of them, since
+// the handshake itself raises clk_en for the first.
+module dock_hold_check #(
+  parameter int WIDTH = 2
+) (
+  input logic             clk,
+  input logic             rst_n,
+  input logic             clk_en,
+  input logic             rec_valid,
+  input logic             rec_ready,
+  input logic             hard_valid,
+  input logic             hard_ready,
+  input logic             log_valid,
+  input logic             log_ready,
+  input logic             cfg_sweep,
+  input logic [WIDTH-1:0] hold_count
+);
+
+  localparam int NEVER = 1000;
+
+  int   since = NEVER;                    // cycles since the last handshake or pulse
+  logic handshake;
+
+  assign handshake = clk_en & ((rec_valid & rec_ready) | (hard_valid & hard_ready) | (log_valid & log_ready)
+                     | cfg_sweep);
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      since = NEVER;
+    end else begin
+      if (since < NEVER) since++;
+      if (since >= 1 && since <= gating::HOLD && clk_en !== 1'b1)
+        gating::fail($sformatf("%m: clk_en low %0d cycles after a handshake or pulse", since));
+      if ((hold_count != '0) !== (since >= 1 && since < gating::HOLD))
+        gating::fail($sformatf("%m: hold-over counter at %0d, %0d cycles after a handshake or pulse", hold_count,
+                               since));
+      if (since == gating::HOLD) gating::hold_overs++;
+      if (handshake === 1'b1) since = 0;
+    end
+  end
+
+endmodule
