@@ -66,7 +66,7 @@ set capture_flops_near_macros 1
 # CLOCK TREE
 set cts_cluster_size 8                    ;# the library's fanout limit binds clock nets too
 set cts_max_skew 0.15
-set sram_clock_lead 0.28                  ;# SRAM clock pins ahead of the registers, slow corner
+set sram_clock_lead 0.22                  ;# SRAM clock pins ahead of the registers, slow corner; routing adds up to 0.06
 
 # TIMING REPAIR
 set setup_margin 0.05
