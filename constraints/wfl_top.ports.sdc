@@ -37,6 +37,9 @@ budget_outputs $axi_outside {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bva
     s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid} 7.0
 
 # Scan chains: 0 to 18 shift on the core clock, 19 on the AXI clock
+# The scan outputs keep their budgets in the functional mode too. The last flop of each chain drives
+# its scan_out directly, so the path exists in both modes, and it is timed and met in both rather
+# than left out of the functional constraints.
 set core_chains {}
 for {set chain 0} {$chain < 19} {incr chain} { lappend core_chains "scan_in\[$chain\]" }
 budget_inputs $core_outside $core_chains 3.5

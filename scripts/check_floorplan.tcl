@@ -35,7 +35,7 @@ proc on_grid {value pitch} {
 
 # UTILIZATION
 # Standard cells, with scan flops and before the clock tree, over the core that the macros leave. A
-# level built of partitions also leaves out the channels between them, which take no cells.
+# level built of partitions also leaves out the channels between them and their repeaters.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -87,17 +87,56 @@ if {[llength $partitions] > 1} {
             }
         }
     }
-    set in_channels 0
+    # Only repeaters (buffers and inverters) and fill stand in the channels, and only on the rows cut
+    # for them. Their area belongs to the channels, not to the level's utilization.
+    set masters [expr {[info exists repeater_masters] ? $repeater_masters : {}}]
+    set logic {}
+    set repeater_count 0
+    set repeater_area 0.0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
         set o [$inst getBBox]
         if {[$o xMax] <= $cluster_x0 || [$o xMin] >= $cluster_x1 || [$o yMax] <= $cluster_y0 || [$o yMin] >= $cluster_y1} continue
-        incr in_channels
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match *fill* [$master getName]]} continue
+        set is_repeater 0
+        foreach pattern $masters {
+            if {[string match $pattern [$master getName]]} { set is_repeater 1 }
+        }
+        if {$is_repeater} {
+            incr repeater_count
+            set repeater_area [expr {$repeater_area + $area}]
+            set cell_area [expr {$cell_area - $area}]
+        } else {
+            lappend logic "[$inst getName] ([$master getName])"
+        }
     }
     set limit [expr {[info exists channel_limit] ? $channel_limit : 0.0}]
     set text [format "channels %.0f um2, widest %.2f um, limit %.2f um" $channel_area $widest $limit]
     if {$widest > $limit} { fail $text } else { pass $text }
-    if {$in_channels} { fail "$in_channels cells stand in the channels" }
+    if {[llength $logic]} {
+        fail "[llength $logic] cells other than repeaters stand in the channels: [join [lrange $logic 0 4] {, }][expr {[llength $logic] > 5 ? " ..." : ""}]"
+    } else {
+        pass "no cell but repeaters and fill in the channels"
+    }
+
+    # REPEATER ROWS
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $cluster_x0 && [$box xMax] <= $cluster_x1 && [$box yMin] >= $cluster_y0 && [$box yMax] <= $cluster_y1} {
+            set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+        }
+    }
+    if {$repeater_count && $row_area == 0} {
+        fail "$repeater_count repeaters in the channels, which have no rows"
+    } elseif {$row_area > 0} {
+        set density [expr {$repeater_area / $row_area}]
+        set text [format "channel rows %.0f um2 hold %d repeaters of %.0f um2, density %.1f %%, limit %.0f %%" \
+            $row_area $repeater_count $repeater_area [expr {100 * $density}] [expr {100 * $repeater_density}]]
+        if {$density > $repeater_density} { fail $text } else { pass $text }
+    }
 }
 
 set free_area [expr {$core_area - $macro_area - $channel_area}]

@@ -34,6 +34,10 @@ set core_margin_y 3.78
 set channel_x 49.92                 ;# between the partition columns
 set channel_y 49.14                 ;# between the partition rows, 13 rows
 set channel_limit 50.0              ;# widest plain channel that the outline rule allows
+set repeater_rows {4 5 6}           ;# rows of the channel between the partition rows cut for repeaters
+set repeater_east_reach 720.0       ;# length of the east arm's rows, from the crossing
+set repeater_masters {sg13g2_buf_* sg13g2_inv_*}
+set repeater_density 0.70           ;# limit on the channel rows, apart from the top's utilization
 set west_strip 85.92                ;# ingress and the docks of u_part0 and u_part1
 set sram_gap 9.60                   ;# between neighbouring queue SRAMs
 set sram_halo 4.80                  ;# keep-out on every side of a queue SRAM
@@ -90,7 +94,9 @@ set unit_density 0.70               ;# sizes the regions of the ingress and the 
 set axi_density 0.50                ;# the register file at the channel foot, where the channel routes turn
 set sync_box 30.24                  ;# side of the box that holds the core reset synchronizer
 set route_buffer_cell sg13g2_buf_8  ;# reset branches and the ends of long routes
-set record_buffer_cell sg13g2_buf_16 ;# records, up over u_part1 and along the channel unbuffered
+set record_buffer_cell sg13g2_buf_16 ;# records, up over u_part1 to the channel rows
+set record_repeater_cell sg13g2_buf_16 ;# records in the west arm, to the west docks and the east arm
+set repeater_cell sg13g2_buf_8      ;# other repeaters in the channel rows
 set tree_cell sg13g2_buf_4          ;# reset tree, loads close together
 set tree_trunk_cell sg13g2_buf_16   ;# reset tree, loads far apart
 set tree_trunk_span 400.0           ;# spread of the loads (x plus y, um) that makes a trunk
@@ -98,13 +104,18 @@ set tree_trunk_span 400.0           ;# spread of the loads (x plus y, um) that m
 # CLOCK TREE
 set cts_cluster_size 8              ;# the library's fanout limit binds clock nets too
 set cts_max_skew 0.15
-set sram_clock_lead 0.28            ;# queue SRAM clock pins ahead of the registers, slow corner
+set band_clock_lead 0.35            ;# band registers ahead of the strips: the routed band came 0.35 ns late (top-final-3)
+set sram_clock_lead 0.08            ;# queue SRAM clock pins ahead of the band's registers
+set sram_clock_trim {}               ;# more lead for single SRAMs, by name pattern and ns
 set cts_ndr root_only               ;# wider rules on the trunk alone, which crosses the crowded channel foot
 set sram_hold_cell sg13g2_dlygate4sd3_1
 set axi_clock_cell sg13g2_buf_4      ;# delay ahead of the axi_clk tree
 set axi_clock_step 0.10             ;# least gap between the clocks' mean arrivals that a further buffer closes
+set axi_clock_offset 0.0            ;# axi_clk registers after the strips' estimated mean
 set setup_margin 0.05
 set hold_margin 0.10                ;# IHP's SRAM write ports need it at sign-off
+set eco_repair_setup 1
+set eco_setup_margin 0.05
 
 # ROUTING
 set min_routing_layer Metal2              ;# Metal1 stays with the cells' pins and rails

@@ -9,11 +9,39 @@ hold_capture_flops $sram_master
 # CLOCK TREES
 # core_clk reaches the four partition pins, whose views give the partition's
 # own insertion delay, so the tree clocks them that much earlier than the top's
-# registers. The queue SRAMs get their clock early, as in the partition,
-# because the read path from DOUT has little margin. axi_clk gets a tree of
-# its own from its port.
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "name =~ ?_CLK"]
-set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
+# registers. The tree is balanced on estimated wires, and the routed wires of
+# the queue band's branches come out later than those of the strips, so the
+# band's registers are built early by that much. The queue SRAMs get their
+# clock earlier still, as in the partition, because the read path from DOUT has
+# little margin. axi_clk gets a tree of its own from its port.
+set band_top 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $part_master} {
+    set box [$inst getBBox]
+    set band_top [expr {$band_top == 0 ? [$box yMin] : min($band_top, [$box yMin])}]
+  }
+}
+set band_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in [list $sram_master $part_master]} continue
+  lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
+  if {$y < $band_top} {
+    lappend band_pins $pin
+  }
+}
+set_clock_latency [expr {-$band_clock_lead}] $band_pins
+puts [format "cts: %d band registers %.2f ns early" [llength $band_pins] $band_clock_lead]
+foreach cell [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  set lead [expr {$band_clock_lead + $sram_clock_lead}]
+  foreach {pattern trim} $sram_clock_trim {
+    if {[string match $pattern [get_full_name $cell]]} {
+      set lead [expr {$lead + $trim}]
+    }
+  }
+  set_clock_latency [expr {-$lead}] [get_pins -of_objects $cell -filter "name =~ ?_CLK"]
+  puts [format "cts: %s clock pins %.2f ns early" [get_full_name $cell] $lead]
+}
 hook_clock_tree $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr
 
 # CONSTRAINTS AFTER THE TREE
@@ -24,13 +52,15 @@ time_scan_paths $scan_enable
 
 # AXI CLOCK DELAY
 # The two clocks are one synchronous pair, but axi_clk has the shorter tree.
-# Buffers at its root bring its registers to the mean arrival of core_clk's,
-# so that the crossings see no skew from the trees.
+# Buffers at its root bring its registers to the mean arrival of core_clk's in
+# the strips, so that the crossings see no skew from the trees once routed.
+set band_names [dict create {*}[concat {*}[lmap pin $band_pins {list [get_full_name $pin] 1}]]]
 proc mean_arrival {clock corner} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in [list $::sram_master $::part_master]} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [list $::sram_master $::part_master] ||
+        [dict exists $::band_names [get_full_name $pin]]} {
       continue
     }
     with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
@@ -50,7 +80,7 @@ set root_net [get_nets -of_objects $axi_port]
 lassign [[[ord::get_db_block] findBTerm axi_clk] getFirstPinLocation] found port_x port_y
 set core_mean [mean_arrival core_clk slow]
 set chain 0
-while {[mean_arrival axi_clk slow] < $core_mean - $axi_clock_step} {
+while {[mean_arrival axi_clk slow] < $core_mean + $axi_clock_offset - $axi_clock_step} {
   set loads [get_pins -of_objects $root_net -filter "direction == input"]
   set buffer [insert_buffer -buffer_cell $axi_clock_cell -load_pins $loads -location [list [micron $port_x] [micron $port_y]] \
                 -buffer_name axi_clock_delay_$chain -net_name axi_clock_delay_$chain]

@@ -155,11 +155,11 @@ foreach row [$block getRows] {
 }
 
 # CHANNELS
-# The channels carry routes only: their rows go, and a blockage keeps the
-# global placer out of them too.
+# The channels carry routes, and repeaters on the nets that cross them. Their rows go but for a few
+# in the arms of the channel between the partition rows, and blockages keep the placer out of the
+# rest.
 proc close_channel {x0 y0 x1 y1} {
   set block [ord::get_db_block]
-  create_blockage -region [list $x0 $y0 $x1 $y1]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1] ||
@@ -173,6 +173,7 @@ proc close_channel {x0 y0 x1 y1} {
     set left [expr {([dbu $x0] - [$box xMin]) / $site_width}]
     set right_x [expr {[$box xMin] + ((([dbu $x1] - [$box xMin]) + $site_width - 1) / $site_width) * $site_width}]
     set right [expr {([$box xMax] - $right_x) / $site_width}]
+    set ::row_orient([$box yMin]) $orient
     odb::dbRow_destroy $row
     if {$left > 0} {
       odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $left $site_width
@@ -182,8 +183,39 @@ proc close_channel {x0 y0 x1 y1} {
     }
   }
 }
+set channel_y0 [expr {$south_y + $part_height}]
 close_channel [expr {$west_x + $part_width}] $south_y $east_x [expr {$north_y + $part_height}]
-close_channel $west_x [expr {$south_y + $part_height}] [expr {$east_x + $part_width}] $north_y
+close_channel $west_x $channel_y0 [expr {$east_x + $part_width}] $north_y
+
+# REPEATER ROWS
+# The west arm's rows run its whole length, under the records' rises; the east arm's start at the
+# crossing, which they leave free for the vertical routes.
+set repeater_y0 [expr {$channel_y0 + [lindex $repeater_rows 0] * $row_height}]
+set repeater_y1 [expr {$channel_y0 + ([lindex $repeater_rows end] + 1) * $row_height}]
+set repeater_windows [list \
+  [list $west_x $repeater_y0 [expr {$west_x + $part_width}] $repeater_y1] \
+  [list $east_x $repeater_y0 [expr {$east_x + [snap $repeater_east_reach $site_width]}] $repeater_y1]]
+set site_db [[lindex [$block getRows] 0] getSite]
+set count 0
+foreach window $repeater_windows side {west east} {
+  lassign $window x0 y0 x1 y1
+  foreach index $repeater_rows {
+    set y [dbu [expr {$channel_y0 + $index * $row_height}]]
+    odb::dbRow_create $block repeater_${side}_$index $site_db [dbu $x0] $y $row_orient($y) HORIZONTAL \
+      [expr {[dbu [expr {$x1 - $x0}]] / [$site_db getWidth]}] [$site_db getWidth]
+    incr count
+  }
+}
+puts [format "repeater rows: %d, y %.2f to %.2f um, west arm x %.2f to %.2f, east arm x %.2f to %.2f" $count \
+        $repeater_y0 $repeater_y1 [lindex $repeater_windows 0 0] [lindex $repeater_windows 0 2] \
+        [lindex $repeater_windows 1 0] [lindex $repeater_windows 1 2]]
+
+# The blockages cover each channel but the repeater rows.
+create_blockage -region [list [expr {$west_x + $part_width}] $south_y $east_x [expr {$north_y + $part_height}]]
+set channel_x1 [expr {$east_x + $part_width}]
+create_blockage -region [list $west_x $channel_y0 $channel_x1 $repeater_y0]
+create_blockage -region [list $west_x $repeater_y1 $channel_x1 $north_y]
+create_blockage -region [list [lindex $repeater_windows 1 2] $repeater_y0 $channel_x1 $repeater_y1]
 
 # UTILIZATION
 # The top's cells over the core that the partitions, the SRAMs and the channels

@@ -265,13 +265,41 @@ foreach bterm [$block getBTerms] {
 }
 puts "AXI4-Lite: [llength $axi_port_nets] port nets down the channel"
 
+# CHANNEL REPEATERS
+# The nets that run along the channel between the partition rows get repeaters in its rows, at
+# sites planned here. The rows are fenced, so that no other cell enters them.
+set repeater_windows {}
+foreach row [$block getRows] {
+  if {![regexp {^repeater_(west|east)_} [$row getName] -> side]} continue
+  set box [$row getBBox]
+  dict lappend repeater_windows $side [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [$row getOrient]]
+}
+if {[dict size $repeater_windows] != 2} {
+  error "expected repeater rows in both arms of the channel"
+}
+set repeater_y [lindex [dict get $repeater_windows west] 0 1]
+set repeaters {}
+
+proc arm_span {side} {
+  set rows [dict get $::repeater_windows $side]
+  list [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]] [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
+}
+
+proc add_repeater {cell pins name side x} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name \
+                -location [list $x $::repeater_y]]
+  lappend ::repeaters [list $buffer $side $x]
+  return $buffer
+}
+
 # RECORDS
 # Every record net of the ingress rises from the band through a strong buffer
 # held under the south-west partition, spread evenly across its width,
-# so that the router can take it up TopMetal1 over that partition and along the
-# channel between the rows. A buffer held at each end of the channel feeds the
-# two docks of that side. No repeater can stand on that way, so repair leaves
-# the rising nets alone.
+# so that the router can take it up TopMetal1 over that partition to a
+# repeater in the west arm of the channel. That repeater drives the head of the
+# west docks and a repeater in the east arm, which drives the head of the east
+# docks. A buffer held at each end of the channel feeds the two docks of that
+# side.
 set west_units {u_dock0 u_dock1}
 set east_units {u_dock2 u_dock3}
 set record_nets {}
@@ -297,6 +325,7 @@ foreach net [$block getNets] {
   }
 }
 set rise_x0 [expr {$west_x1 + $macro_halo_x}]
+lassign [arm_span east] east_arm_x0 east_arm_x1
 set record_wires {}
 set index 0
 foreach loads $record_nets {
@@ -306,24 +335,36 @@ foreach loads $record_nets {
     set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $pins \
                   -buffer_name ${side}_record$index -net_name ${side}_record$index -location [list $x $channel_level]]
     lappend held $buffer
-    lappend heads [get_pins [get_full_name $buffer]/A]
+    dict set heads $side [get_pins [get_full_name $buffer]/A]
   }
   set x [expr {$rise_x0 + ($index + 0.5) * $part_width / [llength $record_nets]}]
-  set buffer [insert_buffer -buffer_cell $record_buffer_cell -load_pins $heads \
+  set west_loads {}
+  if {[dict exists $heads west]} {
+    lappend west_loads [dict get $heads west]
+  }
+  if {[dict exists $heads east]} {
+    set repeater_x [expr {$east_arm_x0 + ($index + 0.5) * ($east_arm_x1 - $east_arm_x0) / [llength $record_nets]}]
+    set buffer [add_repeater $repeater_cell [dict get $heads east] east_record_repeater$index east $repeater_x]
+    lappend west_loads [get_pins [get_full_name $buffer]/A]
+  }
+  set buffer [add_repeater $record_repeater_cell $west_loads record_repeater$index west $x]
+  set buffer [insert_buffer -buffer_cell $record_buffer_cell -load_pins [get_pins [get_full_name $buffer]/A] \
                 -buffer_name rising_record$index -net_name rising_record$index -location [list $x [expr {$cluster_bottom - 2.0}]]]
   lappend held $buffer
   lappend record_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
   incr index
 }
-puts "records: $index nets rise over the south-west partition"
+puts "records: $index nets rise over the south-west partition to the channel's repeaters"
 
 # RESULTS OF THE NORTH DOCKS
-# The strip below a south partition's pins has tracks for its own dock's
-# result bus, not for that of the dock above. The north docks' buses therefore
-# leave their strip at the channel level, through a buffer held there, so that
-# the router can take them along the channel and down TopMetal1 over the south
-# partition to the band. Repair leaves these nets alone, since no repeater can
-# stand on that way.
+# The east dock's buses leave their strip at the channel level, through a
+# buffer held there, and run along the channel and down TopMetal1 over the
+# south partition to the band. The west dock's are split between two ways, as
+# neither the west arm of the channel nor the band has tracks for all of them.
+# Half leave the strip at the channel level like the east dock's, with a
+# repeater in the west arm near where they turn down over the south partition.
+# The other half run down the west strip, where repair may buffer them, to a
+# strong repeater held at the strip's foot, which drives them along the band.
 set result_wires {}
 foreach part $partition_names {
   set inst [$block findInst $part]
@@ -345,20 +386,36 @@ foreach part $partition_names {
       }
     }
     if {![llength $loads]} continue
+    if {!$east && $count % 2 == 0} {
+      set buffer [insert_buffer -buffer_cell $record_buffer_cell -load_pins $loads \
+                    -buffer_name ${dock}_result_foot$count -net_name ${dock}_result_foot$count \
+                    -location [list [expr {($west_x0 + $west_x1) / 2}] [expr {$strip_bottom + 10.0}]]]
+      lappend held $buffer
+      lappend result_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+      incr count
+      continue
+    }
+    if {!$east} {
+      lassign [arm_span west] arm_x0 arm_x1
+      set buffer [add_repeater $record_repeater_cell $loads ${dock}_result_repeater$count west \
+                    [expr {$arm_x1 - 100.0 - 7.0 * $count}]]
+      set loads [get_pins [get_full_name $buffer]/A]
+    }
     set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $loads \
                   -buffer_name ${dock}_result$count -net_name ${dock}_result$count -location [list $x $channel_level]]
     lappend held $buffer
     lappend result_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
     incr count
   }
-  puts "$dock: $count result nets leave at the channel level"
+  puts "$dock: $count result nets leave the strip"
 }
 
 # SETTINGS TO THE NORTH DOCKS
 # The sweep control sends its settings to all four docks. The branch to each north dock leaves the
 # band through a buffer held at the foot of the channel between the columns, and runs up that channel
-# and along the channel between the rows to a buffer held at the dock's end of it. The strips then
-# carry only the branches to the south docks.
+# to a repeater in each arm of the channel between the rows, near the crossing. Each repeater drives
+# a buffer held at the dock's end of the arm. The strips then carry only the branches to the south
+# docks.
 set north_docks {u_dock0 u_dock2}
 set settings_wires {}
 set index 0
@@ -379,10 +436,14 @@ foreach net [$block getNets] {
   if {[dict size $north_loads] != 2} continue
   set heads {}
   dict for {dock pins} $north_loads {
-    set x [expr {$dock eq "u_dock0" ? $west_x1 - 10.0 : $east_x0 + 10.0}]
+    set side [expr {$dock eq "u_dock0" ? "west" : "east"}]
+    set x [expr {$side eq "west" ? $west_x1 - 10.0 : $east_x0 + 10.0}]
     set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $pins \
                   -buffer_name ${dock}_setting$index -net_name ${dock}_setting$index -location [list $x $channel_level]]
     lappend held $buffer
+    lassign [arm_span $side] arm_x0 arm_x1
+    set x [expr {$side eq "west" ? $arm_x1 - 14.0 * ($index + 1) : $arm_x0 + 8.0 * ($index + 1)}]
+    set buffer [add_repeater $repeater_cell [get_pins [get_full_name $buffer]/A] ${dock}_setting_repeater$index $side $x]
     lappend heads [get_pins [get_full_name $buffer]/A]
   }
   set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $heads \
@@ -393,8 +454,62 @@ foreach net [$block getNets] {
 }
 puts "settings: $index nets to the north docks through the channels"
 
+# REPEATER SITES
+# Each arm's repeaters go from west to east onto the row whose next free site lies nearest their
+# planned place, and stay fixed there.
+set repeater_cells {}
+foreach side {west east} {
+  set rows [lmap row [dict get $repeater_windows $side] {concat $row [lindex $row 0]}]
+  set arm_repeaters {}
+  foreach item $repeaters {
+    if {[lindex $item 1] eq $side} {
+      lappend arm_repeaters $item
+    }
+  }
+  foreach item [lsort -real -index 2 $arm_repeaters] {
+    lassign $item buffer side x
+    set inst [$block findInst [get_full_name $buffer]]
+    set width [micron [[$inst getMaster] getWidth]]
+    set best -1
+    set best_x 0
+    for {set i 0} {$i < [llength $rows]} {incr i} {
+      set next [lindex $rows $i 4]
+      set at [expr {ceil(max($x - $width / 2, $next) / $site_width - 1e-6) * $site_width}]
+      if {$at + $width > [lindex $rows $i 2]} continue
+      if {$best < 0 || abs($at - $x) < abs($best_x - $x)} {
+        set best $i
+        set best_x $at
+      }
+    }
+    if {$best < 0} {
+      error "no room for [get_full_name $buffer] in the $side arm's repeater rows"
+    }
+    lassign [lindex $rows $best] row_x0 row_y row_x1 orient
+    $inst setOrient $orient
+    $inst setLocation [dbu $best_x] [dbu $row_y]
+    $inst setPlacementStatus FIRM
+    lset rows $best 4 [expr {$best_x + $width}]
+    lappend repeater_cells $inst
+    lappend record_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+  }
+}
+set fence [odb::dbRegion_create $block repeater_rows]
+$fence setRegionType EXCLUSIVE
+dict for {side rows} $repeater_windows {
+  lassign [arm_span $side] x0 x1
+  set y0 [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]]
+  set y1 [expr {[tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]] + $row_height}]
+  odb::dbBox_create $fence [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+}
+set group [odb::dbGroup_create $fence repeater_rows]
+foreach inst $repeater_cells {
+  $group addInst $inst
+}
+puts "repeaters: [llength $repeater_cells] in the channel rows"
+
 set_dont_touch $held
-set_dont_touch $record_wires
+set_dont_touch [lmap inst $repeater_cells {get_cells [$inst getName]}]
+set_dont_touch [lsort -unique $record_wires]
 set_dont_touch $result_wires
 set_dont_touch $axi_port_nets
 set_dont_touch $settings_wires

@@ -55,6 +55,31 @@ wfl_top-early: $(TOP)/place/place.def
 wfl_top-check-floorplan: $(TOP)/place/place.def
 	CHECK_LEVEL=wfl_top $(TOP_ENV) THREADS=$(TOP_THREADS) $(STA_CMD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/place/check_floorplan.log
 
+# The negative case of the channel rule: the first register of the placed top moved onto a repeater
+# row. The check must fail on that cell alone.
+wfl_top-check-channel-fails: $(TOP)/place/place.def
+	@mkdir -p $(TOP)/tests
+	awk '/^ROW repeater_west_/ && !row { x = $$4 + 20000; y = $$5; row = 1 } \
+	    row && !done && / sg13g2_sdfrbpq_1 \+ PLACED \(/ { sub(/\( [0-9]+ [0-9]+ \)/, "( " x " " y " )"); done = 1 } { print }' \
+	    $< > $(TOP)/tests/channel.def
+	CHECK_LEVEL=wfl_top CHECK_DEF=$(TOP)/tests/channel.def $(TOP_ENV) THREADS=$(TOP_THREADS) $(STA_CMD) scripts/check_floorplan.tcl \
+	    > $(TOP)/tests/channel.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL 1 cells other than repeaters stand in the channels: .*sg13g2_sdfrbpq_1" $(TOP)/tests/channel.log
+	test $$(grep -c "^FAIL" $(TOP)/tests/channel.log) -eq 1
+
+# DRC WITH THE KIT'S EXTRA RULES
+# Sign-off leaves the kit's extra rules out at this size, as a release does. This runs them once on the
+# top's GDS, from a copy of its configuration that turns them on. The run takes about 13 minutes.
+DRC_EXTRA := $(BUILD)/drc_extra
+
+wfl_top-drc-extra: $(TOP)/final/final.gds
+	@mkdir -p $(DRC_EXTRA)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^include = .*/&\npatience = 6/' signoff/wfl_top.toml \
+	    > $(DRC_EXTRA)/wfl_top_extra_drc.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA)/wfl_top_extra_drc.toml
+	signoff run $(DRC_EXTRA)/wfl_top_extra_drc.toml --only drc -j 4 --out $(DRC_EXTRA)/run 2>&1 | tee $(DRC_EXTRA)/drc.log
+	grep -q '^PASS  drc ' $(DRC_EXTRA)/drc.log
+
 # $(call top_image,STAGE)
 define top_image
 wfl_top-$(1)-image: $(TOP)/$(1)/$(1).def
@@ -64,4 +89,4 @@ endef
 
 $(foreach stage,floorplan pdn place groute final,$(eval $(call top_image,$(stage))))
 
-.PHONY: wfl_top wfl_top-early wfl_top-check-floorplan
+.PHONY: wfl_top wfl_top-early wfl_top-check-floorplan wfl_top-check-channel-fails wfl_top-drc-extra
