@@ -6,9 +6,14 @@ working concrete cases through it: ordinary operation, limits and mode
 changes, and the budgets. A second reading of the plan added rows 9 to 11,
 and the global route of the top added row 12. Row 12 was then reviewed by
 engineers who had no part in it, from the requirements and the
-specification alone, which added rows 13 to 16. Each row gives the failing
-case, the fix that the specification now carries and the test or run that
-covers it. Where the covering run does not exist yet, the row says so.
+specification alone, which added rows 13 to 16. The first full pass left
+three misses that the plan caused (row 17 and the clock balance between the
+levels), and the changes made for them were reviewed the same way by one
+reader who had no part in them, which added rows 18 to 22. The built change
+was reviewed once more by another reader, from the requirements and the
+specification alone, which added rows 23 to 26. Each row gives the
+failing case, the fix that the specification now carries and the test or run
+that covers it. Where the covering run does not exist yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +32,8 @@ covers it. Where the covering run does not exist yet, the row says so.
      - Every clock gate is ``sg13g2_slgcp_1`` behind ``wfl_clock_gate`` with
        its test enable on the level's ``scan_en``, so the gate passes the
        clock in shift whatever ``clk_en`` holds.
-     - scan shift simulation through every chain of the assembled top
-       (not built yet)
+     - ``scan-shift``: alternating and constant patterns through all 20
+       chains of the final top netlist, partition chains included
    * - 2
      - Filter entries kept across sweeps drop every record of the next trial
        set for the same bursts, because each fail bit is already seen, so the
@@ -81,7 +86,9 @@ covers it. Where the covering run does not exist yet, the row says so.
      - medium
      - Skew counts flip-flop and SRAM clock pins only; gates are judged by
        their gating checks.
-     - skew script over both levels (not built yet)
+     - ``skew``: every flip-flop and SRAM clock pin of both levels, timed
+       flat at the slow, typical and fast corners, with ``skew-fails``
+       as its failing case (``top-final-4``: 0.683 ns at the slow corner)
    * - 9
      - After one sweep the AXI command toggle and its core copy are both 1.
        An AXI reset alone returns the toggle to 0, the core sees an edge and
@@ -165,10 +172,106 @@ covers it. Where the covering run does not exist yet, the row says so.
        repeater, and their far ends see slews of up to 4.07 ns at the slow
        corner, against the library's 2.507 ns.
      - medium
-     - Open. Sizing does not help, since the wire alone makes the slew.
-       Moving the arbiters' heads for ``u_dock0`` west under the south-west
-       partition shortened the bus but overflowed the queue band with the
-       heads' own nets. A repeater site in the channel, or a dock and band
-       arrangement with a shorter way for the north-west dock, needs a change
-       of the plan.
-     - sign-off electrical check of the top (``top-final-3``)
+     - The channel between the partition rows takes rows for repeaters in
+       both arms, and every long net gets a repeater inside its window (the
+       floorplan chapter, section Top channels and repeaters). Half of the
+       ``u_dock0`` result bus runs along the west arm with a repeater there,
+       the other half down the west strip with a repeater at its foot, since
+       neither way has tracks for the whole bus.
+     - sign-off electrical check of the top at every corner. Still open in
+       ``top-final-4``: the crossing nets pass, but 17 pins on long band nets
+       reach 3.27 ns at the slow corner, where the routed repair reads a
+       third of sign-off's wire resistance
+   * - 18
+     - Repeaters counted among the top's cells, with the channels left out of
+       its core, push the placed top past its 64 % (206 repeaters of
+       ``sg13g2_buf_4`` give 64.14 %), although the die is fixed.
+     - high
+     - Repeaters and their rows belong to the channels. The utilization
+       leaves them out, and the rows have a density limit of their own
+       (70 %). The floorplan check fails on any other cell in a channel.
+     - floorplan check of the placed top (``top-final-4``), and
+       ``wfl_top-check-channel-fails``, in which one register moved onto a
+       repeater row fails the check
+   * - 19
+     - A square of rows at the crossing of the channels cannot hold a repeater
+       for every crossing net, and it carries the vertical traffic. Rows also
+       cost the channel tracks under them, so the track count decides how
+       many nets a stretch can take.
+     - high
+     - Rows stand in the arms only, inside each net's repeater window and off
+       the crossing. The floorplan chapter gives the net table and the track
+       count of each stretch, and a group of nets that does not fit is moved
+       off first (half of the ``u_dock0`` result bus runs through the strip
+       and the band).
+     - net table and track count in the floorplan chapter, global route of
+       ``top-final-4`` within the flow's overflow limit (20 edges), sign-off
+       electrical check at every corner (open, see row 17)
+   * - 20
+     - An SRAM clock lead of 0.1 to 0.3 ns at every corner leaves a window at
+       the slow corner narrower than one level of the tree, because the lead
+       shrinks with the cell delays at the faster corners.
+     - medium
+     - The 0.1 to 0.3 ns window holds at the slow corner. At the typical and
+       fast corners no SRAM is clocked after its capture flops, and hold into
+       the SRAM inputs is met.
+     - ``skew`` lead lines for every SRAM at every corner: the partition's
+       SRAMs pass (``top-final-4``), three queue SRAMs lead by less than
+       0.1 ns at the slow corner and one trails by 7 ps at typical
+   * - 21
+     - A register slice on the long crossings has no legal place, since the
+       middle of every crossing lies in a channel, and its flops would need
+       more area than the crossing has.
+     - medium
+     - Dropped. The fallback is a shorter way for the west dock's results.
+     - none needed
+   * - 22
+     - The router could not scale its own extraction by corner, and the
+       closest trial read setup 32 ps more optimistic than sign-off, the side
+       on which the routed repair stops short.
+     - medium
+     - The flow's final reports and the partition's views read the same
+       per-corner SPEFs as sign-off, written by the open extractor. The
+       routed repair keeps 0.05 ns of setup margin, more than the remaining
+       gap.
+     - run record ``correlation-1`` (within 2 ps at the top and 6 ps at the
+       partition for setup at slow and hold at fast)
+   * - 23
+     - Each settings net to the north docks drives both arms' repeaters from
+       one buffer in the band, after a rise of 0.87 mm. With the repeaters
+       spread outward from the crossing, the outermost nets' segment reaches
+       1.9 mm, over the 1.7 mm that an ``sg13g2_buf_8`` can drive within
+       300 fF.
+     - high
+     - Open. The repeaters of one net should be placed so that their two
+       offsets stay within 0.8 mm together, or the band's buffer should be an
+       ``sg13g2_buf_16``.
+     - sign-off capacitance check of the top (``top-final-4``: 317 fF at
+       ``u_sweep_ctrl.sweep_dist_mask[2]``, one of these nets' sources)
+   * - 24
+     - The 2.5 mm allowed on an ``sg13g2_buf_16`` does not follow from the
+       figure it was taken from, since wire slew grows about with the square
+       of the length. The foot repeaters of ``u_dock0`` drive 2.2 to 2.4 mm.
+     - medium
+     - Open. The floorplan chapter now gives the figure's source and its
+       reach. The band legs need a second repeater or repair on sign-off's
+       parasitics.
+     - sign-off electrical check (``top-final-4``: up to 2.99 ns at the far
+       ends of these nets)
+   * - 25
+     - Repeaters left out of the top's utilization hide that the channels are
+       no longer free of cells. Counted as top cells with their rows as top
+       core, the top is at 62.3 %.
+     - medium
+     - None in the design: the plan puts the repeaters and their rows in the
+       channel term of the outline. The floorplan chapter says that the
+       channels hold repeaters only, and the check holds them to it.
+     - floorplan check of the placed top (``top-final-4``)
+   * - 26
+     - The rows' density is checked as an average (42 %), while some 100 um
+       stretches of the west arm reach 73 %. The check also lets antenna
+       diodes into the channels, which the text did not name.
+     - low
+     - The floorplan chapter now names the diodes and the local density. The
+       check is unchanged.
+     - floorplan check of the placed top (``top-final-4``)

@@ -200,3 +200,140 @@ Ports                                                Dir     Clock      Max (ns)
 insertion delay (about 1.3 ns at the slow corner), so its inside part is about 4.3 ns. ``scan_en``
 and ``test_mode`` are held by case analysis in both modes. Every port is driven by an
 ``sg13g2_buf_4`` and every output drives 20 fF. The same budgets hold in shift at 40 ns.
+
+Top channels and repeaters
+--------------------------
+
+The partitions form a 2 x 2 cluster with a channel of 49.92 um between the columns and one of
+49.14 um (13 rows) between the rows. A partition owns Metal1 to Metal5 under its outline, so the
+top crosses it only on TopMetal1, which runs north and south. East and west traffic therefore uses
+the channel between the rows, the queue band and Metal5 over the top's SRAMs. The channels hold no
+logic. Three rows (4 to 6, counted from the south) of the channel between the rows are cut for
+repeaters, over the whole west arm (90.72 to 1512.96 um) and over the first 720 um of the east arm
+(1562.88 to 2282.88 um). The crossing of the two channels has no row, because it carries the
+vertical traffic of the channel between the columns. An exclusive region over the rows holds the
+repeaters that the placement script puts there, so that no other cell, repair buffer or clock
+buffer can enter them. The rows' rails join the TopMetal2 straps that cross the channel through
+the top grid's TopMetal1 straps.
+
+Repeaters and their rows belong to the channel term of the outline. They are left out of the top's
+utilization and held to a density of their own, at most 70 % over all the rows. The floorplan
+check fails if any cell other than a buffer, an inverter, fill or an antenna diode stands in a
+channel. Counted per 100 um of the west arm the density reaches 73 %, which the check does not see.
+
+Net table
+~~~~~~~~~
+
+Every top net that crosses a channel or runs more than about 1.5 mm is listed below by group. A
+driven segment is kept under 1.7 mm on an ``sg13g2_buf_8``, because in ``top-final-3`` at the slow
+corner with sign-off's capacitance scaling 1.8 mm of wire gave 282 fF against its 300 fF limit. The
+plan allowed 2.5 mm on an ``sg13g2_buf_16``, from a net of 3.6 mm that gave 4.07 ns of slew with the
+wire setting it. Since wire slew grows about with the square of the length, that figure supports
+about 2.8 mm at the limit, and less with margin: the foot repeaters of ``u_dock0`` drive 2.2 to
+2.4 mm along the band, and in ``top-final-4`` their far ends reach up to 2.99 ns. A repeater window
+is the stretch in which a repeater keeps both of its segments within these lengths. The settings'
+two repeaters share one driven segment from the band (0.87 mm up and both offsets), which reaches
+1.9 mm on the outermost nets, over the 1.7 mm of its ``sg13g2_buf_8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 30 14 34
+
+   * - Group
+     - Nets
+     - Way
+     - Length (mm)
+     - Repeaters and their window
+   * - records to the docks
+     - 96
+     - from the ingress in the band up TopMetal1 over ``u_part1`` to the channel, then west to the
+       west docks' head and east to the east docks' head
+     - 3.9 to 4.3 unbuffered
+     - an ``sg13g2_buf_16`` in the west arm where the rise meets the channel (any point of the
+       arm, since its segments are 0.85 mm up and at most 1.5 mm on each side), and an
+       ``sg13g2_buf_8`` in the east arm from 1563 to 2283 um (window 1563 to 2300 um)
+   * - settings to the north docks
+     - 44
+     - from the sweep control at the foot of the channel between the columns up that channel to
+       the crossing, then to both ends of the channel between the rows
+     - 3.9 to 4.2 unbuffered
+     - an ``sg13g2_buf_8`` in each arm near the crossing, spread over 620 um of the west arm and
+       350 um of the east arm (windows 890 to 1513 um and 1563 to 2190 um)
+   * - result bus of ``u_dock0``, first half
+     - 33
+     - from the dock at the channel level east along the west arm and down TopMetal1 over
+       ``u_part1`` to the arbiters in the band
+     - 2.2 to 4.5 unbuffered
+     - an ``sg13g2_buf_16`` in the west arm from 960 to 1410 um (window 950 to 1513 um)
+   * - result bus of ``u_dock0``, second half
+     - 33
+     - down the west strip and along the band to the arbiters
+     - 2.2 to 4.5 unbuffered
+     - an ``sg13g2_buf_16`` held at the foot of the west strip, with the strip's rows free to
+       repair above it
+   * - result bus of ``u_dock2``
+     - 66
+     - from the dock at the channel level west along the east arm and down TopMetal1 over
+       ``u_part3``
+     - 1.1 to 1.8
+     - none needed
+   * - AXI4-Lite ports
+     - 107
+     - from the north pins down the channel between the columns to the port buffers at its foot
+     - 1.8 to 2.1
+     - none needed: the pins' drivers are outside the top
+   * - resets, scan and clock branches
+     - about 30
+     - along the strips and the band
+     - 1.5 to 2.2
+     - buffers in the strips and the band, placed by the flow and its repair
+
+Track count
+~~~~~~~~~~~
+
+A stretch of the channel between the rows has 117 tracks on each of its horizontal signal layers
+(Metal3 and Metal5, at 0.42 um over 49.14 um). Metal1 carries the rows' rails and the cells' pins
+and is no signal layer of the top, so the rows cost it nothing that the routes use. Where the rows
+stand, the via stacks that join their rails to TopMetal1 every 37.5 um block about two tracks on
+each horizontal layer at each of the four rails, and the repeaters' pins take Metal2 and a short
+piece of Metal3. We count 117 tracks a layer off the rows and about 109 over them. The channel
+between the columns has 104 vertical tracks on each of Metal2 and Metal4 (at 0.48 um over
+49.92 um), and TopMetal1 over it shares its pitch with one supply strap.
+
+The planned nets are those of the net table. The routed figures count the nets that cross a cut
+across the channel in run ``top-final-4``.
+
+=========================== ============== =========== =============== ======================
+Stretch                     Tracks         Planned     Routed          Routed share
+=========================== ============== =========== =============== ======================
+west arm, west end (200 um) 2 x 109        173 + few   199 (106 + 93)  91 %
+west arm, middle (1000 um)  2 x 109        173 + few   193 (97 + 96)   89 %
+west arm, east end (1450)   2 x 109        173 + few   181 (94 + 87)   83 %
+crossing (1538 um)          2 x 117        140 + few   163 (82 + 81)   70 %
+east arm, rows (1900 um)    2 x 109        140 + 66    160 (86 + 74)   73 %
+east arm, east end (2800)   2 x 117        206 + few   202 (105 + 97)  86 %
+column channel, south arm   2 x 104 + TM1  151         144 (46 + 92)   69 %
+column channel, north arm   2 x 104 + TM1  107         75 (17 + 57)    36 %
+=========================== ============== =========== =============== ======================
+
+The west arm is the tightest stretch. The whole result bus of ``u_dock0`` (66 nets) would have
+taken it to 206 planned nets on 218 tracks, and a trial with all of it there overflowed at the arm's
+west end, so half of that bus runs through the west strip and the band instead. The figures are
+counted on the routed DEF by scripts/channel_tracks.py (cuts at the x and y positions given), not by the router.
+
+Clock balance across the levels
+-------------------------------
+
+Skew counts every flip-flop and SRAM clock pin of both levels and must stay within 0.7 ns at every
+corner. The partition's views give its insertion delay at each corner (from its clock pin, 1.03 ns
+to the SRAMs and 1.37 ns to the latest flop at the slow corner, on sign-off's parasitics), and the
+top's tree reads them, so each partition pin is clocked that much ahead of the top's registers.
+
+The tree is balanced on estimated wires. Routed, the branches into the queue band came out about
+0.35 ns later than those into the strips (run ``top-final-3``: docks 3.44 to 3.52 ns, queue capture
+flops up to 4.04 ns, partition SRAMs from 3.08 ns). The top therefore builds the band's registers
+0.35 ns early, by latencies that the tree turns into skew, and aims the ``axi_clk`` tree 0.2 ns
+after the strips' estimated mean. Each queue SRAM gets a further lead over the band's registers
+(0.08 ns, and 0.03 to 0.12 ns more where its capture flops came late), so that it leads them by 0.1
+to 0.3 ns once routed. At the typical and fast corners no SRAM may be clocked after its capture
+flops. The skew script checks all of this on the final netlists of both levels at every corner.

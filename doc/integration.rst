@@ -6,11 +6,12 @@ lower-left corner. It holds the four copies of the hardened partition ``wfl_part
 cluster, the four SRAMs of the two result queues in a row along the south edge, and the top's own
 logic in a strip on the west and east sides of the cluster and in a queue band between the cluster
 and the SRAMs. The two channels between the partitions are 49.92 um (between the columns) and
-49.14 um (between the rows) wide and carry routes only.
+49.14 um (between the rows) wide. They carry routes, and the one between the rows also three rows
+of repeaters in its arms.
 
-Figures name the run in the runs table that made them. The routed top is ``top-final-3``, built on
-the partition of ``part-route-4``. The views that the chip team receives, and how each is checked
-before it leaves, are listed under Hand-off.
+Figures name the run in the runs table that made them. The routed top of release 1.0 is
+``top-final-4``, built on the partition signed off with it. The views that the chip team receives,
+and how each is checked before it leaves, are listed under Hand-off.
 
 Outline
 -------
@@ -119,29 +120,27 @@ regions are dropped after global placement, so that repair's buffers stand next 
 instead of wherever a strip has room. In ``top-place-14`` the nearest register to a partition pin
 is on average 153 to 185 um away and at most 588 um.
 
-Four kinds of net cross the die where no repeater can stand, and get buffers held at their ends
-with the net between left alone by repair:
+The nets that cross the die get repeaters in three rows of the channel between the partition rows,
+cut over the west arm and the first 720 um of the east arm (floorplan chapter of the specification,
+section Top channels and repeaters, with the net table and track count):
 
-* each record net of the ingress (96 nets), through an ``sg13g2_buf_16`` held in the band under
-  ``u_part1``, the 96 spread evenly across its width, up TopMetal1 over that partition and along
-  the channel between the rows to an ``sg13g2_buf_8`` at each end of the channel, which feeds the
-  two docks of that side;
-* each result bus output of the north docks (``u_dock0`` and ``u_dock2``) towards the band, through
-  an ``sg13g2_buf_8`` in the strip at the channel level, so that the router can take it along the
-  channel and down TopMetal1 over the south partition (66 nets a dock from ``top-place-16`` on, 128
-  before);
-* each setting of the sweep control (masks and ``set_id``, 44 nets) on its way to the north docks,
-  through an ``sg13g2_buf_8`` at the foot of the channel between the columns, up that channel and
-  along the channel between the rows to an ``sg13g2_buf_8`` at each end, so that the strips carry
-  only the branches to the south docks;
-* each AXI4-Lite port net (107 nets), between its pin above the channel between the columns and
-  its port buffer held at the channel's foot. The output buffers are ``sg13g2_buf_8``. The AXI4-Lite
-  ports leave the top 8.2 ns of their 15.6 ns period, so the 1.7 mm without repeaters costs little.
+* each record net of the ingress (96 nets) rises through an ``sg13g2_buf_16`` held in the band under
+  ``u_part1``, up TopMetal1 over that partition to an ``sg13g2_buf_16`` in the west arm, which feeds
+  the west docks' head and an ``sg13g2_buf_8`` in the east arm that feeds the east docks' head;
+* half of the result bus of ``u_dock0`` leaves its strip at the channel level, with an
+  ``sg13g2_buf_16`` in the west arm near where it turns down over ``u_part1``, and the other half
+  runs down the west strip to an ``sg13g2_buf_16`` at its foot; the bus of ``u_dock2`` leaves its
+  strip at the channel level and turns down over ``u_part3`` without a repeater;
+* each setting of the sweep control (44 nets) to the north docks leaves the band at the foot of the
+  channel between the columns and gets an ``sg13g2_buf_8`` in each arm near the crossing;
+* each AXI4-Lite port net (107 nets) runs between its pin above the channel between the columns and
+  its port buffer at the channel's foot. The AXI4-Lite ports leave the top 8.2 ns of their 15.6 ns
+  period, so the 1.7 mm without repeaters costs little.
 
 The core reset synchronizer sits in the queue band under the crossing of the channels. Each
 partition's ``rst_n`` has a branch of its own from the synchronizer, and the reset branches and the
 scan chains of ``u_part2`` and ``u_part3`` run along the queue band and up the strip of their
-partition, because no repeater can stand over a partition or in a channel.
+partition, because no cell can stand over a partition.
 
 The top's own reset pins (about 1,600) get a tree built after global placement. The loads are split
 by place, eight to an ``sg13g2_buf_4``, and the buffers eight to the next level, in three levels.
@@ -202,10 +201,10 @@ TopMetal2 carries the supply straps. We have not written an abstract of the top,
 treat Metal1 to TopMetal2 as taken over the whole outline and may only continue the TopMetal2 straps
 at the west and east edges.
 
-The top's route in ``top-final-3`` ends with no marker of the router. The long result and record
-nets that cross the channel between the partition rows keep a slew of up to 4.07 ns at their far
-ends, where the limit is 2.507 ns, because the plan allows no repeater in the channels (see What was
-run). The layouts tried on the way there are in the run records.
+The top's route in ``top-final-4`` ends with no marker of the router. The crossing nets meet the
+slew limit, but 17 pins of long result and settings nets in the queue band reach up to 3.27 ns at
+the slow corner against 2.507 ns, and setup misses by up to 0.710 ns on seven band endpoints (see
+What was run). The layouts tried on the way there are in the run records.
 
 Power
 -----
@@ -230,8 +229,8 @@ has 1.5 %: the top from these ends to the partition pins, and the partition from
 =================== ============ ============== ==================================
 Level               Share        Static drop    Run
 =================== ============ ============== ==================================
-top                 1.5 %        0.11 %         ``top-final-3`` sign-off (1.34 mV)
-partition           1.5 %        0.99 %         ``part-route-4`` sign-off
+top                 1.5 %        0.17 %         ``top-final-4`` sign-off (2.02 mV)
+partition           1.5 %        0.97 %         ``top-final-4`` sign-off (11.7 mV)
 =================== ============ ============== ==================================
 
 Clocks
@@ -391,21 +390,26 @@ What was run
 =========================== ================ ====================================================================
 Check                       Run              Result
 =========================== ================ ====================================================================
-partition, whole sign-off   ``part-route-4`` SIGNOFF PASS, 28 checks
-top, whole sign-off         ``top-final-3``  SIGNOFF OPEN: every check passes but electrical, whose slew miss is
-                                             listed as pending
-flat timing, both levels    ``top-final-3``  setup -0.402 ns (func, slow), hold -0.051 ns (func and shift, fast)
-skew, both levels           ``top-final-3``  0.955 ns at the slow corner, limit 0.7 ns
-idle power                  ``top-final-3``  4.77 % of full load, limit 15 %
-gated flip-flops            ``top-final-3``  98.39 %, limit 92 %
-scan shift, 20 chains       ``top-final-3``  every chain shifts its length
+partition, whole sign-off   ``top-final-4``  SIGNOFF PASS, 29 checks (the partition signed off again on its new views)
+top, whole sign-off         ``top-final-4``  SIGNOFF OPEN: 28 checks pass, electrical and slack are open and listed
+flat timing, both levels    ``top-final-4``  setup -0.710 ns (func, slow), hold +0.026 ns (fast), both modes
+skew, both levels           ``top-final-4``  0.683 ns slow, 0.424 ns typical, 0.274 ns fast, limit 0.7 ns; three
+                                             queue SRAMs lead their capture flops by less than 0.1 ns at slow
+idle power                  ``top-final-4``  4.97 % of full load, limit 15 %
+gated flip-flops            ``top-final-4``  98.39 %, limit 92 %
+scan shift, 20 chains       ``top-final-4``  every chain shifts its length
 =========================== ================ ====================================================================
+
+Figures elsewhere in these notes that name ``top-final-3`` come from the layout before the repeater
+rows and the clock balance, and were not measured again on ``top-final-4``.
 
 Design rules were checked as follows:
 
 * The top's DRC in sign-off ran the kit's main rules on the merged GDS (``extra_rules = false``), as
-  sign-off does at a release of a block of over 10,000 cells, and found nothing. A run with the extra
-  rules was stopped after 81 minutes, and the kit's extra rules have not been run on the top.
+  sign-off does at a release of a block of over 10,000 cells, and found nothing. The kit's extra
+  rules ran once on the GDS of ``top-final-3`` (862 rules, 0 markers, 12.5 minutes) and once on that
+  of ``top-final-4`` (``make wfl_top-drc-extra``); the partition is a black box in both, having
+  passed its own run.
 * The partition's DRC passed in its whole sign-off run with the rule set that its configuration
   gives.
 * No density check and no metal fill were run at either level.

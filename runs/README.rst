@@ -80,6 +80,17 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-place-18``    global route -         -        -         369        -      trial: heads of u_dock0 moved west, stopped
 ``top-final-3``     final        +0.031    0.000    +0.043    11         0      hooks, ``top-route-8`` rebuilt, sign-off
 ``correlation-1``   final        +0.029    0.000    +0.043    -          0      ``top-final-3`` on sign-off's parasitics
+``top-groute-27``   global route +0.316    0.000    -0.645    627        -      trial: repeater rows, u_dock0 bus via strip
+``top-groute-28``   global route +0.320    0.000    -0.617    223        -      trial: strong foot repeater held, 64.11 %
+``top-groute-29``   global route +0.320    0.000    -0.617    1032       -      trial: u_dock0 heads in the west arm
+``top-route-9``     routing      -         -        -         46         -      trial: band clock lead, stopped
+``top-route-10``    routing      -         -        -         49         -      trial: no band clock lead, stopped
+``top-route-11``    routing      +0.359    0.000    +0.079    19         -      trial: three rows, u_dock0 bus split
+``top-final-4``     final        -0.710    -1.971   +0.025    20         0      repeater rows, band lead, sign-off
+``top-eco-1``       ECO          -         -        -         -          -      trial: setup and hold on SPEF, stopped
+``top-eco-2``       ECO          -         -        -         -          48     trial: setup and limits on SPEF
+``top-eco-3``       ECO          -         -        -         -          -      trial: no setup margin, stopped
+``top-eco-4``       ECO          -         -        -         -          211    trial: limits only, stopped
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -110,3 +121,5 @@ Records of the runs that decided something:
 * ``top-groute-26`` to ``top-final-1``: the top's clock trees, routing and GDS.
 * ``top-route-7`` to ``top-final-3``: repair at sign-off's slow-corner capacitance, the slew of the
   long result and record nets, and the gate-level bench.
+* ``top-groute-27`` to ``top-eco-4``: repeater rows in the channel, the clock balance between the
+  levels, and an ECO on sign-off's parasitics (run record ``wfl_top_final_4``).
