@@ -407,9 +407,9 @@ Design rules were checked as follows:
 
 * The top's DRC in sign-off ran the kit's main rules on the merged GDS (``extra_rules = false``), as
   sign-off does at a release of a block of over 10,000 cells, and found nothing. The kit's extra
-  rules ran once on the GDS of ``top-final-3`` (862 rules, 0 markers, 12.5 minutes) and once on that
-  of ``top-final-4`` (``make wfl_top-drc-extra``); the partition is a black box in both, having
-  passed its own run.
+  rules ran once on the GDS of ``top-final-3`` (862 rules, 0 markers, 12.5 minutes, the partitions
+  as black boxes) and once on that of ``top-final-4`` (``make wfl_top-drc-extra``, 0 markers, the
+  partitions checked inside).
 * The partition's DRC passed in its whole sign-off run with the rule set that its configuration
   gives.
 * No density check and no metal fill were run at either level.

@@ -109,6 +109,11 @@ on long wires. Both come from the routed repair reading the band's long wires wi
 resistance than sign-off does, and the ECO that reads sign-off's parasitics could not be routed
 clean in the band within this round. What remains open is listed in the README.
 
-Not run: the repair round on sign-off's parasitics in the final layout (off), a per-SRAM trim of
-the queue SRAMs' clock lead (its trial did not route), and the top's DRC with the kit's extra rules
-on a layout with a known fault.
+The top's DRC with the kit's extra rules (``make wfl_top-drc-extra``) ran once on the GDS of
+``top-final-4`` with a patience of 6: 862 rules, 0 markers, 7,111 s beside other runs. The
+partitions were checked inside too, since their passing report was being rewritten when the run
+started. On ``top-final-3`` the same rules gave 0 markers in 747 s with the partitions as black boxes.
+Density was not checked in either run.
+
+Not run: the repair round on sign-off's parasitics in the final layout (off), and a per-SRAM trim
+of the queue SRAMs' clock lead (its trial did not route).
