@@ -41,6 +41,9 @@ handoff:
 	@missing=0; for file in $(HANDOFF_LAYOUT); do test -f $$file || { echo "FAIL handoff: missing $$file"; missing=1; }; done; \
 	    test $$missing = 0 || { echo "handoff: FAIL"; exit 1; }
 	$(MAKE) --no-print-directory $(HANDOFF_LEVELS)
+	@# The budget table is handed off with its verdict: a budget that flat timing misses is a listed
+	@# miss of the flat-timing check, and the read-back below still fails on a missing table or log.
+	-$(MAKE) --no-print-directory port-budgets
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_views,$(HANDOFF),$(HANDOFF_STAGE),$(WFL_PART_VIEWS)) 2>&1 | tee $(HANDOFF_LOGS)/handoff.log
 
