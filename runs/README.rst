@@ -91,13 +91,30 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-eco-2``       ECO          -         -        -         -          48     trial: setup and limits on SPEF
 ``top-eco-3``       ECO          -         -        -         -          -      trial: no setup margin, stopped
 ``top-eco-4``       ECO          -         -        -         -          211    trial: limits only, stopped
+``correlation-2``   final        -0.710    -1.971   +0.025    20         0      ``top-final-4`` read three ways
+``top-route-12``    routing      -1.285    -3.504   +0.041    20         0      trial: repair on the LEF's resistance
+``top-route-13``    routing      -         -        -         41         1315   trial: wires over 1,000 um cut, stopped
+``top-route-14``    global route -0.179    -0.179   +0.074    23         -      trial: wires over 1,400 um cut, stopped
+``top-route-15``    routing      +0.255    0.000    +0.017    45         1127   trial: over 1,500 um, weak cells barred
+``top-cts-3``       clock tree   -1.936    -4.101   +0.100    -          -      trial: clock trims of three SRAMs
+``top-route-16``    routing      -0.311    -0.311   +0.033    22         0      trial: from ``top-cts-3``, sign-off's checks
+``top-route-17``    routing      +0.063    0.000    -0.018    27         -      trial: trims and long wires cut, stopped
+``top-route-18``    routing      -         -        -         20         36     trial: long nets routed first, stopped
+``top-route-19``    routing      -         -        -         20         532    trial: nets of 1,000 um first, stopped
+``top-eco-5``       ECO          -         -        -         -          15     trial: limits on SPEF, no cures
+``top-eco-6``       ECO          -0.282    -        -         -          2      trial: setup and limits on SPEF, no margin
+``top-eco-7``       ECO          -         -        -         -          3      trial: markers routed again, 3 rounds
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
 before the clock tree is shown only to size the later hold repair: the worst endpoints are the
 SRAMs' write-port inputs. Routed slacks are the flow's, on its nominal extraction, and the area of a
 routed run counts the clock tree and the hold buffers. Overflow is that of global routing (counted on tracks from ``top-groute-3`` on; a star marks a count off tracks), and DRC
-is the router's count.
+is the router's count. From ``correlation-1`` on, a final stage's slacks are timed on sign-off's
+parasitics (OpenROAD's extraction, scaled per corner). Of the trials from ``correlation-2`` on,
+``top-route-12`` gives its final stage's slacks, ``top-route-16`` sign-off's own slack check,
+``top-route-14``, ``top-route-15`` and ``top-route-17`` the global route's estimate before detailed
+routing, and ``top-eco-6`` the slow corner on OpenROAD's extraction of its unfinished layout.
 
 The sign-off command writes ``signoff.csv`` in this folder when it runs with ``--record``, and
 ``signoff-wfl_part.txt`` holds the check lines of the partition's whole sign-off run.
@@ -123,3 +140,6 @@ Records of the runs that decided something:
   long result and record nets, and the gate-level bench.
 * ``top-groute-27`` to ``top-eco-4``: repeater rows in the channel, the clock balance between the
   levels, and an ECO on sign-off's parasitics (run record ``wfl_top_final_4``).
+* ``correlation-2`` to ``top-eco-7``: the vias that sign-off prices and the router does not, and
+  why cutting long wires, routing them first and ECO rounds did not fit the queue band (run record
+  ``wfl_top_route_12``).
