@@ -104,6 +104,8 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-eco-5``       ECO          -         -        -         -          15     trial: limits on SPEF, no cures
 ``top-eco-6``       ECO          -0.282    -        -         -          2      trial: setup and limits on SPEF, no margin
 ``top-eco-7``       ECO          -         -        -         -          3      trial: markers routed again, 3 rounds
+``top-cts-4``       clock tree   -1.309    -2.699   +0.101    -          -      trial: three SRAMs skip their leaf buffer
+``top-route-20``    routing      -0.357    -0.548   +0.007    22         0      trial: from ``top-cts-4``, sign-off's checks
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -112,7 +114,8 @@ SRAMs' write-port inputs. Routed slacks are the flow's, on its nominal extractio
 routed run counts the clock tree and the hold buffers. Overflow is that of global routing (counted on tracks from ``top-groute-3`` on; a star marks a count off tracks), and DRC
 is the router's count. From ``correlation-1`` on, a final stage's slacks are timed on sign-off's
 parasitics (OpenROAD's extraction, scaled per corner). Of the trials from ``correlation-2`` on,
-``top-route-12`` gives its final stage's slacks, ``top-route-16`` sign-off's own slack check,
+``top-route-12`` gives its final stage's slacks, ``top-route-16`` and ``top-route-20`` sign-off's
+own slack check,
 ``top-route-14``, ``top-route-15`` and ``top-route-17`` the global route's estimate before detailed
 routing, and ``top-eco-6`` the slow corner on OpenROAD's extraction of its unfinished layout.
 
@@ -140,6 +143,6 @@ Records of the runs that decided something:
   long result and record nets, and the gate-level bench.
 * ``top-groute-27`` to ``top-eco-4``: repeater rows in the channel, the clock balance between the
   levels, and an ECO on sign-off's parasitics (run record ``wfl_top_final_4``).
-* ``correlation-2`` to ``top-eco-7``: the vias that sign-off prices and the router does not, and
-  why cutting long wires, routing them first and ECO rounds did not fit the queue band (run record
-  ``wfl_top_route_12``).
+* ``correlation-2`` to ``top-route-20``: the vias that sign-off prices and the router does not, why
+  cutting long wires, routing them first and ECO rounds did not fit the queue band, and the SRAM
+  clock lead moved by skipping leaf buffers (run record ``wfl_top_route_12``).
