@@ -1,12 +1,22 @@
 Release 1.0
 ===========
 
-Release 1.0 is the layout of ``top-final-4`` on the partition signed off with it. Both levels were
-built by make at commit 6947537. The release runs were made in the working tree with those builds
-reused, in this order: ``make signoff`` (the whole sign-off of each level with ``--record`` and the
-project's own checks), ``make handoff HANDOFF_RUN=top-final-4``, ``make results
-RESULTS_RUN=top-final-4``, and ``signoff run --release`` at each level with an output folder of its
-own. They were not made from a clean clone.
+Release 1.0 is the layout of ``top-final-4`` on the partition signed off with it. It was released
+from a clean clone of commit 357f52c, whose flow is that of 6947537: the clone started with an empty
+``build/`` and ran, in this order, ``make signoff`` (both levels from their sources to GDS, the
+whole sign-off of each level with ``--record``, and the project's own checks; 42 min 25 s),
+``make handoff HANDOFF_RUN=top-final-4`` (31 s), ``make results RESULTS_RUN=top-final-4``,
+``signoff run --release`` at each level with an output folder of its own, and ``make wfl_part-equiv
+wfl_top-equiv``. The whole release took 57 minutes on 8 threads. The final DEFs of both levels came
+out byte-identical to those of ``top-final-4`` and its partition (SHA-256 ``67aa4ec5ed2b8755...``
+for the top, ``1ede2972cdd6bdc4...`` for the partition), so every figure below is that layout's.
+
+A first clean clone, of commit 42d0e76, stopped at ``make handoff``: the hand-off reads the table of
+port budgets with its log, which only ``make port-budgets`` wrote. The hand-off now writes that table
+itself (commit edf72b2), and the release was made again from the clone of 357f52c.
+
+The top's sign-off lines quote the reasons of ``signoff/pending`` as they stood at 357f52c; a later
+commit (abc76df) reworded two of them without changing an item or a figure.
 
 Sign-off
 --------
@@ -52,6 +62,6 @@ floorplan checks              PASS at both levels (top utilization 63.94 %, repe
 ``skew``                      FAIL on the lead lines; spread 0.683 / 0.424 / 0.274 ns
 ``idle-power``                PASS, 4.97 % of full load
 ``gated-share``               PASS, 98.39 %
-``wfl_top-equiv``             PASS
-``handoff``                   PASS, 25 files read back, manifest in ``build/handoff``
+``wfl_part-equiv``, ``-top``  PASS at both levels
+``handoff``                   PASS, 25 files read back, manifest at 357f52c, 0 stale
 ============================= =====================================================================
