@@ -106,8 +106,9 @@ set tree_trunk_span 400.0           ;# spread of the loads (x plus y, um) that m
 # CLOCK TREE
 set cts_cluster_size 8              ;# the library's fanout limit binds clock nets too
 set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} ;# no drive 1 or 2: their delay follows the wire's load, which the tree reads from estimates
 set band_clock_lead 0.25            ;# band registers ahead of the strips: 0.35 ns in top-final-3, less since the band routes shorter
-set sram_clock_lead 0.08            ;# queue SRAM clock pins ahead of the band's registers
+set sram_clock_lead 0.18            ;# queue SRAM clock pins ahead of the band's registers: 0.08 came out at 0.02 to 0.16 ns
 set sram_clock_trim {}               ;# more lead for single SRAMs, by name pattern and ns
 set cts_ndr root_only               ;# wider rules on the trunk alone, which crosses the crowded channel foot
 set sram_hold_cell sg13g2_dlygate4sd3_1
@@ -116,8 +117,13 @@ set axi_clock_step 0.10             ;# least gap between the clocks' mean arriva
 set axi_clock_offset 0.0            ;# axi_clk registers after the strips' estimated mean
 set setup_margin 0.05
 set hold_margin 0.10                ;# IHP's SRAM write ports need it at sign-off
-set eco_repair_setup 1
 set eco_setup_margin 0.05
+set eco_slew_margin 5               ;# percent of each slew limit, on sign-off's parasitics
+set sram_lead_max 0.25              ;# routed lead of a queue SRAM's clock, slow corner, above which buffers delay it
+set sram_lead_window 0.30           ;# the specification's upper limit on that lead
+set sram_lead_cell sg13g2_buf_4
+set sram_lead_cells_max 6
+set eco_sram_hold_margin 0.03       ;# SRAM inputs nearer a hold miss at the fast corner get a delay cell
 
 # ROUTING
 set min_routing_layer Metal2              ;# Metal1 stays with the cells' pins and rails

@@ -13,7 +13,11 @@ hold_capture_flops $sram_master
 # the queue band's branches come out later than those of the strips, so the
 # band's registers are built early by that much. The queue SRAMs get their
 # clock earlier still, as in the partition, because the read path from DOUT has
-# little margin. axi_clk gets a tree of its own from its port.
+# little margin. axi_clk gets a tree of its own from its port. The tree leaves
+# out the cells of drive 1 and 2: balanced on estimated wires, their delay on
+# long routed wires came out far later, and the registers behind no clock gate,
+# which the tree pads with such cells, arrived up to 0.6 ns after the rest
+# (top-final-5).
 set band_top 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $part_master} {
@@ -42,7 +46,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $sram_master"] {
   set_clock_latency [expr {-$lead}] [get_pins -of_objects $cell -filter "name =~ ?_CLK"]
   puts [format "cts: %s clock pins %.2f ns early" [get_full_name $cell] $lead]
 }
-hook_clock_tree $cts_max_skew -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr
+hook_clock_tree $cts_max_skew -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1

@@ -1,5 +1,6 @@
 source flow/wfl_top/session.tcl
 source flow/wfl_top/report.tcl
+source flow/common/capture.tcl
 open_top_stage route
 set ::clock_tree_built 1
 read_top_constraints
@@ -10,74 +11,157 @@ set report_dir $build_dir/eco/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# REPAIR ON SIGN-OFF PARASITICS
-# The router's own extraction reads long thin wires with far less resistance than the open extractor
-# that sign-off runs, so the routed repair left slews of up to 3.3 ns and setup misses of 0.7 ns on
-# long nets that it judged met. This round reads each corner's SPEF as sign-off extracts and scales
-# it, repairs limits and setup on it, and routes again every net whose pins changed or moved. Hold is
-# left as the routed repair met it, since a hold round here strung hundreds of buffers through the
-# crowded band and the router could not settle their wires. The round is off by default: without the
-# hold repair the router still left 48 markers and 11 antenna nets in the band (top-eco-2).
-set signoff_repair 0
-if {$signoff_repair} {
-  set eco_dir $build_dir/eco
-  write_def $eco_dir/before_repair.def
-  set ::env(WFL_PART_VIEWS) $part_view_dir
-  hook_corner_parasitics $design_name $eco_dir/before_repair.def [dict keys $corner_libs] $eco_dir
-  foreach corner [dict keys $corner_libs] {
-    puts [format "eco: before the repair, %s corner setup %.3f ns, hold %.3f ns" $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+# ROUTE AGAIN WHAT AN EDIT CHANGED
+# $placed holds each cell's master, place and orientation from before the edit. Cells that the edit
+# left as they were are locked while the new and resized ones are legalized, so that as few routed
+# nets as possible lose their wires; every net on a cell that changed is then routed again.
+proc cell_places {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $placed
 }
 
-# Cells that the repair leaves as they were are locked while the new and resized ones are
-# legalized, so that as few routed nets as possible lose their wires.
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc legalize_changed {placed} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name] ||
+        [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-remove_fillers
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin $route_slew_margin
-if {$eco_repair_setup} {
-  repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name] ||
-      [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+
+proc unroute_changed {placed} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# SRAM CLOCK LEAD
+# The tree is balanced on estimated wires. Once routed, a queue SRAM's clock can come further ahead of
+# its capture flops than the window of the specification allows (0.10 to 0.30 ns at the slow corner),
+# which costs the paths into the SRAM as much (top-route-45: 0.424 ns). Read on sign-off's parasitics
+# at the slow corner, each SRAM whose lead lies above sram_lead_max gets buffers in front of its clock
+# pins, beside them, one at a time until the lead is no more than that.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc sram_lead {macro corner} {
+  set first ""
+  foreach load [dict get [capture_loads $::sram_master] $macro] {
+    set arrival [clock_arrival [get_pins [[lindex $load 2] getName]/CLK] $corner]
+    if {$first eq "" || $arrival < $first} { set first $arrival }
+  }
+  if {$first eq ""} {
+    error "eco: no capture flop at [$macro getName]"
+  }
+  set last ""
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "name =~ ?_CLK"] {
+    set arrival [clock_arrival $pin $corner]
+    if {$last eq "" || $arrival > $last} { set last $arrival }
+  }
+  expr {$first - $last}
+}
+
+# ROUND ON SIGN-OFF PARASITICS
+# One round of edits, judged on each corner's SPEF as sign-off extracts and scales it, and one
+# incremental route of every net whose pins changed or moved: the SRAM clock lead above, then the
+# SRAM inputs that the later clock leaves short of hold at the fast corner, each given one delay cell
+# at its driver as in the tree's stage, then the pins over a slew or capacitance limit, and last the
+# setup that these buffers cost (the repair of limits also buffers reset nets against crosstalk, which
+# took 0.2 ns of recovery in top-eco-13). The repair of setup also mends the hold that it finds short.
+# In top-eco-2 such a round, with an explicit hold repair, strung hundreds of buffers through the
+# band; in top-eco-14 it changed 349 nets and the router ended without a marker.
+set eco_dir $build_dir/eco
+write_def $eco_dir/before_round.def
+set ::env(WFL_PART_VIEWS) $part_view_dir
+hook_corner_parasitics $design_name $eco_dir/before_round.def [dict keys $corner_libs] $eco_dir
+foreach corner [dict keys $corner_libs] {
+  puts [format "eco: before the round, %s corner setup %.3f ns, hold %.3f ns" $corner \
+          [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+set placed [cell_places]
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+set lead_cells 0
+foreach macro [dict keys [capture_loads $sram_master]] {
+  set lead [sram_lead $macro slow]
+  set before $lead
+  set clock_pins [get_pins -of_objects [get_cells [$macro getName]] -filter "name =~ ?_CLK"]
+  lassign [[$macro findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getAvgXY] found pin_x pin_y
+  set count 0
+  while {$lead > $sram_lead_max && $count < $sram_lead_cells_max} {
+    insert_buffer -buffer_cell $sram_lead_cell -load_pins $clock_pins -location [list [micron $pin_x] [micron $pin_y]] \
+      -buffer_name sram_lead_${lead_cells} -net_name sram_lead_${lead_cells}
+    set lead [sram_lead $macro slow]
+    incr count
+    incr lead_cells
+  }
+  puts [format "eco: %s lead %.3f ns at the slow corner, %d buffers, now %.3f ns (fast %.3f ns)" \
+          [$macro getName] $before $count $lead [sram_lead $macro fast]]
+  if {$lead > $sram_lead_window} {
+    error "eco: [$macro getName] still leads by [format %.3f $lead] ns after $count buffers"
   }
 }
-puts "eco: [dict size $touched] nets to route again after the repair on sign-off parasitics"
+
+set delayed 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "direction == input"] {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $eco_sram_hold_margin} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "eco: [get_full_name $pin] misses hold by [format %.3f $slack] ns and has no single driver"
+  }
+  set box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+  insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -location [list [micron [$box xCenter]] [micron [$box yCenter]]] \
+    -buffer_name eco_sram_hold_$delayed -net_name eco_sram_hold_$delayed
+  puts [format "eco: %s hold %.3f ns, one delay cell" [get_full_name $pin] $slack]
+  incr delayed
+}
+
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+
+legalize_changed $placed
+puts "eco: $lead_cells clock buffers, $delayed delay cells, [unroute_changed $placed] nets to route again"
 global_route -end_incremental -allow_congestion
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-detailed_route -output_drc $report_dir/drc_repair.rpt
-}
+detailed_route -output_drc $report_dir/drc_round.rpt
 
 # VIOLATIONS LEFT BY THE ROUTER
 # The router can end with a few markers where routes over the SRAM row change
