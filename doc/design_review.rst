@@ -89,8 +89,8 @@ that covers it. Where the covering run does not exist yet, the row says so.
        their gating checks.
      - ``skew``: every flip-flop and SRAM clock pin of both levels, timed
        flat at the slow, typical and fast corners, with ``skew-fails``
-       as its failing case (``top-final-5``: 0.896 ns at the slow corner,
-       a miss)
+       as its failing case (``top-final-6``: 0.552 ns at the slow corner,
+       0.343 typical, 0.222 fast; ``top-final-5`` had missed with 0.896 ns)
    * - 9
      - After one sweep the AXI command toggle and its core copy are both 1.
        An AXI reset alone returns the toggle to 0, the core sees an edge and

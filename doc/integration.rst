@@ -11,7 +11,7 @@ of repeaters in its arms.
 
 Figures name the run in the runs table that made them. The routed top of release 1.0 is
 ``top-final-4``, built on the partition signed off with it; the current routed top is
-``top-final-5``, on the same partition, and has not been released. The views that the chip team receives,
+``top-final-6``, on the same partition, and has not been released. The views that the chip team receives,
 and how each is checked before it leaves, are listed under Hand-off.
 
 Outline
@@ -204,8 +204,8 @@ TopMetal2 carries the supply straps. We have not written an abstract of the top,
 treat Metal1 to TopMetal2 as taken over the whole outline and may only continue the TopMetal2 straps
 at the west and east edges.
 
-The top's route in ``top-final-5`` ends with no marker of the router, and sign-off finds no pin over
-its slew, capacitance or fanout limit at any corner; setup is met by 0.184 ns and hold by 0.073 ns
+The top's route in ``top-final-6`` ends with no marker of the router, and sign-off finds no pin over
+its slew, capacitance or fanout limit at any corner; setup is met by 0.172 ns and hold by 0.098 ns
 (see What was run). In ``top-final-4``, 17 pins of long result and settings nets in the queue band
 had reached 3.27 ns of slew at the slow corner, and setup had missed by up to 0.710 ns. The layouts
 tried on the way there are in the run records.
@@ -233,8 +233,8 @@ has 1.5 %: the top from these ends to the partition pins, and the partition from
 =================== ============ ============== ==================================
 Level               Share        Static drop    Run
 =================== ============ ============== ==================================
-top                 1.5 %        0.16 %         ``top-final-5`` sign-off (1.94 mV)
-partition           1.5 %        0.97 %         ``top-final-5`` sign-off (11.7 mV)
+top                 1.5 %        0.16 %         ``top-final-6`` sign-off (1.94 mV)
+partition           1.5 %        0.97 %         ``top-final-6`` sign-off (11.7 mV)
 =================== ============ ============== ==================================
 
 Clocks
@@ -365,8 +365,8 @@ Chains      Clock        Flops                                          Length
 =========== ============ ============================================== ==========================
 
 The 18,017 flops are the 4 x 3,327 of the partitions and the 4,709 of the top. No chain inverts.
-The lengths are those that the layout flows' stitching reports for ``top-final-5`` and for the
-partition, and the scan-shift simulation on both levels' final netlists of ``top-final-5`` shifts
+The lengths are those that the layout flows' stitching reports for ``top-final-6`` and for the
+partition, and the scan-shift simulation on both levels' final netlists of ``top-final-6`` shifts
 every chain by its length (``make scan-shift``).
 
 SRAM models and estimates
@@ -397,18 +397,19 @@ What was run
 =========================== ================ ====================================================================
 Check                       Run              Result
 =========================== ================ ====================================================================
-partition, whole sign-off   ``top-final-5``  SIGNOFF PASS, 29 checks
-top, whole sign-off         ``top-final-5``  SIGNOFF PASS, 30 checks
-flat timing, both levels    ``top-final-5``  setup +0.177 ns (func, slow), hold +0.073 ns (fast), both modes
-skew, both levels           ``top-final-5``  0.896 ns slow (miss), 0.580 ns typical, 0.397 ns fast, limit 0.7 ns;
+partition, whole sign-off   ``top-final-6``  SIGNOFF PASS, 29 checks
+top, whole sign-off         ``top-final-6``  SIGNOFF PASS, 30 checks
+flat timing, both levels    ``top-final-6``  setup +0.116 ns (func, slow), hold +0.098 ns (fast), both modes
+skew, both levels           ``top-final-6``  0.552 ns slow, 0.343 ns typical, 0.222 ns fast, limit 0.7 ns;
                                              every SRAM leads its capture flops within its window
-idle power                  ``top-final-5``  5.21 % of full load, limit 15 %
-gated flip-flops            ``top-final-5``  98.39 %, limit 92 %
-scan shift, 20 chains       ``top-final-5``  every chain shifts its length
+idle power                  ``top-final-6``  5.25 % of full load, limit 15 %
+gated flip-flops            ``top-final-6``  98.39 %, limit 92 %
+scan shift, 20 chains       ``top-final-6``  every chain shifts its length
 =========================== ================ ====================================================================
 
 Figures elsewhere in these notes that name ``top-final-3`` come from the layout before the repeater
-rows and the clock balance, and were not measured again on ``top-final-4`` or ``top-final-5``.
+rows and the clock balance, and were not measured again on ``top-final-4``, ``top-final-5`` or
+``top-final-6``.
 
 Design rules were checked as follows:
 

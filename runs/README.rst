@@ -132,6 +132,17 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-route-40``    final        +0.095    0.000    +0.045    -          -      trial: ungated lead 0.30 ns
 ``top-eco-11``      ECO          +0.260    0.000    -0.387    -          0      trial: late clock branches moved
 ``top-final-5``     final        +0.184    0.000    +0.073    0          0      chains along one way, sign-off
+``top-route-41``    final        -         -        -         -          0      trial: tree on extraction rules
+``top-route-42``    final        -         -        -         -          0      trial: tree of drive 4 and up
+``top-route-43``    global route -0.143    -        -         -          -      trial: rules, 300 um cells, stopped
+``top-route-44``    final        -         -        -         -          0      trial: 300 um between clock cells
+``top-route-45``    final        +0.006    0.000    +0.063    -          0      trial: drive 4 up, SRAM lead 0.18
+``top-route-46``    final        -         -        -         -          0      trial: drive 4 up and rules
+``top-route-47``    final        -         -        -         -          0      trial: drive 4 up, rules, lead 0.18
+``top-eco-12``      ECO          +0.005    0.000    -0.021    -          0      trial: SRAM clock lead trimmed
+``top-eco-13``      ECO          -0.205    -        +0.008    -          0      trial: and hold cells and limits
+``top-eco-14``      ECO          +0.172    0.000    +0.098    -          0      trial: and setup repair
+``top-final-6``     final        +0.172    0.000    +0.098    0          0      tree of drive 4 up, ECO round
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -146,10 +157,14 @@ own slack check,
 routing, and ``top-eco-6`` the slow corner on OpenROAD's extraction of its unfinished layout. From
 ``top-route-24`` on, a trial's slacks are those of sign-off's own slack check on its final DEF, the
 worst of setup and recovery in the WNS column. The overflow and router markers of ``top-route-39`` and ``top-route-40``
-were not read; their dashes mean that.
+were not read; their dashes mean that. Of ``top-route-41`` to ``top-eco-14``, only ``top-route-45`` and the
+three ECO trials went through sign-off's slack check; the others were judged by the skew check alone,
+their overflow was not read, and their final stage, which stops on any router marker, ended.
+``top-route-43`` gives the flow's setup on global routes, where the route stage stopped.
 
 The sign-off command writes ``signoff.csv`` in this folder when it runs with ``--record``, and
-``signoff-wfl_part.txt`` holds the check lines of the partition's whole sign-off run.
+``signoff-wfl_part.txt`` and ``signoff-wfl_top.txt`` hold the check lines of each level's whole
+sign-off run of ``top-final-6`` (``make signoff`` at commit 47cf5bb).
 
 Records of the runs that decided something:
 
@@ -178,3 +193,6 @@ Records of the runs that decided something:
 * ``top-place-19`` to ``top-final-5``: what filled the band, the top's scan chains that crossed the
   die, the west result buses led over the SRAMs, and the routed repair's margins (run record
   ``wfl_top_place_19``).
+* ``top-route-41`` to ``top-final-6``: where the registers behind no clock gate lost their time, the
+  clock tree without cells of drive 1 and 2, and the SRAM clock lead trimmed in an ECO round on
+  sign-off's parasitics (run record ``wfl_top_route_41``).

@@ -23,16 +23,16 @@ wfl_top,bench_full_start_ns,7308.59
 wfl_top,bench_idle_end_ns,40246.1
 wfl_top,bench_idle_start_ns,24621.1
 wfl_top,bench_records_per_kcycle,1000
-wfl_top,cell_area_um2,478492
+wfl_top,cell_area_um2,485376
 wfl_top,core_area_um2,6.25979e+06
 wfl_top,die_area_um2,6.3091e+06
 wfl_top,excepted_endpoints,3442
 wfl_top,exceptions,6
-wfl_top,hold_slack_ns,0.072768
+wfl_top,hold_slack_ns,0.098068
 wfl_top,max_delays_ns,47.8125
 wfl_top,period_ns,7.8125
-wfl_top,power_mw,90.7996
-wfl_top,setup_slack_ns,0.183571
+wfl_top,power_mw,90.8632
+wfl_top,setup_slack_ns,0.172462
 wfl_top,synth_cells,13793
 wfl_top,timed_endpoints,24477
-wfl_top,wire_length_um,3.56874e+06
+wfl_top,wire_length_um,3.56913e+06
