@@ -416,8 +416,10 @@ Design rules were checked as follows:
 * The top's DRC in sign-off ran the kit's main rules on the merged GDS (``extra_rules = false``), as
   sign-off does at a release of a block of over 10,000 cells, and found nothing. The kit's extra
   rules ran once on the GDS of ``top-final-3`` (862 rules, 0 markers, 12.5 minutes, the partitions
-  as black boxes) and once on that of ``top-final-4`` (``make wfl_top-drc-extra``, 0 markers, the
-  partitions checked inside).
+  as black boxes), once on that of ``top-final-4`` (``make wfl_top-drc-extra``, 0 markers, the
+  partitions checked inside) and once on that of ``top-final-6`` (``make wfl_top-drc-extra``, 862
+  rules, 0 markers, 828 s, the partitions as black boxes; the partition's layout is the same file as
+  in ``top-final-4``, so its inside was last checked with the extra rules there).
 * The partition's DRC passed in its whole sign-off run with the rule set that its configuration
   gives.
 * No density check and no metal fill were run at either level.
