@@ -331,10 +331,11 @@ Estimates of these on the placed top, and a proposal to widen the handshake outp
 the run records. The proposal was not taken, because the routed top meets the specification's
 budgets.
 
-On ``top-final-3`` flat timing of both levels, with each partition's own parasitics under its four
+On ``top-final-6`` flat timing of both levels, with each partition's own parasitics under its four
 instances, gives every partition port positive slack in all four placements. The smallest setup
-slacks are at the scan outputs of the east partitions (+0.064 ns at ``u_part3``) and at ``rst_n``
-(+0.535 ns at ``u_part2``), and the smallest hold slack is +0.233 ns. The table below gives each
+slacks are at the scan ports of ``u_part2`` (+0.142 ns at ``scan_in[3]``, +0.320 ns at
+``scan_out[0]``), ``rst_n`` has at least +0.964 ns (``u_part0``), and the smallest hold slack is
++0.255 ns (``cfg_set_id[1]`` at ``u_part3``). The table below gives each
 port's budget, its flat slack (setup at the slow corner / hold at the fast corner) in each placement,
 and the pin order of the abstract. It is written by ``make port-budgets``.
 
