@@ -9,9 +9,9 @@ and the SRAMs. The two channels between the partitions are 49.92 um (between the
 49.14 um (between the rows) wide. They carry routes, and the one between the rows also three rows
 of repeaters in its arms.
 
-Figures name the run in the runs table that made them. The routed top of release 1.0 is
-``top-final-4``, built on the partition signed off with it; the current routed top is
-``top-final-6``, on the same partition, and has not been released. The views that the chip team receives,
+Figures name the run in the runs table that made them. The routed top of release 2.0 is
+``top-final-6``, built on the partition signed off with it (the same partition layout as in
+release 1.0, whose top was ``top-final-4``). The views that the chip team receives,
 and how each is checked before it leaves, are listed under Hand-off.
 
 Outline

@@ -196,3 +196,4 @@ Records of the runs that decided something:
 * ``top-route-41`` to ``top-final-6``: where the registers behind no clock gate lost their time, the
   clock tree without cells of drive 1 and 2, and the SRAM clock lead trimmed in an ECO round on
   sign-off's parasitics (run record ``wfl_top_route_41``).
+* ``release_1_0`` and ``release_2_0``: the two releases, each made from a clean clone.
