@@ -180,10 +180,10 @@ that covers it. Where the covering run does not exist yet, the row says so.
        ``u_dock0`` result bus runs along the west arm with a repeater there,
        the other half down the west strip with a repeater at its foot, since
        neither way has tracks for the whole bus.
-     - sign-off electrical check of the top at every corner. Still open in
-       ``top-final-4``: the crossing nets pass, but 17 pins on long band nets
-       reach 3.27 ns at the slow corner, where the routed repair reads a
-       third of sign-off's wire resistance
+     - sign-off electrical check of the top at every corner, in the whole
+       sign-off run of ``top-final-6`` (and of ``top-final-5``): no pin over
+       a slew, capacitance or fanout limit at any corner. In ``top-final-4``
+       17 pins on long band nets had reached 3.27 ns at the slow corner
    * - 18
      - Repeaters counted among the top's cells, with the channels left out of
        its core, push the placed top past its 64 % (206 repeaters of
