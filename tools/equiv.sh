@@ -36,7 +36,7 @@ top=$(read_design top) || fail "unreadable $design_json"
 rtl_files=$(read_design files) || fail "no files in $design_json"
 clocks=$(read_design clocks) || fail "no clocks in $design_json"
 clock_count=$(echo "$clocks" | tr ',' '\n' | wc -l)
-stages=build/$top/synth/stages
+stages=${EQUIV_STAGES:-build/$top/synth/stages}   # a patched copy has a synthesis of its own
 [ -d "$stages" ] || fail "missing $stages"
 for file in $rtl_files; do
     [ -s "$file" ] || fail "missing $file"
