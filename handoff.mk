@@ -13,21 +13,41 @@ HANDOFF_RUN ?=
 HANDOFF_PART_OUTLINE := 1422.24 835.38
 HANDOFF_TOP_OUTLINE := 3076.32 2050.86
 
-HANDOFF_LEVELS := wfl_part wfl_top-gds wfl_part-spef wfl_top-spef
+# TOP LEVEL
+# The top can be handed off from a folder of its own, with the SPEF folder and sign-off report that
+# belong to it, while the partition stays the one under PART. Only the flow's own top is brought up to
+# date by the hand-off; another is taken as it stands.
+HANDOFF_TOP_FINAL ?= $(TOP)/final
+HANDOFF_TOP_SPEF ?= $(TOP)/spef
+HANDOFF_TOP_REPORT ?= $(BUILD)/signoff/wfl_top/report.json
+HANDOFF_TOP_REPORT_NAME ?= wfl_top
+HANDOFF_TOP_DIR = $(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL)))
+HANDOFF_TOP_OWN = $(and $(filter $(TOP)/final,$(HANDOFF_TOP_FINAL)),$(filter $(TOP)/spef,$(HANDOFF_TOP_SPEF)))
+
+HANDOFF_PART_REPORT := $(BUILD)/signoff/wfl_part/report.json
+HANDOFF_PART_REPORT_NAME := wfl_part
+
+# Largest difference of a read-back worst slack from sign-off's, in ns
+HANDOFF_TOLERANCE := 0.005
+
+HANDOFF_LEVELS = wfl_part $(if $(HANDOFF_TOP_OWN),wfl_top-gds )wfl_part-spef$(if $(HANDOFF_TOP_OWN), wfl_top-spef)
 HANDOFF_PART_STAMPS := $(foreach stage,synth floorplan pins pdn place cts route final,$(PART)/$(stage)/inputs.sha)
-HANDOFF_TOP_STAMPS := $(foreach stage,synth floorplan pins pdn place groute cts route eco final,$(TOP)/$(stage)/inputs.sha)
+HANDOFF_TOP_STAMPS = $(foreach stage,synth floorplan pins pdn place groute cts route eco final,$(HANDOFF_TOP_DIR)/$(stage)/inputs.sha)
 
 # LAYOUT FILES
 # Looked for before any level is made. A missing one fails the hand-off, so that it never starts a
 # level's flow from the beginning.
 HANDOFF_LAYOUT = $(addprefix $(PART)/final/,final.def final.v final.gds) \
 	$(addprefix $(WFL_PART_VIEWS)/,wfl_part.lef wfl_part_slow.lib wfl_part_typ.lib wfl_part_fast.lib) \
-	$(addprefix $(TOP)/final/,final.def final.v final.gds)
+	$(addprefix $(HANDOFF_TOP_FINAL)/,final.def final.v final.gds)
 
 # $(call handoff_views,OUTPUT,STAGING FOLDER,PARTITION VIEWS)
 handoff_views = HANDOFF=$(1) HANDOFF_STAGE=$(2) HANDOFF_JOBS=$(HANDOFF_THREADS) HANDOFF_RUN='$(HANDOFF_RUN)' \
-	HANDOFF_PART_FINAL=$(PART)/final HANDOFF_TOP_FINAL=$(TOP)/final HANDOFF_PART_VIEWS=$(3) \
-	HANDOFF_PART_SPEF=$(PART)/spef HANDOFF_TOP_SPEF=$(TOP)/spef \
+	HANDOFF_PART_FINAL=$(PART)/final HANDOFF_TOP_FINAL=$(HANDOFF_TOP_FINAL) HANDOFF_PART_VIEWS=$(3) \
+	HANDOFF_PART_SPEF=$(PART)/spef HANDOFF_TOP_SPEF=$(HANDOFF_TOP_SPEF) \
+	HANDOFF_PART_REPORT=$(HANDOFF_PART_REPORT) HANDOFF_PART_REPORT_NAME=$(HANDOFF_PART_REPORT_NAME) \
+	HANDOFF_TOP_REPORT=$(HANDOFF_TOP_REPORT) HANDOFF_TOP_REPORT_NAME=$(HANDOFF_TOP_REPORT_NAME) \
+	HANDOFF_TIMER='$(STA_CMD)' HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
 	HANDOFF_PART_STAMPS='$(HANDOFF_PART_STAMPS)' HANDOFF_TOP_STAMPS='$(HANDOFF_TOP_STAMPS)' \
 	HANDOFF_PART_OUTLINE='$(HANDOFF_PART_OUTLINE)' HANDOFF_TOP_OUTLINE='$(HANDOFF_TOP_OUTLINE)' \
 	HANDOFF_FLAT_LOG=$(TIMING)/flat-timing.log HANDOFF_POWER_LOG=$(POWER)/idle-power.log \
@@ -43,7 +63,7 @@ handoff:
 	$(MAKE) --no-print-directory $(HANDOFF_LEVELS)
 	@# The budget table is handed off with its verdict: a budget that flat timing misses is a listed
 	@# miss of the flat-timing check, and the read-back below still fails on a missing table or log.
-	-$(MAKE) --no-print-directory port-budgets
+	-$(MAKE) --no-print-directory port-budgets FLAT_TOP_NETLIST=$(HANDOFF_TOP_FINAL)/final.v FLAT_TOP_SPEF_DIR=$(HANDOFF_TOP_SPEF)
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_views,$(HANDOFF),$(HANDOFF_STAGE),$(WFL_PART_VIEWS)) 2>&1 | tee $(HANDOFF_LOGS)/handoff.log
 
@@ -57,9 +77,21 @@ handoff-views:
 # First the partition views are taken from an empty folder, and the hand-off must stop on the four
 # missing files before it makes any level. Then the abstract is one site too wide. Against a baseline
 # run on the real views, the hand-off must fail on that size alone and on the partitions that the
-# top's GDS check places by it, and leave no hand-off. Last, the partition's typical parasitics lose
-# their second half of nets.
+# top's GDS check places by it, and leave no hand-off. Then the partition's typical parasitics lose
+# their second half of nets. Last, the partition's functional SDC for the typical corner is written as
+# the hand-off writes it and read back once whole and three times broken: with the helper's source
+# line put back, with every port delay moved as a reference 0.2 ns late would move it, and against a
+# copy of the sign-off report under another name, with another layout and without the figures of
+# that mode and corner. Each broken run must fail on its break alone.
 HANDOFF_WIDE := 1422.72
+HANDOFF_SDC_FAILS := $(HANDOFF_FAILS)/sdc
+HANDOFF_SDC_GOOD := $(HANDOFF_SDC_FAILS)/wfl_part.func.typ.sdc
+
+# $(call handoff_timing,SDC,REPORT)
+handoff_timing = THREADS=1 TIMING_LEVEL=wfl_part TIMING_MODE=func TIMING_CORNER=typ TIMING_SDC=$(1) \
+	TIMING_NETLIST=$(PART)/final/final.v TIMING_SPEF=$(PART)/spef/wfl_part_typ.spef TIMING_REPORT=$(2) \
+	TIMING_REPORT_NAME=$(HANDOFF_PART_REPORT_NAME) TIMING_SIGNED="$$(sha256sum $(PART)/final/final.def constraints/wfl_part.func.sdc)" \
+	TIMING_TOLERANCE=$(HANDOFF_TOLERANCE) $(STA_CMD) scripts/handoff_timing.tcl
 
 handoff-fails:
 	rm -rf $(HANDOFF_FAILS)
@@ -90,6 +122,48 @@ handoff-fails:
 	grep -E "^FAIL|^spef " $(HANDOFF_FAILS)/spef.log | cut -c 1-200
 	grep -qE "^FAIL $(HANDOFF_FAILS)/wfl_part_typ.spef: [1-9][0-9]* loaded drivers without parasitics" $(HANDOFF_FAILS)/spef.log
 	test $$(grep -c "^FAIL" $(HANDOFF_FAILS)/spef.log) -eq 1
+
+	mkdir -p $(HANDOFF_SDC_FAILS)
+	python3 scripts/handoff_sdc.py draft constraints/wfl_part.func.sdc $(HANDOFF_SDC_FAILS)/wfl_part.func.draft.sdc
+	THREADS=1 REFERENCE_LEVEL=wfl_part REFERENCE_MODE=func REFERENCE_CORNER=typ REFERENCE_DRAFT=$(HANDOFF_SDC_FAILS)/wfl_part.func.draft.sdc \
+	    REFERENCE_NETLIST=$(PART)/final/final.v REFERENCE_SPEF=$(PART)/spef/wfl_part_typ.spef REFERENCE_OUT=$(HANDOFF_SDC_FAILS)/reference.tsv \
+	    $(STA_CMD) scripts/handoff_reference.tcl > $(HANDOFF_SDC_FAILS)/reference.log 2>&1
+	python3 scripts/handoff_sdc.py write constraints/wfl_part.func.sdc $(HANDOFF_SDC_FAILS)/wfl_part.func.draft.sdc \
+	    $(HANDOFF_SDC_FAILS)/reference.tsv $(PART)/final/final.def $(HANDOFF_SDC_GOOD)
+	$(call handoff_timing,$(HANDOFF_SDC_GOOD),$(HANDOFF_PART_REPORT)) > $(HANDOFF_SDC_FAILS)/whole.log 2>&1
+	grep -E "^(ok   |FAIL )" $(HANDOFF_SDC_FAILS)/whole.log
+
+	sed 's|^# \(/opt/signoff/sdc\.tcl\) left out.*|source \1|' $(HANDOFF_SDC_GOOD) > $(HANDOFF_SDC_FAILS)/sourced.sdc
+	test $$(diff $(HANDOFF_SDC_GOOD) $(HANDOFF_SDC_FAILS)/sourced.sdc | grep -c '^>') -eq 1
+	! $(call handoff_timing,$(HANDOFF_SDC_FAILS)/sourced.sdc,$(HANDOFF_PART_REPORT)) > $(HANDOFF_SDC_FAILS)/sourced.log 2>&1
+	grep -E "^(ok   |FAIL )" $(HANDOFF_SDC_FAILS)/sourced.log
+	grep -qxF "FAIL $(HANDOFF_SDC_FAILS)/sourced.sdc sources /opt/signoff/sdc.tcl" $(HANDOFF_SDC_FAILS)/sourced.log
+	test -z "$$(grep '^FAIL' $(HANDOFF_SDC_FAILS)/sourced.log | grep -v -e ': source /opt/signoff/sdc.tcl$$' \
+	    -e ' sources /opt/signoff/sdc.tcl$$' -e ' defines the sign-off ')"
+	test $$(grep -cE '^ok   (setup|hold) func typ: ' $(HANDOFF_SDC_FAILS)/sourced.log) -eq 2
+
+	sed -e '/^ *set_input_delay {\*}$$outside/ { s/-max $$late/-max [expr {$$late + 0.2}]/; s/-min 0\.0/-min 0.2/; }' \
+	    -e '/^ *set_output_delay {\*}$$outside/ { s/-max $$late/-max [expr {$$late - 0.2}]/; s/-min 0\.0/-min -0.2/; }' \
+	    $(HANDOFF_SDC_GOOD) > $(HANDOFF_SDC_FAILS)/shifted.sdc
+	test $$(diff $(HANDOFF_SDC_GOOD) $(HANDOFF_SDC_FAILS)/shifted.sdc | grep -c '^>') -eq 4
+	! $(call handoff_timing,$(HANDOFF_SDC_FAILS)/shifted.sdc,$(HANDOFF_PART_REPORT)) > $(HANDOFF_SDC_FAILS)/shifted.log 2>&1
+	grep -E "^(ok   |FAIL )" $(HANDOFF_SDC_FAILS)/shifted.log
+	grep -qE '^FAIL setup func typ: .*, 200\.0 ps apart' $(HANDOFF_SDC_FAILS)/shifted.log
+	test -z "$$(grep '^FAIL' $(HANDOFF_SDC_FAILS)/shifted.log | grep -vE '^FAIL (setup|hold) func typ: ')"
+	grep -q ' read alone: ' $(HANDOFF_SDC_FAILS)/shifted.log
+
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["name"] += "_other"; \
+	    report["figures"] = {key: value for key, value in report["figures"].items() if "_slack_func_typ_" not in key}; \
+	    report["inputs"] = {key: "0" * 64 if key.endswith("final.def") else value for key, value in report["inputs"].items()}; \
+	    json.dump(report, sys.stdout)' $(HANDOFF_PART_REPORT) > $(HANDOFF_SDC_FAILS)/report.json
+	! $(call handoff_timing,$(HANDOFF_SDC_GOOD),$(HANDOFF_SDC_FAILS)/report.json) > $(HANDOFF_SDC_FAILS)/report.log 2>&1
+	grep -E "^(ok   |FAIL )" $(HANDOFF_SDC_FAILS)/report.log
+	grep -qxF "FAIL $(HANDOFF_SDC_FAILS)/report.json is the report of wfl_part_other, not wfl_part" $(HANDOFF_SDC_FAILS)/report.log
+	grep -qF "FAIL $(HANDOFF_SDC_FAILS)/report.json was not signed off on $(PART)/final/final.def " $(HANDOFF_SDC_FAILS)/report.log
+	grep -qxF "FAIL $(HANDOFF_SDC_FAILS)/report.json holds 0 figures setup_slack_func_typ_*_ns, not one" $(HANDOFF_SDC_FAILS)/report.log
+	grep -qxF "FAIL $(HANDOFF_SDC_FAILS)/report.json holds 0 figures hold_slack_func_typ_*_ns, not one" $(HANDOFF_SDC_FAILS)/report.log
+	test $$(grep -c "^FAIL" $(HANDOFF_SDC_FAILS)/report.log) -eq 4
+	test "$$(tail -n 1 $(HANDOFF_SDC_FAILS)/report.log)" = "timing wfl_part func typ: FAIL"
 	@echo "handoff-fails: PASS"
 
 # RESULTS TABLES

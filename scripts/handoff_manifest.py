@@ -80,6 +80,13 @@ def main():
     if extra:
         fail(f"files in the hand-off that the manifest does not list: {', '.join(extra)}")
 
+    # The read-back records travel with the views and are listed after them. The manifest's own log
+    # is still being written, so it is left out.
+    records = sorted(name for name in found - listed if name.startswith("readback/") and name != "readback/manifest.log")
+    for name in records:
+        path = stage / name
+        rows.append([name, str(path.stat().st_size), digest(path), "-", moment(path), "-"])
+
     written = datetime.now(timezone.utc).strftime("%Y-%m-%d %H:%M:%S")
     with open(stage / output.name, "w") as file:
         file.write("# Wazn-FL hand-off, written by scripts/handoff_manifest.py\n")
@@ -87,11 +94,13 @@ def main():
         file.write(f"# run {run or 'not named'}\n")
         file.write(f"# written {written} UTC\n")
         file.write("# made_by is the log of the stage that wrote the file, log_time its time (UTC), and stamps\n")
-        file.write("# whether that stage's input hashes still match the working tree\n")
+        file.write("# whether that stage's input hashes still match the working tree; the read-back records under\n")
+        file.write("# readback/ carry their own time and no log or stamps\n")
         file.write("file\tbytes\tsha256\tmade_by\tlog_time\tstamps\n")
         for row in rows:
             file.write("\t".join(row) + "\n")
-    print(f"ok   {stage / output.name}: {len(rows)} files at {commit.stdout.strip()}, {stale} from stale stages")
+    print(f"ok   {stage / output.name}: {len(rows) - len(records)} files and {len(records)} read-back records at "
+          f"{commit.stdout.strip()}, {stale} from stale stages")
     print("manifest: PASS")
 
 

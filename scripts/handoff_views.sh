@@ -8,7 +8,8 @@ stop() { fail "$1"; echo "handoff: FAIL"; exit 1; }
 for name in HANDOFF HANDOFF_STAGE HANDOFF_JOBS HANDOFF_PART_FINAL HANDOFF_TOP_FINAL HANDOFF_PART_VIEWS \
         HANDOFF_PART_SPEF HANDOFF_TOP_SPEF HANDOFF_PART_STAMPS HANDOFF_TOP_STAMPS HANDOFF_PART_OUTLINE \
         HANDOFF_TOP_OUTLINE HANDOFF_FLAT_LOG HANDOFF_POWER_LOG HANDOFF_READ HANDOFF_GDS_READ HANDOFF_SIM \
-        HANDOFF_SIM_FILES HANDOFF_CELL_LEFS; do
+        HANDOFF_SIM_FILES HANDOFF_CELL_LEFS HANDOFF_TIMER HANDOFF_PART_REPORT HANDOFF_PART_REPORT_NAME \
+        HANDOFF_TOP_REPORT HANDOFF_TOP_REPORT_NAME HANDOFF_TOLERANCE; do
     [ -n "${!name:-}" ] || stop "$name is not set"
 done
 [ "$HANDOFF_JOBS" -le 4 ] || stop "HANDOFF_JOBS is $HANDOFF_JOBS, more than 4"
@@ -47,8 +48,12 @@ for corner in $corners; do
     add "wfl_top/wfl_top_$corner.spef" "$HANDOFF_TOP_SPEF/wfl_top_$corner.spef" "$HANDOFF_TOP_SPEF/wfl_top_$corner.log" \
         "$HANDOFF_TOP_STAMPS $HANDOFF_TOP_SPEF/$corner.sha"
 done
+# The constraints follow the layout, whose references they hold.
 for level in wfl_part wfl_top; do
-    for mode in $modes; do add "$level/$level.$mode.sdc" - readback/sdc.log ""; done
+    [ $level = wfl_part ] && stamps=$HANDOFF_PART_STAMPS || stamps=$HANDOFF_TOP_STAMPS
+    for mode in $modes; do
+        for corner in $corners; do add "$level/$level.$mode.$corner.sdc" - readback/sdc.log "$stamps"; done
+    done
 done
 
 add doc/port_budgets.rst doc/port_budgets.rst "$(dirname "$HANDOFF_FLAT_LOG")/port_budgets.log" ""
@@ -63,7 +68,7 @@ for line in "${contents[@]}"; do
     IFS=$'\t' read -r name source log stamps <<< "$line"
     if [ "$source" != - ] && [ ! -f "$source" ]; then fail "missing $source"; missing=1; fi
 done
-for file in "$part_final/final.def" "$top_final/final.def" $HANDOFF_CELL_LEFS; do
+for file in "$part_final/final.def" "$top_final/final.def" $HANDOFF_CELL_LEFS "$HANDOFF_PART_REPORT" "$HANDOFF_TOP_REPORT"; do
     [ -f "$file" ] || { fail "missing $file"; missing=1; }
 done
 [ $missing = 0 ] || stop "the hand-off needs every input above, and makes none of them"
@@ -84,15 +89,6 @@ for line in "${contents[@]}"; do
     cmp -s "$source" "$stage/$name" || fail "$source changed while it was copied, try again"
 done
 echo "handoff: $(grep -c . "$sources") files listed, copies made"
-
-# CONSTRAINTS
-for level in wfl_part wfl_top; do
-    for mode in $modes; do
-        python3 scripts/handoff_sdc.py "constraints/$level.$mode.sdc" "$stage/$level/$level.$mode.sdc" \
-            || fail "constraints/$level.$mode.sdc not written out"
-    done
-done > "$readback/sdc.log" 2>&1
-cat "$readback/sdc.log"
 
 # PIN ORDER
 # The Pins section of the floorplan chapter, as the specification gives it.
@@ -144,6 +140,34 @@ verdicts() {
 
 read_with() { env THREADS=1 "$@"; }
 
+# CONSTRAINT DRAFTS
+# Each mode's constraint files are written into one draft, which still calls the sign-off helper.
+for level in wfl_part wfl_top; do
+    for mode in $modes; do
+        python3 scripts/handoff_sdc.py draft "constraints/$level.$mode.sdc" "$readback/$level.$mode.draft.sdc" \
+            || fail "constraints/$level.$mode.sdc gives no draft"
+    done
+done > "$readback/sdc.log" 2>&1
+cat "$readback/sdc.log"
+
+# REFERENCES
+# A timer session for each mode and corner reads the draft with the helper on the level's copies, as
+# sign-off reads it on the layout, and records what every helper call resolved to.
+for level in wfl_part wfl_top; do
+    for mode in $modes; do
+        for corner in $corners; do
+            blocks=()
+            [ $level = wfl_top ] && blocks=(REFERENCE_BLOCK_LIBS="$stage/wfl_part/wfl_part_$corner.lib" \
+                REFERENCE_BLOCK_LEFS="$stage/wfl_part/wfl_part.lef")
+            session "reference_${level}_${mode}_$corner" "reference $level $mode $corner" read_with REFERENCE_LEVEL=$level \
+                REFERENCE_MODE=$mode REFERENCE_CORNER=$corner REFERENCE_DRAFT="$readback/$level.$mode.draft.sdc" \
+                REFERENCE_NETLIST="$stage/$level/$level.v" REFERENCE_SPEF="$stage/$level/${level}_$corner.spef" \
+                REFERENCE_OUT="$readback/reference_${level}_${mode}_$corner.tsv" "${blocks[@]}" \
+                $HANDOFF_TIMER scripts/handoff_reference.tcl
+        done
+    done
+done
+
 # PHYSICAL NETLISTS
 session wfl_part_physical "netlist wfl_part_physical.v" read_with NETLIST_DEF="$part_final/final.def" \
     NETLIST_OUT="$stage/wfl_part/wfl_part_physical.v" $HANDOFF_READ scripts/handoff_netlist.tcl
@@ -151,6 +175,20 @@ session wfl_top_physical "netlist wfl_top_physical.v" read_with NETLIST_DEF="$to
     NETLIST_BLOCK_LEFS="$stage/wfl_part/wfl_part.lef" NETLIST_OUT="$stage/wfl_top/wfl_top_physical.v" \
     $HANDOFF_READ scripts/handoff_netlist.tcl
 verdicts
+
+# CONSTRAINTS
+# One file for each mode and corner, with the helper's calls written as their answers at that corner.
+for level in wfl_part wfl_top; do
+    [ $level = wfl_part ] && final=$part_final || final=$top_final
+    for mode in $modes; do
+        for corner in $corners; do
+            python3 scripts/handoff_sdc.py write "constraints/$level.$mode.sdc" "$readback/$level.$mode.draft.sdc" \
+                "$readback/reference_${level}_${mode}_$corner.tsv" "$final/final.def" "$stage/$level/$level.$mode.$corner.sdc" \
+                || fail "constraints/$level.$mode.sdc not written out for $corner"
+        done
+    done
+done > "$readback/sdc_write.log" 2>&1
+tee -a "$readback/sdc.log" < "$readback/sdc_write.log"
 
 # READ-BACKS
 # Every view is read from its copy in the hand-off.
@@ -169,7 +207,7 @@ for corner in $corners; do
 done
 
 # The constraints of each mode are read once, func with the slow parasitics and shift with the fast.
-sdc_of() { case $1 in slow) echo "$2.func.sdc" ;; fast) echo "$2.shift.sdc" ;; esac; }
+sdc_of() { case $1 in slow) echo "$2.func.slow.sdc" ;; fast) echo "$2.shift.fast.sdc" ;; esac; }
 for corner in $corners; do
     sdc=$(sdc_of $corner "$stage/wfl_part/wfl_part")
     session "spef_wfl_part_$corner" "spef wfl_part $corner" read_with SPEF_LEVEL=wfl_part SPEF_CORNER=$corner \
@@ -180,6 +218,34 @@ for corner in $corners; do
         SPEF_FILE="$stage/wfl_top/wfl_top_$corner.spef" SPEF_NETLIST="$stage/wfl_top/wfl_top.v" SPEF_SDC="$sdc" \
         SPEF_BLOCK_LIBS="$stage/wfl_part/wfl_part_$corner.lib" SPEF_BLOCK_LEFS="$stage/wfl_part/wfl_part.lef" \
         $HANDOFF_READ scripts/handoff_spef.tcl
+done
+
+# SLACK
+# Each hand-off SDC is read alone in the timer on its level's copies. Its worst setup and hold slacks
+# must be those of sign-off's report for the same mode and corner, which must name the same layout,
+# constraints and partition views.
+hash() { sha256sum "$1" | cut -d ' ' -f 1; }
+for level in wfl_part wfl_top; do
+    if [ $level = wfl_part ]; then
+        final=$part_final report=$HANDOFF_PART_REPORT report_name=$HANDOFF_PART_REPORT_NAME
+    else
+        final=$top_final report=$HANDOFF_TOP_REPORT report_name=$HANDOFF_TOP_REPORT_NAME
+    fi
+    for mode in $modes; do
+        for corner in $corners; do
+            signed="$(hash "$final/final.def") $final/final.def $(hash "constraints/$level.$mode.sdc") constraints/$level.$mode.sdc"
+            blocks=()
+            if [ $level = wfl_top ]; then
+                signed="$signed $(hash "$stage/wfl_part/wfl_part_$corner.lib") $views/wfl_part_$corner.lib"
+                blocks=(TIMING_BLOCK_LIBS="$stage/wfl_part/wfl_part_$corner.lib" TIMING_BLOCK_LEFS="$stage/wfl_part/wfl_part.lef")
+            fi
+            session "timing_${level}_${mode}_$corner" "timing $level $mode $corner" read_with TIMING_LEVEL=$level \
+                TIMING_MODE=$mode TIMING_CORNER=$corner TIMING_SDC="$stage/$level/$level.$mode.$corner.sdc" \
+                TIMING_NETLIST="$stage/$level/$level.v" TIMING_SPEF="$stage/$level/${level}_$corner.spef" \
+                TIMING_REPORT="$report" TIMING_REPORT_NAME="$report_name" TIMING_SIGNED="$signed" \
+                TIMING_TOLERANCE="$HANDOFF_TOLERANCE" "${blocks[@]}" $HANDOFF_TIMER scripts/handoff_timing.tcl
+        done
+    done
 done
 verdicts
 
