@@ -411,6 +411,12 @@ def main():
                         help="instance patterns of the blocks beside which the logic that reads only them is placed")
     parser.add_argument("--from-copy", nargs="*", default=[],
                         help="registers whose output the new logic reads from a buffer of it beside the register")
+    parser.add_argument("--max-fanout", type=int, default=8,
+                        help="loads that a net may drive; a net of the layout that the new logic would take past this "
+                             "drives the new loads through one buffer")
+    parser.add_argument("--fanout-buffer", default="sg13g2_buf_2")
+    parser.add_argument("--stage-registers", nargs="*", default=[],
+                        help="registers by which the cluster of a source block stands, where the block has them")
     parser.add_argument("--depth-slack", type=int, default=1,
                         help="cells by which a net of the layout may be deeper than the new one it stands for")
     parser.add_argument("--ignore", nargs="*", default=[],
@@ -457,6 +463,9 @@ def main():
     new_depth = depths(new, library)
     for nets in by_value.values():
         nets.sort(key=lambda net: (start_depth.get(net, 0), net))
+
+    def live_loads(net):
+        return sum(1 for cell, pin in start.loads.get(net, []) if start.cells.get(cell, ("",))[0] not in DIODES)
 
     # BUFFERED COPIES
     # The buffer nearest the register among those that its output drives alone.
@@ -530,9 +539,11 @@ def main():
             return source[net]
         # Beside the source blocks a net of the layout is taken only where it is no deeper in logic than
         # the new one, so that the level sums do not start at the end of a chain of repair buffers.
+        # A net at the fanout limit takes no load, so its logic is copied.
         matches = [match for match in by_value.get(new_value.get(net, -1), [])
-                   if not new_source_side(net) or
-                   start_depth.get(match, 0) <= new_depth.get(net, 0) + options.depth_slack]
+                   if live_loads(match) < options.max_fanout and
+                   (not new_source_side(net) or
+                    start_depth.get(match, 0) <= new_depth.get(net, 0) + options.depth_slack)]
         if matches:
             source[net] = ("net", matches[0])
             return source[net]
@@ -550,6 +561,35 @@ def main():
     for point in changed:
         net = new_points[point]
         edits.append((point, start_points[point], start_net(net)))
+
+    # FANOUT
+    # A net of the layout keeps the library's fanout limit: where the new loads would take it past the
+    # limit, they hang on one new buffer instead.
+    new_loads = defaultdict(list)
+    for copy, (master, origin, pins) in added.items():
+        for pin, (kind, name) in pins.items():
+            if kind == "net" and library[master]["pins"][pin] == "input":
+                new_loads[name].append((copy, pin))
+    for point, _, (kind, name) in edits:
+        if kind == "net":
+            new_loads[name].append((point, None))
+    for name, readers in sorted(new_loads.items()):
+        existing = live_loads(name)
+        if existing + len(readers) <= options.max_fanout or all(pin is None for _, pin in readers):
+            continue
+        if existing + 1 > options.max_fanout:
+            fail(f"net {name} already drives {existing} loads, so no buffer can be added for the new ones")
+        buffer = f"{options.prefix}{len(added)}"
+        output = f"{options.prefix}net_{len(created_nets)}"
+        created_nets.append(output)
+        buffer_pins = {pin for pin, direction in library[options.fanout_buffer]["pins"].items()}
+        in_pin = next(pin for pin in buffer_pins if library[options.fanout_buffer]["pins"][pin] == "input")
+        out_pin = next(pin for pin in buffer_pins if library[options.fanout_buffer]["pins"][pin] == "output")
+        added[buffer] = (options.fanout_buffer, None, {in_pin: ("net", name), out_pin: ("new", output)})
+        for copy, pin in readers:
+            if pin is not None:
+                added[copy][2][pin] = ("new", output)
+        print(f"eco_patch: {name} drives {existing} loads; its {len(readers)} new ones hang on {buffer}")
 
     # PLACES
     # A copied cell that reads only the source-side blocks goes to the middle of its inputs, so the long
@@ -623,6 +663,8 @@ def main():
         clusters[pattern].append(copy)
     for pattern, copies in clusters.items():
         cells = sorted(set().union(*(sources[copy] for copy in copies)))
+        stage = [cell for cell in cells if any(fnmatch.fnmatchcase(cell, register) for register in options.stage_registers)]
+        cells = stage or cells
         xs = sorted(start.location[cell][0] for cell in cells)
         ys = sorted(start.location[cell][1] for cell in cells)
         for copy in copies:

@@ -114,12 +114,13 @@ reason = "addresses are of 32-bit words, so bits 1:0 are ignored, and every writ
 extra_rules = false
 
 # FROZEN
-# Everything of release 2.0's final top but the cells that the ECO removes and adds.
+# Everything of release 2.0's final top but the cells that the ECO removes. The cells that it adds
+# (all named eco1_*) stand on free sites and change nothing that the check keeps, so they need no
+# entry here.
 [frozen]
 start = "build/wfl_top/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "eco1_*",
   "_11908_",
   "_11909_",
   "_11910_",
@@ -128,7 +129,7 @@ except = [
   "_11913_",
   "_11917_"
 ]
-reason = "the ECO adds the queue level sums beside the queues' output stages, a buffer at the start of each level bit's run to the register file, and the read term and decodes in the register file (all named eco1_*), and removes the write decode of release 2.0, which answered OKAY to writes to read-only registers"
+reason = "the ECO removes the write decode of release 2.0, which answered OKAY to writes to read-only registers, and replaces it with one that answers SLVERR; the level sums, the buffers at the start of each level bit's run to the register file and the read term and decodes of the register file are added on free sites"
 
 # ECO GOALS
 # The change needs two sums of a 10-bit count and four flags, a buffer for each of the 20 level bits,

@@ -9,6 +9,16 @@ set eco_prefix eco1_
 set eco_source_side {u_hf_queue.* u_hl_queue.*}   ;# the level sums stand beside the queues' output stages
 set eco_ignore {port:scan_out* clockgate$_*/SCE}   ;# rewired by the scan stitching of the layout
 
+# A net of the start layout that the new logic would take past the library's fanout limit of 8 gives
+# its new loads one buffer of their own (in eco1-trial-18 a decode net of the register file went to
+# 10 and a queue's capture_valid to 9).
+set eco_max_fanout 8
+set eco_fanout_buffer sg13g2_buf_2
+
+# Each queue's sums stand at the median place of the registers that they read, or at the free sites
+# nearest it. Registers named here would set the place of their block's sums instead.
+set eco_stage_registers {}
+
 # LONG NETS
 # Each level bit leaves its adder through a buffer beside it, which drives the whole run to the
 # register file (about 1.1 to 1.5 mm, under the 1.7 mm that the net table allows an sg13g2_buf_8).

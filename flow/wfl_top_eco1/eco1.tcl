@@ -16,6 +16,11 @@ puts "eco1: start layout $start_def, SHA-256 $digest"
 
 read_top_views
 read_def $start_def
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
@@ -48,14 +53,17 @@ close $out
 set liberty [concat [dict get $corner_libs slow] [list $part_lib(slow)]]
 exec env PYTHONHASHSEED=0 python3 scripts/eco_patch.py --start $eco_dir/start_netlist.txt --new $eco_netlist --liberty {*}$liberty \
   --prefix $eco_prefix --source-side {*}$eco_source_side --ignore {*}$eco_ignore --from-copy {*}$eco_from_copy \
+  --max-fanout $eco_max_fanout --fanout-buffer $eco_fanout_buffer --stage-registers {*}$eco_stage_registers \
   --tcl $eco_dir/patch.tcl --report $eco_dir/reports/patch.rpt >@ stdout 2>@ stderr
 
 set start_places {}
 foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+# The global router gets no rounds against overflow, which would take up the routes of nets around
+# the congestion too (eco1-trial-20: 1,613 nets with new wires, eco1-trial-22 without them: 1,273).
 remove_fillers
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations 0
 source $eco_dir/patch.tcl
 set placements [open $eco_dir/reports/hints.txt w]
 foreach inst $eco_added {
@@ -246,7 +254,7 @@ proc route_changed {} {
   }
   set eco_touched [lsort -unique $eco_touched]
   puts "eco1: [unroute $eco_touched] more nets to route again, [llength $eco_touched] in all"
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_iterations 0
   if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "groute"} {
     write_def $eco_dir/groute.def
     exit
@@ -260,9 +268,11 @@ proc route_changed {} {
 route_changed
 
 # REPAIR ON SIGN-OFF PARASITICS
-# One round on each corner's SPEF as sign-off extracts it. Only the nets that new cells drive may be
-# repaired: every other net and every cell of the start layout is held, so the repair sizes new cells
-# and buffers new nets alone. The cells that it adds take the ECO's prefix.
+# One round on each corner's SPEF as sign-off extracts it. Only the nets on new cells may be repaired:
+# every other net and every cell of the start layout is held, so the repair sizes new cells and
+# buffers the nets that the ECO made or loaded. The cells that it adds take the ECO's prefix. A cell
+# of the start layout that the repair's own legalizer nudges aside goes back to its place, and the new
+# cells then take free sites again (eco1-trial-17 had four such cells moved by one site).
 write_def $eco_dir/routed.def
 set ::env(WFL_PART_VIEWS) $part_view_dir
 hook_corner_parasitics $design_name $eco_dir/routed.def [dict keys $corner_libs] $eco_dir
@@ -271,17 +281,17 @@ foreach corner [dict keys $corner_libs] {
           [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 remove_fillers
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations 0
 set held {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} continue
-  set new_driver 0
+  set new_pin 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![dict exists $start_places [[$iterm getInst] getName]]} {
-      set new_driver 1
+    if {![dict exists $start_places [[$iterm getInst] getName]]} {
+      set new_pin 1
     }
   }
-  if {$new_driver} continue
+  if {$new_pin} continue
   $net setDoNotTouch 1
   lappend held $net
 }
@@ -303,6 +313,18 @@ foreach inst [$block getInsts] {
   incr count
 }
 puts "eco1: $count cells added by the repair"
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} continue
+  lassign [dict get $start_places $name] master x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+}
+puts "eco1: $restored cells of the start layout put back in place"
 place_in_free_sites [lmap inst [$block getInsts] {expr {[string match "$eco_prefix*" [$inst getName]] ? $inst : [continue]}}]
 legalize_new
 route_changed
