@@ -114,6 +114,8 @@ Address Name                 Access Reset      Function
 0x01C   ``SET_ID``           RO     0          bits 19:0, the set id that the next accepted
                                                sweep takes
 0x020   ``PARITY_COUNT``     RO     0          bits 15:0, records dropped for parity, saturating
+0x024   ``QUEUE_LEVEL``      RO     0          bits 9:0 results held for ``hf_*``, bits 25:16
+                                               results held for ``hl_*`` (see Queue level)
 0x030   ``OVERFLOW_COUNT0``  RO     0          bits 15:0, overflows of ``u_part0``, saturating;
                                                0x034, 0x038 and 0x03C for partitions 1 to 3
 0x100   ``CLASS_COUNT``      RO     0          64 words: address ``0x100 + 4 * (4 * B + C)`` holds
@@ -128,8 +130,48 @@ core domain as a toggle with the written bits held beside it. A clear and an
 event in the same core cycle leave the event set (and the count at one).
 
 An access to an address that is not in the table gets ``SLVERR`` (``2'b10``)
-and read data 0. A write to a read-only register is ignored and gets
-``OKAY``. Every other access gets ``OKAY``.
+and read data 0. A write to a read-only register gets ``SLVERR`` whatever its
+strobes, and changes nothing. Release 2.0 ignored such a write and answered
+``OKAY``. Every other access gets ``OKAY``, including a write to ``CMD``,
+``EVENTS`` or a mask with every strobe low, which changes nothing. ``CMD``
+reads 0.
+
+Queue level
+~~~~~~~~~~~
+
+``QUEUE_LEVEL`` gives the number of results that each queue holds. A result
+counts from the cycle after its arbiter pushes it into the queue until it
+transfers at the queue's port. Results in the SRAMs, on the SRAM read pins
+and in the capture, skid and output registers all count, so a full queue
+reads 514 (512 entries and the two output stage registers). A core reset
+empties both queues and the level with them. An AXI reset leaves it.
+
+===== ========== =====================================================
+Bits  Queue      Meaning
+===== ========== =====================================================
+9:0   hard-fail  results held for ``hf_*``, 0 to 514
+25:16 host log   results held for ``hl_*``, 0 to 514
+===== ========== =====================================================
+
+The other bits read 0. A read samples the level of the core cycle that ends
+at its address transfer (the ``axi_clk`` edge at which ``s_axi_arvalid`` and
+``s_axi_arready`` are both high). A push or a port transfer at that edge is
+not seen. A result that transfers at the port at that edge still counts, and
+a result pushed at that edge does not count yet.
+
+While ``STATUS.SWEEP_RUNNING`` is 0 and nothing is in flight to the queues,
+the level is exact and equals the results that the sweeps have sent to that
+queue less those taken at its port. The sweep ends only after its last result
+has been pushed, and that push is counted at least one cycle before
+``SWEEP_RUNNING`` falls, so the level is exact from the first core cycle in
+which ``SWEEP_RUNNING`` reads 0. A read issued after a read of ``STATUS`` or
+``EVENTS.SWEEP_DONE`` that shows the sweep over therefore returns the exact
+value.
+
+During a sweep the waits in the docks and arbiters decide when a result
+enters its queue, and only a bound holds. While a port's ready input is low,
+its level never falls. The level never exceeds 514, nor the results that the
+sweep has produced for that queue so far plus those held before it.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -175,4 +217,11 @@ overflow during a burst                     each dropped update adds one to the 
 an event clear and a new event at once      the event stays set
 a record that repeats bits already seen     the repeated bits are removed by the filter and do
                                             not count as overflows
+a push, a port transfer and a read of       the read returns the level from before the edge,
+``QUEUE_LEVEL`` at one edge                 so the transferred result still counts and the
+                                            pushed one does not
+a write to a read-only register             ``SLVERR`` whatever the strobes, and nothing
+                                            changes (``OKAY`` in release 2.0)
+a write to ``CMD``, ``EVENTS`` or a mask    ``OKAY``, and nothing changes
+with every strobe low
 =========================================== ====================================================

@@ -309,6 +309,14 @@ sweeps stall. A partition's sweep stops at the third waiting result of a
 stalled queue (see Result path), so a long stall of one queue also stops
 that partition's results for the other queue.
 
+From release 2.1 each queue also gives its level, the results that it holds
+from the cycle after the push until the transfer at its port. The level is
+the sum of ``stored`` (written and not yet read) and the valid bits of the
+word on the SRAM read pins and of the capture, skid and output registers, so
+a full queue reads 514. The sum is formed beside the queue's output stage
+and uses no flip-flop of its own. The register file reads both levels at
+``QUEUE_LEVEL`` (interface document, Queue level). Release 2.0 has no level.
+
 Top control
 -----------
 
@@ -524,6 +532,11 @@ RTL freeze
 
 The RTL is frozen at commit ``e29b104``. From there on, a change to the design's function is an
 ECO on the frozen database, and the RTL and flow scripts of the frozen design stay as they are.
+
+Release 2.1 is the first such ECO. It adds ``QUEUE_LEVEL`` and answers ``SLVERR`` to writes to
+read-only registers. Its RTL, bench and model changes are a patch that the build applies to a copy
+of the frozen sources, and its layout is release 2.0's final top with the new cells added and the
+cells that they replace removed. The partition is the same in both releases.
 
 The outline that the utilization rule gives is the one the layouts carry:
 
