@@ -88,7 +88,7 @@ wfl_top_eco1-own: wfl_top_eco1-view $(ECO1_RTL) $(ECO1_BENCH)
 	    2>&1 | tee $(ECO1)/checks.log
 
 wfl_top_eco1-check-floorplan: $(ECO1)/eco1/eco1.def
-	CHECK_LEVEL=wfl_top CHECK_DEF=$< $(TOP_ENV) THREADS=$(TOP_THREADS) $(STA_CMD) scripts/check_floorplan.tcl \
+	CHECK_LEVEL=wfl_top CHECK_DEF=$< CHECK_STAGE=final $(TOP_ENV) THREADS=$(TOP_THREADS) $(STA_CMD) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(ECO1)/check_floorplan.log
 
 wfl_top_eco1-checks: wfl_top_eco1-own wfl_top_eco1-check-floorplan

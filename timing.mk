@@ -41,11 +41,13 @@ $(1): FORCE
 endef
 
 # PARASITICS
-# Extracted from the final DEF by OpenROAD's extractor, like sign-off, one corner a run.
+# Extracted from the final DEF by OpenROAD's extractor, like sign-off, one corner a run. The DEF and the
+# output are named, so that a build folder other than build/ (the ECO'd top's view) gets its own.
 # $(call spef_rule,LEVEL,CORNER,MORE INPUTS)
 define spef_rule
 $(BUILD)/$(1)/spef/$(1)_$(2).spef: $(BUILD)/$(1)/spef/$(2).sha
-	LEVEL=$(1) CORNER=$(2) $$(FLAT_ENV) timeout $(TIMING_LIMIT) $$(STA_CMD) flow/common/spef.tcl 2>&1 | tee $(BUILD)/$(1)/spef/$(1)_$(2).log
+	LEVEL=$(1) CORNER=$(2) SPEF_DEF=$(BUILD)/$(1)/final/final.def SPEF_OUT=$$@ $$(FLAT_ENV) timeout $(TIMING_LIMIT) \
+	    $$(STA_CMD) flow/common/spef.tcl 2>&1 | tee $(BUILD)/$(1)/spef/$(1)_$(2).log
 
 $(call layout_stamp,$(BUILD)/$(1)/spef/$(2).sha,$(BUILD)/$(1)/final/final.def flow/common/spef.tcl flow/common/settings.tcl $(3),$(STA_CMD))
 endef

@@ -143,7 +143,11 @@ set free_area [expr {$core_area - $macro_area - $channel_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set text [format "utilization %.2f %% (cells %.0f um2, core %.0f um2, macros %.0f um2, channels %.0f um2), plan %s %%" \
     $utilization $cell_area $core_area $macro_area $channel_area $utilization_pct]
-if {$utilization > $utilization_pct || $utilization < $utilization_pct - 2.0} { fail $text } else { pass $text }
+# The plan's utilization is a figure of the placed level. A final layout also holds the clock tree
+# and the hold and repair cells, so there the figure is printed and not judged.
+if {[info exists env(CHECK_STAGE)] && $env(CHECK_STAGE) eq "final"} {
+    puts "note $text, on the final layout with the cells of the later stages, not judged"
+} elseif {$utilization > $utilization_pct || $utilization < $utilization_pct - 2.0} { fail $text } else { pass $text }
 
 # OUTLINE
 if {$four_orientations} {
@@ -356,7 +360,7 @@ proc chain_step {net scan_out} {
                     continue
                 }
                 if {[[$iterm getMTerm] getName] ne "A"} continue
-                if {[string match *_buf_* $master]} {
+                if {[string match *_buf_* $master] || [string match *_dlygate* $master]} {
                     set out [$inst findITerm X]
                     set flip 0
                 } elseif {[string match *_inv_* $master]} {
