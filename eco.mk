@@ -80,8 +80,14 @@ ECO1_CHECKS := xprop scan-shift flat-timing skew idle-power gated-share
 
 wfl_top_eco1-view: $(ECO1)/eco1/eco1.gds
 	mkdir -p $(ECO1_VIEW)/wfl_top/final
-	ln -sfn $(abspath $(PART)) $(ECO1_VIEW)/wfl_part
+	@# The partition's layout and views are release 2.0's; its parasitics are extracted in the view, so
+	@# that the stamps of the two folders never take turns.
+	if [ -L $(ECO1_VIEW)/wfl_part ]; then rm $(ECO1_VIEW)/wfl_part; fi
+	mkdir -p $(ECO1_VIEW)/wfl_part
+	for folder in final views; do ln -sfn $(abspath $(PART))/$$folder $(ECO1_VIEW)/wfl_part/$$folder; done
 	for kind in def v odb gds; do ln -sfn $(abspath $(ECO1)/eco1/eco1.$$kind) $(ECO1_VIEW)/wfl_top/final/final.$$kind; done
+	ln -sfn $(abspath $(ECO1)/eco1/eco1.log) $(ECO1_VIEW)/wfl_top/final/final.log
+	ln -sfn $(abspath $(ECO1)/eco1/gds.log) $(ECO1_VIEW)/wfl_top/final/gds.log
 
 wfl_top_eco1-own: wfl_top_eco1-view $(ECO1_RTL) $(ECO1_BENCH)
 	$(MAKE) --no-print-directory -k BUILD=$(ECO1_VIEW) TOP_RTL='$(ECO1_RTL)' BENCH='$(ECO1_BENCH)' $(ECO1_CHECKS) \
@@ -101,6 +107,9 @@ HANDOFF_TOP_FINAL ?= $(ECO1_VIEW)/wfl_top/final
 HANDOFF_TOP_SPEF ?= $(ECO1_VIEW)/wfl_top/spef
 HANDOFF_TOP_REPORT ?= $(BUILD)/signoff/wfl_top_eco1/report.json
 HANDOFF_TOP_REPORT_NAME ?= wfl_top_eco1
+HANDOFF_TOP_STAMPS ?= $(foreach stage,synth floorplan pins pdn place groute cts route eco final,$(TOP)/$(stage)/inputs.sha) \
+	$(ECO1_SRC)/inputs.sha $(ECO1)/synth/inputs.sha $(ECO1)/eco1/inputs.sha $(ECO1)/eco1/gds.sha
+HANDOFF_POWER_LOG ?= $(ECO1_VIEW)/power/idle-power.log
 
 # DRC WITH THE KIT'S EXTRA RULES
 # On the ECO'd GDS with the partitions checked inside: the run starts in a folder that holds the

@@ -32,7 +32,9 @@ HANDOFF_TOLERANCE := 0.005
 
 HANDOFF_LEVELS = wfl_part $(if $(HANDOFF_TOP_OWN),wfl_top-gds )wfl_part-spef$(if $(HANDOFF_TOP_OWN), wfl_top-spef)
 HANDOFF_PART_STAMPS := $(foreach stage,synth floorplan pins pdn place cts route final,$(PART)/$(stage)/inputs.sha)
-HANDOFF_TOP_STAMPS = $(foreach stage,synth floorplan pins pdn place groute cts route eco final,$(HANDOFF_TOP_DIR)/$(stage)/inputs.sha)
+HANDOFF_TOP_STAMPS ?= $(foreach stage,synth floorplan pins pdn place groute cts route eco final,$(HANDOFF_TOP_DIR)/$(stage)/inputs.sha)
+HANDOFF_FLAT_LOG ?= $(TIMING)/flat-timing.log
+HANDOFF_POWER_LOG ?= $(POWER)/idle-power.log
 
 # LAYOUT FILES
 # Looked for before any level is made. A missing one fails the hand-off, so that it never starts a
@@ -50,7 +52,7 @@ handoff_views = HANDOFF=$(1) HANDOFF_STAGE=$(2) HANDOFF_JOBS=$(HANDOFF_THREADS) 
 	HANDOFF_TIMER='$(STA_CMD)' HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
 	HANDOFF_PART_STAMPS='$(HANDOFF_PART_STAMPS)' HANDOFF_TOP_STAMPS='$(HANDOFF_TOP_STAMPS)' \
 	HANDOFF_PART_OUTLINE='$(HANDOFF_PART_OUTLINE)' HANDOFF_TOP_OUTLINE='$(HANDOFF_TOP_OUTLINE)' \
-	HANDOFF_FLAT_LOG=$(TIMING)/flat-timing.log HANDOFF_POWER_LOG=$(POWER)/idle-power.log \
+	HANDOFF_FLAT_LOG=$(HANDOFF_FLAT_LOG) HANDOFF_POWER_LOG=$(HANDOFF_POWER_LOG) \
 	HANDOFF_READ='$(PNR_CMD)' HANDOFF_GDS_READ='klayout -zz -r' HANDOFF_CELL_LEFS='$(PART_LEFS)' \
 	HANDOFF_SIM='$(SIM_CMD) $(call SIM_THREADS,$(HANDOFF_THREADS))' HANDOFF_SIM_FILES='$(KIT_MODELS) $(BENCH)' \
 	scripts/handoff_views.sh

@@ -36,3 +36,22 @@ wfl_top,setup_slack_ns,0.172462
 wfl_top,synth_cells,13793
 wfl_top,timed_endpoints,24477
 wfl_top,wire_length_um,3.56913e+06
+wfl_top_eco1,bench_cycles,7714
+wfl_top_eco1,bench_full_end_ns,22933.6
+wfl_top_eco1,bench_full_start_ns,7308.59
+wfl_top_eco1,bench_idle_end_ns,40246.1
+wfl_top_eco1,bench_idle_start_ns,24621.1
+wfl_top_eco1,bench_records_per_kcycle,1000
+wfl_top_eco1,cell_area_um2,486980
+wfl_top_eco1,core_area_um2,6.25979e+06
+wfl_top_eco1,die_area_um2,6.3091e+06
+wfl_top_eco1,excepted_endpoints,3442
+wfl_top_eco1,exceptions,6
+wfl_top_eco1,hold_slack_ns,0.071306
+wfl_top_eco1,max_delays_ns,47.8125
+wfl_top_eco1,period_ns,7.8125
+wfl_top_eco1,power_mw,90.9133
+wfl_top_eco1,setup_slack_ns,0.094589
+wfl_top_eco1,synth_cells,13930
+wfl_top_eco1,timed_endpoints,24483
+wfl_top_eco1,wire_length_um,3.61857e+06
