@@ -129,3 +129,8 @@ wfl_top_eco1-drc-extra: $(ECO1)/eco1/eco1.gds
 	cd $(ECO1_DRC)/root && signoff run wfl_top_eco1_extra_drc.toml --only drc -j 4 --out $(abspath $(ECO1_DRC))/run \
 	    2>&1 | tee $(abspath $(ECO1_DRC))/drc.log
 	grep -q '^PASS  drc ' $(ECO1_DRC)/drc.log
+
+# PICTURE
+wfl_top_eco1-image: $(ECO1)/eco1/eco1.def
+	TOP_BUILD_DIR=$(ECO1) WFL_STAGE=eco1 $(TOP_ENV) THREADS=$(TOP_THREADS) $(VIEWER_CMD) flow/wfl_top/image.tcl
+.PHONY: wfl_top_eco1-image

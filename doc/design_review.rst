@@ -12,7 +12,9 @@ levels), and the changes made for them were reviewed the same way by one
 reader who had no part in them, which added rows 18 to 22. The built change
 was reviewed once more by another reader, from the requirements and the
 specification alone, which added rows 23 to 26. Row 27 came from the layout
-of the top, not from a review. Each row gives the
+of the top, not from a review. Release 2.1, the first change after release,
+was reviewed by one reader who had no part in it, against the requirements,
+the plan and the built design of release 2.0, which added rows 28 to 32. Each row gives the
 failing case, the fix that the specification now carries and the test or run
 that covers it. Where the covering run does not exist yet, the row says so.
 
@@ -291,3 +293,69 @@ that covers it. Where the covering run does not exist yet, the row says so.
        east strip. The net table lists their six port nets.
      - global route of ``top-route-27`` (no edge over capacity, 20 before)
        and sign-off of ``top-final-5``
+   * - 28
+     - The queue's only count, ``stored``, falls when a read issues. A result
+       pushed into an empty queue with the ready input low reads 0 from the
+       next edge while it waits on the SRAM pins, in the capture and output
+       registers, and four held results read 4 short. A counter of its own
+       would add 20 flops to the frozen clock tree and scan chains. The
+       level's sources sit at the queues' output stages, about 1.5 mm from
+       the register file.
+     - high
+     - The level is the sum of ``stored`` and the valid bits of the read word
+       and the capture, skid and output registers, formed beside the queue as
+       a kept net, so a full queue reads 514. The level bits start their run
+       to the register file at a buffer beside the sums, and the floorplan's
+       net table lists them.
+     - bench cases of both levels full, empty and draining one result at a
+       time with the ready inputs low (``queues``), flat timing and sign-off
+       of the ECO'd top (``eco1-final-1``)
+   * - 29
+     - Under the top's own configuration the ECO fails: its design file lists
+       the frozen RTL and its equivalence reference is release 2.0's
+       synthesis, so the RTL, equivalence, bench and gate-level checks see
+       the new answers as faults. Freezing every placed cell also forbids
+       removing the write decode that the change replaces, and a dead decode
+       would serve no function.
+     - high
+     - The RTL, bench and model changes are a patch applied to a copy. The ECO
+       has its own sign-off configuration with the top's limits, its own
+       design file and synthesis, and a frozen table that names the seven
+       removed cells. Release 2.0's configurations stay and still pass.
+     - ``make signoff`` running release 2.0's two configurations and the
+       ECO's (``eco1-final-1``)
+   * - 30
+     - Closing row 23 in the placement script would change an input of the
+       place stage, so the top would be rebuilt from placement and no longer
+       match release 2.0's final DEF. The layout does not meet the row's
+       geometric rule (offsets up to 968 um together on one
+       ``sg13g2_buf_8``), though sign-off's capacitance check passes.
+     - medium
+     - The frozen scripts stay. Row 23 is judged on the sign-off capacitance
+       and slew of release 2.0's layout and of the ECO'd top, and its rule
+       waits for the next full build of the top.
+     - sign-off electrical check of release 2.0 (``top-final-6``) and of the
+       ECO'd top (``eco1-final-1``), both with no pin over a limit
+   * - 31
+     - A read of ``QUEUE_LEVEL`` during a sweep cannot be predicted from the
+       ports, since a result passes the partition's, the dock's and the
+       arbiter's registers, with credit and round-robin waits, before the
+       queue counts it.
+     - medium
+     - The interface document gives the exact value once ``SWEEP_RUNNING``
+       reads 0, and a bound during a sweep.
+     - bench cases holding both ready inputs low through a sweep, reading the
+       levels against the bound, then taking one result at a time and
+       reading again (``status`` and ``sweep_cmd``)
+   * - 32
+     - Taking "the routed top" as the ECO's start would take the route
+       stage's DEF, before the ECO round that trims the queue SRAMs' clock
+       lead (0.424 ns back against the 0.30 ns window).
+     - low
+     - The ECO starts from the final DEF of the rebuilt release 2.0, checked
+       by its SHA-256, in a stage of its own name whose settings lie outside
+       the frozen stages' inputs.
+     - the stage's start check, seen to fail on a changed DEF
+       (``make wfl_top_eco1-start-fails``), and the skew check of the ECO'd
+       top (``eco1-final-1``)
+

@@ -301,6 +301,15 @@ two repeaters share one driven segment from the band (0.87 mm up and both offset
      - along the strips and the band
      - 1.5 to 2.2
      - buffers in the strips and the band, placed by the flow and its repair
+   * - queue levels (release 2.1)
+     - 20
+     - from each queue's level sum in the band west along the band to the register file's read
+       data register at the foot of the channel between the columns
+     - 0.76 to 0.84 from the host-log sum, 1.0 to 1.34 from the hard-fail sum (``eco1-final-1``)
+     - an ``sg13g2_buf_8`` beside the sum at the start of each bit's run drives the whole way
+       (window: the first 0.4 mm from the sum, so the run stays under 1.7 mm); the sums read
+       ``out_valid`` ahead of its port buffer, so the ``hf_valid`` and ``hl_valid`` port nets gain
+       no branch
 
 Track count
 ~~~~~~~~~~~

@@ -143,6 +143,18 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-eco-13``      ECO          -0.205    -        +0.008    -          0      trial: and hold cells and limits
 ``top-eco-14``      ECO          +0.172    0.000    +0.098    -          0      trial: and setup repair
 ``top-final-6``     final        +0.172    0.000    +0.098    0          0      tree of drive 4 up, ECO round
+``eco1-trial-1``    ECO          -         -        -         916        stop   162 cells added, 95 removed
+``eco1-trial-4``    ECO          -         -        -         131        -      98 added, 7 removed (kept nets)
+``eco1-trial-7``    ECO          -1.120    -        +0.086    -          0      legalizer's places
+``eco1-trial-9``    ECO          -0.664    -        +0.086    -          0      nearest free sites
+``eco1-trial-11``   ECO          -0.506    -        -         -          0      sums in one cluster
+``eco1-trial-16``   ECO          +0.098    0.000    +0.088    -          0      read_valid from its copy
+``eco1-trial-17``   ECO          -0.134    -0.150   +0.082    -          0      repair on loaded nets
+``eco1-trial-20``   ECO          +0.023    0.000    +0.080    -          0      fanout buffers, 1,613 rerouted
+``eco1-trial-21``   ECO          -         -        -         -          0      neighbours held, 1,640 rerouted
+``eco1-trial-22``   ECO          +0.095    0.000    +0.071    -          0      no overflow rounds, 1,273 rerouted
+``eco1-trial-23``   ECO          -         -        -         -          stop   neighbours special: 29 pins unreachable
+``eco1-final-1``    ECO          +0.095    0.000    +0.071    -          0      release 2.1, 131 added, 7 removed
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -161,6 +173,10 @@ were not read; their dashes mean that. Of ``top-route-41`` to ``top-eco-14``, on
 three ECO trials went through sign-off's slack check; the others were judged by the skew check alone,
 their overflow was not read, and their final stage, which stops on any router marker, ended.
 ``top-route-43`` gives the flow's setup on global routes, where the route stage stopped.
+
+Of the ``eco1`` runs, the slacks of trials 16, 17, 20 and 22 and of ``eco1-final-1`` are sign-off's,
+and the others are the flow's own report on sign-off's SPEF; trials 1 and 23 stopped before a
+route, and the ECO stage reads no overflow after its incremental global route.
 
 The sign-off command writes ``signoff.csv`` in this folder when it runs with ``--record``, and
 ``signoff-wfl_part.txt`` and ``signoff-wfl_top.txt`` hold the check lines of each level's whole
@@ -196,4 +212,7 @@ Records of the runs that decided something:
 * ``top-route-41`` to ``top-final-6``: where the registers behind no clock gate lost their time, the
   clock tree without cells of drive 1 and 2, and the SRAM clock lead trimmed in an ECO round on
   sign-off's parasitics (run record ``wfl_top_route_41``).
+* ``eco1-trial-1`` to ``eco1-final-1``: release 2.1 as an ECO on release 2.0's final top, the patch
+  computed from a new synthesis, the new cells in a full band, and the nets that the router moves
+  besides the ECO's own (run record ``wfl_top_eco1``).
 * ``release_1_0`` and ``release_2_0``: the two releases, each made from a clean clone.
