@@ -180,7 +180,8 @@ route, and the ECO stage reads no overflow after its incremental global route.
 
 The sign-off command writes ``signoff.csv`` in this folder when it runs with ``--record``, and
 ``signoff-wfl_part.txt`` and ``signoff-wfl_top.txt`` hold the check lines of each level's whole
-sign-off run of ``top-final-6`` (``make signoff`` at commit 47cf5bb).
+sign-off run of ``top-final-6`` (``make signoff`` at commit 47cf5bb). ``signoff-wfl_top_eco1.txt``
+holds those of the ECO's configuration on ``eco1-final-1``, run with ``--record``.
 
 Records of the runs that decided something:
 
