@@ -88,6 +88,7 @@ wfl_top_eco1-view: $(ECO1)/eco1/eco1.gds
 	for kind in def v odb gds; do ln -sfn $(abspath $(ECO1)/eco1/eco1.$$kind) $(ECO1_VIEW)/wfl_top/final/final.$$kind; done
 	ln -sfn $(abspath $(ECO1)/eco1/eco1.log) $(ECO1_VIEW)/wfl_top/final/final.log
 	ln -sfn $(abspath $(ECO1)/eco1/gds.log) $(ECO1_VIEW)/wfl_top/final/gds.log
+	ln -sfn $(abspath $(ECO1)/eco1/gds.sha) $(ECO1_VIEW)/wfl_top/final/gds.sha
 
 wfl_top_eco1-own: wfl_top_eco1-view $(ECO1_RTL) $(ECO1_BENCH)
 	$(MAKE) --no-print-directory -k BUILD=$(ECO1_VIEW) TOP_RTL='$(ECO1_RTL)' BENCH='$(ECO1_BENCH)' $(ECO1_CHECKS) \
@@ -100,9 +101,10 @@ wfl_top_eco1-check-floorplan: $(ECO1)/eco1/eco1.def
 wfl_top_eco1-checks: wfl_top_eco1-own wfl_top_eco1-check-floorplan
 
 # HAND-OFF
-# Release 2.1 is handed off from the ECO'd top in the view, with release 2.0's partition. Release 2.0's
-# top is handed off with these four set to build/wfl_top/final, build/wfl_top/spef, its report and
-# wfl_top.
+# Release 2.1 is handed off from the ECO'd top in the view, with release 2.0's partition. With
+# HANDOFF_RELEASE=2.0 the hand-off takes release 2.0's top and all its own defaults.
+HANDOFF_RELEASE ?= 2.1
+ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_TOP_FINAL ?= $(ECO1_VIEW)/wfl_top/final
 HANDOFF_TOP_SPEF ?= $(ECO1_VIEW)/wfl_top/spef
 HANDOFF_TOP_REPORT ?= $(BUILD)/signoff/wfl_top_eco1/report.json
@@ -110,6 +112,7 @@ HANDOFF_TOP_REPORT_NAME ?= wfl_top_eco1
 HANDOFF_TOP_STAMPS ?= $(foreach stage,synth floorplan pins pdn place groute cts route eco final,$(TOP)/$(stage)/inputs.sha) \
 	$(ECO1_SRC)/inputs.sha $(ECO1)/synth/inputs.sha $(ECO1)/eco1/inputs.sha $(ECO1)/eco1/gds.sha
 HANDOFF_POWER_LOG ?= $(ECO1_VIEW)/power/idle-power.log
+endif
 
 # DRC WITH THE KIT'S EXTRA RULES
 # On the ECO'd GDS with the partitions checked inside: the run starts in a folder that holds the
