@@ -9,10 +9,20 @@ and the SRAMs. The two channels between the partitions are 49.92 um (between the
 49.14 um (between the rows) wide. They carry routes, and the one between the rows also three rows
 of repeaters in its arms.
 
-Figures name the run in the runs table that made them. The routed top of release 2.0 is
-``top-final-6``, built on the partition signed off with it (the same partition layout as in
-release 1.0, whose top was ``top-final-4``). The views that the chip team receives,
-and how each is checked before it leaves, are listed under Hand-off.
+Figures name the run in the runs table that made them. Release 2.1 is ``eco1-final-1``, an ECO on
+release 2.0's final top ``top-final-6`` with the same partition. The partition is the layout signed
+off with ``top-final-6`` (and the same as in release 1.0, whose top was ``top-final-4``), so its
+figures still name ``top-final-6``. The ECO added 131 cells to the top, removed 7 and moved none.
+The router rerouted 1,273 nets to reach the new cells' pins, against the ECO's goal of 250, which
+the ECO's sign-off lists as a known miss. The views that the chip team receives, and how each
+is checked before it leaves, are listed under Hand-off.
+
+Release 2.1 adds the read-only register ``QUEUE_LEVEL`` at 0x024, which gives the number of results
+held in each queue, and answers ``SLVERR`` to a write to any read-only register, where release 2.0
+answered ``OKAY`` (interface document, sections Register map and Queue level). Host software that
+writes read-only registers will now see the error response. The ECO added no port, no flop and no
+scan flop. The ports, pins and pin order are those of release 2.0, and the top still has 4,709
+flops on the same 20 chains, so the chip's scan patterns keep their chain lengths.
 
 Outline
 -------
@@ -26,7 +36,8 @@ reset tree and placement repair, no clock tree). The outline was first drawn fro
 and grew by 4.32 x 2.94 um to bring the top under 64 %, and by one site and one track more when the
 held buffers of the long routes (below) added about 2,600 um2. The reset tree and the buffers held
 on the routes through the channels leave ``top-place-14`` within 121 um2 of ``top-place-12``, so the
-outline stays.
+outline stays. The ECO of release 2.1 adds 1,604 um2 of cells (sign-off's cell area of
+``eco1-final-1`` against ``top-final-6``) inside the same outline.
 
 ================================= ================= ==========================================
 Item                              Area (um2)        Rule
@@ -150,7 +161,8 @@ by place, eight to an ``sg13g2_buf_4``, and the buffers eight to the next level,
 A buffer whose loads lie more than 400 um apart (x plus y) is an ``sg13g2_buf_16``, and its net stays
 without repeaters, because repair would string small ones along it. Left to repair, the reset
 reached some docks through 22 buffers and missed recovery at global route. In ``top-groute-19`` the
-worst recovery slack is +2.36 ns.
+worst recovery slack was +2.36 ns at global route, and sign-off of ``eco1-final-1`` gives +0.174 ns
+at the slow corner.
 
 Pins
 ----
@@ -204,11 +216,14 @@ TopMetal2 carries the supply straps. We have not written an abstract of the top,
 treat Metal1 to TopMetal2 as taken over the whole outline and may only continue the TopMetal2 straps
 at the west and east edges.
 
-The top's route in ``top-final-6`` ends with no marker of the router, and sign-off finds no pin over
-its slew, capacitance or fanout limit at any corner; setup is met by 0.172 ns and hold by 0.098 ns
-(see What was run). In ``top-final-4``, 17 pins of long result and settings nets in the queue band
-had reached 3.27 ns of slew at the slow corner, and setup had missed by up to 0.710 ns. The layouts
-tried on the way there are in the run records.
+The top's route in ``eco1-final-1`` ends with no marker of the router, and sign-off finds no pin
+over its slew, capacitance or fanout limit at any corner. Setup is met by 0.095 ns at the slow
+corner and hold by 0.071 ns at the fast corner (see What was run). The worst slew is 2.319 ns
+against a limit of 2.507 ns, at ``eco1_106/A``, an input of the ECO's read terms on a decode net of
+the register file that the new loads lengthened. The worst capacitance is 267.5 fF against 300 fF.
+In ``top-final-4``, 17 pins of long result and settings nets in the queue band had reached 3.27 ns
+of slew at the slow corner, and setup had missed by up to 0.710 ns. The layouts tried on the way
+there are in the run records.
 
 Power
 -----
@@ -230,12 +245,12 @@ die edges, on TopMetal2. The chip's mesh continues there, and the IR-drop analys
 those ends. The core supply is 1.2 V at the typical corner. Of the 3 % static drop, each level
 has 1.5 %: the top from these ends to the partition pins, and the partition from its pins.
 
-=================== ============ ============== ==================================
+=================== ============ ============== ===================================
 Level               Share        Static drop    Run
-=================== ============ ============== ==================================
-top                 1.5 %        0.16 %         ``top-final-6`` sign-off (1.94 mV)
+=================== ============ ============== ===================================
+top                 1.5 %        0.16 %         ``eco1-final-1`` sign-off (1.94 mV)
 partition           1.5 %        0.97 %         ``top-final-6`` sign-off (11.7 mV)
-=================== ============ ============== ==================================
+=================== ============ ============== ===================================
 
 Clocks
 ------
@@ -255,14 +270,15 @@ reference of every port budget (see Port budgets):
 =============== ============ ============ ============
 Clock           slow (ns)    typ (ns)     fast (ns)
 =============== ============ ============ ============
-``core_clk``    3.706        2.428        1.693
-``axi_clk``     3.368        2.172        1.510
+``core_clk``    3.314        2.183        1.534
+``axi_clk``     3.240        2.052        1.391
 =============== ============ ============ ============
 
-These are the means over the top's own clock pins in the ``skew`` run on ``top-final-3``. The
+These are the means over the top's own clock pins in the ``skew`` run on ``eco1-final-1``. The
 budgets' reference leaves out the eight SRAM clock pins among the 4,605 of ``core_clk``, which
-moves it by less than a picosecond. The spread of each leaf group and partition is in Results
-across both levels, section Skew and insertion delay.
+moves it by less than a picosecond. The spread of each leaf group and partition is given for
+``top-final-6`` in Results across both levels, section Skew and insertion delay. Those tables
+have not been written for ``eco1-final-1``.
 
 In shift both clocks run at 40 ns and rise together.
 
@@ -315,10 +331,12 @@ chip needs after an output leaves, both counted from the mean arrival. The shift
 the functional budgets, while sign-off's configuration gives every port 3.5 ns in shift. At 40 ns
 either leaves ample time.
 
-Flat timing of both levels on ``top-final-3`` misses hold by 0.051 ns at the fast corner from
-``in_valid``, ``in_data`` and ``hl_ready`` to their first registers. Until the top is mended, the
-chip must hold these inputs 0.051 ns past the mean arrival, or treat the 0 ns hold budget as not
-met.
+Flat timing of both levels on ``eco1-final-1`` meets these budgets in both modes at the slow and
+fast corners. The worst setup slack is +0.062 ns (functional mode, slow corner, from
+``u_hl_arb`` to ``scan_out[17]``) and the worst hold slack +0.071 ns (fast corner, inside the
+top from ``u_axi_regs`` to ``u_sweep_ctrl``). Every input, ``in_valid``, ``in_data`` and
+``hl_ready`` included, therefore meets the 0 ns hold budget, and the chip needs no extra hold
+margin at the logger's inputs.
 
 Partition port budgets at the top
 ---------------------------------
@@ -331,10 +349,10 @@ Estimates of these on the placed top, and a proposal to widen the handshake outp
 the run records. The proposal was not taken, because the routed top meets the specification's
 budgets.
 
-On ``top-final-6`` flat timing of both levels, with each partition's own parasitics under its four
+On ``eco1-final-1`` flat timing of both levels, with each partition's own parasitics under its four
 instances, gives every partition port positive slack in all four placements. The smallest setup
-slacks are at the scan ports of ``u_part2`` (+0.142 ns at ``scan_in[3]``, +0.320 ns at
-``scan_out[0]``), ``rst_n`` has at least +0.964 ns (``u_part0``), and the smallest hold slack is
+slacks are at the scan ports of ``u_part2`` (+0.132 ns at ``scan_in[3]``, +0.312 ns at
+``scan_out[0]``), ``rst_n`` has at least +0.897 ns (``u_part0``), and the smallest hold slack is
 +0.255 ns (``cfg_set_id[1]`` at ``u_part3``). The table below gives each
 port's budget, its flat slack (setup at the slow corner / hold at the fast corner) in each placement,
 and the pin order of the abstract. It is written by ``make port-budgets``.
@@ -344,7 +362,8 @@ and the pin order of the abstract. It is written by ``make port-budgets``.
 The scan ports of the partition are wired straight to the top's ``scan_in`` and ``scan_out``
 ports, whose own budgets are 3.5 ns in both modes, so the partition's 2.0 ns cannot hold for them
 in either mode as a budget of its own. In flat timing the whole path from the top's port to the
-partition's first flop is timed, and it passes in ``top-final-3``.
+partition's first flop is timed, and it passes in ``eco1-final-1``. The closest is ``scan_in[11]``
+to a flop of ``u_part2``, with +0.132 ns of setup slack in the functional mode at the slow corner.
 
 Scan
 ----
@@ -367,8 +386,10 @@ Chains      Clock        Flops                                          Length
 
 The 18,017 flops are the 4 x 3,327 of the partitions and the 4,709 of the top. No chain inverts.
 The lengths are those that the layout flows' stitching reports for ``top-final-6`` and for the
-partition, and the scan-shift simulation on both levels' final netlists of ``top-final-6`` shifts
-every chain by its length (``make scan-shift``).
+partition. The ECO added no scan flop, and on ``eco1-final-1`` the scan check finds all 4,709 of
+the top's flops on the chains with the same lengths. The scan-shift simulation on both levels'
+final netlists of ``eco1-final-1`` shifts every chain by its length (``make scan-shift``, run on
+the ECO'd top by ``make wfl_top_eco1-checks``).
 
 SRAM models and estimates
 -------------------------
@@ -384,13 +405,14 @@ Some figures rest on a reduced view and are estimates:
 * Power and the idle ratio are computed at the typical corner alone, with the typical views of the
   cells and the SRAM. No slow or fast power figure exists.
 * Sign-off times the top with the partition's Liberty views, so its setup and hold slacks of the top
-  (+0.031 ns and +0.043 ns in ``top-final-3``) leave out every path inside the partitions. Flat
-  timing of both levels (Results across both levels, section Flat timing) times those paths, and
-  misses.
+  (+0.095 ns and +0.071 ns in ``eco1-final-1``) leave out every path inside the partitions. Flat
+  timing of both levels (``flat-timing``) times those paths, and passes on ``eco1-final-1`` with
+  +0.062 ns of setup and +0.071 ns of hold slack.
 * Sign-off's clock checks of the top count its own registers only. The skew over both levels is
-  ours (``skew``), and misses at the slow corner.
-* The top's abstract of the partition covers its outline, pins and obstructions. LVS and DRC of the
-  top ran on the merged GDS, with the partition's own layout in place of the abstract.
+  ours (``skew``), and stays within the limit at every corner on ``eco1-final-1``.
+* The top's abstract of the partition covers its outline, pins and obstructions. Sign-off's LVS and
+  DRC of the top ran on the merged GDS with the partition and the SRAMs as black boxes, and the
+  partition passed both in its own sign-off (``top-final-6``).
 
 What was run
 ------------
@@ -399,79 +421,114 @@ What was run
 Check                       Run              Result
 =========================== ================ ====================================================================
 partition, whole sign-off   ``top-final-6``  SIGNOFF PASS, 29 checks
-top, whole sign-off         ``top-final-6``  SIGNOFF PASS, 30 checks
-flat timing, both levels    ``top-final-6``  setup +0.116 ns (func, slow), hold +0.098 ns (fast), both modes
-skew, both levels           ``top-final-6``  0.552 ns slow, 0.343 ns typical, 0.222 ns fast, limit 0.7 ns;
+top, whole sign-off         ``eco1-final-1`` SIGNOFF OPEN, 30 checks pass, one goal missed (1,273 nets rerouted
+                                             against 250, a listed miss)
+ECO on ``top-final-6``      ``eco1-final-1`` 131 cells added, 7 removed, none moved or resized
+flat timing, both levels    ``eco1-final-1`` setup +0.062 ns (func, slow), hold +0.071 ns (fast), both modes
+skew, both levels           ``eco1-final-1`` 0.596 ns slow, 0.370 ns typical, 0.246 ns fast, limit 0.7 ns;
                                              every SRAM leads its capture flops within its window
-idle power                  ``top-final-6``  5.25 % of full load, limit 15 %
-gated flip-flops            ``top-final-6``  98.39 %, limit 92 %
-scan shift, 20 chains       ``top-final-6``  every chain shifts its length
+                                             (queue SRAMs 0.148 to 0.272 ns at slow)
+idle power                  ``eco1-final-1`` 5.29 % of full load, limit 15 %
+gated flip-flops            ``eco1-final-1`` 98.39 %, limit 92 %
+scan shift, 20 chains       ``eco1-final-1`` every chain shifts its length
 =========================== ================ ====================================================================
 
-Figures elsewhere in these notes that name ``top-final-3`` come from the layout before the repeater
-rows and the clock balance, and were not measured again on ``top-final-4``, ``top-final-5`` or
-``top-final-6``.
+The top's whole sign-off of ``eco1-final-1`` gives a workload power of 90.91 mW at the typical
+corner, the partitions included.
 
 Design rules were checked as follows:
 
-* The top's DRC in sign-off ran the kit's main rules on the merged GDS (``extra_rules = false``), as
-  sign-off does at a release of a block of over 10,000 cells, and found nothing. The kit's extra
-  rules ran once on the GDS of ``top-final-3`` (862 rules, 0 markers, 12.5 minutes, the partitions
-  as black boxes), once on that of ``top-final-4`` (``make wfl_top-drc-extra``, 0 markers, the
-  partitions checked inside) and once on that of ``top-final-6`` (``make wfl_top-drc-extra``, 862
-  rules, 0 markers, 828 s, the partitions as black boxes; the partition's layout is the same file as
-  in ``top-final-4``, so its inside was last checked with the extra rules there).
-* The partition's DRC passed in its whole sign-off run with the rule set that its configuration
-  gives.
+* The top's DRC in sign-off of ``eco1-final-1`` ran the kit's main rules (590) on the merged GDS
+  (``extra_rules = false``), as sign-off does at a release of a block of over 10,000 cells, with the
+  partitions and SRAMs as black boxes, and found nothing.
+* The kit's extra rules ran on earlier tops: once on the GDS of ``top-final-3`` (862 rules,
+  0 markers, 12.5 minutes, the partitions as black boxes), once on that of ``top-final-4``
+  (``make wfl_top-drc-extra``, 0 markers, the partitions checked inside) and once on that of
+  ``top-final-6`` (``make wfl_top-drc-extra``, 862 rules, 0 markers, 828 s, the partitions as black
+  boxes).
+* The partition's DRC passed in its whole sign-off run (``top-final-6``) with the rule set that its
+  configuration gives (862 rules). The partition's layout is the same file as in ``top-final-4``.
 * No density check and no metal fill were run at either level.
-* Sign-off's antenna check passed at both levels. A stricter copy of the kit's antenna deck, which
-  does not credit a driver joined only by a higher metal, ran once on the top's GDS of
-  ``top-final-3`` and gave no marker. That copy was never tried on a layout with a known antenna
-  fault, so its silence shows little.
-* LVS passed at both levels in sign-off.
+* Sign-off's antenna check passed at both levels (the top in ``eco1-final-1``, the partition in
+  ``top-final-6``). A stricter copy of the kit's antenna deck, which does not credit a driver joined
+  only by a higher metal, ran once on the top's GDS of ``top-final-3`` and gave no marker. It was
+  not run on a later layout, and it was never tried on a layout with a known antenna fault, so its
+  silence shows little.
+* LVS passed at both levels in sign-off (the top in ``eco1-final-1``, the partition in
+  ``top-final-6``).
 
-The top's GDS holds the kit's cells twice: under their own names for the top's instances, and under
-names ending in ``$1`` for those of the partition's GDS, which the merge takes whole.
+On release 2.1 the kit's extra rules ran on the GDS of ``eco1-final-1``, with the partitions checked
+inside (``make wfl_top_eco1-drc-extra``):
+
+862 rules, 0 markers, 7,918 s, with only the kit's SRAMs as black boxes. Density was not checked.
+
+The top's GDS of ``eco1-final-1`` holds the kit's cells twice: under their own names for the top's
+instances, and under names ending in ``$1`` for those of the partition's GDS, which the merge takes
+whole.
 
 Hand-off
 --------
 
-``make handoff`` gathers the views below into ``build/handoff/``. It first looks for every layout
-file of both levels and fails when one is missing, without making anything. It then brings both
-levels up to date through their own make rules, which may run stages whose inputs have changed,
-copies every view into a staging folder, reads each copy back, and writes ``MANIFEST.tsv``. The
-staging folder replaces ``build/handoff/`` only when every read-back has passed. ``make
-handoff-views`` does the same without bringing the levels up to date first.
+``make handoff`` gathers the views below into ``build/handoff/``. The top is release 2.1's ECO'd
+top (``eco1-final-1``) and the partition is release 2.0's (``top-final-6``), whose files are
+identical by hash to those that release 2.0 was signed off with. The hand-off first looks for every
+layout file of both levels and fails when one is missing, without making anything. It then brings
+the partition up to date through its own make rules, which may run stages whose inputs have
+changed, and takes the ECO'd top as it stands. It writes the partition port budget table again
+from flat timing of the handed-off top (``make port-budgets``), copies every view into a staging
+folder, writes the constraint files, reads each copy back, and writes ``MANIFEST.tsv``. The staging
+folder replaces ``build/handoff/`` only when every read-back has passed. ``make handoff-views`` does
+the same without bringing the partition up to date or writing the budget table first.
 
-================================ ==================================================================
-File                             Contents
-================================ ==================================================================
-``wfl_part/wfl_part.gds``        the partition's GDS
-``wfl_part/wfl_part.lef``        the partition abstract
-``wfl_part/wfl_part_*.lib``      the partition's Liberty at the slow, typical and fast corners
-``wfl_part/wfl_part.v``          the partition's final netlist, fill removed, antenna diodes kept
-``wfl_part/wfl_part_physical.v`` the same with every cell of the layout, fill included
-``wfl_part/wfl_part_*.spef``     the partition's parasitics at each corner
-``wfl_part/wfl_part.*.sdc``      the partition's constraints for ``func`` and ``shift``
-``wfl_part/wfl_part_pins.tsv``   every signal pin of the abstract, north to south
-``wfl_top/wfl_top.gds``          the merged GDS of the top
-``wfl_top/wfl_top.v``            the top's final netlist, fill removed, decap and antenna cells kept
-``wfl_top/wfl_top_physical.v``   the same with every cell of the layout, fill included
-``wfl_top/wfl_top_*.spef``       the top's parasitics at each corner
-``wfl_top/wfl_top.*.sdc``        the top's constraints for ``func`` and ``shift``
-``doc/port_budgets.rst``         the partition port budgets against flat slack
-``doc/pin_order.rst``            the partition's pin order from the floorplan chapter
-``doc/flat-timing.log``          the summary of flat timing of both levels
-``doc/idle-power.log``           the idle-power result
-``MANIFEST.tsv``                 every file with its size, SHA-256, the log of the stage that wrote
-                                 it and whether that stage's inputs have changed since
-================================ ==================================================================
+The budget table is handed off as ``doc/port_budgets.rst`` stands in the repository, so a table
+written again under ``build/timing/`` must be copied there before the hand-off.
 
-Each constraint file has the project's sourced files written in. It still sources the sign-off
-command's budget procedures (``/opt/signoff/sdc.tcl``), which place the port delays at the mean
-clock arrival, and a chip flow without them must give the delays against its own reference. Each
-SPEF names nets as the netlist beside it does, and a partition's SPEF is read under each instance
-(``read_spef -path u_partN``).
+Release 2.0's top can still be handed off, with its own layout, parasitics, stage stamps, sign-off
+report and idle-power result::
+
+    make handoff HANDOFF_RELEASE=2.0
+
+That top is the flow's own, so the hand-off brings it up to date as well.
+
+====================================== ============================================================
+File                                   Contents
+====================================== ============================================================
+``wfl_part/wfl_part.gds``              the partition's GDS
+``wfl_part/wfl_part.lef``              the partition abstract
+``wfl_part/wfl_part_*.lib``            the partition's Liberty at the slow, typical and fast corners
+``wfl_part/wfl_part.v``                the partition's final netlist, fill removed, antenna diodes
+                                       kept
+``wfl_part/wfl_part_physical.v``       the same with every cell of the layout, fill included
+``wfl_part/wfl_part_*.spef``           the partition's parasitics at each corner
+``wfl_part/wfl_part.MODE.CORNER.sdc``  the partition's constraints for ``func`` and ``shift`` at the
+                                       slow, typical and fast corners (six files)
+``wfl_part/wfl_part_pins.tsv``         every signal pin of the abstract, north to south
+``wfl_top/wfl_top.gds``                the merged GDS of the top
+``wfl_top/wfl_top.v``                  the top's final netlist, fill removed, decap and antenna
+                                       cells kept
+``wfl_top/wfl_top_physical.v``         the same with every cell of the layout, fill included
+``wfl_top/wfl_top_*.spef``             the top's parasitics at each corner
+``wfl_top/wfl_top.MODE.CORNER.sdc``    the top's constraints for ``func`` and ``shift`` at the slow,
+                                       typical and fast corners (six files)
+``doc/port_budgets.rst``               the partition port budgets against flat slack
+``doc/pin_order.rst``                  the partition's pin order from the floorplan chapter
+``doc/flat-timing.log``                the summary of flat timing of both levels
+``doc/idle-power.log``                 the idle-power result
+``readback/``                          the log of every read-back, the constraint drafts and the
+                                       references that they resolved to
+``MANIFEST.tsv``                       every file with its size, SHA-256, the log of the stage that
+                                       wrote it, that log's time and whether that stage's inputs
+                                       have changed since, under the commit of the hand-off
+====================================== ============================================================
+
+Every constraint file stands alone, one for each level, mode and corner (for example
+``wfl_top/wfl_top.func.slow.sdc``). The level's port constraints are written in, and the sign-off
+command's budget procedures are no longer sourced. Each call of those procedures placed the port
+delays at the mean clock arrival at the level's registers. The hand-off resolves every call on the
+final layout at the file's corner and writes it as a literal ``-reference_pin``, the clock pin of
+one register whose arrival lies within 0.5 ps of that mean. The header of each file names the
+layout by its SHA-256, and each reference pin with its arrival. Each SPEF names nets as the netlist
+beside it does, and a partition's SPEF is read under each instance (``read_spef -path u_partN``).
 
 Every view is read back once from its copy:
 
@@ -484,16 +541,28 @@ Every view is read back once from its copy:
 * Each Liberty file in the router's timer: one cell ``wfl_part`` in a library named for its corner,
   the abstract's signal pins with their directions, ``clk`` as a clock pin, and timing arcs.
 * Each SPEF in the router's timer, with the netlist beside it: every driver of a net with loads
-  annotated whole. The functional constraints are read with the slow files and the shift
-  constraints with the fast, and every name in them must match.
+  annotated whole. The functional constraints of the slow corner are read with the slow files and
+  the shift constraints of the fast corner with the fast, and every name in them must match.
+* Each constraint file alone in the timer, on its level's copies (the top's with the partition's
+  Liberty and abstract): propagated clocks, no message and nothing sourced. Its worst setup and
+  hold slack must come within 5 ps of sign-off's for the same mode and corner, from a report of the
+  same layout, constraints and partition views (sign-off of ``eco1-final-1`` for the top and of
+  ``top-final-6`` for the partition). On release 2.1 all 24 figures came within 0.0 ps.
 * The netlists in the simulator: the testbench's workload on both final netlists, and again on both
   physical netlists, must end in ``BENCH PASS``.
 * The flat timing and idle-power results must hold their verdict line and be newer than the
   netlists and parasitics they were made from. They are handed over whatever their verdict.
 
+The manifest of release 2.1 marks the top's GDS as coming from a stale stage, because the ECO'd
+top's folder holds no GDS stamp. The file is the GDS that sign-off of ``eco1-final-1`` checked
+(SHA-256 ``3b3996d2...``).
+
 ``make handoff-fails`` shows the hand-off failing: on a missing partition view before any level is
 made, on an abstract one site too wide (the LEF check and the top's GDS check fail, and no
-hand-off is written), and on a partition SPEF without its second half of nets.
+hand-off is written), and on a partition SPEF without its second half of nets. It also reads a
+partition constraint file back with the budget procedures sourced again, with every port delay
+moved as a reference 0.2 ns late would move it, and against a sign-off report of another name and
+layout that lacks the figures of its mode and corner, and each of these must fail on its fault.
 
 Partition views
 ---------------

@@ -216,4 +216,5 @@ Records of the runs that decided something:
 * ``eco1-trial-1`` to ``eco1-final-1``: release 2.1 as an ECO on release 2.0's final top, the patch
   computed from a new synthesis, the new cells in a full band, and the nets that the router moves
   besides the ECO's own (run record ``wfl_top_eco1``).
-* ``release_1_0`` and ``release_2_0``: the two releases, each made from a clean clone.
+* ``release_1_0``, ``release_2_0`` and ``release_2_1``: the three releases, each made from a clean
+  clone.

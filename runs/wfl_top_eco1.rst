@@ -26,9 +26,9 @@ a plain flop (``tools/README.rst``).
 What failed on the way
 ----------------------
 
-================== ============================================================ ===================
+================== ============================================================ ======================
 Run                Change                                                       Result (slow setup)
-================== ============================================================ ===================
+================== ============================================================ ======================
 ``eco1-trial-1``   whole multiplexer copied, legalizer places the new cells     110 cells moved over
                                                                                 45 um, overflow 916;
                                                                                 router did not
@@ -38,7 +38,7 @@ Run                Change                                                       
 ``eco1-trial-8``   a net of the layout is taken only if no deeper than the      -1.211 ns
                    new one
 ``eco1-trial-9``   each new cell on the free site nearest its place             -0.664 ns
-``eco1-trial-10``  synthesis bound of 3.5 ns on the level paths                -1.009 ns
+``eco1-trial-10``  synthesis bound of 3.5 ns on the level paths                 -1.009 ns
 ``eco1-trial-11``  each queue's sums in one cluster                             -0.506 ns
 ``eco1-trial-12``  sums read the queues' registers through buffers              -0.491 ns
                    (to -15)
@@ -50,10 +50,10 @@ Run                Change                                                       
 ``eco1-trial-20``  fanout buffers, moved cells put back                         +0.023 ns, all
                                                                                 limits met
 ``eco1-trial-22``  no overflow rounds in the global route                       +0.095 ns
-================== ============================================================ ===================
+================== ============================================================ ======================
 
-Setup of ``eco1-trial-7`` on is sign-off's (trials 16, 17, 20 and 22) or the flow's own report on
-sign-off's SPEF. The band around the queues' output stages and the register file is full: from
+Setup from ``eco1-trial-7`` on is sign-off's (trials 16, 17, 20 and 22) or the flow's own report
+on sign-off's SPEF. The band around the queues' output stages and the register file is full: from
 x = 1,700 to 2,180 um its rows have no gap of more than two sites. The legalizer, which keeps new
 cells off sites under routed wires, moved 110 of them by up to 367 um, and the adder chains then ran
 between cells hundreds of um apart. Placing the new cells on the nearest free sites by a script of
