@@ -21,7 +21,7 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# Outline at RTL freeze: 1422.24 x 835.38 um, from 62 % utilization
+# Outline with the spare cells counted: 1422.24 um wide, at most 223 rows, from 62 % utilization
 [[goal]]
 figure = "die_area_um2"
-max = 1188200
+max = 1199000

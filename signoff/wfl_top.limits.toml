@@ -63,7 +63,7 @@ load_ff = 20
 figure = "bench_records_per_kcycle"
 min = 1000
 
-# Outline at RTL freeze: 3076.32 x 2050.86 um, 1.5:1, from 64 % utilization at the top and 62 % in the partitions
+# Outline with the spare cells counted: 1.5:1, from 64 % utilization at the top and 62 % in the partitions
 [[goal]]
 figure = "die_area_um2"
-max = 6309200
+max = 6400000
