@@ -78,7 +78,7 @@ Port               Dir  Width  Function
 ``sts_busy``       out  1      anything is in flight: clear, record, update,
                                sweep or result
 ``sts_sweep``      out  1      the sweep runs (see the specification, section Sweep)
-``sts_overflow``   out  1      one pulse per counted overflow
+``sts_overflow``   out  2      updates dropped in the last cycle, 0 to 2
 ``scan_en``        in   1      scan shift enable; test enable of the root gate
 ``test_mode``      in   1      test mode; read by nothing inside the partition
 ``scan_in``        in   4      chain inputs
@@ -127,7 +127,8 @@ Writing 1 to a bit of ``EVENTS`` clears that sticky bit. Writing 1 to
 ``EVENTS.PARITY_DROP`` also clears ``PARITY_COUNT``, and writing 1 to
 ``EVENTS.OVERFLOW[n]`` also clears ``OVERFLOW_COUNTn``. The clear reaches the
 core domain as a toggle with the written bits held beside it. A clear and an
-event in the same core cycle leave the event set (and the count at one).
+event in the same core cycle leave the event set, and the count at the
+number of drops of that cycle.
 
 An access to an address that is not in the table gets ``SLVERR`` (``2'b10``)
 and read data 0. A write to a read-only register gets ``SLVERR`` whatever its

@@ -462,11 +462,22 @@ AXI reset changes neither, so it can never look like a command.
 Overflow counting
 ~~~~~~~~~~~~~~~~~
 
-Each lane flags its dropped updates. The partition adds them into a pending
-count of up to 15 and emits one ``sts_overflow`` pulse per cycle while the
-count is not zero, so every drop is counted while fewer than 16 wait. Beyond
-that the count is a lower bound, and the sticky flag stays exact. The top
-counts the pulses in ``OVERFLOW_COUNTn``.
+Each lane flags its dropped updates. The partition registers the number of
+drops of each cycle (0 to ``LANES``) on ``sts_overflow``, which is
+``$clog2(LANES + 1)`` bits wide, 2 bits for two lanes. The dock passes the
+count on only in a cycle that ``clk_en`` lets through, so a count that a gated
+partition holds is added once, and ``sts_busy`` stays high while the count is
+not zero. The top adds each count into the saturating ``OVERFLOW_COUNTn``.
+Every drop is counted, whatever the length of a drop burst. A clear in a core
+cycle with drops leaves the count at that cycle's drops, and the sticky flag
+set.
+
+Release 2.0 passed the drops through a pending count that saturated at 15 and
+gave one pulse a cycle. With both lanes dropping in the same cycles the
+pending count filled, and the ``sweep_cmd`` test with seeds 4 and 5 read
+``OVERFLOW_COUNT2`` as 116 where 134 updates had been dropped. A wider pending
+count makes that run pass, but no width bounds a burst at full load, since a
+full set keeps dropping for as long as its updates arrive.
 
 Resets
 ------
@@ -530,13 +541,23 @@ coincide with every second core edge at the logger's pins. The modes are
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e29b104``. From there on, a change to the design's function is an
-ECO on the frozen database, and the RTL and flow scripts of the frozen design stay as they are.
+The RTL was frozen at commit ``e29b104`` for releases 2.0 and 2.1, and release 2.1 was made as an
+ECO on release 2.0's final top database. That ECO showed what a late change costs a layout without
+spare cells (run record wfl_top_eco1). It placed 131 cells in a band with no free site clear of
+routed wires, so the router rerouted 1,273 nets and moved clock wires, the host-log level had to be
+read from a buffer on the scan path, and the settings nets' repeater rule of design review row 23
+could not go into the frozen placement script. The ``sweep_cmd`` test with seeds 4 and 5 also
+showed that the overflow count loses drops (section Overflow counting).
 
-Release 2.1 is the first such ECO. It adds ``QUEUE_LEVEL`` and answers ``SLVERR`` to writes to
-read-only registers. Its RTL, bench and model changes are a patch that the build applies to a copy
-of the frozen sources, and its layout is release 2.0's final top with the new cells added and the
-cells that they replace removed. The partition is the same in both releases.
+Release 3.0 lifts the freeze for these changes only, and rebuilds both levels from the RTL:
+
+* release 2.1's ``QUEUE_LEVEL`` and ``SLVERR`` on writes to read-only registers, in the RTL itself,
+  with each level reading its own queue's flags (design review rows 28 to 32);
+* exact overflow counts, with ``sts_overflow`` widened to a count of drops;
+* a spare-cell set at each level for changes in the metal layers alone;
+* both outlines derived again with the spares and the new logic counted, and the settings nets'
+  repeater rule (row 23) in the placement script and the floorplan check;
+* the top's clock nets routed before the signal nets and held fixed.
 
 The outline that the utilization rule gives is the one the layouts carry:
 

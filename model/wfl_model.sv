@@ -20,11 +20,14 @@ package wfl_model;
   localparam logic [11:0] ADDR_DIST_MASK = 12'h018;
   localparam logic [11:0] ADDR_SET_ID = 12'h01C;
   localparam logic [11:0] ADDR_PARITY_COUNT = 12'h020;
+  localparam logic [11:0] ADDR_QUEUE_LEVEL = 12'h024;
   localparam logic [11:0] ADDR_OVERFLOW_COUNT = 12'h030;
   localparam logic [11:0] ADDR_CLASS_COUNT = 12'h100;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam int QUEUE_HOLD = 514;          // results a stalled queue holds, its read pipeline and output stage included
 
   // KEY AND HASHES
   function automatic logic [8:0] tag_fold(input logic [22:0] tag);
@@ -113,10 +116,21 @@ package wfl_model;
   function automatic bit mapped(input logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
-    if (word <= ADDR_PARITY_COUNT) return 1;
+    if (word <= ADDR_QUEUE_LEVEL) return 1;
     if (word >= ADDR_OVERFLOW_COUNT && word <= 12'h03C) return 1;
     if (word >= ADDR_CLASS_COUNT && word <= 12'h1FC) return 1;
     return 0;
+  endfunction
+
+  // Every other mapped register is read-only, and a write to it gets SLVERR.
+  function automatic bit writable(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word inside {ADDR_CMD, ADDR_EVENTS, ADDR_HARD_MASK, ADDR_RET_MASK, ADDR_DIST_MASK};
+  endfunction
+
+  function automatic logic [31:0] level_word(input int unsigned hard, input int unsigned log);
+    return {6'd0, 10'(log), 6'd0, 10'(hard)};
   endfunction
 
   // REFERENCE MODEL
@@ -289,8 +303,8 @@ package wfl_model;
       bit accepted;
       word = {address[11:2], 2'b00};
       accepted = 0;
-      response = mapped(address) ? RESP_OKAY : RESP_SLVERR;
-      if (strobe[0]) begin
+      response = writable(address) ? RESP_OKAY : RESP_SLVERR;
+      if (strobe[0] && writable(address)) begin
         case (word)
           ADDR_CMD: if (data[0]) accepted = command();
           ADDR_EVENTS: clear_events(data[7:0]);
@@ -373,6 +387,33 @@ package wfl_model;
       return total;
     endfunction
 
+    // QUEUE LEVEL
+    // Outside a sweep every result due on a port waits in its queue. During a sweep the level lies between 0
+    // and the outstanding count, and never above the queue's room.
+    function bit level_exact();
+      return !sweep_active;
+    endfunction
+
+    function int unsigned queue_level(int queue);
+      return outstanding(queue);
+    endfunction
+
+    // Results of the accepted sweep for one queue, from the table as it stands and the shadow masks.
+    function int unsigned sweep_due(int queue);
+      int unsigned total;
+      logic [1:0] class_code;
+      total = 0;
+      for (int p = 0; p < PARTS; p++)
+        for (int l = 0; l < LANES; l++)
+          for (int s = 0; s < SETS; s++)
+            for (int w = 0; w < 2; w++)
+              if (way_valid[p][l][s][w]) begin
+                class_code = classify(way_history[p][l][s][w], shadow_hard, shadow_ret, shadow_dist);
+                if ((class_code != 2'd0) == queue[0]) total++;
+              end
+      return total;
+    endfunction
+
     // Takes one result off a port and says what was wrong with it, or "" when it was due.
     function string take_result(int queue, logic [63:0] word);
       int part;
@@ -404,6 +445,7 @@ package wfl_model;
         ADDR_DIST_MASK: return {24'h0, dist_mask};
         ADDR_SET_ID: return set_counter & 32'h000F_FFFF;
         ADDR_PARITY_COUNT: return parity_count;
+        ADDR_QUEUE_LEVEL: return level_word(queue_level(0), queue_level(1));
         ADDR_OVERFLOW_COUNT: return overflow_count[0];
         12'h034: return overflow_count[1];
         12'h038: return overflow_count[2];

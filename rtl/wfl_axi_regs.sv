@@ -47,7 +47,9 @@ module wfl_axi_regs (
   input  logic [15:0]      parity_count,
   input  logic [3:0][15:0] overflow_count,
   output logic [5:0]       class_index,
-  input  logic [15:0]      class_count
+  input  logic [15:0]      class_count,
+  input  logic [9:0]       hard_level,       // results held in each queue
+  input  logic [9:0]       log_level
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5746_4C01;
@@ -143,6 +145,9 @@ module wfl_axi_regs (
   end
 
   // WRITE DECODE
+  // Only CMD, EVENTS and the three masks take writes. A write to a read-only
+  // register gets SLVERR like an address outside the map, whatever its
+  // strobes, and changes nothing.
   logic [9:0] write_word;
   logic       write_mapped;
   logic       write_low_byte;
@@ -152,12 +157,11 @@ module wfl_axi_regs (
 
   always_comb begin
     case (write_word)
-      10'h000, 10'h001, 10'h002, 10'h003, 10'h004, 10'h005, 10'h006, 10'h007, 10'h008,
-      10'h00C, 10'h00D, 10'h00E, 10'h00F: begin
+      10'h001, 10'h003, 10'h004, 10'h005, 10'h006: begin
         write_mapped = 1'b1;
       end
       default: begin
-        write_mapped = aw_addr[11:8] == 4'h1;
+        write_mapped = 1'b0;
       end
     endcase
   end
@@ -233,7 +237,13 @@ module wfl_axi_regs (
   // READ MULTIPLEXER
   // The address is in its register from the cycle in which arready is high,
   // so the data is read then and leaves with rvalid at the transfer edge.
+  // The queue levels join at the output of the other registers' multiplexer,
+  // which is kept as a net, so that the ECO adds one term to each bit and
+  // leaves the routed multiplexer of release 2.0 in place.
   logic [9:0]  read_word;
+  (* keep *) logic [31:0] register_value;
+  logic        register_mapped;
+  logic        level_read;
   logic [31:0] read_value;
   logic        read_mapped;
 
@@ -241,28 +251,32 @@ module wfl_axi_regs (
   assign class_index = ar_addr[7:2];
 
   always_comb begin
-    read_value = 32'd0;
-    read_mapped = 1'b1;
+    register_value = 32'd0;
+    register_mapped = 1'b1;
     case (read_word)
-      10'h000: read_value = ID_VALUE;
-      10'h001: read_value = 32'd0;
-      10'h002: read_value = {29'd0, init_busy, sweep_running, sweep_pending};
-      10'h003: read_value = {24'd0, events};
-      10'h004: read_value = {24'd0, hard_mask};
-      10'h005: read_value = {24'd0, ret_mask};
-      10'h006: read_value = {24'd0, dist_mask};
-      10'h007: read_value = {12'd0, set_id};
-      10'h008: read_value = {16'd0, parity_count};
-      10'h00C, 10'h00D, 10'h00E, 10'h00F: read_value = {16'd0, overflow_count[ar_addr[3:2]]};
+      10'h000: register_value = ID_VALUE;
+      10'h001: register_value = 32'd0;
+      10'h002: register_value = {29'd0, init_busy, sweep_running, sweep_pending};
+      10'h003: register_value = {24'd0, events};
+      10'h004: register_value = {24'd0, hard_mask};
+      10'h005: register_value = {24'd0, ret_mask};
+      10'h006: register_value = {24'd0, dist_mask};
+      10'h007: register_value = {12'd0, set_id};
+      10'h008: register_value = {16'd0, parity_count};
+      10'h00C, 10'h00D, 10'h00E, 10'h00F: register_value = {16'd0, overflow_count[ar_addr[3:2]]};
       default: begin
         if (ar_addr[11:8] == 4'h1) begin
-          read_value = {16'd0, class_count};
+          register_value = {16'd0, class_count};
         end else begin
-          read_mapped = 1'b0;
+          register_mapped = 1'b0;
         end
       end
     endcase
   end
+
+  assign level_read = read_word == 10'h009;
+  assign read_value = register_value | (level_read ? {6'd0, log_level, 6'd0, hard_level} : 32'd0);
+  assign read_mapped = register_mapped | level_read;
 
   // READ RESPONSE
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin

@@ -30,7 +30,7 @@ module wfl_dock #(
   output logic        cfg_sweep,
   input  logic        sts_busy,
   input  logic        sts_sweep,
-  input  logic        sts_overflow,
+  input  logic [1:0]  sts_overflow,        // the partition's drops of its last cycle
 
   // results to the band
   output logic        band_valid,
@@ -47,7 +47,7 @@ module wfl_dock #(
   input  logic [19:0] sweep_set_id,
   output logic        idle,                // nothing here or in the partition
   output logic        sweep_idle,          // no sweep of this partition outstanding
-  output logic        overflow
+  output logic [1:0]  overflow
 );
 
   localparam int PW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -62,11 +62,11 @@ module wfl_dock #(
     if (!rst_n) begin
       busy_copy <= 1'b1;
       sweep_copy <= 1'b0;
-      overflow <= 1'b0;
+      overflow <= 2'd0;
     end else begin
       busy_copy <= sts_busy;
       sweep_copy <= sts_sweep;
-      overflow <= sts_overflow & clk_en;
+      overflow <= clk_en ? sts_overflow : 2'd0;
     end
   end
 

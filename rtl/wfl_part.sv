@@ -24,7 +24,7 @@ module wfl_part #(
   input  logic        cfg_sweep,
   output logic        sts_busy,
   output logic        sts_sweep,
-  output logic        sts_overflow,
+  output logic [$clog2(LANES + 1)-1:0] sts_overflow, // drops of the last cycle
   input  logic        scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic        test_mode,
@@ -170,27 +170,22 @@ module wfl_part #(
     .busy          (sweep_busy)
   );
 
-  // OVERFLOW PULSES
-  logic [3:0] overflow_pending;
-  logic [4:0] overflow_sum;
+  // OVERFLOW COUNT
+  // Every drop is counted here and once at the dock, so no burst can lose one.
+  logic [$clog2(LANES + 1)-1:0] drops;
 
   always_comb begin
-    overflow_sum = {1'b0, overflow_pending};
+    drops = '0;
     for (int l = 0; l < LANES; l++) begin
-      overflow_sum = overflow_sum + 5'(lane_overflow[l]);
-    end
-    if (overflow_pending != 4'd0) begin
-      overflow_sum = overflow_sum - 5'd1;
+      drops = drops + ($clog2(LANES + 1))'(lane_overflow[l]);
     end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      overflow_pending <= 4'd0;
-      sts_overflow <= 1'b0;
+      sts_overflow <= '0;
     end else begin
-      overflow_pending <= overflow_sum[4] ? 4'd15 : overflow_sum[3:0];
-      sts_overflow <= overflow_pending != 4'd0;
+      sts_overflow <= drops;
     end
   end
 
@@ -199,7 +194,7 @@ module wfl_part #(
     if (!rst_n) begin
       sts_busy <= 1'b1;
     end else begin
-      sts_busy <= upstream_busy | sweep_busy | (overflow_pending != 4'd0) | sts_overflow;
+      sts_busy <= upstream_busy | sweep_busy | (|sts_overflow);
     end
   end
 

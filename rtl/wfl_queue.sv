@@ -8,7 +8,8 @@ module wfl_queue (
   output logic        slot_free,
   output logic        out_valid,
   output logic [63:0] out_data,
-  input  logic        out_ready
+  input  logic        out_ready,
+  output logic [9:0]  level                // results held, for the register file
 );
 
   // WRITE SIDE
@@ -154,10 +155,22 @@ module wfl_queue (
     out_data <= skid_valid ? skid_data : capture_data;
   end
 
+  // LEVEL
+  // Results held from the cycle after the push until the transfer at the
+  // port: the written words not yet read, the word on the macro pins and the
+  // capture, skid and output registers. A full queue holds 512 + 2. The sum
+  // is kept as a net so that synthesis ends it here, beside the output stage,
+  // and only its ten bits run to the register file.
+  (* keep *) logic [9:0] level_sum;
+
+  assign level_sum = stored + 10'(read_valid) + 10'(capture_valid) + 10'(skid_valid) + 10'(out_valid);
+  assign level = level_sum;
+
   // CHECKS
   always_comb begin
     if (rst_n) begin
       assert final (!(push_valid && stored == 10'd512));
+      assert final (level <= 10'd514);
       assert final (!(skid_valid && !out_valid));
     end
   end

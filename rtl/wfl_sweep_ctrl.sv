@@ -27,7 +27,7 @@ module wfl_sweep_ctrl (
 
   // event sources
   input  logic             parity_drop,
-  input  logic [3:0]       overflow,
+  input  logic [3:0][1:0]  overflow,         // drops per partition this cycle
 
   // status for the register file
   output logic             sweep_pending,
@@ -156,12 +156,12 @@ module wfl_sweep_ctrl (
   // EVENT INPUTS
   // Registered here, at the far end of their routes.
   logic       parity_event;
-  logic [3:0] overflow_event;
+  logic [3:0][1:0] overflow_event;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_event <= 1'b0;
-      overflow_event <= 4'd0;
+      overflow_event <= '0;
     end else begin
       parity_event <= parity_drop;
       overflow_event <= overflow;
@@ -173,7 +173,8 @@ module wfl_sweep_ctrl (
   logic [7:0] event_set;
   logic [7:0] event_clear;
 
-  assign event_set = {overflow_event, 1'b0, parity_event, reject, done};
+  assign event_set = {|overflow_event[3], |overflow_event[2], |overflow_event[1], |overflow_event[0],
+                      1'b0, parity_event, reject, done};
   assign event_clear = clear ? clear_copy_bits : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,13 +205,17 @@ module wfl_sweep_ctrl (
     end
   end
 
+  // A clear in a cycle with drops leaves that cycle's drops.
   for (genvar n = 0; n < 4; n++) begin : g_overflow
     logic        overflow_clk;
     logic [15:0] value;
+    logic [16:0] sum;
+
+    assign sum = 17'(value) + 17'(overflow_event[n]);
 
     wfl_clock_gate u_overflow_gate (
       .clk         (clk),
-      .enable      (event_clear[4 + n] | (overflow_event[n] & (value != 16'hFFFF))),
+      .enable      (event_clear[4 + n] | ((overflow_event[n] != 2'd0) & (value != 16'hFFFF))),
       .test_enable (scan_en),
       .gated_clk   (overflow_clk)
     );
@@ -221,7 +226,7 @@ module wfl_sweep_ctrl (
       end else if (event_clear[4 + n]) begin
         value <= 16'(overflow_event[n]);
       end else begin
-        value <= value + 16'd1;
+        value <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
 

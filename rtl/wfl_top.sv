@@ -105,7 +105,7 @@ module wfl_top (
   // PARTITIONS AND DOCKS
   logic [3:0]       dock_idle;
   logic [3:0]       dock_sweep_idle;
-  logic [3:0]       dock_overflow;
+  logic [3:0][1:0]  dock_overflow;
   logic [3:0]       band_valid;
   logic [3:0]       band_log;
   logic [3:0][63:0] band_data;
@@ -129,7 +129,7 @@ module wfl_top (
   logic [3:0]       part_sweep;
   logic [3:0]       part_busy;
   logic [3:0]       part_sweeping;
-  logic [3:0]       part_overflow;
+  logic [3:0][1:0]  part_overflow;
 
   wfl_dock u_dock0 (
     .clk               (clk),
@@ -412,6 +412,8 @@ module wfl_top (
   logic [63:0] log_push_data;
   logic        log_slot_free;
   logic        log_arb_idle;
+  logic [9:0]  hard_level;
+  logic [9:0]  log_level;
 
   wfl_result_arb #(
     .LOG (1'b0)
@@ -455,7 +457,8 @@ module wfl_top (
     .slot_free  (hard_slot_free),
     .out_valid  (hf_valid),
     .out_data   (hf_data),
-    .out_ready  (hf_ready)
+    .out_ready  (hf_ready),
+    .level      (hard_level)
   );
 
   wfl_queue u_hl_queue (
@@ -467,7 +470,8 @@ module wfl_top (
     .slot_free  (log_slot_free),
     .out_valid  (hl_valid),
     .out_data   (hl_data),
-    .out_ready  (hl_ready)
+    .out_ready  (hl_ready),
+    .level      (log_level)
   );
 
   // CLASS COUNTS
@@ -538,7 +542,9 @@ module wfl_top (
     .parity_count   (parity_count),
     .overflow_count (overflow_count),
     .class_index    (class_index),
-    .class_count    (class_count)
+    .class_count    (class_count),
+    .hard_level     (hard_level),
+    .log_level      (log_level)
   );
 
   // SWEEP CONTROL
