@@ -154,7 +154,6 @@ wfl_part: wfl_part-gds wfl_part-views
 -include checks.mk
 -include timing.mk
 -include power.mk
--include eco.mk
 include tools/equiv.mk
 -include handoff.mk
 
@@ -163,14 +162,12 @@ clean:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, then the project's own checks.
-# Release 2.0's levels come first, then release 2.1's ECO on its final top and the checks of the ECO'd top.
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := xprop mutant-proof scan-shift wfl_part-check-floorplan wfl_top-check-floorplan flat-timing skew idle-power gated-share
 
-signoff: wfl_part wfl_top wfl_top_eco1
+signoff: wfl_part wfl_top
 	signoff run signoff/wfl_part.toml -j $(THREADS) $(SIGNOFF_RECORD)
 	signoff run signoff/wfl_top.toml -j $(THREADS) $(SIGNOFF_RECORD)
-	signoff run signoff/wfl_top_eco1.toml -j $(THREADS) $(SIGNOFF_RECORD)
-	$(MAKE) -k $(OWN_CHECKS) wfl_top_eco1-checks
+	$(MAKE) -k $(OWN_CHECKS)
 
 .PHONY: signoff

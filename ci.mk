@@ -27,11 +27,6 @@ ci: ci-clean
 	-$(CI_STEP) layout_top signoff run signoff/wfl_top.toml -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/wfl_top.layout
 	-$(CI_STEP) equiv_top $(MAKE) wfl_top-equiv wfl_top-equiv-fails
 	-$(CI_STEP) scan_shift $(MAKE) scan-shift scan-shift-fails
-	-$(CI_STEP) function_eco1 sh -c '$(MAKE) wfl_top_eco1-src && \
-	    signoff run signoff/wfl_top_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/wfl_top_eco1.function'
-	-$(CI_STEP) flow_eco1 $(MAKE) wfl_top_eco1 wfl_top_eco1-start-fails
-	-$(CI_STEP) layout_eco1 signoff run signoff/wfl_top_eco1.toml -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS),frozen --out $(CI_OUT)/wfl_top_eco1.layout
-	-$(CI_STEP) equiv_eco1 $(MAKE) wfl_top_eco1-equiv wfl_top_eco1-equiv-fails
 	scripts/ci_summary.sh
 
 ci-clean:
