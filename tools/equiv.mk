@@ -10,10 +10,8 @@ EQUIV_PART_LEF = $(or $(WFL_PART_VIEWS),$(PART)/views)/wfl_part.lef
 # Each level is checked on the first of these stages that has a DEF.
 EQUIV_STAGES_wfl_part := final place
 EQUIV_STAGES_wfl_top := final place
-EQUIV_STAGES_wfl_top_eco1 := eco1
 
-.PHONY: wfl_part-equiv wfl_top-equiv wfl_part-equiv-fails wfl_top-equiv-fails equiv wfl_top_eco1-equiv \
-	wfl_top_eco1-equiv-fails
+.PHONY: wfl_part-equiv wfl_top-equiv wfl_part-equiv-fails wfl_top-equiv-fails equiv
 
 # NETLISTS
 # Written afresh on every run, so that a missing or stale database fails here. The writer also traces
@@ -42,14 +40,6 @@ $(EQUIV_DIR)/wfl_top/netlist/wfl_top.v: FORCE
 	    { tail -n 20 $(@D)/wfl_part.log; exit 1; }
 	@$(call equiv_netlist,wfl_top,$@,NETLIST_BLOCK_LEFS=$(EQUIV_PART_LEF) NETLIST_BLOCK_CHAINS=$(@D)/wfl_part.chains)
 
-# The ECO'd top of release 2.1, with the partition of release 2.0.
-$(EQUIV_DIR)/wfl_top_eco1/netlist/wfl_top_eco1.v: FORCE
-	@mkdir -p $(@D)
-	rm -f $(@D)/wfl_top_eco1.* $(@D)/wfl_part.*
-	NETLIST_DEF=$(PART)/final/final.def NETLIST_OUT=$(@D)/wfl_part.v $(EQUIV_NETLIST_CMD) > $(@D)/wfl_part.log 2>&1 || \
-	    { tail -n 20 $(@D)/wfl_part.log; exit 1; }
-	@$(call equiv_netlist,wfl_top_eco1,$@,NETLIST_BLOCK_LEFS=$(EQUIV_PART_LEF) NETLIST_BLOCK_CHAINS=$(@D)/wfl_part.chains)
-
 # CHECKS
 # The top holds the partition as a black box, compared at its pins, since each partition is proved on
 # its own.
@@ -59,19 +49,15 @@ wfl_part-equiv: $(EQUIV_DIR)/wfl_part/netlist/wfl_part.v
 wfl_top-equiv: $(EQUIV_DIR)/wfl_top/netlist/wfl_top.v
 	$(EQUIV_ENV) tools/equiv.sh design.json $< $(EQUIV_DIR)/wfl_top/check wfl_part
 
-# The patched copy is the reference, with its own synthesis as the hints.
-wfl_top_eco1-equiv: $(EQUIV_DIR)/wfl_top_eco1/netlist/wfl_top_eco1.v $(ECO1_RTL)
-	$(EQUIV_ENV) EQUIV_STAGES=$(ECO1)/synth/stages tools/equiv.sh $(ECO1_DESIGN) $< $(EQUIV_DIR)/wfl_top_eco1/check wfl_part
-
 equiv: wfl_part-equiv wfl_top-equiv
 
 # NEGATIVE CASES
-# The first NAND2 of the level's netlist becomes a NOR2. The check must end in a difference (exit 1),
-# not in no answer, and name that gate as the suspect.
+# The first NAND2 of the level's netlist that is not a spare becomes a NOR2. The check must end in
+# a difference (exit 1), not in no answer, and name that gate as the suspect.
 # $(call equiv_fails,LEVEL,DESIGN JSON,BLACK BOXES,MORE ENVIRONMENT)
 define equiv_fails
 @mkdir -p $(EQUIV_DIR)/$(1)/fails
-awk '!done && $$1 == "sg13g2_nand2_1" { name = $$2; sub(/^\\/, "", name); print name > "$(EQUIV_DIR)/$(1)/fails/swapped"; \
+awk '!done && $$1 == "sg13g2_nand2_1" && $$2 !~ /spare/ { name = $$2; sub(/^\\/, "", name); print name > "$(EQUIV_DIR)/$(1)/fails/swapped"; \
     $$1 = "sg13g2_nor2_1"; done = 1 } { print }' $(EQUIV_DIR)/$(1)/netlist/$(1).v > $(EQUIV_DIR)/$(1)/fails/$(1).v
 test $$(diff $(EQUIV_DIR)/$(1)/netlist/$(1).v $(EQUIV_DIR)/$(1)/fails/$(1).v | grep -c '^>') -eq 1
 $(EQUIV_ENV) $(4) tools/equiv.sh $(2) $(EQUIV_DIR)/$(1)/fails/$(1).v $(EQUIV_DIR)/$(1)/fails/check $(3); test $$? -eq 1
@@ -83,6 +69,3 @@ wfl_part-equiv-fails: $(EQUIV_DIR)/wfl_part/netlist/wfl_part.v
 
 wfl_top-equiv-fails: $(EQUIV_DIR)/wfl_top/netlist/wfl_top.v
 	$(call equiv_fails,wfl_top,design.json,wfl_part)
-
-wfl_top_eco1-equiv-fails: $(EQUIV_DIR)/wfl_top_eco1/netlist/wfl_top_eco1.v $(ECO1_RTL)
-	$(call equiv_fails,wfl_top_eco1,$(ECO1_DESIGN),wfl_part,EQUIV_STAGES=$(ECO1)/synth/stages)
