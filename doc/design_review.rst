@@ -14,7 +14,9 @@ was reviewed once more by another reader, from the requirements and the
 specification alone, which added rows 23 to 26. Row 27 came from the layout
 of the top, not from a review. Release 2.1, the first change after release,
 was reviewed by one reader who had no part in it, against the requirements,
-the plan and the built design of release 2.0, which added rows 28 to 32. Each row gives the
+the plan and the built design of release 2.0, which added rows 28 to 32. The plan of release 3.0,
+the next full build, was reviewed the same way against the built designs of releases 2.0 and 2.1,
+which added rows 33 to 36. Each row gives the
 failing case, the fix that the specification now carries and the test or run
 that covers it. Where the covering run does not exist yet, the row says so.
 
@@ -358,4 +360,57 @@ that covers it. Where the covering run does not exist yet, the row says so.
      - the stage's start check, seen to fail on a changed DEF
        (``make wfl_top_eco1-start-fails``), and the skew check of the ECO'd
        top (``eco1-final-1``)
-
+   * - 33
+     - Spares at 2 % inside the old outlines: 321 partition spares at the
+       netlist's mean 20.4 um2 add 6,550 um2 to the 348,495 um2 of
+       ``part-place-3``, giving 62.46 % against the 62 % figure, and 279
+       top spares over the 63.85 % that release 2.1's logic leaves give
+       64.35 to 64.8 % against 64 %. One more partition row gives
+       1,193,500 um2 against the old ceiling of 1,188,200.
+     - high
+     - Spares count in utilization. Both outlines are derived again at 62 %
+       and 64 % with the spares and release 2.1's logic, and the die-area
+       ceilings become 1,199,000 um2 (partition, 223 rows) and
+       6,400,000 um2 (top).
+     - floorplan check of each placed level and sign-off's die-area goals
+       (release 3.0 runs, pending)
+   * - 34
+     - Applying the settings nets' segment rule (row 23) to every net of the
+       net table fails good nets: the 66 result nets of ``u_dock1`` run 1.8
+       to 2.8 mm after an ``sg13g2_buf_8``, and the second half of
+       ``u_dock0``'s bus 1.9 to 2.7 mm after an ``sg13g2_buf_16``, and both
+       pass sign-off's slew and capacitance on Metal5 over the SRAMs.
+     - medium
+     - The floorplan check holds only the settings nets to row 23's rule.
+       The other rows keep their own limits, measured on their routes.
+     - floorplan check of the placed top, seen to fail on a settings
+       repeater placed outside its window (release 3.0 runs, pending)
+   * - 35
+     - Spares spread by cell count cannot carry a change of release 2.1's
+       size where it lands: its 131 cells went into x = 1,700 to 2,180 um
+       of the band, which holds about a tenth of the top's cells and would
+       get about 28 of 279 spares. The level sums missed setup by 0.664 ns
+       while their cells stood apart. The library has no adder cells.
+     - medium
+     - The top's set of about 300 has clusters beside each queue's output
+       stage and the register file, sized from release 2.1's cell list
+       (about 130 cells), and the rest spread. The mix is XOR, XNOR, AOI,
+       OAI, NAND, NOR, MUX2, inverters, buffers, tie cells and a few scan
+       flops.
+     - the floorplan check's spare count by group, and a trial of release
+       2.1's change on the spares (release 3.0 runs, pending)
+   * - 36
+     - Routing only the clock trunks first leaves the part that moved. The
+       0.552 ns spread of release 2.0 ran between band leaves (a host-log
+       SRAM at 2.927 ns and a hard-fail arbiter flop at 3.479 ns), while the
+       trunk ends lay within 3.008 to 3.330 ns. The routed tree missed its
+       estimate by up to 0.98 ns on chains of small inverters along the
+       band, and release 2.1's router moved band clock wires.
+     - medium
+     - Every top clock net down to the leaf buffers is routed before the
+       signal nets (the trunks with a double-width, double-spacing rule),
+       held fixed, and balanced on that routed tree with sign-off's
+       extraction. The post-route trim round stays.
+     - skew check at every corner on the release layout, and the routed
+       tree's arrivals against its estimate in the run record (release 3.0
+       runs, pending)

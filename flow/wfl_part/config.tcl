@@ -43,7 +43,7 @@ set pin_size {0.80 0.20}
 set pin_order {
     scan_en test_mode scan_in[*] scan_out[*]
     part_id[*] cfg_hard_mask[*] cfg_ret_mask[*] cfg_dist_mask[*] cfg_set_id[*] cfg_sweep
-    sts_busy sts_sweep sts_overflow
+    sts_busy sts_sweep sts_overflow[*]
     rec_valid rec_data[*] rec_ready
     clk rst_n clk_en
     hard_ready hard_valid hard_data[*]
