@@ -17,7 +17,7 @@ json_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1]
 PART_RTL := $(call json_list,designs/wfl_part.json,files)
 TOP_RTL := $(call json_list,design.json,files)
 BENCH := $(call json_list,design.json,bench files)
-FLOW_COMMON := flow/common/settings.tcl flow/common/scan.tcl flow/common/capture.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/common/settings.tcl flow/common/scan.tcl flow/common/capture.tcl flow/common/spares.tcl $(PNR_HOOKS)
 
 .PHONY: all sim synth wfl_part clean FORCE
 

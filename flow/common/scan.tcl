@@ -89,6 +89,7 @@ proc stitch_scan_chains {chains band_height {order {}} {no_end {}}} {
     set by_clock {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $scan_masters} continue
+        if {[info exists ::spare_pattern] && [string match $::spare_pattern [$inst getName]]} continue
         set clock [clock_source [$inst findITerm CLK]]
         lassign [$inst getLocation] x y
         if {$order ne ""} {

@@ -54,24 +54,28 @@ proc spare_group_size {mix} {
 }
 
 # FREE SITES
-# Each row's free stretches, left by placed cells, hard blockages and regions. Rows whose name
-# matches one of the skip patterns are left out.
-proc spare_map_rows {{skip {}}} {
+# Each row's free stretches, left by placed cells, hard blockages and regions. Only rows whose name
+# matches one of the keep patterns and none of the skip patterns are mapped. An empty map leaves
+# out what stands on the rows.
+proc map_free_sites {{skip {}} {keep *} {empty 0}} {
     set block [ord::get_db_block]
-    set ::spare_rows {}
+    set ::free_rows {}
     set taken {}
     foreach row [$block getRows] {
         set name [$row getName]
         if {[llength [lmap pattern $skip { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        if {![llength [lmap pattern $keep { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
         set box [$row getBBox]
-        lappend ::spare_rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient] {}]
+        lappend ::free_rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient] {}]
         dict set taken [$box yMin] {}
     }
+    if {![llength $::free_rows]} { error "no row to map" }
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
     set ys [lsort -integer [dict keys $taken]]
 
     set boxes {}
-    foreach inst [$block getInsts] {
+    if {$empty} { set boxes_of_cells {} } else { set boxes_of_cells [$block getInsts] }
+    foreach inst $boxes_of_cells {
         if {![$inst isPlaced]} continue
         set box [$inst getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -98,7 +102,7 @@ proc spare_map_rows {{skip {}}} {
     }
 
     set index 0
-    foreach row $::spare_rows {
+    foreach row $::free_rows {
         lassign $row y x0 x1
         set free {}
         set at $x0
@@ -109,22 +113,23 @@ proc spare_map_rows {{skip {}}} {
             set at [expr {max($at, $b)}]
         }
         if {$at < $x1} { lappend free $at $x1 }
-        lset ::spare_rows $index 5 $free
+        lset ::free_rows $index 5 $free
         incr index
     }
 }
 
 # The free site nearest to a point (dbu) for a cell of the given width, by the sum of the distances
-# in x and y. The site is taken out of the map.
-proc spare_take_site {x y width {x_lo ""} {x_hi ""}} {
-    set order [lsort -integer -index 1 [lmap row $::spare_rows { list [incr i] [expr {abs([lindex $row 0] - $y)}] }]]
+# in x and y, with the cell between x_lo and x_hi if they are given. The site is taken out of the
+# map. Returns the cell's origin and its row's orientation, or nothing.
+proc take_free_site {x y width {x_lo ""} {x_hi ""}} {
+    set order [lsort -integer -index 1 [lmap row $::free_rows { list [incr i] [expr {abs([lindex $row 0] - $y)}] }]]
     set best ""
     set best_cost 0
     foreach item $order {
         lassign $item number dy
         if {$best ne "" && $dy >= $best_cost} break
         set index [expr {$number - 1}]
-        lassign [lindex $::spare_rows $index] row_y row_x0 row_x1 site orient free
+        lassign [lindex $::free_rows $index] row_y row_x0 row_x1 site orient free
         foreach {a b} $free {
             if {$x_lo ne ""} { set a [expr {max($a, $x_lo)}] }
             if {$x_hi ne ""} { set b [expr {min($b, $x_hi)}] }
@@ -143,7 +148,7 @@ proc spare_take_site {x y width {x_lo ""} {x_hi ""}} {
     if {$best eq ""} { return "" }
 
     lassign $best index at
-    set free [lindex $::spare_rows $index 5]
+    set free [lindex $::free_rows $index 5]
     set split {}
     foreach {a b} $free {
         if {$at >= $a && $at + $width <= $b} {
@@ -153,8 +158,8 @@ proc spare_take_site {x y width {x_lo ""} {x_hi ""}} {
             lappend split $a $b
         }
     }
-    lset ::spare_rows $index 5 $split
-    list $at [lindex $::spare_rows $index 0] [lindex $::spare_rows $index 4]
+    lset ::free_rows $index 5 $split
+    list $at [lindex $::free_rows $index 0] [lindex $::free_rows $index 4]
 }
 
 # GROUPS
@@ -178,7 +183,7 @@ proc place_spare_group {group mix x y} {
     set number 0
     set cells {}
     set place [list apply {{inst x y} {
-        set spot [spare_take_site $x $y [[$inst getMaster] getWidth]]
+        set spot [take_free_site $x $y [[$inst getMaster] getWidth]]
         if {$spot eq ""} { error "spares: no free site for [$inst getName]" }
         lassign $spot at row_y orient
         $inst setOrient $orient
@@ -256,8 +261,8 @@ proc spare_anchor {pattern} {
     foreach inst [$block getInsts] {
         if {![regexp -- $pattern [$inst getName]] || [[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set sum_x [expr {$sum_x + [$box xCenter]}]
-        set sum_y [expr {$sum_y + [$box yCenter]}]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
         incr count
     }
     if {!$count} { error "spares: no placed cell matches $pattern" }

@@ -43,7 +43,7 @@ set pin_size {0.80 0.20}
 set pin_order {
     scan_en test_mode scan_in[*] scan_out[*]
     part_id[*] cfg_hard_mask[*] cfg_ret_mask[*] cfg_dist_mask[*] cfg_set_id[*] cfg_sweep
-    sts_busy sts_sweep sts_overflow
+    sts_busy sts_sweep sts_overflow[*]
     rec_valid rec_data[*] rec_ready
     clk rst_n clk_en
     hard_ready hard_valid hard_data[*]
@@ -62,6 +62,13 @@ set strap_tm1_offset 32.00
 # PLACEMENT
 set place_density 0.70
 set capture_flops_near_macros 1
+
+# SPARE CELLS
+set spare_band_groups 8                   ;# two lines of four across the logic band
+set spare_edge_groups 4                   ;# beside the pins
+set spare_groups {}
+for {set index 0} {$index < $spare_band_groups} {incr index} { dict set spare_groups band$index small }
+for {set index 0} {$index < $spare_edge_groups} {incr index} { dict set spare_groups edge$index small }
 
 # CLOCK TREE
 set cts_cluster_size 8                    ;# the library's fanout limit binds clock nets too
