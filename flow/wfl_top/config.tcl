@@ -26,8 +26,8 @@ set block_lefs [list $part_lef]
 # rows, so every partition pin falls on a top track.
 set utilization_pct 64
 set four_orientations 0
-set die_width 3076.32
-set die_height 2050.86
+set die_width 3078.72
+set die_height 2052.54
 set track_pitch 0.42                ;# horizontal layers; vertical ones step by a site
 set core_margin_x 4.80
 set core_margin_y 3.78
@@ -102,6 +102,17 @@ set corner_buffer_cell sg13g2_buf_8 ;# results of the south-west dock, from the 
 set tree_cell sg13g2_buf_4          ;# reset tree, loads close together
 set tree_trunk_cell sg13g2_buf_16   ;# reset tree, loads far apart
 set tree_trunk_span 400.0           ;# spread of the loads (x plus y, um) that makes a trunk
+
+# SPARE CELLS
+set spare_groups {
+  hf_queue queue
+  hl_queue queue
+  axi_regs registers
+  west_strip small
+  east_strip small
+  band_west small
+  band_east small
+}
 
 # CLOCK TREE
 set cts_cluster_size 8              ;# the library's fanout limit binds clock nets too

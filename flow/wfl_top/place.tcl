@@ -1,6 +1,7 @@
 source flow/wfl_top/session.tcl
 source flow/wfl_top/report.tcl
 source flow/common/capture.tcl
+source flow/common/spares.tcl
 open_top_stage pdn
 read_top_constraints
 
@@ -677,6 +678,28 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# SPARE CELLS
+# Clusters stand beside each queue's output stage and beside the register file, and small groups in
+# both strips at the channel level and in the band under the south partitions. None may enter the
+# repeater rows.
+map_free_sites {repeater_*}
+set spares 0
+dict for {group mix} $spare_groups {
+  switch $group {
+    hf_queue   { set spot [spare_anchor {^u_hf_queue\.out_}] }
+    hl_queue   { set spot [spare_anchor {^u_hl_queue\.out_}] }
+    axi_regs   { set spot [spare_anchor {^u_axi_regs\.}] }
+    west_strip { set spot [list [expr {($west_x0 + $west_x1) / 2}] $channel_level] }
+    east_strip { set spot [list [expr {($east_x0 + $east_x1) / 2}] $channel_level] }
+    band_west  { set spot [list [expr {$channel_west - $part_width / 2}] $band_y] }
+    band_east  { set spot [list [expr {$channel_east + $part_width / 2}] $band_y] }
+    default    { error "spares: no place for group $group" }
+  }
+  incr spares [place_spare_group $group $mix {*}$spot]
+}
+global_connect
+puts "spares: $spares cells in [dict size $spare_groups] groups"
 check_placement
 
 # REPORTS
