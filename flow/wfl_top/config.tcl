@@ -103,6 +103,9 @@ set tree_cell sg13g2_buf_4          ;# reset tree, loads close together
 set tree_trunk_cell sg13g2_buf_16   ;# reset tree, loads far apart
 set tree_trunk_span 400.0           ;# spread of the loads (x plus y, um) that makes a trunk
 
+set settings_reach 800.0             ;# offsets of a settings net's two repeaters from its band buffer, together
+set settings_margin 20.0            ;# of that reach, for the band buffer's legalization
+
 # SPARE CELLS
 set spare_groups {
   hf_queue queue

@@ -460,8 +460,7 @@ foreach part $partition_names {
 # a buffer held at the dock's end of the arm. The strips then carry only the branches to the south
 # docks.
 set north_docks {u_dock0 u_dock2}
-set settings_wires {}
-set index 0
+set settings_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver ""
@@ -476,8 +475,19 @@ foreach net [$block getNets] {
       dict lappend north_loads $unit_label($name) [get_pins $name/[[$iterm getMTerm] getName]]
     }
   }
-  if {[dict size $north_loads] != 2} continue
+  if {[dict size $north_loads] == 2} {
+    lappend settings_nets $north_loads
+  }
+}
+
+# The band's buffer drives both repeaters of its net over one segment. The nets take the arms in
+# opposite order, so that a net far out in one arm stands near the crossing in the other.
+set settings_wires {}
+set settings_pairs {}
+set index 0
+foreach north_loads $settings_nets {
   set heads {}
+  set pair {}
   dict for {dock pins} $north_loads {
     set side [expr {$dock eq "u_dock0" ? "west" : "east"}]
     set x [expr {$side eq "west" ? $west_x1 - 10.0 : $east_x0 + 10.0}]
@@ -485,55 +495,77 @@ foreach net [$block getNets] {
                   -buffer_name ${dock}_setting$index -net_name ${dock}_setting$index -location [list $x $channel_level]]
     lappend held $buffer
     lassign [arm_span $side] arm_x0 arm_x1
-    set x [expr {$side eq "west" ? $arm_x1 - 14.0 * ($index + 1) : $arm_x0 + 8.0 * ($index + 1)}]
-    set buffer [add_repeater $repeater_cell [get_pins [get_full_name $buffer]/A] ${dock}_setting_repeater$index $side $x]
+    set x [expr {$side eq "west" ? $arm_x1 - 14.0 * ($index + 1) : $arm_x0 + 8.0 * ([llength $settings_nets] - $index)}]
+    set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [get_full_name $buffer]/A] \
+                  -buffer_name ${dock}_setting_repeater$index -net_name ${dock}_setting_repeater$index \
+                  -location [list $x $repeater_y]]
+    dict set pair $side [list $buffer $x]
     lappend heads [get_pins [get_full_name $buffer]/A]
   }
   set buffer [insert_buffer -buffer_cell $route_buffer_cell -load_pins $heads \
                 -buffer_name north_setting$index -net_name north_setting$index -location [list $sync_x $sync_y]]
   lappend held $buffer
   lappend settings_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+  lappend settings_pairs $pair
   incr index
 }
 puts "settings: $index nets to the north docks through the channels"
 
 # REPEATER SITES
-# Each arm's repeaters go from west to east onto the row whose next free site lies nearest their
-# planned place, and stay fixed there.
+# Each repeater goes to the free site of its arm's rows nearest its planned place, and stays fixed
+# there. The settings repeaters go first, a net's west one and then its east one within what is
+# left of the reach. The band's buffer may move a few sites when it is legalized, so they keep
+# settings_margin in hand.
 set repeater_cells {}
-foreach side {west east} {
-  set rows [lmap row [dict get $repeater_windows $side] {concat $row [lindex $row 0]}]
-  set arm_repeaters {}
-  foreach item $repeaters {
-    if {[lindex $item 1] eq $side} {
-      lappend arm_repeaters $item
-    }
+set settings_offsets {}
+proc fix_repeater {buffer side x {centre_max ""}} {
+  global repeater_y
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name $buffer]]
+  set width [[$inst getMaster] getWidth]
+  set x_hi [expr {$centre_max eq "" ? "" : [dbu $centre_max] + $width / 2}]
+  set spot [take_free_site [dbu $x] [dbu $repeater_y] $width "" $x_hi]
+  if {$spot eq ""} {
+    error "no room for [get_full_name $buffer] in the $side arm's repeater rows"
   }
-  foreach item [lsort -real -index 2 $arm_repeaters] {
-    lassign $item buffer side x
-    set inst [$block findInst [get_full_name $buffer]]
-    set width [micron [[$inst getMaster] getWidth]]
-    set best -1
-    set best_x 0
-    for {set i 0} {$i < [llength $rows]} {incr i} {
-      set next [lindex $rows $i 4]
-      set at [expr {ceil(max($x - $width / 2, $next) / $site_width - 1e-6) * $site_width}]
-      if {$at + $width > [lindex $rows $i 2]} continue
-      if {$best < 0 || abs($at - $x) < abs($best_x - $x)} {
-        set best $i
-        set best_x $at
-      }
+  lassign $spot at y orient
+  $inst setOrient $orient
+  $inst setLocation $at $y
+  $inst setPlacementStatus FIRM
+  lappend ::repeater_cells $inst
+  lappend ::record_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+  micron [expr {$at + $width / 2}]
+}
+
+foreach side {west east} {
+  map_free_sites {} repeater_${side}_* 1
+  set arm_rows($side) $::free_rows
+}
+set reach [expr {$settings_reach - $settings_margin}]
+foreach pair $settings_pairs {
+  set ::free_rows $arm_rows(west)
+  lassign [dict get $pair west] buffer x
+  set west_offset [expr {$sync_x - [fix_repeater $buffer west $x]}]
+  set arm_rows(west) $::free_rows
+
+  set ::free_rows $arm_rows(east)
+  lassign [dict get $pair east] buffer x
+  set east_offset [expr {[fix_repeater $buffer east $x [expr {$sync_x + $reach - $west_offset}]] - $sync_x}]
+  set arm_rows(east) $::free_rows
+  lappend settings_offsets [expr {$west_offset + $east_offset}]
+}
+if {[llength $settings_offsets]} {
+  puts [format "settings: repeaters' offsets from the band's buffer %.0f to %.0f um together, reach %.0f um" \
+          [tcl::mathfunc::min {*}$settings_offsets] [tcl::mathfunc::max {*}$settings_offsets] $settings_reach]
+}
+
+foreach side {west east} {
+  set ::free_rows $arm_rows($side)
+  foreach item [lsort -real -index 2 $repeaters] {
+    lassign $item buffer item_side x
+    if {$item_side eq $side} {
+      fix_repeater $buffer $side $x
     }
-    if {$best < 0} {
-      error "no room for [get_full_name $buffer] in the $side arm's repeater rows"
-    }
-    lassign [lindex $rows $best] row_x0 row_y row_x1 orient
-    $inst setOrient $orient
-    $inst setLocation [dbu $best_x] [dbu $row_y]
-    $inst setPlacementStatus FIRM
-    lset rows $best 4 [expr {$best_x + $width}]
-    lappend repeater_cells $inst
-    lappend record_wires [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
   }
 }
 set fence [odb::dbRegion_create $block repeater_rows]
