@@ -142,6 +142,21 @@ wfl_part: wfl_part-gds wfl_part-views
 	grep -E "^FAIL macro .* is (R180|R0|MY|MX), the plan has" $(BUILD)/$*/tests/turned.log
 	test $$(grep -c "^FAIL" $(BUILD)/$*/tests/turned.log) -eq 1
 
+# The negative case of the spare cells: five cells of one group taken out of the placed level, with
+# their pins in the nets. The check must fail on that group alone.
+SPARE_FAILS_GROUP_wfl_part := edge1
+SPARE_FAILS_GROUP_wfl_top := hf_queue
+
+%-check-spares-fails: $(BUILD)/%/place/place.def
+	@mkdir -p $(BUILD)/$*/tests
+	awk -v cut='^spare_$(SPARE_FAILS_GROUP_$*)_[0-4]$$' '$$1 == "-" && $$2 ~ cut { next } \
+	    { for (i = 1; i + 3 <= NF; i++) if ($$i == "(" && $$(i + 1) ~ cut) { $$i = $$(i + 1) = $$(i + 2) = $$(i + 3) = "" } print }' \
+	    $< > $(BUILD)/$*/tests/short.def
+	CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/tests/short.def $(TOP_ENV) THREADS=$(THREADS) $(STA_CMD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/$*/tests/short.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL spare group $(SPARE_FAILS_GROUP_$*) has [0-9]+ of the [0-9]+ cells" $(BUILD)/$*/tests/short.log
+	test $$(grep -c "^FAIL" $(BUILD)/$*/tests/short.log) -eq 1
+
 %-early: $(BUILD)/%/place/place.def
 	signoff run signoff/$*.toml -j $(THREADS) --early $<
 

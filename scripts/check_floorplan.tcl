@@ -6,6 +6,7 @@ foreach file [list flow/$level/config.tcl signoff/$level.limits.toml $def] {
 }
 
 source flow/common/settings.tcl
+source flow/common/spares.tcl
 source flow/$level/config.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -294,6 +295,109 @@ if {$max_routing_layer ne $top_layer} {
     pass "the flow routes signals up to $top_layer"
 }
 
+# SETTINGS REPEATERS
+# Each settings net runs from its buffer in the band to one repeater in each arm of the channel
+# between the rows. The two repeaters' offsets from that buffer, along x, stay within the reach
+# together.
+if {[info exists settings_reach]} {
+    set settings 0
+    set over {}
+    set widest 0.0
+    foreach net [$block getNets] {
+        if {![string match north_setting* [$net getName]]} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads [$iterm getInst] }
+        }
+        if {$driver eq "" || [llength $loads] != 2} {
+            lappend over "[$net getName] has [llength $loads] repeaters"
+            continue
+        }
+        set box [$driver getBBox]
+        set band_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set offsets [lmap load $loads {
+            set box [$load getBBox]
+            expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $band_x)}
+        }]
+        set sum [um [tcl::mathop::+ {*}$offsets]]
+        set widest [expr {max($widest, $sum)}]
+        if {$sum > $settings_reach} {
+            lappend over [format "%s %.0f um (%s)" [$net getName] $sum [join [lmap load $loads {$load getName}] {, }]]
+        }
+        incr settings
+    }
+    if {!$settings} {
+        fail "no settings net found"
+    } elseif {[llength $over]} {
+        fail "[llength $over] of $settings settings nets over the reach of [format %.0f $settings_reach] um: [join [lrange $over 0 2] {; }]"
+    } else {
+        pass [format "%d settings nets, repeaters' offsets at most %.0f um together, reach %.0f um" $settings $widest $settings_reach]
+    }
+}
+
+# SPARE CELLS
+# Every group of the plan is there with its whole mix, placed and fixed, its inputs on tie cells of
+# its own and its outputs open. No spare stands in a channel.
+if {[info exists spare_groups]} {
+    set found {}
+    set loose {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $spare_pattern $name]} continue
+        if {![regexp {^spare_(.+)_[0-9]+$} $name -> group] || ![dict exists $spare_groups $group]} {
+            lappend loose $name
+            continue
+        }
+        dict incr found $group
+        set master [$inst getMaster]
+        set tie [string match *tie* [$master getName]]
+        if {![$inst isFixed]} { lappend loose "$name not fixed" }
+        if {[info exists cluster_x0]} {
+            set o [$inst getBBox]
+            if {[$o xMax] > $cluster_x0 && [$o xMin] < $cluster_x1 && [$o yMax] > $cluster_y0 && [$o yMin] < $cluster_y1} {
+                lappend loose "$name in a channel"
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+                if {$loads > 0 && !$tie} { lappend loose "$name/[[$iterm getMTerm] getName] drives a net" }
+                continue
+            }
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [[$other getInst] getName] } }
+            }
+            if {![regexp [format {^spare_%s_[0-9]+$} $group] $driver] || ![string match *tie* [[[$block findInst $driver] getMaster] getName]]} {
+                lappend loose "$name/[[$iterm getMTerm] getName] is not on a tie of its group"
+            }
+        }
+    }
+    set total 0
+    set short 0
+    dict for {group mix} $spare_groups {
+        set want [spare_group_size $mix]
+        set have [expr {[dict exists $found $group] ? [dict get $found $group] : 0}]
+        incr total $have
+        if {$have == 0} {
+            fail "spare group $group is missing, its mix $mix has $want cells"
+            incr short
+        } elseif {$have < $want} {
+            fail "spare group $group has $have of the $want cells of its mix $mix"
+            incr short
+        }
+    }
+    if {[llength $loose]} {
+        fail "[llength $loose] spare cells out of their plan: [join [lrange $loose 0 4] {, }][expr {[llength $loose] > 5 ? " ..." : ""}]"
+    }
+    if {!$short} {
+        pass "$total spare cells in [dict size $spare_groups] groups: [join [lmap {group count} $found {format %s=%d $group $count}] { }]"
+    }
+}
+
 # SCAN
 # Every flop is a scan flop, every scan flop and clock gate has its test enable on the scan enable
 # (through buffers and pairs of inverters), and each chain runs from its scan input to its scan output.
@@ -324,6 +428,7 @@ set bad_enable 0
 set scan_masters [dict values $scan_twins]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match $spare_pattern [$inst getName]]} continue
     if {[dict exists $scan_twins $master] && [lsearch -regexp $scan_keep_plain [$inst getName]] < 0} {
         if {$plain < 5} { puts "     [$inst getName] is a plain $master" }
         incr plain

@@ -25,6 +25,7 @@ foreach name {POWER_TOP_NETLIST POWER_PART_NETLIST} {
 }
 
 source flow/common/settings.tcl
+source flow/common/spares.tcl
 
 # DESIGN
 # The partition is linked as a module, so every instance of it is counted. The linker names the
@@ -94,13 +95,19 @@ proc clock_source {pin} {
 }
 
 # FLOPS
-# Every edge-triggered register but the SRAMs, whose clock pins are not flops.
+# Every edge-triggered register but the SRAMs, whose clock pins are not flops, and the spare flops,
+# whose clock is tied.
 set counts {}
 set ungated {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
     set name [get_full_name $cell]
+    if {[string match $spare_pattern [lindex [split $name /] end]]} {
+        incr spares
+        continue
+    }
     set level top
     foreach partition $partitions {
         if {[string match $partition/* $name]} { set level $partition }
@@ -126,6 +133,7 @@ foreach level [concat top $partitions] {
     incr all $level_all
     incr gated $level_gated
 }
+puts "gated: $spares spare flops left out"
 dict for {source names} $ungated {
     puts [format "gated: %6d flops clocked from %s, first %s" [llength $names] $source [lindex $names 0]]
 }

@@ -67,6 +67,19 @@ wfl_top-check-channel-fails: $(TOP)/place/place.def
 	grep -E "^FAIL 1 cells other than repeaters stand in the channels: .*sg13g2_sdfrbpq_1" $(TOP)/tests/channel.log
 	test $$(grep -c "^FAIL" $(TOP)/tests/channel.log) -eq 1
 
+# The negative case of the settings rule: the first settings net's west repeater moved to the west
+# end of its arm's rows, far outside its window. The check must fail on that net alone.
+wfl_top-check-settings-fails: $(TOP)/place/place.def
+	@mkdir -p $(TOP)/tests
+	awk '/^ROW repeater_west_/ && !row { x = $$4; y = $$5; row = 1 } \
+	    row && !done && /^ *- u_dock0_setting_repeater0[0-9]* / { sub(/\( [0-9]+ [0-9]+ \)/, "( " x " " y " )"); done = 1 } { print }' \
+	    $< > $(TOP)/tests/settings.def
+	grep -qE "^ *- u_dock0_setting_repeater0[0-9]* .*\( 90720 " $(TOP)/tests/settings.def
+	CHECK_LEVEL=wfl_top CHECK_DEF=$(TOP)/tests/settings.def $(TOP_ENV) THREADS=$(TOP_THREADS) $(STA_CMD) scripts/check_floorplan.tcl \
+	    > $(TOP)/tests/settings.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL 1 of [0-9]+ settings nets over the reach of [0-9]+ um: north_setting0" $(TOP)/tests/settings.log
+	test $$(grep -c "^FAIL" $(TOP)/tests/settings.log) -eq 1
+
 # DRC WITH THE KIT'S EXTRA RULES
 # Sign-off leaves the kit's extra rules out at this size, as a release does. This runs them once on the
 # top's GDS, from a copy of its configuration that turns them on. The run takes about 13 minutes.
@@ -89,4 +102,4 @@ endef
 
 $(foreach stage,floorplan pdn place groute final,$(eval $(call top_image,$(stage))))
 
-.PHONY: wfl_top wfl_top-early wfl_top-check-floorplan wfl_top-check-channel-fails wfl_top-drc-extra
+.PHONY: wfl_top wfl_top-early wfl_top-check-floorplan wfl_top-check-channel-fails wfl_top-check-settings-fails wfl_top-drc-extra
