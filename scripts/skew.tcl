@@ -28,8 +28,10 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0"] {
         lappend sram_cells [get_full_name $cell]
     }
 }
+# Spare flops have their clock pin tied and are no sinks.
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
+    if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} continue
     if {[get_property $cell ref_name] ne $sram_master && ![get_property $cell is_clock_gate]} { lappend flops $pin }
 }
 if {![llength $flops] || ![llength $srams]} { stop $name "found [llength $flops] flop and [llength $srams] SRAM clock pins" }

@@ -83,7 +83,10 @@ proc report_clock_arrivals {sram_master} {
   set groups [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set clocks [get_property $pin clocks]
+    # Spare flops have their clock pin tied, and no clock reaches it.
+    if {![llength $clocks]} continue
+    set clock [get_name [lindex $clocks 0]]
     if {$master eq $sram_master} {
       dict lappend groups "SRAMs" $pin
     } elseif {$master eq $part_master} {
