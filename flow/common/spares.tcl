@@ -11,13 +11,13 @@ set spare_mixes {
     }
     queue {
         sg13g2_sdfrbpq_1 1 sg13g2_buf_8 10 sg13g2_mux2_1 1 sg13g2_xor2_1 6 sg13g2_xnor2_1 5
-        sg13g2_a21oi_1 10 sg13g2_o21ai_1 2 sg13g2_nand3_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 6
-        sg13g2_nor2_1 3 sg13g2_inv_1 6
+        sg13g2_a21oi_1 10 sg13g2_o21ai_1 2 sg13g2_nand3_1 2 sg13g2_buf_2 2 sg13g2_nand2_1 8
+        sg13g2_nor2_1 4 sg13g2_inv_1 6
     }
     registers {
         sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 2 sg13g2_buf_4 2 sg13g2_xor2_1 1 sg13g2_a22oi_1 3
         sg13g2_a21oi_1 2 sg13g2_o21ai_1 5 sg13g2_nand3_1 4 sg13g2_nor3_1 2 sg13g2_buf_2 2
-        sg13g2_nand2_1 12 sg13g2_nor2_1 6 sg13g2_inv_1 8
+        sg13g2_nand2_1 18 sg13g2_nor2_1 9 sg13g2_inv_1 10
     }
 }
 set spare_tie_low sg13g2_tielo
