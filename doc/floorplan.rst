@@ -9,10 +9,10 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area over the core area that the SRAM footprints leave. The cell
-area counts scan flops, port buffers, tie cells and the buffers of placement repair, and nothing of
-the clock tree, so it is measured on the placed database. The partition is sized for 62 % and the
-top for 64 %. The floorplan check holds each level to a window of two points below its figure, so
-that an outline that has grown too small or too large for its netlist fails.
+area counts scan flops, port buffers, tie cells, the buffers of placement repair and the spare
+cells, and nothing of the clock tree, so it is measured on the placed database. The partition is
+sized for 62 % and the top for 64 %. The floorplan check holds each level to a window of two points
+below its figure, so that an outline that has grown too small or too large for its netlist fails.
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -22,14 +22,17 @@ R0 and its supplies on Metal4. Two SRAMs side by side, 4.80 um apart, fix the wi
 block at 1375.78 um. We leave a strip of about 39 um west of it for the pin edge, and a margin of
 3.84 um (8 sites) on each side and 3.78 um (one row) at the top and bottom of the core.
 
-The height follows from the cell area. Run ``part-place-3`` placed 348,495 um2 of cells (327,448
-um2 from synthesis with scan flops, the rest port buffers, tie cells and repair buffers):
+The height follows from the cell area. Run ``part-place-4`` (release 2.1's RTL, with
+``sts_overflow`` two bits wide) placed 349,646 um2 of cells, of which the 324 spare cells take
+3,701 um2 and synthesis with scan flops 323,930 um2:
 
-* core area needed = 4 x 150,650 + 348,495 / 0.62 = 1,164,700 um2;
-* core width = 1422.24 - 2 x 3.84 = 1414.56 um, so core height = 823.4 um;
-* die height = 823.4 + 2 x 3.78 = 830.9 um, or 220 rows (61.9 %).
+* core area needed = 4 x 150,650 + 349,646 / 0.62 = 1,166,546 um2;
+* core width = 1422.24 - 2 x 3.84 = 1414.56 um, so core height = 824.7 um;
+* die height = 824.7 + 2 x 3.78 = 832.2 um, or 221 rows (61.51 %).
 
-We take one row more, 221 rows, to leave room for the RTL that is still changing.
+The outline therefore keeps its 221 rows. The row that was first held for RTL changes now holds
+the spares, and later changes are meant to use them. The die area (1,188,111 um2) stays under the
+locked ceiling of 1,199,000 um2, which would allow 223 rows.
 
 =================== ================ ===============================================
 Item                Value            Rule
@@ -37,16 +40,17 @@ Item                Value            Rule
 die width           1422.24 um       2963 sites of 0.48 um
 die height          835.38 um        221 rows of 3.78 um, 1989 tracks of 0.42 um
 core                1414.56 x 827.82 um
-utilization         61.31 %          ``part-place-3``, limit 62 %
+utilization         61.51 %          ``part-place-4``, limit 62 %
 =================== ================ ===============================================
 
 Width and height on the site and row grid keep every pin on a track in all four orientations,
 because a mirrored coordinate ``H - y`` is a multiple of the track pitch whenever ``y`` and ``H``
 are.
 
-The first synthesis (``part-synth-1``) gave 14,719 cells against the 25,000 first estimated, and
-the RTL has since grown to 16,065 cells (``part-place-3``). The partition is therefore smaller than
-the 1.46 x 0.86 mm first drawn, and the planned size is now about 16,000 cells. ``LANES`` stays at
+The first synthesis (``part-synth-1``) gave 14,719 cells against the 25,000 first estimated. The
+RTL grew to 16,065 cells (``part-place-3``), and release 2.1's RTL synthesizes to 15,668
+(``part-place-4``). The partition is therefore smaller than the 1.46 x 0.86 mm first drawn, and
+the planned size is now about 16,000 cells. ``LANES`` stays at
 2, which the 20 SRAMs require.
 
 Die outline
@@ -55,8 +59,8 @@ Die outline
 The cluster is 2 x 1422.24 + 50 = 2894.5 um wide and 2 x 835.38 + 50 = 1720.8 um tall, with
 channels of at most 50 um. The die adds the top's own core (its cells at 64 % plus its four SRAMs)
 around the cluster and is drawn at 1.5:1. The first estimate from the top's synthesis was 3.05 x
-2.03 mm. The outline that the placed top uses, 3076.32 x 2050.86 um, is derived from its placed
-cell area in the integration notes, section Outline.
+2.03 mm. The outline that the placed top uses, 3078.72 x 2052.54 um, is derived from its placed
+cell area, spare cells included, in the integration notes, section Outline.
 
 Macros
 ~~~~~~
@@ -88,10 +92,12 @@ legalization afterwards. The capture flops of one SRAM thus form one row along i
 Pins
 ~~~~
 
-All 293 signal pins lie on the west edge of the logic band on Metal3, one every two tracks
-(0.84 um), from y = 538.86 um down to 293.58 um. Their centres are multiples of 0.42 um from the
-south edge, so they stay on the top's tracks in R0, MX, MY and R180. From north to south the order
-is:
+All 294 signal pins lie on the west edge of the logic band on Metal3, one every two tracks
+(0.84 um), from y = 539.28 um down to 293.16 um (``part-place-4``). The list is centred on the
+band, so the second bit of ``sts_overflow`` moved the pins above it half a pitch north and those
+below it half a pitch south. Their centres are multiples of 0.42 um from the south edge, so they
+stay on the top's tracks in R0, MX, MY and R180, which the floorplan check confirms at both levels.
+From north to south the order is:
 
 ========================= ========================================================================
 Group                     Pins, each bus from its high bit down
@@ -99,7 +105,7 @@ Group                     Pins, each bus from its high bit down
 test                      ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 control and status        ``part_id``, ``cfg_hard_mask``, ``cfg_ret_mask``, ``cfg_dist_mask``,
                           ``cfg_set_id``, ``cfg_sweep``, ``sts_busy``, ``sts_sweep``,
-                          ``sts_overflow``
+                          ``sts_overflow`` (two bits)
 records                   ``rec_valid``, ``rec_data``, ``rec_ready``
 clock                     ``clk``, ``rst_n``, ``clk_en``
 results                   ``hard_ready``, ``hard_valid``, ``hard_data``, ``log_ready``,
@@ -130,12 +136,76 @@ Routing layers
 Partition signals use Metal2 to Metal5. Metal1 carries the rails and the cells' own shapes, and
 TopMetal1 is left to the supply and to the top's vertical wires over the partition.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional change can be made in the metal layers alone.
+They are placed in groups after the last detailed placement, on the free sites nearest a point that
+the placement script finds at run time, and are fixed there. Each group has one of three mixes:
+
+* gates: XOR2, XNOR2, A21OI, O21AI, A22OI, NAND2, NAND3, NOR2, NOR3, MUX2, inverters and buffers of
+  drive 2 to 8 (the library has no adder cells);
+* one scan flop (``sg13g2_sdfrbpq_1``);
+* ``sg13g2_tielo`` cells that hold every input low, at most eight inputs to a tie because the
+  library's fanout limit binds tie nets too, a tie of its own for the flop, and one
+  ``sg13g2_tiehi`` left open for a change that needs a logic one.
+
+========== ====== ====== ====== ====== ===================================================
+Mix        Gates  Flops  Ties   Cells  Where
+========== ====== ====== ====== ====== ===================================================
+small      18     1      8      27     every partition group, and the top's groups in the
+                                       strips and the band
+queue      56     1      16     73     beside each queue's output stage
+registers  60     1      18     79     beside the register file
+========== ====== ====== ====== ====== ===================================================
+
+Outputs are left open, so a spare draws only leakage. The gates, their ties and the tie nets are
+``dont_touch``. The flop is not, because a ``dont_touch`` flop stops the tree builder. Its clock,
+data, scan and reset pins sit on its own tie, so no clock reaches it and it holds 0. Every spare is
+named ``spare_GROUP_N``. That name keeps it off the scan chains, out of the skew check's sinks and
+the gated-flop share, and the planned size counts only the synthesized netlist.
+
+The partition holds twelve groups of the small mix, 324 cells and 3,701 um2, about 2 % of its
+cells (``part-place-4``). Eight stand on two lines across the logic band, at a third and two thirds
+of its height and in four columns east of the pin strip. Four stand in the pin strip along the
+span of the pins. The top holds 333 cells in seven groups, which the integration notes map.
+
+The top's three clusters are sized for a change like release 2.1's, whose patch added 131 cells
+(``eco1-final-1``). Each AND and OR form of that patch is counted as its inverting form, and each
+four-input gate as two two-input gates, a third gate and an inverter:
+
+=============================================== ================ ================
+Kind                                            Release 2.1      Three clusters
+=============================================== ================ ================
+XOR2                                            12               13
+XNOR2                                           9                10
+A21OI (A21O and A21OI)                          20               22
+O21AI                                           6                9
+A22OI                                           2                3
+NAND2 (with AND2, NAND2B and the four-input)    34               34
+NAND3 (with AND3 and NAND3B)                    8                8
+NOR2 (with NOR2B, OR2 and the four-input)       17               17
+NOR3                                            2                2
+inverters                                       9                22
+buffers of drive 8                              20               20
+buffers of drive 1 to 4                         7                8
+=============================================== ================ ================
+
+The 13 inverters left over give the polarity of the AND, OR and A21O forms where the next gate
+cannot take it. The patch's two antenna diodes are not spares, because the router adds its own.
+
+The floorplan check counts each group against its mix and fails if a group is missing or short,
+or if a spare is not fixed, has an input off its group's ties, drives a net or stands in a channel.
+``make wfl_part-check-spares-fails`` and ``make wfl_top-check-spares-fails`` take five cells out of
+one group and must fail on that group alone.
+
 Clocking
 --------
 
 The partition's clock enters at ``clk``, passes the root clock gate (``sg13g2_slgcp_1`` behind
 ``wfl_clock_gate``, enabled by ``clk_en``, with ``scan_en`` as its test enable) and reaches every
-flop and SRAM of the partition, so all 3,327 flops of the partition sit behind a clock gate.
+flop and SRAM of the partition, so all 3,324 flops of the partition (``part-place-4``) sit behind a
+clock gate.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -175,7 +245,7 @@ well under the 5.58 ns that remain. Outputs are budgeted alike, since the dock r
 takes the place of the clock-to-output.
 
 The reset comes from the top's reset synchronizer, which drives all four partitions. Its route
-across the die gets 3.0 ns, leaving 4.58 ns for the partition's reset tree to its 3,327 flops.
+across the die gets 3.0 ns, leaving 4.58 ns for the partition's reset tree to its 3,324 flops.
 
 Hold budgets are 0 ns on both sides: the partition holds its inputs with its own paths alone, and
 the top's paths from and to the docks must be at least as long as the skew between them.
@@ -204,17 +274,17 @@ and ``test_mode`` are held by case analysis in both modes. Every port is driven 
 Top channels and repeaters
 --------------------------
 
-The partitions form a 2 x 2 cluster with a channel of 49.92 um between the columns and one of
-49.14 um (13 rows) between the rows. A partition owns Metal1 to Metal5 under its outline, so the
-top crosses it only on TopMetal1, which runs north and south. East and west traffic therefore uses
-the channel between the rows, the queue band and Metal5 over the top's SRAMs. The channels hold no
+The partitions form a 2 x 2 cluster with a channel of 49.92 um between the columns and one of 49.14
+um (13 rows) between the rows. A partition owns Metal1 to Metal5 under its outline, so the top
+crosses it only on TopMetal1, which runs north and south. East and west traffic therefore uses the
+channel between the rows, the queue band and Metal5 over the top's SRAMs. The channels hold no
 logic. Three rows (4 to 6, counted from the south) of the channel between the rows are cut for
 repeaters, over the whole west arm (90.72 to 1512.96 um) and over the first 720 um of the east arm
 (1562.88 to 2282.88 um). The crossing of the two channels has no row, because it carries the
 vertical traffic of the channel between the columns. An exclusive region over the rows holds the
-repeaters that the placement script puts there, so that no other cell, repair buffer or clock
-buffer can enter them. The rows' rails join the TopMetal2 straps that cross the channel through
-the top grid's TopMetal1 straps.
+repeaters that the placement script puts there, so that no other cell, repair buffer, clock buffer
+or spare cell can enter them. The rows' rails join the TopMetal2 straps that cross the channel
+through the top grid's TopMetal1 straps.
 
 Repeaters and their rows belong to the channel term of the outline. They are left out of the top's
 utilization and held to a density of their own, at most 70 % over all the rows. The floorplan
@@ -233,9 +303,18 @@ about 2.8 mm at the limit, and less with margin: the foot repeaters of ``u_dock0
 2.4 mm along the band, and in ``top-final-4`` their far ends reached up to 2.99 ns. They now stand at
 the foot of the band corner and drive over the SRAMs, where Metal5 is three quarters free, so the
 same length no longer meets crowded gcells (``top-final-5``: no pin over the limit). A repeater window
-is the stretch in which a repeater keeps both of its segments within these lengths. The settings'
-two repeaters share one driven segment from the band (0.87 mm up and both offsets), which reaches
-1.9 mm on the outermost nets, over the 1.7 mm of its ``sg13g2_buf_8``.
+is the stretch in which a repeater keeps both of its segments within these lengths.
+
+The settings' two repeaters share one driven segment from the band's buffer (0.87 mm up the channel
+between the columns, and both offsets along the arms). The two offsets of a settings net, taken in
+x from the band's buffer to each repeater, must therefore stay within 0.8 mm together, so that the
+segment stays within the 1.7 mm of its ``sg13g2_buf_8``. The nets take the two arms in opposite
+order, so that a net far out in the west arm stands near the crossing in the east arm. The
+placement script puts each net's west repeater on the free site nearest its plan and then its east
+repeater within what is left of the 0.8 mm, less 20 um for the band buffer's legalization. The
+floorplan check holds every settings net to the 0.8 mm and fails otherwise (``make
+wfl_top-check-settings-fails`` moves one repeater to the west end of its arm). The rule applies to
+the settings nets alone, and the other rows keep their own windows.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +338,9 @@ two repeaters share one driven segment from the band (0.87 mm up and both offset
      - from the sweep control at the foot of the channel between the columns up that channel to
        the crossing, then to both ends of the channel between the rows
      - 3.9 to 4.2 unbuffered
-     - an ``sg13g2_buf_8`` in each arm near the crossing, spread over 620 um of the west arm and
-       350 um of the east arm (windows 890 to 1513 um and 1563 to 2190 um)
+     - an ``sg13g2_buf_8`` in each arm near the crossing, in opposite order in the two arms, both
+       offsets within 0.8 mm together (``top-place-21``: 416 to 674 um, west arm 894 to
+       1502 um, east arm 1568 to 1918 um)
    * - result bus of ``u_dock0``, first half
      - 33
      - from the dock at the channel level east along the west arm and down TopMetal1 over

@@ -1,13 +1,15 @@
 Integration notes
 =================
 
-``wfl_top`` is a rectangular block of 3076.32 x 2050.86 um, delivered in R0 with its origin at the
-lower-left corner. It holds the four copies of the hardened partition ``wfl_part`` in a 2 x 2
-cluster, the four SRAMs of the two result queues in a row along the south edge, and the top's own
-logic in a strip on the west and east sides of the cluster and in a queue band between the cluster
-and the SRAMs. The two channels between the partitions are 49.92 um (between the columns) and
-49.14 um (between the rows) wide. They carry routes, and the one between the rows also three rows
-of repeaters in its arms.
+``wfl_top`` is a rectangular block of 3078.72 x 2052.54 um, delivered in R0 with its origin at the
+lower-left corner. Release 2.1 (``eco1-final-1``) kept release 2.0's outline of 3076.32 x 2050.86
+um. The outline, placement and pins below are those of the next full build, from the RTL that
+carries release 2.1's logic, with spare cells at both levels (Spare cells). It holds the four copies
+of the hardened partition ``wfl_part`` in a 2 x 2 cluster, the four SRAMs of the two result queues
+in a row along the south edge, and the top's own logic in a strip on the west and east sides of the
+cluster and in a queue band between the cluster and the SRAMs. The two channels between the
+partitions are 49.92 um (between the columns) and 49.14 um (between the rows) wide. They carry
+routes, and the one between the rows also three rows of repeaters in its arms.
 
 Figures name the run in the runs table that made them. Release 2.1 is ``eco1-final-1``, an ECO on
 release 2.0's final top ``top-final-6`` with the same partition. The partition is the layout signed
@@ -27,54 +29,53 @@ flops on the same 20 chains, so the chip's scan patterns keep their chain length
 Outline
 -------
 
-The outline was derived on the placed top of run ``top-place-14`` and has not changed since. It
-follows the utilization rule of the specification: the four partitions as the partition flow sized
-them (for 62 %), the top's own standard-cell area at 64 % of the core area that its SRAMs leave, and
-the two channels, drawn as a 1.5:1 rectangle. The top's cell area is its placed area in
-``top-place-14`` (scan flops, port buffers, tie cells, the buffers held on the long routes, the
-reset tree and placement repair, no clock tree). The outline was first drawn from ``top-place-5``
-and grew by 4.32 x 2.94 um to bring the top under 64 %, and by one site and one track more when the
-held buffers of the long routes (below) added about 2,600 um2. The reset tree and the buffers held
-on the routes through the channels leave ``top-place-14`` within 121 um2 of ``top-place-12``, so the
-outline stays. The ECO of release 2.1 adds 1,604 um2 of cells (sign-off's cell area of
-``eco1-final-1`` against ``top-final-6``) inside the same outline.
+The outline follows the utilization rule of the specification: the four partitions as the partition
+flow sized them (for 62 %), the top's own standard-cell area at 64 % of the core area that its SRAMs
+leave, and the two channels, drawn as a 1.5:1 rectangle. The top's cell area is its placed area
+(scan flops, port buffers, tie cells, the buffers held on the long routes, the reset tree,
+placement repair and the spare cells, no clock tree).
+
+On release 2.0's outline the placed top came to 64.54 % (``top-place-20``), over its figure, so the
+outline was derived again from the placed top of ``top-place-21``:
 
 ================================= ================= ==========================================
 Item                              Area (um2)        Rule
 ================================= ================= ==========================================
 four partitions                   4,752,443         4 x 1422.24 x 835.38 um
-top standard cells                434,444           ``top-place-14``
-top core for cells at 64 %        678,819           434,444 / 0.64
+top standard cells                439,264           ``top-place-21``, 333 spare cells included
+top core for cells at 64 %        686,350           439,264 / 0.64
 top SRAMs                         602,601           4 x 685.49 x 219.77 um
 channels                          225,635           49.92 x 1719.90 + 49.14 x 2844.48 um
-core needed                       6,259,498
+core needed                       6,267,029
 ================================= ================= ==========================================
 
-The die is 6409 sites (3076.32 um) wide and 4883 tracks of 0.42 um (2050.86 um) tall, which is
-1.5000:1. Its core, inset by 4.80 um at the sides, 3.78 um at the bottom and 5.88 um at the top,
-holds 540 rows, 6,259,789 um2. In ``top-place-14`` the top's 434,444 um2 of cells fill 63.97 % of
-the 679,110 um2 that the partitions, SRAMs and channels leave, as the floorplan check counts it.
+Release 2.0's 540 rows give 6,259,789 um2, so the core takes 541 rows (2044.98 um). With one row of
+margin at the top and the bottom the die is 2052.54 um (4887 tracks of 0.42 um) tall, and at 1.5:1
+it is 3078.72 um (6414 sites) wide, 1.49996:1 and 6,319,196 um2 against the ceiling of
+6,400,000 um2. The core, inset by 4.80 um at the sides and 3.78 um at the top and bottom, is
+6,276,289 um2. In ``top-place-21`` the top's 439,264 um2 of cells fill 63.15 % of the 695,610 um2
+that the partitions, SRAMs and channels leave, as the floorplan check counts it.
 
-The west strip is 85.92 um wide and the east strip 86.40 um, and the queue band (below the
-cluster) is 321.30 um tall, of which the SRAM row and its keep-out take 224.57 um.
+The west strip is 85.92 um wide and the east strip 88.80 um, and the queue band (below the cluster)
+is 325.08 um tall, of which the SRAM row and its keep-out take 224.57 um.
 
 At 1.5:1 these sizes follow from the outline alone. The cluster with its channels is 2894.40 x
 1719.90 um, and the core area and the aspect ratio fix both the die's width and its height. The
-strips therefore share what the width leaves beside the cluster (172.32 um) and the band takes what
-the height leaves below it. A lower band makes the whole die smaller and the strips narrower with
-it: a band of 240 um would give strips of about 25 um and leave the top's cells less than half the
-area that they take up. Only the split between west and east and the place of each unit are free. By
-unit, ``top-place-14`` fills the three areas as follows (cells of no unit, mostly held and repair
-buffers, are counted with the band):
+strips therefore share what the width leaves beside the cluster and the band takes what the height
+leaves below it. A lower band makes the whole die smaller and the strips narrower with it: a band
+of 240 um would give strips of about 25 um and leave the top's cells less than half the area that
+they take up. Only the split between west and east and the place of each unit are free. By place,
+``top-place-21`` puts the top's cells as follows (cells of no unit, mostly held and repair
+buffers, are counted where they stand):
 
-================ ========================================== ============ ============
-Area             Units                                      Cells (um2)  Density
-================ ========================================== ============ ============
-west strip       ``u_dock0``, ``u_dock1``                   98,721       68 %
-east strip       ``u_dock2``, ``u_dock3``                   98,297       67 %
-queue band       ingress, class counts, queues, arbiters,   237,426      66 %
+================ ========================================== ============
+Area             Units                                      Cells (um2)
+================ ========================================== ============
+west strip       ``u_dock0``, ``u_dock1``                   80,347
+east strip       ``u_dock2``, ``u_dock3``                   82,318
+queue band       ingress, class counts, queues, arbiters,   275,952
                  sweep control, register file
-================ ========================================== ============ ============
+================ ========================================== ============
 
 Placement
 ---------
@@ -87,10 +88,10 @@ orientation.
 ================== ======== ====================== ============= ==============================
 Instance           Orient   Origin (um)            Pin edge      Pins in top coordinates (um)
 ================== ======== ====================== ============= ==============================
-``u_part0``        R0       90.72, 1209.60         west          x 90.72, y 1503.08 to 1748.36
-``u_part1``        MX       90.72, 325.08          west          x 90.72, y 621.50 to 866.78
-``u_part2``        MY       1562.88, 1209.60       east          x 2984.32, y 1503.08 to 1748.36
-``u_part3``        R180     1562.88, 325.08        east          x 2984.32, y 621.50 to 866.78
+``u_part0``        R0       90.72, 1213.38         west          x 90.72, y 1506.54 to 1752.66
+``u_part1``        MX       90.72, 328.86          west          x 90.72, y 624.96 to 871.08
+``u_part2``        MY       1562.88, 1213.38       east          x 2985.12, y 1506.54 to 1752.66
+``u_part3``        R180     1562.88, 328.86        east          x 2985.12, y 624.96 to 871.08
 ================== ======== ====================== ============= ==============================
 
 The queue SRAMs lie on the core's south edge in MX, pins facing north into the queue band, 10.03 um
@@ -99,10 +100,10 @@ apart, with the hard-fail pair nearest the east edge:
 =================================== ======== ======================
 Instance                            Orient   Origin (um)
 =================================== ======== ======================
-``u_hl_queue.u_sram_high.u_macro``  MX       294.24, 3.78
-``u_hl_queue.u_sram_low.u_macro``   MX       989.76, 3.78
-``u_hf_queue.u_sram_high.u_macro``  MX       1685.28, 3.78
-``u_hf_queue.u_sram_low.u_macro``   MX       2380.80, 3.78
+``u_hl_queue.u_sram_high.u_macro``  MX       296.64, 3.78
+``u_hl_queue.u_sram_low.u_macro``   MX       992.16, 3.78
+``u_hf_queue.u_sram_high.u_macro``  MX       1687.68, 3.78
+``u_hf_queue.u_sram_low.u_macro``   MX       2383.20, 3.78
 =================================== ======== ======================
 
 Every SRAM has a keep-out of 4.80 um on each side, and every partition one of 0.96 um. The flow
@@ -129,8 +130,8 @@ of the strip's height and its records leave over TopMetal1 (below). The register
 the AXI4-Lite pins' channel, next to the class counts that it reads, so that none of its traffic
 runs along a strip. The arbiters, queues, class counts and sweep control are left to the band. The
 regions are dropped after global placement, so that repair's buffers stand next to their nets
-instead of wherever a strip has room. In ``top-place-14`` the nearest register to a partition pin
-is on average 153 to 185 um away and at most 588 um.
+instead of wherever a strip has room. In ``top-place-21`` the nearest register to a partition pin
+is on average 198 to 276 um away and at most 542 um.
 
 The nets that cross the die get repeaters in three rows of the channel between the partition rows,
 cut over the west arm and the first 720 um of the east arm (floorplan chapter of the specification,
@@ -176,11 +177,11 @@ Group                        Edge    Span (um)             Order
 ============================ ======= ===================== =====================================
 test                         west    y 94.08 to 128.52     ``scan_en``, ``test_mode``,
                                                            ``scan_in``, ``scan_out``
-ingress                      west    y 233.10 to 314.58    ``in_ready``, ``in_valid``,
+ingress                      west    y 235.20 to 316.68    ``in_ready``, ``in_valid``,
                                                            ``in_data``
-hard-fail queue              east    y 246.54 to 301.14    ``hf_ready``, ``hf_valid``,
+hard-fail queue              east    y 248.64 to 303.24    ``hf_ready``, ``hf_valid``,
                                                            ``hf_data``
-host log                     east    y 306.18 to 360.78    ``hl_ready``, ``hl_valid``,
+host log                     east    y 308.28 to 362.88    ``hl_ready``, ``hl_valid``,
                                                            ``hl_data``
 clocks, resets, AXI4-Lite    north   x 1512.00 to 1564.32  ``clk``, ``rst_n``, ``axi_clk``,
                                                            ``axi_rst_n``, then the AW, W, B, AR
@@ -195,6 +196,54 @@ one pin every 0.48 um on Metal2 and Metal4 in turn. It is 52.32 um long, so its 
 both strips and the band through the channels, and the AXI4-Lite nets run down to the register file
 in the band. The supply pins are described under Power. The hand-off lists every pin of the
 partition abstract in order (see Hand-off).
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for changes in the metal layers alone (mixes in the
+floorplan chapter of the specification, section Spare cells). Every spare is named
+``spare_GROUP_N``, its inputs are held low by tie cells of its own group and its outputs are open.
+The groups are placed by query at the end of placement, around a point that the placement script
+finds from the placed design, on the nearest free sites, and are fixed there. None stands in a
+channel or a repeater row.
+
+The top's groups, in top coordinates (``top-place-21``):
+
+============== ========== ====== ============================================= ==========================
+Group          Mix        Cells  Placed around                                 Extent (um)
+============== ========== ====== ============================================= ==========================
+``hf_queue``   queue      73     the registers of ``u_hf_queue``'s output      x 2787 to 2841,
+                                 stage (``u_hf_queue.out_*``)                  y 246 to 291
+``hl_queue``   queue      73     the registers of ``u_hl_queue``'s output      x 2932 to 2980,
+                                 stage (``u_hl_queue.out_*``)                  y 272 to 321
+``axi_regs``   registers  79     the cells of ``u_axi_regs``                   x 1497 to 1561,
+                                                                               y 238 to 280
+``west_strip`` small      27     the west strip at the channel level           x 33 to 86, y 1153 to 1187
+``east_strip`` small      27     the east strip at the channel level           x 2988 to 3072,
+                                                                               y 1138 to 1236
+``band_west``  small      27     the band's middle under ``u_part1``           x 783 to 822, y 257 to 295
+``band_east``  small      27     the band's middle under ``u_part3``           x 2252 to 2292,
+                                                                               y 268 to 299
+============== ========== ====== ============================================= ==========================
+
+The 333 cells cover 3,643 um2. Each partition holds twelve groups of the small mix (324 cells,
+3,701 um2), in partition coordinates in R0 (``part-place-4``):
+
+=================== ===================================================== =========================
+Groups              Placed around                                         Extent (um)
+=================== ===================================================== =========================
+``band0`` to        a third of the logic band's height (y 352), at x      x 184 to 1258, y 333 to 378
+``band3``           214, 558, 902 and 1246
+``band4`` to        two thirds of its height (y 480), at the same x       x 184 to 1254, y 442 to 503
+``band7``
+``edge0`` to        the pin strip (x 23), at y 324, 386, 447 and 509      x 14 to 61, y 299 to 541
+``edge3``
+=================== ===================================================== =========================
+
+The spare flops (one in each group, 55 in all) are scan flops with their clock, data, scan and
+reset pins tied low. They are on no scan chain and in no clock tree, so the chain lengths and the
+clock checks do not count them. A change that uses a spare flop must connect its clock and reset
+and leave it off the chains, or stitch it in and change the chip's scan patterns.
 
 Layers
 ------

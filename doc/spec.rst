@@ -43,6 +43,12 @@ partition and 13,801 at the top, and the frozen RTL 16,061 for each partition.
 28 in all, and an outline past the 7 mm2 that the die may take. The cell
 ceilings of sign-off's size check are twice the planned sizes.
 
+The planned size and the size check count the synthesized netlist, so the
+spare cells that the layout adds for changes in the metal layers are not part
+of them. Every spare is named ``spare_*`` (324 in each partition and 333 at the
+top). Their area is counted in the utilization from which both outlines are
+derived (floorplan chapter, Spare cells).
+
 Formats
 -------
 
