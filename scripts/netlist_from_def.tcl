@@ -139,10 +139,12 @@ foreach port $ports {
 }
 
 # COVERAGE
+# Spare flops are scan flops that no chain may hold.
 set scan_flops 0
 set off_chain {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]]} continue
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} { lappend off_chain [$inst getName] }
 }
