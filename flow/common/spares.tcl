@@ -165,7 +165,19 @@ proc take_free_site {x y width {x_lo ""} {x_hi ""}} {
 # GROUPS
 # A group is placed around a point (um) on the nearest free sites, widest cells first. Its gates and
 # their ties are dont_touch. Its flops are left free, because a dont_touch flop stops the tree
-# builder; their clock is tied, so the tree never reaches them.
+# builder. Their clock is tied, so the tree never reaches them.
+proc spare_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    if {$inst eq "NULL"} { error "spares: cannot make $name" }
+    set spot [take_free_site $x $y [$master getWidth]]
+    if {$spot eq ""} { error "spares: no free site for $name" }
+    lassign $spot at row_y orient
+    $inst setOrient $orient
+    $inst setLocation $at $row_y
+    $inst setPlacementStatus FIRM
+    return $inst
+}
+
 proc place_spare_group {group mix x y} {
     global spare_mixes spare_tie_fanout spare_tie_low spare_tie_high
     set block [ord::get_db_block]
@@ -179,29 +191,14 @@ proc place_spare_group {group mix x y} {
         for {set i 0} {$i < $count} {incr i} { lappend masters [$db findMaster $name] }
     }
     set masters [lsort -integer -decreasing -command {apply {{a b} { expr {[$a getWidth] - [$b getWidth]} }}} $masters]
-
     set number 0
     set cells {}
-    set place [list apply {{inst x y} {
-        set spot [take_free_site $x $y [[$inst getMaster] getWidth]]
-        if {$spot eq ""} { error "spares: no free site for [$inst getName]" }
-        lassign $spot at row_y orient
-        $inst setOrient $orient
-        $inst setLocation $at $row_y
-        $inst setPlacementStatus FIRM
-    }}]
-    set make [list apply {{block master name} {
-        set inst [odb::dbInst_create $block $master $name]
-        if {$inst eq "NULL"} { error "spares: cannot make $name" }
-        return $inst
-    }}]
 
     # Gates
     set gate_pins {}
     foreach master $masters {
-        set inst [{*}$make $block $master spare_${group}_$number]
+        set inst [spare_cell $master spare_${group}_$number $x $y]
         incr number
-        {*}$place $inst $x $y
         lappend cells $inst
         if {[spare_is_flop $master]} continue
         foreach pin [spare_inputs $master] { lappend gate_pins [$inst findITerm $pin] }
@@ -216,9 +213,8 @@ proc place_spare_group {group mix x y} {
     }] 0]
     set ties 0
     for {set start 0} {$start < [llength $gate_pins]} {incr start $spare_tie_fanout} {
-        set tie [{*}$make $block $tie_low spare_${group}_$number]
+        set tie [spare_cell $tie_low spare_${group}_$number $x $y]
         incr number
-        {*}$place $tie $x $y
         set net [odb::dbNet_create $block spare_${group}_tie$ties]
         incr ties
         [$tie findITerm $tie_pin] connect $net
@@ -227,17 +223,15 @@ proc place_spare_group {group mix x y} {
     }
     foreach inst $cells {
         if {![spare_is_flop [$inst getMaster]]} continue
-        set tie [{*}$make $block $tie_low spare_${group}_$number]
+        set tie [spare_cell $tie_low spare_${group}_$number $x $y]
         incr number
-        {*}$place $tie $x $y
         set net [odb::dbNet_create $block spare_${group}_tie$ties]
         incr ties
         [$tie findITerm $tie_pin] connect $net
         foreach pin [spare_inputs [$inst getMaster]] { [$inst findITerm $pin] connect $net }
     }
-    set high [{*}$make $block [$db findMaster $spare_tie_high] spare_${group}_$number]
+    set high [spare_cell [$db findMaster $spare_tie_high] spare_${group}_$number $x $y]
     incr number
-    {*}$place $high $x $y
     lappend held $high
     foreach inst $cells {
         if {![spare_is_flop [$inst getMaster]]} { lappend held $inst }
