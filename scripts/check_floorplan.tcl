@@ -308,7 +308,12 @@ if {[info exists settings_reach]} {
         set driver ""
         set loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads [$iterm getInst] }
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+                lappend loads $inst
+            }
         }
         if {$driver eq "" || [llength $loads] != 2} {
             lappend over "[$net getName] has [llength $loads] repeaters"
