@@ -141,7 +141,8 @@ Spare cells
 
 Both levels carry spare cells, so that a functional change can be made in the metal layers alone.
 They are placed in groups after the last detailed placement, on the free sites nearest a point that
-the placement script finds at run time, and are fixed there. Each group has one of three mixes:
+the placement script finds at run time, and are fixed there. Each group has one of three mixes,
+drawn from:
 
 * gates: XOR2, XNOR2, A21OI, O21AI, A22OI, NAND2, NAND3, NOR2, NOR3, MUX2, inverters and buffers of
   drive 2 to 8 (the library has no adder cells);
@@ -289,7 +290,7 @@ through the top grid's TopMetal1 straps.
 Repeaters and their rows belong to the channel term of the outline. They are left out of the top's
 utilization and held to a density of their own, at most 70 % over all the rows. The floorplan
 check fails if any cell other than a buffer, an inverter, fill or an antenna diode stands in a
-channel. Counted per 100 um of the west arm the density reaches 73 %, which the check does not see.
+channel. Counted per 100 um of the west arm the density reaches 72 % (``top-place-21``), which the check does not see.
 
 Net table
 ~~~~~~~~~

@@ -147,7 +147,8 @@ section Top channels and repeaters, with the net table and track count):
   ``sg13g2_buf_8`` there; the bus of ``u_dock2`` leaves its strip at the channel level through an
   ``sg13g2_buf_16`` and turns down over ``u_part3`` without a repeater;
 * each setting of the sweep control (44 nets) to the north docks leaves the band at the foot of the
-  channel between the columns and gets an ``sg13g2_buf_8`` in each arm near the crossing;
+  channel between the columns and gets an ``sg13g2_buf_8`` in each arm near the crossing, the two
+  within 0.8 mm of the band's buffer together;
 * each AXI4-Lite port net (107 nets) runs between its pin above the channel between the columns and
   its port buffer at the channel's foot. The AXI4-Lite ports leave the top 8.2 ns of their 15.6 ns
   period, so the 1.7 mm without repeaters costs little.
