@@ -200,6 +200,10 @@ or if a spare is not fixed, has an input off its group's ties, drives a net or s
 ``make wfl_part-check-spares-fails`` and ``make wfl_top-check-spares-fails`` take five cells out of
 one group and must fail on that group alone.
 
+Sign-off needs no entry for the spares. With them in place, its layout, logic, timing, deck and
+gate-level checks and its goals pass on the partition (``part-route-5``) and on the top
+(``top-final-7``), in runs of those checks alone and not in one whole sign-off run.
+
 Clocking
 --------
 
