@@ -2,14 +2,14 @@ Integration notes
 =================
 
 ``wfl_top`` is a rectangular block of 3078.72 x 2052.54 um, delivered in R0 with its origin at the
-lower-left corner. Release 2.1 (``eco1-final-1``) kept release 2.0's outline of 3076.32 x 2050.86
-um. The outline, placement and pins below are those of the next full build, from the RTL that
-carries release 2.1's logic, with spare cells at both levels (Spare cells). It holds the four copies
-of the hardened partition ``wfl_part`` in a 2 x 2 cluster, the four SRAMs of the two result queues
-in a row along the south edge, and the top's own logic in a strip on the west and east sides of the
-cluster and in a queue band between the cluster and the SRAMs. The two channels between the
-partitions are 49.92 um (between the columns) and 49.14 um (between the rows) wide. They carry
-routes, and the one between the rows also three rows of repeaters in its arms.
+lower-left corner. It holds the four copies of the hardened partition ``wfl_part`` in a 2 x 2
+cluster, the four SRAMs of the two result queues in a row along the south edge, and the top's own
+logic in a strip on the west and east sides of the cluster and in a queue band between the cluster
+and the SRAMs. The two channels between the partitions are 49.92 um (between the columns) and 49.14
+um (between the rows) wide. They carry routes, and the one between the rows also three rows of
+repeaters in its arms. The outline, placement and pins below are those of the next full build, from
+the RTL that carries release 2.1's logic, with spare cells at both levels (Spare cells). Release 2.1
+(``eco1-final-1``) kept release 2.0's outline of 3076.32 x 2050.86 um.
 
 Figures name the run in the runs table that made them. Release 2.1 is ``eco1-final-1``, an ECO on
 release 2.0's final top ``top-final-6`` with the same partition. The partition is the layout signed
@@ -35,8 +35,10 @@ leave, and the two channels, drawn as a 1.5:1 rectangle. The top's cell area is 
 (scan flops, port buffers, tie cells, the buffers held on the long routes, the reset tree,
 placement repair and the spare cells, no clock tree).
 
-On release 2.0's outline the placed top came to 64.54 % (``top-place-20``), over its figure, so the
-outline was derived again from the placed top of ``top-place-21``:
+On release 2.0's outline the placed top came to 64.54 % (``top-place-20``, with an earlier mix of
+312 spares), over its figure, so the outline was derived again. The table takes the cell area of
+``top-place-21``, which placed the final mix of 333 spares on the new outline. The 438,326 um2 of
+``top-place-20`` lead to the same number of rows:
 
 ================================= ================= ==========================================
 Item                              Area (um2)        Rule
