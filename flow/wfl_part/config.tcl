@@ -63,6 +63,13 @@ set strap_tm1_offset 32.00
 set place_density 0.70
 set capture_flops_near_macros 1
 
+# SPARE CELLS
+set spare_band_groups 8                   ;# two lines of four across the logic band
+set spare_edge_groups 4                   ;# beside the pins
+set spare_groups {}
+for {set index 0} {$index < $spare_band_groups} {incr index} { dict set spare_groups band$index small }
+for {set index 0} {$index < $spare_edge_groups} {incr index} { dict set spare_groups edge$index small }
+
 # CLOCK TREE
 set cts_cluster_size 8                    ;# the library's fanout limit binds clock nets too
 set cts_max_skew 0.15
