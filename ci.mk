@@ -18,11 +18,12 @@ ci: ci-clean
 	-$(CI_STEP) mutant_proof $(MAKE) mutant-proof mutant-proof-fails
 	-$(CI_STEP) flow_part $(MAKE) wfl_part
 	-$(CI_STEP) early_part signoff run signoff/wfl_part.toml -j $(SIGNOFF_JOBS) --early build/wfl_part/place/place.def --out $(CI_OUT)/wfl_part.early
-	-$(CI_STEP) floorplan_part $(MAKE) wfl_part-check-floorplan wfl_part-check-floorplan-fails
+	-$(CI_STEP) floorplan_part $(MAKE) wfl_part-check-floorplan wfl_part-check-floorplan-fails wfl_part-check-spares-fails
 	-$(CI_STEP) equiv_part $(MAKE) wfl_part-equiv wfl_part-equiv-fails
 	-$(CI_STEP) flow_top $(MAKE) wfl_top
 	-$(CI_STEP) early_top signoff run signoff/wfl_top.toml -j $(SIGNOFF_JOBS) --early build/wfl_top/place/place.def --out $(CI_OUT)/wfl_top.early
-	-$(CI_STEP) floorplan_top $(MAKE) wfl_top-check-floorplan wfl_top-check-floorplan-fails wfl_top-check-channel-fails
+	-$(CI_STEP) floorplan_top $(MAKE) wfl_top-check-floorplan wfl_top-check-floorplan-fails wfl_top-check-channel-fails \
+	    wfl_top-check-spares-fails wfl_top-check-settings-fails
 	-$(CI_STEP) layout_part signoff run signoff/wfl_part.toml -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/wfl_part.layout
 	-$(CI_STEP) layout_top signoff run signoff/wfl_top.toml -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/wfl_top.layout
 	-$(CI_STEP) equiv_top $(MAKE) wfl_top-equiv wfl_top-equiv-fails
