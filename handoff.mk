@@ -11,7 +11,7 @@ HANDOFF_RUN ?=
 
 # Outlines of the specification, width and height in um
 HANDOFF_PART_OUTLINE := 1422.24 835.38
-HANDOFF_TOP_OUTLINE := 3076.32 2050.86
+HANDOFF_TOP_OUTLINE := 3078.72 2052.54
 
 # TOP LEVEL
 # The top can be handed off from a folder of its own, with the SPEF folder and sign-off report that

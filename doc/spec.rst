@@ -570,7 +570,7 @@ The outline that the utilization rule gives is the one the layouts carry:
 =============== ======================== ==========
 Level           Width x height           Area
 =============== ======================== ==========
-``wfl_top``     3076.32 x 2050.86 um     6.31 mm2
+``wfl_top``     3078.72 x 2052.54 um     6.32 mm2
 ``wfl_part``    1422.24 x 835.38 um      1.19 mm2
 =============== ======================== ==========
 
