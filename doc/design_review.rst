@@ -249,12 +249,16 @@ that covers it. Where the covering run does not exist yet, the row says so.
        1.9 mm, over the 1.7 mm that an ``sg13g2_buf_8`` can drive within
        300 fF.
      - high
-     - Open in the plan: the repeaters of one net should be placed so that
-       their two offsets stay within 0.8 mm together, or the band's buffer
-       should be an ``sg13g2_buf_16``. The layout no longer shows it.
+     - From release 3.0 the placement script places each settings net's two
+       repeaters so that their offsets from the band's buffer stay within
+       0.8 mm together, and the floorplan check holds the settings nets to
+       that rule (design review row 34 keeps it off the other nets).
      - sign-off capacitance check of the top (``top-final-4``: 317 fF at
        ``u_sweep_ctrl.sweep_dist_mask[2]``, one of these nets' sources;
-       ``top-final-5``: no pin over the limit)
+       ``top-final-5``: no pin over the limit); from release 3.0 the
+       floorplan check (``top-place-21``: 416 to 674 um together), seen to
+       fail on a repeater placed outside its window
+       (``make wfl_top-check-settings-fails``)
    * - 24
      - The 2.5 mm allowed on an ``sg13g2_buf_16`` does not follow from the
        figure it was taken from, since wire slew grows about with the square
@@ -337,7 +341,8 @@ that covers it. Where the covering run does not exist yet, the row says so.
        and slew of release 2.0's layout and of the ECO'd top, and its rule
        waits for the next full build of the top.
      - sign-off electrical check of release 2.0 (``top-final-6``) and of the
-       ECO'd top (``eco1-final-1``), both with no pin over a limit
+       ECO'd top (``eco1-final-1``), both with no pin over a limit; the rule
+       itself went into release 3.0 (row 23)
    * - 31
      - A read of ``QUEUE_LEVEL`` during a sweep cannot be predicted from the
        ports, since a result passes the partition's, the dock's and the
