@@ -153,6 +153,8 @@ package wfl_model;
     // Counts and sticky events
     int unsigned parity_count;
     int unsigned overflow_count[PARTS];
+    int unsigned overflow_drops[PARTS];       // drops since the last clear, unsaturated
+    int unsigned overflow_cleared[PARTS];     // drops that the last clear removed
     bit event_sweep_done, event_rejected, event_parity;
     bit event_overflow[PARTS];
     int unsigned class_count[16][4];
@@ -208,6 +210,8 @@ package wfl_model;
               way_history[p][l][s][w] = '0;
             end
         overflow_count[p] = 0;
+        overflow_drops[p] = 0;
+        overflow_cleared[p] = 0;
         event_overflow[p] = 0;
         for (int q = 0; q < 2; q++) expected[q][p].delete();
       end
@@ -281,7 +285,8 @@ package wfl_model;
         if (!way_valid[part][lane][set][w]) way = w;
       if (way < 0) begin
         overflows++;
-        if (overflow_count[part] < 16'hFFFF) overflow_count[part]++;
+        overflow_drops[part]++;
+        overflow_count[part] = saturated(overflow_drops[part]);
         event_overflow[part] = 1;
         return;
       end
@@ -341,8 +346,24 @@ package wfl_model;
       for (int p = 0; p < PARTS; p++)
         if (bits[4+p]) begin
           event_overflow[p] = 0;
+          overflow_cleared[p] = overflow_drops[p];
+          overflow_drops[p] = 0;
           overflow_count[p] = 0;
         end
+    endfunction
+
+    function int unsigned saturated(int unsigned count);
+      return (count > 16'hFFFF) ? 16'hFFFF : count;
+    endfunction
+
+    // A clear that acts in a cycle with drops keeps those drops and every later one, and leaves the sticky bit set.
+    // The model counts a drop when its record is accepted, well before the lane drops it, so the bench supplies
+    // the count that the clear found (the last value before it acted).
+    function void clear_during_drops(int part, int unsigned found);
+      overflow_drops[part] = overflow_drops[part] + overflow_cleared[part] - found;
+      overflow_cleared[part] = found;
+      overflow_count[part] = saturated(overflow_drops[part]);
+      if (overflow_drops[part] != 0) event_overflow[part] = 1;
     endfunction
 
     // SWEEP

@@ -42,6 +42,9 @@ package wfl_bench;
   localparam int CLEAR_CYCLES = 512;
   localparam int POLL_LIMIT = 40000;
   localparam int READ_LATENCY = 4;          // core cycles from an idle read channel's first arvalid edge to the transfer
+  localparam int READ_SPACING = 8;          // core cycles between back-to-back reads
+  localparam int CLEAR_DELAY = 2;           // core cycles from an EVENTS write transfer to the edge at which the clear acts
+  localparam int CLEAR_SCAN = 10;           // AXI edges over which a clear is moved past a drop
 
   class testbench;
     virtual wfl_pins pins;
@@ -80,7 +83,6 @@ package wfl_bench;
     bit          cut_pending = 1'b0;
     logic [95:0] limbo[$];
     int          ready_low_run = 0;
-    bit          overflow_exact = 1'b1;
 
     // Result ports
     int          ready_mode[2] = '{0, 0};     // 0 always, 1 never, 2 random runs, 3 after a wait, 4 planned takes
@@ -661,9 +663,7 @@ package wfl_bench;
     task check_overflow_count(int part);
       logic [31:0] value;
       read_register(ADDR_OVERFLOW_COUNT + 12'(4 * part), value);
-      if (overflow_exact) expect_equal($sformatf("OVERFLOW_COUNT%0d", part), value, model.overflow_count[part]);
-      else if (value > model.overflow_count[part] || (model.overflow_count[part] > 0 && value == 0) || value > 16'hFFFF)
-        fail($sformatf("OVERFLOW_COUNT%0d is %0d, expected 1 to %0d", part, value, model.overflow_count[part]));
+      expect_equal($sformatf("OVERFLOW_COUNT%0d", part), value, model.overflow_count[part]);
     endtask
 
     task check_status_registers();
@@ -1138,12 +1138,65 @@ package wfl_bench;
       sweep();
       check_status_registers();
 
+      resets_during_drops();
+
       // Resets with results in flight between the partitions and the queues
       axi_reset_in_backlog();
       core_reset_in_backlog(0);
       core_reset_in_backlog(1);
 
       level_across_resets();
+    endtask
+
+    // Core reset alone, then AXI reset alone, each in a burst of double drops in one partition, with a read of its
+    // count offered from the first cycle after the release. The core reset leaves 0. The AXI reset leaves the count
+    // running, so the read must give every drop up to its edge, two a cycle from a read before the reset. Starts
+    // with the tables empty.
+    task resets_during_drops();
+      logic [31:0] value;
+      longint value_at, expected;
+      int read_id;
+
+      // Core reset
+      write_register(ADDR_EVENTS, 32'hF0);
+      offer_drop_burst(1, 8);
+      wait_drops(1, value);
+      ticks(60);
+      want_rst_n = 0;
+      ticks(4);
+      want_rst_n = 1;
+      read_id = start_read(ADDR_OVERFLOW_COUNT + 12'h4);
+      wait_access(read_id);
+      check_first_transfer(read_id, core_release_edge, "read of OVERFLOW_COUNT1 after the core reset");
+      expect_equal("OVERFLOW_COUNT1 after a core reset during drops", access_data[read_id], 32'h0);
+      check_register(ADDR_EVENTS, "EVENTS after a core reset during drops");
+      wait_clear();
+      settle();
+      check_status_registers();
+      sweep();
+      check_status_registers();
+
+      // AXI reset
+      offer_drop_burst(2, 8);
+      wait_drops(2, value);
+      ticks(20);
+      expect_drop_rate(2, "before the AXI reset", value, value_at);
+      want_axi_rst_n = 0;
+      ticks(24);
+      want_axi_rst_n = 1;
+      read_id = start_read(ADDR_OVERFLOW_COUNT + 12'h8);
+      wait_access(read_id);
+      check_first_transfer(read_id, axi_release_edge, "read of OVERFLOW_COUNT2 after the AXI reset");
+      expected = value + 2 * (access_cycle[read_id] - value_at);
+      if (access_data[read_id] != expected)
+        fail($sformatf("OVERFLOW_COUNT2 is %0d after an AXI reset during drops, expected %0d", access_data[read_id],
+                       expected));
+      if (model.overflow_count[2] - expected < 2 * READ_SPACING)
+        fail("drop burst nearly over at the read after the AXI reset");
+      settle();
+      check_status_registers();
+      sweep();
+      check_status_registers();
     endtask
 
     // RESETS WITH RESULTS IN FLIGHT
@@ -2058,19 +2111,17 @@ package wfl_bench;
       ticks(10);
       check_status_registers();
 
-      // 64 overflows in 32 cycles: the count may fall short, the flag may not
-      overflow_exact = 0;
+      // 64 overflows in 32 cycles
       overflow_burst(3, 32, 32);
       settle();
-      read_register(ADDR_OVERFLOW_COUNT + 12'hC, value);
-      if (value < 16) fail($sformatf("OVERFLOW_COUNT3 is %0d after 64 overflows", value));
+      if (model.overflow_count[3] != 64) fail($sformatf("overflow plan gave %0d drops, not 64", model.overflow_count[3]));
       check_status_registers();
       sweep();
       check_status_registers();
       write_register(ADDR_EVENTS, 32'hF0);
-      overflow_exact = 1;
       ticks(10);
       check_status_registers();
+      clear_during_drops(2);
       filter_memory();
       idle_overflows();
       level_during_sweep();
@@ -2193,10 +2244,138 @@ package wfl_bench;
         end
         ticks(1500);
         for (int p = 0; p < PARTS; p++) check_overflow_count(p);
+        ticks(500);
+        for (int p = 0; p < PARTS; p++) check_overflow_count(p);
       end
       check_status_registers();
       sweep();
       check_status_registers();
+    endtask
+
+    // DROP BURSTS
+    // Two shadow records fill the sets of a burst, then the burst comes back with every mask bit set, once for
+    // each trial. Each of these records drops 32 updates in each lane, one a cycle, so both lanes of the
+    // partition drop in every cycle for 32 cycles a record. Needs the burst's sets empty to start.
+    function void offer_drop_burst(int part, int records);
+      wfl_reference plan;
+      logic [25:0] target;
+      plan = new();
+      target = full_burst_at(plan, part, random_below(8), random_below(2));
+      for (int trial = 0; trial < records; trial++) offer(make_record(2'(part), target, 3'(trial), '1));
+    endfunction
+
+    // Polls a partition's count until its drops start, and gives the count read.
+    task wait_drops(int part, output logic [31:0] value);
+      longint begun;
+      begun = cycle;
+      do begin
+        read_register(ADDR_OVERFLOW_COUNT + 12'(4 * part), value);
+        if (cycle - begun > 2000) begin
+          fail($sformatf("OVERFLOW_COUNT%0d still 0 2,000 cycles into a drop burst", part));
+          finish_run();
+        end
+      end while (value == 0);
+    endtask
+
+    // Two reads of a partition's count a read cycle apart, in a burst where both lanes drop in every cycle.
+    task expect_drop_rate(int part, string when, output logic [31:0] first, output longint first_at);
+      logic [31:0] second;
+      while (pins.axi_clk !== 1'b1) tick();
+      first_at = cycle + 1 + READ_LATENCY;
+      read_at(ADDR_OVERFLOW_COUNT + 12'(4 * part), first_at, first);
+      read_at(ADDR_OVERFLOW_COUNT + 12'(4 * part), first_at + READ_SPACING, second);
+      if (second - first != 2 * READ_SPACING)
+        fail($sformatf("OVERFLOW_COUNT%0d rose from %0d to %0d in %0d cycles %s, not two drops a cycle", part, first,
+                       second, READ_SPACING, when));
+    endtask
+
+    // A clear of one partition's count in the middle of a burst of 256 cycles of double drops. A read at the
+    // clear's own edge gives the count it removed, and every later drop must be counted from zero.
+    task clear_during_drops(int part);
+      logic [31:0] value, found, after;
+      longint first_at, write_at;
+      int unsigned total;
+      int write_id;
+      total = model.overflows;
+      offer_drop_burst(part, 8);
+      wait_drops(part, value);
+      ticks(40);
+      expect_drop_rate(part, "before the clear", value, first_at);
+
+      // Clear, with reads at its edge and one read cycle later
+      while (pins.axi_clk !== 1'b1) tick();
+      write_id = start_write(ADDR_EVENTS, 32'h10 << part);
+      write_at = cycle + 1 + READ_LATENCY;
+      read_at(ADDR_OVERFLOW_COUNT + 12'(4 * part), write_at + CLEAR_DELAY, found);
+      read_at(ADDR_OVERFLOW_COUNT + 12'(4 * part), write_at + CLEAR_DELAY + READ_SPACING, after);
+      wait_access(write_id);
+      if (access_cycle[write_id] != write_at)
+        fail($sformatf("EVENTS write transferred at cycle %0d, planned for %0d", access_cycle[write_id], write_at));
+      if (found - value != 2 * (write_at + CLEAR_DELAY - first_at))
+        fail($sformatf("OVERFLOW_COUNT%0d is %0d at the clear's edge, %0d drops after %0d", part, found,
+                       found - value, value));
+      if (after != 2 * READ_SPACING)
+        fail($sformatf("OVERFLOW_COUNT%0d is %0d %0d cycles after a clear during double drops, expected %0d", part,
+                       after, READ_SPACING, 2 * READ_SPACING));
+      model.clear_during_drops(part, found);
+
+      settle();
+      total = model.overflows - total;
+      if (total != 8 * 64) fail($sformatf("drop burst gave %0d drops, planned 512", total));
+      $display("clear during drops: %0d of %0d drops counted before the clear, %0d after", found, total,
+               model.overflow_count[part]);
+      check_overflow_count(part);
+      check_status_registers();
+      clear_at_drop(part);
+      sweep();
+      check_status_registers();
+    endtask
+
+    // A lone double drop in an idle partition, with a clear written at each AXI edge from well before to well
+    // after it, in both phases of the record against axi_clk. One of these clears acts in the drop's own cycle,
+    // and there the count must read 2 with the sticky bit set. Every other clear leaves 2 and the bit set, or 0
+    // and the bit clear.
+    task clear_at_drop(int part);
+      wfl_reference plan;
+      logic [25:0] target;
+      logic [63:0] left[2], mask;
+      logic [31:0] value;
+      int write_id, kept[2][$];
+      plan = new();
+      target = full_burst_at(plan, part, random_below(8), random_below(2));
+      settle(100);
+      write_register(ADDR_EVENTS, 32'h10 << part);
+      ticks(10);
+      for (int l = 0; l < 2; l++) left[l] = lane_positions(target, l);
+      for (int phase = 0; phase < 2; phase++)
+        for (int lead = 0; lead <= 2 * CLEAR_SCAN; lead += 2) begin
+          mask = '0;
+          for (int l = 0; l < 2; l++) begin
+            mask |= pick_positions(left[l], 1);
+            left[l] &= ~mask;
+          end
+          while (pins.axi_clk !== 1'b1) tick();
+          offer_gap(phase);
+          offer(make_record(2'(part), target, 3'd4, mask));
+          ticks(lead);
+          write_id = start_write(ADDR_EVENTS, 32'h10 << part);
+          wait_access(write_id);
+          ticks(30);
+          read_register(ADDR_OVERFLOW_COUNT + 12'(4 * part), value);
+          if (value == 2) model.clear_during_drops(part, 0);
+          else if (value != 0) fail($sformatf("OVERFLOW_COUNT%0d is %0d after a clear near a double drop", part, value));
+          check_register(ADDR_EVENTS, $sformatf("EVENTS after a clear %0d cycles after a double drop's record", lead));
+          kept[phase].push_back(value);
+          write_register(ADDR_EVENTS, 32'h10 << part);
+          ticks(10);
+        end
+      for (int phase = 0; phase < 2; phase++) begin
+        $display("clears after a double drop's record, phase %0d: %p", phase, kept[phase]);
+        if (kept[phase][0] != 2 || kept[phase][CLEAR_SCAN] != 0)
+          fail($sformatf("clear scan in phase %0d does not run from before the drop to after it", phase));
+        for (int k = 1; k <= CLEAR_SCAN; k++)
+          if (kept[phase][k] > kept[phase][k - 1]) fail($sformatf("a later clear kept the drops in phase %0d", phase));
+      end
     endtask
 
     task test_queues();
