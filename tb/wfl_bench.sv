@@ -1701,7 +1701,7 @@ package wfl_bench;
       int part;
       logic [95:0] repeats[$];
       logic [2:0] trial;
-      cycle_budget = 12000;
+      cycle_budget = 60000;
       part = 1;
       start();
       // Two tags of each lane parity give two cells in every set of lane 0.
@@ -1737,6 +1737,37 @@ package wfl_bench;
       check_register(ADDR_EVENTS, "EVENTS");
       check_status_registers();
       sweep();
+      check_status_registers();
+
+      saturate_overflow(3);
+    endtask
+
+    // Every set of one partition full, then new bursts with every mask bit set until its count has saturated and
+    // several hundred drops more have come. A clear then restarts the count. Starts with the tables empty.
+    task saturate_overflow(int part);
+      wfl_reference plan;
+      logic [25:0] burst;
+      plan = new();
+      for (int t = 0; t < FILTER_ENTRIES; t++) void'(full_burst_at(plan, part, t / 2, t % 2));
+      settle(100);
+      write_register(ADDR_EVENTS, 32'h10 << part);
+      for (int i = 0; i < 1030; i++) begin
+        burst = random_burst();
+        offer(make_record(2'(part), burst, 3'(i), '1));
+      end
+      settle();
+      $display("OVERFLOW_COUNT%0d saturated by %0d drops", part, model.overflow_drops[part]);
+      if (model.overflow_drops[part] < 16'hFFFF + 256)
+        fail($sformatf("saturation plan gave %0d drops", model.overflow_drops[part]));
+      check_overflow_count(part);
+      check_register(ADDR_EVENTS, "EVENTS with a saturated count");
+      write_register(ADDR_EVENTS, 32'h10 << part);
+      ticks(10);
+      check_overflow_count(part);
+      overflow_burst(part, 3, 2);
+      settle();
+      check_status_registers();
+      sweep(0);
       check_status_registers();
     endtask
 
