@@ -152,6 +152,7 @@ wfl_part: wfl_part-gds wfl_part-views
 -include flow/wfl_top/rules.mk
 -include ci.mk
 -include checks.mk
+include regress.mk
 -include timing.mk
 -include power.mk
 -include eco.mk
