@@ -538,6 +538,155 @@ The chip divides ``axi_clk`` from the core clock, and its rising edges
 coincide with every second core edge at the logger's pins. The modes are
 ``func`` and ``shift`` (``scan_en = 1``, ``test_mode = 1``).
 
+Verification
+------------
+
+The testbench (``wfl_tb``) drives the top's pins and reads nothing inside the design. Every result,
+register read and AXI response is compared with a reference model of the function in this
+document. The model works on transactions. A record changes the filter, the tables and the counts
+when the ingress takes it, and a sweep gives the results that each partition must send, in sweep
+order. Results must match word for word at the ports, and registers must match exactly whenever the
+core is quiet. During a sweep ``QUEUE_LEVEL`` is held to the bound of the interface document
+(Queue level).
+
+Tests
+~~~~~
+
+Every test seeds its stimulus from ``+seed``. Sign-off runs each test once with the default seed,
+and ``random`` twice, with seeds 1 and 2, which makes its twelve runs.
+
+=============== =====================================================================================
+Test            Checks
+=============== =====================================================================================
+``workload``    2,000 records taken in 2,000 cycles at full load, then an idle window for power
+``resets``      core reset alone and AXI reset alone with records, responses, sweeps, results and
+                drops in flight, the resets in test mode, and ``QUEUE_LEVEL`` across each reset
+``hazards``     hits, misses and drops to one set at lane distances 1 to 4, forwarding from each write
+                stage to each way, also with the expander kept busy
+``lane_fill``   two cells in every set of lane 0 and one drop, then ``OVERFLOW_COUNT3`` saturated and
+                cleared
+``two_sets``    the same records in two trial sets, repeats queued at the filter, and every filter
+                comparator at both values of every key bit
+``sweep_cmd``   a command under full load, a rejected command, masks written while a sweep drains,
+                and ``STATUS`` and ``QUEUE_LEVEL`` at every AXI edge around the end of a sweep
+``isolated``    results left waiting at the ports, lone results, and equal sweep times in every
+                partition
+``status``      parity and overflow counts, their clears and the sticky bits, the filter's memory,
+                drops as the last work of an idle partition, and the level during a sweep
+``queues``      both queues full, long stalls, one result more than a queue holds, round robin among
+                the docks, every level from 0 to 514, and a push, a pop and a read at one edge
+``regs``        the register map, byte strobes, ignored address bits, ``SLVERR`` on read-only and
+                unmapped addresses, a read and a write at one edge, and slow responses
+``random``      random records, masks, trials and stalls on both ports over two trial sets
+=============== =====================================================================================
+
+Overflow counts
+~~~~~~~~~~~~~~~
+
+Every read of ``OVERFLOW_COUNTn`` must equal the model. The model counts a drop when the ingress
+takes its record, long before the lane drops it, so a count is compared only once its partition
+has drained. Where a clear or a reset falls inside a burst of drops, the bench works from the
+count's own timing instead. It takes these intervals from the RTL, in core cycles:
+
+=========================================================== ======
+Interval                                                    Cycles
+=========================================================== ======
+first ``s_axi_arvalid`` or ``s_axi_awvalid`` edge to the
+transfer, on an idle channel                                4
+one read transfer to the next on the same channel           8
+``EVENTS`` write transfer to the edge at which its clear
+acts                                                        2
+=========================================================== ======
+
+A read returns the count held in the core cycle that ends at its address transfer, as for
+``QUEUE_LEVEL``. The clear's delay is not part of the interface, so a change in it fails the
+``status`` run until the bench takes the new value.
+
+The drop bursts fill the sets of one burst with two shadow records, then send that burst again
+with all 64 mask bits set, once for each trial. Each of these records makes both lanes of its
+partition drop in every cycle for 32 cycles. The cases are:
+
+* 64 drops in 32 cycles in partition 3, counted exactly (``status``).
+* A clear of ``OVERFLOW_COUNT2`` in the middle of 256 cycles of double drops (``status``). Two reads
+  8 cycles apart must differ by 16. A read at the clear's own edge gives the count that the clear
+  removed, and a read 8 cycles later must give 16. After the burst the count must be the 512
+  drops less those removed, with ``EVENTS.OVERFLOW[2]`` set.
+* A clear moved past a lone double drop in an idle partition, at 11 AXI edges from before the drop
+  to after it, for both phases of the record against ``axi_clk`` (``status``). Each clear must
+  leave 2 with the sticky bit set or 0 with it clear, and one of the 22 clears acts in the drop's
+  own cycle.
+* A core reset alone during a burst in partition 1 (``resets``). A read offered from the first
+  cycle after the release must give 0, and ``EVENTS`` must read 0.
+* An AXI reset alone during a burst in partition 2 (``resets``). A read offered from the first cycle
+  after the release must give the count read before the reset plus two for every cycle since.
+* Each partition's last work is one or two drops, and its count is read after 1,500 idle cycles
+  and again 500 cycles later (``status``).
+* With every set of partition 3 full, 1,030 new bursts give 65,920 drops (``lane_fill``). The count
+  must hold 0xFFFF, and read 0 after a clear.
+
+Regression
+~~~~~~~~~~
+
+``make regress`` runs every test with seeds 1 to 10, apart from sign-off's list, four runs at a
+time and each within 300 s, and writes the verdicts to the regression table in ``runs/``. A run
+passes only when it ends in time with status 0 and its last bench line is ``BENCH PASS``. Any other
+run fails the target. ``make regress-fails`` shows the target failing on a model that expects a
+read of ``OVERFLOW_COUNT2`` one too high (only ``regs`` reads it by address) and on a run cut off
+by a one-second limit.
+
+Results
+~~~~~~~
+
+The regression of commit 211e340 passed all 110 runs. Sign-off's function checks
+(``--only lock,design,bench,coverage,mutants``) ran on commit f5b3d42 at both levels, with the
+bench of commit b403047:
+
+================================ ========================= =========================
+Check                            ``wfl_top``               ``wfl_part``
+================================ ========================= =========================
+bench (12 runs)                  pass, 18.8 s with build   pass, 22 s with build
+line coverage                    99.50 % (791 of 795)      98.90 % (360 of 364)
+branch coverage                  99.06 % (315 of 318)      97.90 % (140 of 143)
+mutants, all modules             29 of 30 caught           28 of 30 caught
+mutants, control logic           20 of 20 caught           19 of 20 caught
+================================ ========================= =========================
+
+The lines and branches not reached are the same at both levels, all in ``wfl_sweep``: the default
+state code, the wait in ``DRAIN`` that the top's own drain makes empty, and a command during the
+post-reset clear, which the top holds back. The saturation of ``OVERFLOW_COUNTn`` was not reached
+before the ``lane_fill`` case.
+
+The survivors cannot be seen at a port, and each has a check of its own or a reason:
+
+* Top 19 (``u_dock3.hold_count`` loaded with 2, not 3) shortens the clock hold-over to the three
+  cycles that Clock enables derives, without the margin. The hold-over check of ``make xprop``
+  fails on the same change, which is the hold fault of its negative cases.
+* Partition 4 (``pop`` taken out of the record port's push) is proved equal at the record port's
+  ports by ``make mutant-proof``.
+* Partition 6 (root clock gate always open) changes power alone. The gating check of
+  ``make xprop`` catches it.
+* Partition 109 (lane 1 way 0 read enable stuck at 1) reads the SRAM in cycles with no update. The
+  capture register then takes a word in every cycle, but stage M uses it only for an update that
+  stage I read, so no output changes. Sign-off's analysis of unused reads left it undecided.
+
+Open points
+~~~~~~~~~~~
+
+* We found no input sequence that gates a partition while it holds a count in ``sts_overflow``.
+  The dock's registered copy of ``sts_busy`` keeps the clock running for at least two cycles after
+  the last update leaves stage M, so the count is always passed on before the gate closes. The
+  nearest case that the bench reaches is a drop as the last work of an idle partition. Copies of
+  the RTL without the ``clk_en`` term of the dock's count, without the ``sts_overflow`` term of
+  ``sts_busy``, or without the write and drop terms of a lane's busy flag pass the runs tried
+  (``status`` for each, and ``workload``, ``resets``, ``hazards`` and ``lane_fill`` for the dock).
+* The model does not time drops, so a count read in the middle of a burst is checked only in the
+  cases above.
+* Gate-level simulation was not run with these tests.
+* ``make xprop-fails`` now stops at its copy of the partition without the reset of
+  ``sts_overflow``, because its pattern looks for a one-bit reset (``1'b0``) and the count resets
+  with ``'0``. Its gate, hold-over, ready and synchronizer cases before that step still fail as
+  they should. The pattern stands in the project's checks, which this change did not touch.
+
 RTL freeze
 ----------
 
