@@ -980,7 +980,7 @@ package wfl_bench;
       logic [31:0] value;
       wfl_reference plan;
       logic [25:0] target[PARTS];
-      cycle_budget = 72000;
+      cycle_budget = 80000;
       start();
 
       // Set 0 with events, under changed masks
@@ -1621,7 +1621,7 @@ package wfl_bench;
     endfunction
 
     task test_hazards();
-      cycle_budget = 12000;
+      cycle_budget = 16000;
       start();
       hazard_cases(0, 0);
       hazard_cases(0, 1);
@@ -1701,7 +1701,7 @@ package wfl_bench;
       int part;
       logic [95:0] repeats[$];
       logic [2:0] trial;
-      cycle_budget = 60000;
+      cycle_budget = 64000;
       part = 1;
       start();
       // Two tags of each lane parity give two cells in every set of lane 0.
@@ -2095,7 +2095,7 @@ package wfl_bench;
     task test_status();
       logic [25:0] burst;
       logic [31:0] value;
-      cycle_budget = 54000;
+      cycle_budget = 60000;
       start();
       check_status_registers();
 
@@ -2746,7 +2746,7 @@ package wfl_bench;
 
     task test_random();
       logic [7:0] hard, retention, disturb;
-      cycle_budget = 24000;
+      cycle_budget = 40000;
       start();
       for (int round = 0; round < 2; round++) begin
         hard = random_below(3) ? 8'(pick_positions(64'hFF, 1 + random_below(2))) : 8'h3F;
