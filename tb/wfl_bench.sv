@@ -2414,7 +2414,7 @@ package wfl_bench;
       logic [25:0] burst;
       logic [63:0] mask;
       logic [31:0] value;
-      cycle_budget = 45000;
+      cycle_budget = 50000;
       start();
       expect_level("after reset", 0, 0, value);
       write_masks(8'h01, 8'h3E, 8'hC0);
@@ -2850,7 +2850,9 @@ package wfl_bench;
       if (take_at[0].size() + take_at[1].size() != 0) fail("planned takes left after the read");
     endtask
 
-    // Polls QUEUE_LEVEL until both queues read full.
+    // Polls QUEUE_LEVEL until both queues read full, then waits until the sweeps have refilled the registers
+    // between them and the queues. A take is refilled after a fixed delay only while those registers are full, and a
+    // sweep that has to pass a run of empty sets first leaves them short for as many cycles.
     task wait_levels_full(int limit = 6000);
       logic [31:0] value;
       longint begun;
@@ -2862,7 +2864,26 @@ package wfl_bench;
           finish_run();
         end
       end while (value !== level_word(QUEUE_HOLD, QUEUE_HOLD));
+      ticks(cut_pending ? LANES * SETS : longest_gap() + 40);
     endtask
+
+    // The most sweep positions ({lane, set}) from one result still due to the next of the same partition and queue.
+    function int longest_gap();
+      logic [31:0] key;
+      int last, position, gap;
+      gap = 0;
+      for (int q = 0; q < 2; q++)
+        for (int p = 0; p < PARTS; p++) begin
+          last = 0;
+          foreach (model.expected[q][p][i]) begin
+            key = model.expected[q][p][i][39:8];
+            position = SETS * int'(key_lane(key)) + int'(key_index(key));
+            if (position - last > gap) gap = position - last;
+            last = position;
+          end
+        end
+      return gap;
+    endfunction
 
     // Empty, then both queues full with 514 results each and the sweep over, then one result at a time from each
     // port, so that every bit of both fields is read at 0 and at 1. Starts with the tables and queues empty.
