@@ -637,14 +637,21 @@ by a one-second limit.
 Results
 ~~~~~~~
 
-The regression of commit 211e340 passed all 110 runs. Sign-off's function checks
-(``--only lock,design,bench,coverage,mutants``) ran on commit f5b3d42 at both levels, with the
-bench of commit b403047:
+The regression of commit 488fbeb passed all 110 runs. Seeds 11 to 100 of every test (990 runs)
+were run once on the same commit and passed. Before it, three runs of those seeds had failed in the
+bench alone. Hazards seed 29 and random seed 24 ran out of their cycle budgets, which stood within
+a few hundred cycles of seed 1. Queues seed 54 measured the refill delay of a take while partition
+2's sweep was still passing 30 empty sets, so the refill came 24 cycles late. The budgets now stand
+at least 20 % above the longest seed seen, and the level test waits for the backlog behind full
+queues before each planned take. None of the failures was traced to the RTL.
+
+Sign-off's function checks (``--only lock,design,bench,coverage,mutants``) ran on commit 6d8c793
+at both levels, with the bench of commit 488fbeb:
 
 ================================ ========================= =========================
 Check                            ``wfl_top``               ``wfl_part``
 ================================ ========================= =========================
-bench (12 runs)                  pass, 18.8 s with build   pass, 22 s with build
+bench (12 runs)                  pass, 20.3 s with build   pass, 24.3 s with build
 line coverage                    99.50 % (791 of 795)      98.90 % (360 of 364)
 branch coverage                  99.06 % (315 of 318)      97.90 % (140 of 143)
 mutants, all modules             29 of 30 caught           28 of 30 caught
