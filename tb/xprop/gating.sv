@@ -22,7 +22,7 @@ module part_gating_check (
   input logic scan_en,
   input logic gated_clk,
   input logic sts_busy,
-  input logic sts_overflow
+  input logic [1:0] sts_overflow
 );
 
   logic enabled;
@@ -39,9 +39,9 @@ module part_gating_check (
     end
     passed = 1'b0;
 
-    // An overflow pulse still to be counted keeps the dock's clock enable through the copy of sts_busy.
-    if (rst_n === 1'b1 && sts_overflow === 1'b1 && sts_busy !== 1'b1)
-      gating::fail($sformatf("%m: sts_overflow high with sts_busy %b", sts_busy));
+    // A count still to be passed on keeps the dock's clock enable through the copy of sts_busy.
+    if (rst_n === 1'b1 && (|sts_overflow) === 1'b1 && sts_busy !== 1'b1)
+      gating::fail($sformatf("%m: sts_overflow %0d with sts_busy %b", sts_overflow, sts_busy));
   end
 
 endmodule

@@ -26,7 +26,7 @@ module xprop_part;
   logic [63:0] log_data;
   logic        sts_busy;
   logic        sts_sweep;
-  logic        sts_overflow;
+  logic [1:0]  sts_overflow;
   logic [3:0]  scan_out;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
@@ -68,6 +68,7 @@ module xprop_part;
   int release_cycle = -1;
   int records_taken;
   int results_taken;
+  int drops_counted;                      // as a dock counts them, in cycles with clk_en high
 
   task automatic expect_known(string name, logic [63:0] value);
     if ($isunknown(value)) begin
@@ -121,6 +122,7 @@ module xprop_part;
       if (record_taken) records_taken++;
       if (hard_valid === 1'b1 && hard_ready) results_taken++;
       if (log_valid === 1'b1 && log_ready) results_taken++;
+      if (!$isunknown(sts_overflow)) drops_counted += int'(sts_overflow);
     end
   end
 
@@ -147,6 +149,16 @@ module xprop_part;
     logic [31:0] key;
     key = random32();
     for (int i = 0; i < 3; i++) offers.push_back(cell_record(key ^ (32'(i) << 10) ^ (32'(i) << 19), 3'(i)));
+  endfunction
+
+  // The same with two cells a record, one in each lane, so that both lanes drop in one cycle.
+  function automatic void offer_double_overflow();
+    logic [31:0] key, moved;
+    key = random32();
+    for (int i = 0; i < 3; i++) begin
+      moved = key ^ (32'(i) << 10) ^ (32'(i) << 19);
+      offers.push_back({3'b000, moved[31:6], 3'(i), 64'h3});
+    end
   endfunction
 
   function automatic void offer_records(int count);
@@ -278,6 +290,32 @@ module xprop_part;
       wait_cycles(4);
     end
     if (gating::gated_edges == 0) fail("the root gate never held back a clock edge");
+
+    // A count held through a gated clock. The clock stops in the cycle after each drop, so the count must wait
+    // on sts_overflow and be seen in exactly one cycle with clk_en high once the clock runs again.
+    taken = drops_counted;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] held;
+      int waited = 0;
+      if (i % 2) offer_double_overflow();
+      else offer_overflow();
+      do begin
+        @(negedge clk);
+        #2ps;
+        if (++waited > WAIT_LIMIT) begin
+          fail("no drop from an overflow record");
+          break;
+        end
+      end while (sts_overflow !== 2'd1 + 2'(i % 2));
+      clk_en = 1'b0;
+      held = sts_overflow;
+      wait_cycles(30);
+      if (sts_overflow !== held) fail($sformatf("sts_overflow went from %0d to %0d with the clock gated", held, sts_overflow));
+      clk_en = 1'b1;
+      wait_idle("a count held through a gated clock");
+    end
+    if (drops_counted - taken != 6)
+      fail($sformatf("%0d drops counted for 6 held through a gated clock", drops_counted - taken));
 
     foreach (unknown[name]) $display("xprop: %s unknown in %0d of %0d samples", name, unknown[name], samples);
     if (unknown.num() != 0) begin
