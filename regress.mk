@@ -31,3 +31,34 @@ regress-fails: check-sim-threads
 	grep -q "^\`\`regs\`\` *1 *FAIL .* register at 0x038 is 0x[0-9a-f]*, expected" $(REGRESS_BAD)/model.rst
 	! $(call regress_run,$(BENCH),$(REGRESS_BAD)/slow,$(REGRESS_BAD)/slow.rst,--tests resets --seeds 1-1 --timeout 1)
 	grep -q " FAIL .*time-out after 1 s" $(REGRESS_BAD)/slow.rst
+
+# BENCH FAULTS
+# The overflow cases of the bench and of the partition's four-state run each fail on a copy of the RTL with
+# one fault of their own: a clear that loses its own cycle's drops, a clear that wins over the sticky bit, a
+# count that wraps at 0xFFFF, and a partition count on the ungated clock, which is lost while the clock is
+# gated.
+BENCH_FAULTS := $(BUILD)/bench_faults
+
+# $(call bench_fault,RTL FILE,SED SCRIPT,FOLDER)
+bench_fault = mkdir -p $(BENCH_FAULTS)/$(3) && sed '$(2)' rtl/$(1) > $(BENCH_FAULTS)/$(3)/$(1) \
+	&& test $$(diff rtl/$(1) $(BENCH_FAULTS)/$(3)/$(1) | grep -c '^<') -eq 1
+
+# $(call bench_run,RTL FILE,FOLDER,TEST)
+bench_run = $(CHECK_SIM) $(BENCH_FAULTS)/$(2)/run.log "BENCH PASS" $(SIM_CMD) $(call SIM_THREADS,1) --top wfl_tb \
+	$(subst rtl/$(1),$(BENCH_FAULTS)/$(2)/$(1),$(TOP_RTL)) $(KIT_MODELS) $(BENCH) +test=$(3)
+
+.PHONY: bench-fails
+
+bench-fails: check-sim-threads
+	$(call bench_fault,wfl_sweep_ctrl.sv,s/^\( *value <= \)16.(overflow_event\[n\]);$$/\116'"'"'d0;/,clear)
+	! $(call bench_run,wfl_sweep_ctrl.sv,clear,status)
+	grep -q "BENCH FAIL OVERFLOW_COUNT2 is 14 8 cycles after a clear during double drops, expected 16" $(BENCH_FAULTS)/clear/run.log
+	$(call bench_fault,wfl_sweep_ctrl.sv,s/^\( *events <= \)event_set | (events & ~event_clear);$$/\1(event_set \& ~event_clear) | (events \& ~event_clear);/,sticky)
+	! $(call bench_run,wfl_sweep_ctrl.sv,sticky,status)
+	grep -q "BENCH FAIL EVENTS after a clear [0-9]* cycles after a double drop's record is" $(BENCH_FAULTS)/sticky/run.log
+	$(call bench_fault,wfl_sweep_ctrl.sv,s/^\( *value <= \)sum\[16\] ? 16.hFFFF : sum\[15:0\];$$/\1sum[15:0];/,wrap)
+	! $(call bench_run,wfl_sweep_ctrl.sv,wrap,lane_fill)
+	grep -q "BENCH FAIL OVERFLOW_COUNT3 is 0x[0-9a-f]*, expected 0x0000ffff" $(BENCH_FAULTS)/wrap/run.log
+	$(call bench_fault,wfl_part.sv,/^  always_ff @(posedge gclk or negedge rst_n) begin$$/{N;N;/sts_overflow <= .0;$$/s/posedge gclk/posedge clk/;},ungated)
+	! $(call xprop,part,$(subst rtl/wfl_part.sv,$(BENCH_FAULTS)/ungated/wfl_part.sv,$(PART_RTL)),$(BENCH_FAULTS)/ungated/xprop.log)
+	grep -q "xprop: sts_overflow went from 1 to 0 with the clock gated" $(BENCH_FAULTS)/ungated/xprop.log
