@@ -108,6 +108,7 @@ module xprop_part;
         fail($sformatf("sts_busy %b sts_sweep %b in reset", sts_busy, sts_sweep));
       if (release_cycle >= 0 && cycle - release_cycle <= CLEAR_CYCLES && rec_ready === 1'b1)
         fail($sformatf("rec_ready high %0d cycles after reset, in the clear", cycle - release_cycle));
+      if (sts_sweep === 1'b1 && rec_ready === 1'b1) fail("rec_ready high in a sweep");
     end
   end
 
