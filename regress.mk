@@ -33,10 +33,10 @@ regress-fails: check-sim-threads
 	grep -q " FAIL .*time-out after 1 s" $(REGRESS_BAD)/slow.rst
 
 # BENCH FAULTS
-# The overflow cases of the bench and of the partition's four-state run each fail on a copy of the RTL with
-# one fault of their own: a clear that loses its own cycle's drops, a clear that wins over the sticky bit, a
-# count that wraps at 0xFFFF, and a partition count on the ungated clock, which is lost while the clock is
-# gated.
+# The overflow cases of the bench and the checks added to the partition's four-state run each fail on a copy
+# of the RTL with one fault of their own: a clear that loses its own cycle's drops, a clear that wins over the
+# sticky bit, a count that wraps at 0xFFFF, a partition count on the ungated clock, which is lost while the
+# clock is gated, and a record port that is ready again once the post-reset clear is over, sweep or not.
 BENCH_FAULTS := $(BUILD)/bench_faults
 
 # $(call bench_fault,RTL FILE,SED SCRIPT,FOLDER)
@@ -62,3 +62,6 @@ bench-fails: check-sim-threads
 	$(call bench_fault,wfl_part.sv,/^  always_ff @(posedge gclk or negedge rst_n) begin$$/{N;N;/sts_overflow <= .0;$$/s/posedge gclk/posedge clk/;},ungated)
 	! $(call xprop,part,$(subst rtl/wfl_part.sv,$(BENCH_FAULTS)/ungated/wfl_part.sv,$(PART_RTL)),$(BENCH_FAULTS)/ungated/xprop.log)
 	grep -q "xprop: sts_overflow went from 1 to 0 with the clock gated" $(BENCH_FAULTS)/ungated/xprop.log
+	$(call bench_fault,wfl_sweep.sv,s/^\( *assign hold = \)(state != IDLE) | pending | sweep_cmd;$$/\1(state == CLEAR) | pending | sweep_cmd;/,sweep_ready)
+	! $(call xprop,part,$(subst rtl/wfl_sweep.sv,$(BENCH_FAULTS)/sweep_ready/wfl_sweep.sv,$(PART_RTL)),$(BENCH_FAULTS)/sweep_ready/xprop.log)
+	grep -q "xprop: rec_ready high in a sweep" $(BENCH_FAULTS)/sweep_ready/xprop.log
