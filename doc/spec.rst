@@ -621,8 +621,21 @@ partition drop in every cycle for 32 cycles. The cases are:
   after the release must give the count read before the reset plus two for every cycle since.
 * Each partition's last work is one or two drops, and its count is read after 1,500 idle cycles
   and again 500 cycles later (``status``).
+* A count held through a gated clock, in the partition's four-state run of ``make xprop``, which
+  drives ``clk_en`` itself. The clock stops in the cycle after each of four drops (one and two at
+  a time), the count must stay on ``sts_overflow`` for 30 gated cycles, and counted as a dock counts
+  it, in cycles with ``clk_en`` high, the 6 drops must give 6.
 * With every set of partition 3 full, 1,030 new bursts give 65,920 drops (``lane_fill``). The count
   must hold 0xFFFF, and read 0 after a clear.
+
+The partition's four-state run also requires ``rec_ready`` low whenever ``sts_sweep`` is high,
+which no top-level run can see, because the top never offers a record to a sweeping partition.
+
+``make bench-fails`` runs these checks on copies of the RTL with one fault each, and each run
+must fail with its own message: a clear that loses its own cycle's drops and a clear that wins over
+the sticky bit (``status``), a count that wraps at 0xFFFF (``lane_fill``), a partition count on
+the ungated clock, and a record port that is ready again after the post-reset clear, sweep or not
+(both in the partition's four-state run).
 
 Regression
 ~~~~~~~~~~
@@ -663,6 +676,9 @@ state code, the wait in ``DRAIN`` that the top's own drain makes empty, and a co
 post-reset clear, which the top holds back. The saturation of ``OVERFLOW_COUNTn`` was not reached
 before the ``lane_fill`` case.
 
+The project's own checks pass on the same RTL: ``make xprop`` (both levels, with the checks
+above), ``make mutant-proof``, ``make bench-fails`` and ``make regress-fails``.
+
 The survivors cannot be seen at a port, and each has a check of its own or a reason:
 
 * Top 19 (``u_dock3.hold_count`` loaded with 2, not 3) shortens the clock hold-over to the three
@@ -679,13 +695,16 @@ The survivors cannot be seen at a port, and each has a check of its own or a rea
 Open points
 ~~~~~~~~~~~
 
-* We found no input sequence that gates a partition while it holds a count in ``sts_overflow``.
-  The dock's registered copy of ``sts_busy`` keeps the clock running for at least two cycles after
-  the last update leaves stage M, so the count is always passed on before the gate closes. The
-  nearest case that the bench reaches is a drop as the last work of an idle partition. Copies of
-  the RTL without the ``clk_en`` term of the dock's count, without the ``sts_overflow`` term of
-  ``sts_busy``, or without the write and drop terms of a lane's busy flag pass the runs tried
-  (``status`` for each, and ``workload``, ``resets``, ``hazards`` and ``lane_fill`` for the dock).
+* No input sequence at the top gates a partition while it holds a count in ``sts_overflow``,
+  because the dock's registered copy of ``sts_busy`` keeps the clock running for at least two
+  cycles after the last update leaves stage M. The partition's side is checked in its four-state
+  run, and the dock's side (the ``clk_en`` term of the count it passes on) is not checked. Copies
+  of the RTL without that term, without the ``sts_overflow`` term of ``sts_busy``, or without the
+  write and drop terms of a lane's busy flag pass the bench runs tried (``status`` for each, and
+  ``workload``, ``resets``, ``hazards`` and ``lane_fill`` for the dock).
+* No run makes more than 18 sweeps, so the sweep counter stays below 32 and bits 19:5 of
+  ``SET_ID`` and of each result's ``set_id`` never read 1. A second draw of mutants (sign-off's
+  ``--seed 2``) left bit 50 of the hard-fail arbiter's data path as a survivor for this reason.
 * The model does not time drops, so a count read in the middle of a burst is checked only in the
   cases above.
 * Gate-level simulation was not run with these tests.
