@@ -38,6 +38,8 @@ if args.tests:
     tests = [name for name in tests if name in wanted]
 first, last = (int(part) for part in args.seeds.split("-"))
 runs = [(test, seed) for test in tests for seed in range(first, last + 1)]
+if not runs:
+    sys.exit(f"regress: no runs from {args.bench} and seeds {args.seeds}")
 os.makedirs(args.out, exist_ok=True)
 
 
