@@ -650,8 +650,8 @@ by a one-second limit.
 Results
 ~~~~~~~
 
-The regression of commit 488fbeb passed all 110 runs. Seeds 11 to 100 of every test (990 runs)
-were run once on the same commit and passed. Before it, three runs of those seeds had failed in the
+The regression of commit d96b317 passed all 110 runs. Seeds 11 to 100 of every test (990 runs)
+were run once on commit 488fbeb, which has the same bench and model, and passed. Before it, three runs of those seeds had failed in the
 bench alone. Hazards seed 29 and random seed 24 ran out of their cycle budgets, which stood within
 a few hundred cycles of seed 1. Queues seed 54 measured the refill delay of a take while partition
 2's sweep was still passing 30 empty sets, so the refill came 24 cycles late. The budgets now stand
