@@ -167,6 +167,7 @@ SPARE_FAILS_GROUP_wfl_top := hf_queue
 -include flow/wfl_top/rules.mk
 -include ci.mk
 -include checks.mk
+include regress.mk
 -include timing.mk
 -include power.mk
 include tools/equiv.mk
