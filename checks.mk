@@ -84,7 +84,7 @@ reset_removed = sed '/$(2)/d' rtl/$(1) > $(XPROP)/broken/$(1) && test $$(diff rt
 
 xprop-fails: check-sim-threads
 	@mkdir -p $(XPROP)/broken
-	$(call reset_removed,wfl_part.sv,^ *sts_overflow <= 1.b0;$$)
+	$(call reset_removed,wfl_part.sv,^ *sts_overflow <= .0;$$)
 	! $(call xprop,part,$(subst rtl/wfl_part.sv,$(XPROP)/broken/wfl_part.sv,$(PART_RTL)),$(XPROP)/broken/wfl_part.log)
 	test "$$(grep -o '^xprop: [a-z_]* unknown in' $(XPROP)/broken/wfl_part.log)" = "xprop: sts_overflow unknown in"
 	$(call reset_removed,wfl_axi_regs.sv,^ *s_axi_bresp <= OKAY;$$)
