@@ -125,6 +125,18 @@ set sram_lead_cell sg13g2_buf_4
 set sram_lead_cells_max 6
 set eco_sram_hold_margin 0.03       ;# SRAM inputs nearer a hold miss at the fast corner get a delay cell
 
+# CLOCK ROUTE AND TRIM
+set clock_trunk_rule clock_trunk    ;# double width and spacing
+set clock_trunk_height 3            ;# least levels of the tree below a trunk net: 1 and 2 overflowed the band in clock-trial-1
+set part_clock_insertion 1.24       ;# partition flops' mean arrival from the clock pin, slow corner (top-final-6)
+set clock_trim_rounds 3
+set clock_reference_share 0.99      ;# leaves at or before the reference, which take delay to reach it
+set clock_trim_tolerance 0.04       ;# ns from its target that a leaf is left alone
+set clock_delay_least 0.09          ;# least gap that a delay cell closes
+set clock_leaf_buffer sg13g2_buf_8  ;# a trimmed leaf's own driver
+set clock_leaf_buffer_delay 0.15    ;# what it adds to the leaf, slow: 0.10 left leaves up to 0.25 ns late
+set clock_delay_cells {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.245 sg13g2_dlygate4sd2_1 0.295 sg13g2_dlygate4sd3_1 0.59} ;# in front of a leaf's buffer, with their delay at the slow corner
+
 # ROUTING
 set min_routing_layer Metal2              ;# Metal1 stays with the cells' pins and rails
 set max_routing_layer TopMetal1

@@ -1,6 +1,7 @@
 source flow/wfl_top/session.tcl
 source flow/wfl_top/report.tcl
 source flow/common/capture.tcl
+source flow/common/routes.tcl
 open_top_stage route
 set ::clock_tree_built 1
 read_top_constraints
@@ -11,55 +12,27 @@ set report_dir $build_dir/eco/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# ROUTE AGAIN WHAT AN EDIT CHANGED
-# $placed holds each cell's master, place and orientation from before the edit. Cells that the edit
-# left as they were are locked while the new and resized ones are legalized, so that as few routed
-# nets as possible lose their wires; every net on a cell that changed is then routed again.
-proc cell_places {} {
-  set placed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# ROUTES AROUND THE CLOCK TREE
+# Every route of this stage leaves the clock nets' wires where they are. A clock net loses its wire,
+# and is routed again with the rest, only where an edit changed one of its cells or put a cell under
+# its lower wires.
+set views [list $block_lefs [concat {*}[lmap corner [array names part_lib] {list $corner $part_lib($corner)}]]]
+proc route_around_clocks {tag {changed {}}} {
+  global report_dir views sdc_file min_routing_layer max_routing_layer
+  set clock_nets [lmap net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set net
+  }]
+  set released [nets_over_cells $clock_nets $changed]
+  foreach net $released {
+    odb::dbWire_destroy [$net getWire]
   }
-  return $placed
-}
-
-proc legalize_changed {placed} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name] ||
-        [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-proc unroute_changed {placed} {
-  set block [ord::get_db_block]
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict size $touched]
+  set held [lmap net $clock_nets {
+    if {[$net getWire] eq "NULL"} continue
+    set net
+  }]
+  puts "eco: $tag, [expr {[llength $clock_nets] - [llength $held]}] clock nets routed again, [llength $released] of them over changed cells"
+  route_holding $report_dir $tag $held $views $sdc_file $min_routing_layer-$max_routing_layer
 }
 
 # SRAM CLOCK LEAD
@@ -122,8 +95,9 @@ foreach macro [dict keys [capture_loads $sram_master]] {
   lassign [[$macro findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getAvgXY] found pin_x pin_y
   set count 0
   while {$lead > $sram_lead_max && $count < $sram_lead_cells_max} {
-    insert_buffer -buffer_cell $sram_lead_cell -load_pins $clock_pins -location [list [micron $pin_x] [micron $pin_y]] \
-      -buffer_name sram_lead_${lead_cells} -net_name sram_lead_${lead_cells}
+    set buffer [insert_buffer -buffer_cell $sram_lead_cell -load_pins $clock_pins -location [list [micron $pin_x] [micron $pin_y]] \
+                  -buffer_name sram_lead_${lead_cells} -net_name sram_lead_${lead_cells}]
+    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
     set lead [sram_lead $macro slow]
     incr count
     incr lead_cells
@@ -156,12 +130,13 @@ repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 
 legalize_changed $placed
+set changed [changed_cells $placed]
 puts "eco: $lead_cells clock buffers, $delayed delay cells, [unroute_changed $placed] nets to route again"
 global_route -end_incremental -allow_congestion
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-detailed_route -output_drc $report_dir/drc_round.rpt
+route_around_clocks round $changed
 
 # VIOLATIONS LEFT BY THE ROUTER
 # The router can end with a few markers where routes over the SRAM row change
@@ -195,21 +170,54 @@ if {[llength $nets]} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $report_dir/drc.rpt
+  route_around_clocks markers
 }
 
 # ANTENNAS
 # The AXI port nets and the record nets run down the channels under
 # dont_touch, which kept repair off them and also keeps the router's antenna
-# cure away. No repair follows, so the hold is lifted here.
-if {[check_antennas] > 0} {
+# cure away. No repair follows, so the hold is lifted here. The route around
+# the clock nets cures with metal alone and repair gives up on some port nets
+# (axi_rst_n), so a net still over the ratio gets a diode beside each of its
+# gates, and the nets are routed again, up to three times.
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set file [open $report]
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read $file]] {
+    lappend nets $name
+  }
+  close $file
+  lsort -unique $nets
+}
+
+set diode [[ord::get_db] findMaster $diode_master]
+set diodes 0
+for {set pass 0} {$pass < 3 && [llength [set violations [antenna_nets $report_dir/antenna_$pass.rpt]]]} {incr pass} {
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
       $net setDoNotTouch 0
     }
   }
+  set placed [cell_places]
   repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $report_dir/drc.rpt
+  remove_fillers
+  foreach name [antenna_nets $report_dir/antenna_${pass}_repaired.rpt] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $diode_master} continue
+      set cell [odb::dbInst_create $block $diode eco_antenna_diode_[incr diodes]]
+      $cell setLocation {*}[[$iterm getInst] getLocation]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+    }
+  }
+  legalize_changed $placed
+  filler_placement $fill_masters
+  global_connect
+  puts "eco: antenna pass $pass, [llength $violations] nets over the ratio, $diodes diodes beside gates so far"
+  route_around_clocks antennas_$pass [changed_cells $placed]
 }
 hook_route_check $report_dir/drc.rpt
 check_antennas -report_file $report_dir/antenna.rpt

@@ -6,9 +6,12 @@ TOP_THREADS := 4
 TOP_FLOW := flow/wfl_top/session.tcl flow/wfl_top/config.tcl flow/wfl_top/report.tcl
 TOP_VIEWS := $(addprefix $(WFL_PART_VIEWS)/wfl_part,.lef _slow.lib _fast.lib)
 TOP_ENV := WFL_PART_VIEWS=$(WFL_PART_VIEWS)
-# Detailed routing is most of the run.
+# Detailed routing is most of the run; the clock stage routes the whole top four times.
+TOP_THREADS_clock := 8
 TOP_THREADS_route := 8
 TOP_THREADS_eco := 8
+# The stages that route around the held clock nets.
+TOP_HELD_ROUTES := flow/common/routes.tcl flow/common/held_route.tcl flow/common/spef.tcl
 
 # $(call top_stage,STAGE,PREVIOUS OUTPUT)
 define top_stage
@@ -28,8 +31,9 @@ $(eval $(call top_stage,pdn,$(TOP)/pins/pins.def))
 $(eval $(call top_stage,place,$(TOP)/pdn/pdn.def))
 $(eval $(call top_stage,groute,$(TOP)/place/place.def))
 $(eval $(call top_stage,cts,$(TOP)/groute/groute.def))
-$(eval $(call top_stage,route,$(TOP)/cts/cts.def))
-$(eval $(call top_stage,eco,$(TOP)/route/route.def))
+$(eval $(call top_stage,clock,$(TOP)/cts/cts.def $(TOP_HELD_ROUTES) flow/common/clock_arrivals.tcl))
+$(eval $(call top_stage,route,$(TOP)/clock/clock.def $(TOP_HELD_ROUTES)))
+$(eval $(call top_stage,eco,$(TOP)/route/route.def $(TOP_HELD_ROUTES)))
 $(eval $(call top_stage,final,$(TOP)/eco/eco.def))
 
 # GDS
