@@ -118,7 +118,7 @@ set axi_clock_offset 0.0            ;# axi_clk registers after the strips' estim
 set setup_margin 0.05
 set hold_margin 0.10                ;# IHP's SRAM write ports need it at sign-off
 set eco_setup_margin 0.05
-set eco_slew_margin 5               ;# percent of each slew limit, on sign-off's parasitics
+set eco_slew_margin 20              ;# percent of each slew limit, on sign-off's parasitics: 5 left an unbuffered 610 um net at 95 % (clock-trial-3)
 set sram_lead_max 0.25              ;# routed lead of a queue SRAM's clock, slow corner, above which buffers delay it
 set sram_lead_window 0.30           ;# the specification's upper limit on that lead
 set sram_lead_cell sg13g2_buf_4
