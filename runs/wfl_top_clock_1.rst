@@ -193,9 +193,11 @@ The spread now runs from a partition SRAM (``u_part1``, 3.141 ns) to a register 
 Open items
 ----------
 
-* Only the sign-off checks named above ran. DRC, LVS, equivalence, power, IR drop and the rest of
-  sign-off, and the project's scan shift, four-state, idle power, gated share and floorplan checks
-  were not run on this layout. The trim adds 500 clock buffers, whose power was not measured.
+* Of sign-off, only the checks named above ran. DRC, LVS, sign-off's own equivalence, power and IR
+  drop were not run on this layout. Of the project's checks, the equivalence of the final netlist
+  with the RTL (``make wfl_top-equiv``), scan shift through all 20 chains and the gated share
+  (98.39 %) pass. Idle power passes at 5.49 % of full load, against 5.25 % in ``top-final-6``, since
+  the trim adds 500 clock buffers. The four-state runs and the floorplan checks were not run.
 * The ECO of release 2.1 starts from release 2.0's final DEF, which its stage checks by SHA-256.
   This change gives release 2.0 a new final DEF, so that start check now fails until release 2.1
   is made again from it.
