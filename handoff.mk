@@ -32,7 +32,7 @@ HANDOFF_TOLERANCE := 0.005
 
 HANDOFF_LEVELS = wfl_part $(if $(HANDOFF_TOP_OWN),wfl_top-gds )wfl_part-spef$(if $(HANDOFF_TOP_OWN), wfl_top-spef)
 HANDOFF_PART_STAMPS := $(foreach stage,synth floorplan pins pdn place cts route final,$(PART)/$(stage)/inputs.sha)
-HANDOFF_TOP_STAMPS ?= $(foreach stage,synth floorplan pins pdn place groute cts route eco final,$(HANDOFF_TOP_DIR)/$(stage)/inputs.sha)
+HANDOFF_TOP_STAMPS ?= $(foreach stage,synth floorplan pins pdn place groute cts clock route eco final,$(HANDOFF_TOP_DIR)/$(stage)/inputs.sha)
 HANDOFF_FLAT_LOG ?= $(TIMING)/flat-timing.log
 HANDOFF_POWER_LOG ?= $(POWER)/idle-power.log
 

@@ -142,7 +142,7 @@ set eco_sram_hold_margin 0.03       ;# SRAM inputs nearer a hold miss at the fas
 # CLOCK ROUTE AND TRIM
 set clock_trunk_rule clock_trunk    ;# double width and spacing
 set clock_trunk_height 3            ;# least levels of the tree below a trunk net: 1 and 2 overflowed the band in clock-trial-1
-set part_clock_insertion 1.24       ;# partition flops' mean arrival from the clock pin, slow corner (top-final-6)
+set part_clock_insertion 1.34       ;# partition flops' mean arrival from the clock pin, slow corner (part-route-5)
 set clock_trim_rounds 3
 set clock_reference_share 0.99      ;# leaves at or before the reference, which take delay to reach it
 set clock_trim_tolerance 0.04       ;# ns from its target that a leaf is left alone
