@@ -14,6 +14,8 @@ proc arrival_groups {} {
   global sram_master part_master
   set groups [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
+    # Spare flops have their clock pin tied, and no clock reaches it.
+    if {![llength [get_property $pin clocks]]} continue
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {$master eq $sram_master} {
