@@ -433,15 +433,32 @@ Clock balance across the levels
 -------------------------------
 
 Skew counts every flip-flop and SRAM clock pin of both levels and must stay within 0.7 ns at every
-corner. The partition's views give its insertion delay at each corner (from its clock pin, 1.03 ns
-to the SRAMs and 1.37 ns to the latest flop at the slow corner, on sign-off's parasitics), and the
-top's tree reads them, so each partition pin is clocked that much ahead of the top's registers.
+corner. The partition's views give its insertion delay at each corner (from its clock pin, 1.14 ns
+to the first SRAM, 1.34 ns on average and 1.38 ns to the latest flop at the slow corner, on
+sign-off's parasitics, ``part-route-5``), so each partition pin is clocked that much ahead of the
+top's registers.
 
-The tree is balanced on estimated wires. Routed, the branches into the queue band came out about
-0.35 ns later than those into the strips (run ``top-final-3``: docks 3.44 to 3.52 ns, queue capture
-flops up to 4.04 ns, partition SRAMs from 3.08 ns). The top therefore builds the band's registers
-0.35 ns early, by latencies that the tree turns into skew, and aims the ``axi_clk`` tree 0.2 ns
-after the strips' estimated mean. Each queue SRAM gets a further lead over the band's registers
-(0.08 ns, and 0.03 to 0.12 ns more where its capture flops came late), so that it leads them by 0.1
-to 0.3 ns once routed. At the typical and fast corners no SRAM may be clocked after its capture
-flops. The skew script checks all of this on the final netlists of both levels at every corner.
+The tree is built on estimated wires, which came out 0.36 to 0.75 ns short of the routed tree,
+mostly from the coupling of the signal wires around it (run record ``wfl_top_clock_1``). Balanced
+on that estimate, the routed spread moved by 0.3 ns for small changes of the tree. From release
+3.0 the tree is therefore balanced on its own routed wires:
+
+* The clock stage, between the tree and the signal route, routes the whole top in a scratch
+  session and keeps only the wiring of the clock nets of both trees, down to the leaf nets. The
+  trunks (nets with three or more levels of the tree below them) get a rule of double width and
+  double spacing.
+* Three rounds then time every leaf net at the slow corner on sign-off's extraction of those
+  wires, with the scratch signal route in place for its coupling. An early leaf gets a buffer of
+  its own with small buffers or delay cells in front of it, a late one loses trim cells, and only
+  the changed clock nets are routed again. Registers aim at the arrival that 99 % of the leaves
+  can reach, each partition pin at that less the partition's mean insertion from its pin
+  (1.34 ns at the slow corner, ``part-route-5``), and each queue SRAM at a lead of 0.18 ns ahead of
+  its capture flops.
+* The route and ECO stages route every other net around the clock wires, which are held as
+  special wires in a scratch session read from the DEF and copied back segment by segment. The ECO
+  round routes a clock net again only where it changed one of the net's cells or put a cell under
+  its wires.
+
+The SRAM lead of 0.1 to 0.3 ns holds at the slow corner, and at the typical and fast corners no
+SRAM may be clocked after its capture flops. The skew script checks all of this on the final
+netlists of both levels at every corner.
