@@ -121,6 +121,49 @@ xprop-faults: check-sim-threads
 
 .PHONY: xprop-faults
 
+# SURVIVING MUTANTS
+# Each mutant that no bench run catches has a check of the four-state runs, and each check must fail on a
+# copy with that mutant's change: a lane's way 0 read enable tied high, a record port ready that ignores hold,
+# a hold that only follows the command, a filter flushed while records are still on their way, a lane's
+# d1_we and the expander's in_ready without reset, and bit 50 of the hard-fail arbiter's word stuck at 0.
+# Make counts the brackets in a call's arguments, so a sed script that is not balanced takes these.
+COMMA := ,
+OPEN := (
+
+# $(call fault_run,LEVEL,RTL FILE,FOLDER)
+fault_run = $(call xprop,$(1),$(call faulty_rtl,$(if $(filter part,$(1)),$(PART_RTL),$(TOP_RTL)),$(2),$(3)),$(XPROP)/$(3)/wfl_$(1).log)
+
+xprop-fails: survivor-faults
+
+survivor-faults: check-sim-threads
+	$(call one_fault,wfl_lane.sv,0$(COMMA)/^ *\.rd_en *(rd_en)$(COMMA)$$/s/(rd_en)/(1'"'"'b1)/,read)
+	! $(call fault_run,part,wfl_lane.sv,read)
+	grep -q "gating: xprop_part.dut.g_lane\[[01]\].u_lane.u_read_check: SRAM read enables 01 and memory enables 01 in a cycle without a read" $(XPROP)/read/wfl_part.log
+	! $(call fault_run,top,wfl_lane.sv,read)
+	grep -q "gating: xprop_top.dut.u_part[0-3].g_lane\[[01]\].u_lane.u_read_check: SRAM read enables 01" $(XPROP)/read/wfl_top.log
+	$(call one_fault,wfl_rec_in.sv,s/^\( *rec_ready <= \)~hold & /\1/,port)
+	! $(call fault_run,part,wfl_rec_in.sv,port)
+	grep -q "xprop: rec_ready high in a sweep" $(XPROP)/port/wfl_part.log
+	$(call one_fault,wfl_sweep.sv,s/^\( *assign hold = \)(state != IDLE) | pending | sweep_cmd;$$/\1sweep_cmd;/,command)
+	! $(call fault_run,part,wfl_sweep.sv,command)
+	grep -q "xprop: rec_ready high [0-9]* cycles after reset, in the clear" $(XPROP)/command/wfl_part.log
+	grep -q "xprop: rec_ready high in a sweep" $(XPROP)/command/wfl_part.log
+	$(call one_fault,wfl_sweep.sv,s/^\( *assign flush = (state == DRAIN)\) & ~upstream_busy;$$/\1;/,flush)
+	! $(call fault_run,part,wfl_sweep.sv,flush)
+	grep -q "xprop: [2-9] drops counted for one overflow and its repeat held at a sweep command" $(XPROP)/flush/wfl_part.log
+	$(call one_fault,wfl_lane.sv,/^ *d1_we <= 2.b00;$$/d,unreset)
+	! $(call fault_run,part,wfl_lane.sv,unreset)
+	grep -q "gating: xprop_part.dut.g_lane\[[01]\].u_lane.u_reset_check: [01x]* as rst_n fell, expected 000000000000000" $(XPROP)/unreset/wfl_part.log
+	$(call one_fault,wfl_expand.sv,/^ *in_ready <= 1.b1;$$/d,ready_unreset)
+	! $(call fault_run,part,wfl_expand.sv,ready_unreset)
+	grep -q "gating: xprop_part.dut.u_expand.u_reset_check: [01x]* as rst_n fell, expected 001" $(XPROP)/ready_unreset/wfl_part.log
+	$(call one_fault,wfl_result_arb.sv,s/^\( *selected = selected | $(OPEN){64{grant\[d\]}} & head_data\[d\]\)/\1 \& ~(64'"'"'(!LOG) << 50)/,set_id)
+	! $(call fault_run,top,wfl_result_arb.sv,set_id)
+	grep -q "xprop: hf_data set_id 0x7ffbf, expected 0x7ffff" $(XPROP)/set_id/wfl_top.log
+	! grep -q "xprop: hl_data set_id" $(XPROP)/set_id/wfl_top.log
+
+.PHONY: survivor-faults
+
 # MUTANT PROOF
 # Mutant 4 of the partition takes pop out of the record port's push, so that a full port moves into the
 # tail a cycle later. The original and that copy, side by side on the same inputs, must have equal

@@ -100,3 +100,72 @@ module dock_hold_check #(
   end
 
 endmodule
+
+// SRAM READ ENABLES
+// A read enable left high outside a read costs power and shows at no port. The lane reads both ways in the
+// cycle after it takes an update or a sweep access, and each macro's enables must be high then and only then.
+module lane_read_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       upd_valid,
+  input logic       mnt_valid,
+  input logic       mnt_read,
+  input logic [1:0] read_enable,          // A_REN of ways 1 and 0
+  input logic [1:0] memory_enable         // A_MEN of ways 1 and 0
+);
+
+  logic reading;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reading <= 1'b0;
+    else reading <= upd_valid | (mnt_valid & mnt_read);
+  end
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && {read_enable, memory_enable} !== {4{reading}})
+      gating::fail($sformatf("%m: SRAM read enables %b and memory enables %b in a cycle %s a read", read_enable,
+                             memory_enable, reading === 1'b1 ? "with" : "without"));
+  end
+
+endmodule
+
+bind wfl_lane lane_read_check u_read_check (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .upd_valid     (upd_valid),
+  .mnt_valid     (mnt_valid),
+  .mnt_read      (mnt_read),
+  .read_enable   ({u_way1.u_macro.A_REN, u_way0.u_macro.A_REN}),
+  .memory_enable ({u_way1.u_macro.A_MEN, u_way0.u_macro.A_MEN})
+);
+
+// RESET WITHOUT A CLOCK
+// A partition's clock can be gated when its reset asserts, so a register with an asynchronous reset must take
+// its value from rst_n alone. The values are read 1 ps after rst_n falls, before any clock edge, which also
+// catches power-up, where rst_n falls from unknown.
+module reset_value_check #(
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] VALUE = '0
+) (
+  input logic             rst_n,
+  input logic [WIDTH-1:0] state
+);
+
+  always @(negedge rst_n) begin
+    #1ps;
+    if (state !== VALUE) gating::fail($sformatf("%m: %b as rst_n fell, expected %b", state, VALUE));
+  end
+
+endmodule
+
+bind wfl_lane reset_value_check #(.WIDTH(15)) u_reset_check (
+  .rst_n (rst_n),
+  .state ({i_valid, i_maint, i_read, a_valid, a_maint, a_read, m_valid, m_maint, m_read, w_we, w_overflow, d1_we,
+           d2_we})
+);
+
+// remain is read as one bit per lane so that the width does not follow LANES.
+bind wfl_expand reset_value_check #(.WIDTH(3), .VALUE(3'b001)) u_reset_check (
+  .rst_n (rst_n),
+  .state ({|remain[0], |remain[LANES-1], in_ready})
+);

@@ -237,6 +237,14 @@ module xprop_part;
     $display("xprop: reset %s, rec_ready back %0d cycles after release", step, cycle - release_cycle);
   endtask
 
+  // WATCHDOG
+  // A fault can leave a wait below without an end, and the run must then fail well inside the check's time-out.
+  initial begin
+    #(40000 * CORE_PERIOD);
+    $error("xprop: watchdog, still running after 40000 cycles");
+    $finish;
+  end
+
   // RESET
   initial begin
     int taken;
@@ -317,6 +325,27 @@ module xprop_part;
     end
     if (drops_counted - taken != 6)
       fail($sformatf("%0d drops counted for 6 held through a gated clock", drops_counted - taken));
+
+    // A repeat in the port at a sweep command. The long record holds the expander for 32 cycles and the one
+    // behind it holds the filter's output, so the repeat reaches the filter well into the drain. The filter
+    // must keep its memory until the drain is over and drop the repeat, or its cell overflows a second time.
+    cfg_sweep <= 1'b1;
+    @(negedge clk);
+    cfg_sweep <= 1'b0;
+    wait_idle("the sweep that empties the tables");
+    taken = drops_counted;
+    offers.delete();
+    offer_overflow();
+    offers.push_back({3'b000, 26'(random32()), 3'd0, {64{1'b1}}});
+    offers.push_back(cell_record(random32(), 3'd0));
+    offers.push_back(offers[2]);
+    while (offers.size() > 0 || rec_valid) @(negedge clk);
+    cfg_sweep <= 1'b1;
+    @(negedge clk);
+    cfg_sweep <= 1'b0;
+    wait_idle("a repeat held at a sweep command");
+    if (drops_counted - taken != 1)
+      fail($sformatf("%0d drops counted for one overflow and its repeat held at a sweep command", drops_counted - taken));
 
     foreach (unknown[name]) $display("xprop: %s unknown in %0d of %0d samples", name, unknown[name], samples);
     if (unknown.num() != 0) begin

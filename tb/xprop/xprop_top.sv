@@ -193,6 +193,27 @@ module xprop_top;
     end
   end
 
+  // SET IDS
+  // Results are read here only in the step that loads the sweep counter.
+  bit          set_id_due;
+  logic [19:0] set_id_expected;
+  int          set_id_results [2];          // hard, log
+
+  always @(posedge clk) begin
+    if (set_id_due && rst_n === 1'b1) begin
+      if (hf_valid === 1'b1 && hf_ready) begin
+        set_id_results[0]++;
+        if (hf_data[63:44] !== set_id_expected)
+          fail($sformatf("hf_data set_id 0x%h, expected 0x%h", hf_data[63:44], set_id_expected));
+      end
+      if (hl_valid === 1'b1 && hl_ready) begin
+        set_id_results[1]++;
+        if (hl_data[63:44] !== set_id_expected)
+          fail($sformatf("hl_data set_id 0x%h, expected 0x%h", hl_data[63:44], set_id_expected));
+      end
+    end
+  end
+
   // STIMULUS
   logic [31:0] random_state = 32'h6A09_E667;
 
@@ -351,6 +372,14 @@ module xprop_top;
     axi_rst_n = axi;
   endtask
 
+  // WATCHDOG
+  // A fault can leave a wait below without an end, and the run must then fail well inside the check's time-out.
+  initial begin
+    #(60000 * CORE_PERIOD);
+    $error("xprop: watchdog, still running after 60000 cycles");
+    $finish;
+  end
+
   // RESET
   initial begin
     int results;
@@ -420,6 +449,40 @@ module xprop_top;
     wait_cycles(300);
     if (gating::gated_edges == 0) fail("no partition clock edge gated when idle");
     if (gating::hold_overs == 0) fail("no clock enable hold-over ran its length");
+
+    // Set ids across the sweep counter's top bit. No run makes the 2^19 sweeps that reach it, so the counter is
+    // loaded with 0x7FFFF while no command is in flight. The next two sweeps carry 0x7FFFF and 0x80000, which
+    // puts every set_id bit at both values on both queues. Background writes keep HARD_MASK at 1, so the cells
+    // of trial 0 are hard.
+    axi_traffic = 1'b1;
+    force dut.u_sweep_ctrl.set_id = 20'h7FFFF;
+    @(negedge clk);
+    release dut.u_sweep_ctrl.set_id;
+    set_id_expected = 20'h7FFFF;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      int quiet = 0, waited = 0;
+      offers.delete();
+      offer_records(100);
+      while (offers.size() > 0) @(negedge clk);
+      wait_cycles(100);
+      set_id_results = '{0, 0};
+      set_id_due = 1'b1;
+      start_sweep();
+      while (quiet < 300 && waited++ < WAIT_LIMIT) begin
+        results = results_taken;
+        @(negedge clk);
+        quiet = results_taken == results ? quiet + 1 : 0;
+      end
+      if (quiet < 300) fail($sformatf("results still leaving %0d cycles into the sweep of set_id 0x%h", WAIT_LIMIT,
+                                      set_id_expected));
+      set_id_due = 1'b0;
+      $display("xprop: set_id 0x%h in %0d hard and %0d log results", set_id_expected, set_id_results[0],
+               set_id_results[1]);
+      if (set_id_results[0] == 0 || set_id_results[1] == 0)
+        fail($sformatf("a queue without results in the sweep of set_id 0x%h", set_id_expected));
+      set_id_expected++;
+    end
+    axi_traffic = 1'b0;
 
     foreach (unknown[name]) $display("xprop: %s unknown in %0d of %0d samples", name, unknown[name], samples);
     if (unknown.num() != 0) begin
