@@ -182,16 +182,38 @@ rec_in_copy = mkdir -p $(PROOF)/$(2) && sed -e 's/^module wfl_rec_in (/module wf
 rec_in_proof = REC_IN_MUTANT=$(abspath $(PROOF)/$(1)/wfl_rec_in_mutant.sv) timeout --kill-after=30 $(PROOF_TIMEOUT) \
 	sby -f -j $(CHECK_THREADS) -d $(PROOF)/$(1)/sby tb/proof/rec_in.sby 2>&1 | tee $(PROOF)/$(1)/sby.log
 
+# Mutant 0 of the top's second draw drops bit 12 of lane 1's rest from the first OR of its bit search, so that
+# rest_single calls bits 12 and 13 alone a single bit. No lane ever holds both, because a record's mask is split
+# by LANE0_BITS, which gives bits 12 and 13 to different lanes. The expander's miter proves its ports equal in
+# the same way, with that split as an invariant of the original. The copy changes rest_single's line to give
+# exactly the mutant's value of below() in lane 1.
+# $(call expand_copy,BIT ABOVE THE PAIR,FOLDER)
+expand_copy = mkdir -p $(PROOF)/$(2) && sed -e 's/^module wfl_expand \#(/module wfl_expand_mutant \#(/' \
+	-e 's/^\( *rest_single\[l\] = ~(|(rest\[l\] & \)below(rest\[l\])));$$/\1(below(rest[l]) \& ~(64'"'"'(l == 1 \&\& rest[l][$(1)-2:0] == 0) << $(1)))));/' \
+	rtl/wfl_expand.sv > $(PROOF)/$(2)/wfl_expand_mutant.sv && test $$(diff rtl/wfl_expand.sv $(PROOF)/$(2)/wfl_expand_mutant.sv | grep -c '^<') -eq 2
+
+# $(call expand_proof,FOLDER)
+expand_proof = EXPAND_MUTANT=$(abspath $(PROOF)/$(1)/wfl_expand_mutant.sv) timeout --kill-after=30 $(PROOF_TIMEOUT) \
+	sby -f -j $(CHECK_THREADS) -d $(PROOF)/$(1)/sby tb/proof/expand.sby 2>&1 | tee $(PROOF)/$(1)/sby.log
+
 mutant-proof:
 	$(call rec_in_copy,s/^\( *assign push = port_valid & \)(~tail_valid | pop);$$/\1~tail_valid;/,stuck)
 	$(call rec_in_proof,stuck)
 	grep -q "DONE (PASS, rc=0)" $(PROOF)/stuck/sby.log
+	$(call expand_copy,13,pair)
+	$(call expand_proof,pair)
+	grep -q "DONE (PASS, rc=0)" $(PROOF)/pair/sby.log
 
-# The negative case inverts out_ready in pop. The proof must end in a counterexample from reset (exit 2)
-# in which an output differs, not in no answer or a broken relation alone.
+# The negative cases invert out_ready in pop, and move the expander's change to bits 7 and 8, which lane 1 does
+# hold together. Each proof must end in a counterexample from reset (exit 2) in which an output differs, not in
+# no answer or a broken relation alone.
 mutant-proof-fails:
 	$(call rec_in_copy,s/^\( *assign pop = head_valid & \)out_ready;$$/\1~out_ready;/,inverted)
 	$(call rec_in_proof,inverted); test $$? -eq 2
 	grep -q "DONE (FAIL, rc=2)" $(PROOF)/inverted/sby.log
 	grep -E "basecase: .* Assert failed in rec_in_miter: (ready|valid|busy|data)_equal$$" $(PROOF)/inverted/sby.log
 	test -s $(PROOF)/inverted/sby/engine_0/trace0.vcd
+	$(call expand_copy,8,adjacent)
+	$(call expand_proof,adjacent); test $$? -eq 2
+	grep -q "DONE (FAIL, rc=2)" $(PROOF)/adjacent/sby.log
+	grep -E "basecase: .* Assert failed in expand_miter: (ready|valid|busy|key|lane1_key|trial)_equal$$" $(PROOF)/adjacent/sby.log
