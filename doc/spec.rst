@@ -643,6 +643,60 @@ the sticky bit (``status``), a count that wraps at 0xFFFF (``lane_fill``), a par
 the ungated clock, and a record port that is ready again after the post-reset clear, sweep or not
 (both in the partition's four-state run).
 
+Checks inside the design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some faults show at no port of the top in any test the bench can run, so the four-state runs of
+``make xprop`` reach inside the design for them. The checks are bound to every instance of their
+module, at both levels, unless the table names one run.
+
+=============================== ==========================================================================
+Check                           Requirement
+=============================== ==========================================================================
+root clock gate                 no edge of a partition's gated clock while ``clk_en`` and ``scan_en``
+                                are low
+hold-over                       ``clk_en`` high for 4 cycles after a dock's last handshake or pulse, and
+                                the dock's counter running for exactly 3 of them
+SRAM read enables               ``A_REN`` and ``A_MEN`` of both ways of a lane high in exactly the cycles
+                                after the lane takes an update or a sweep read
+reset without a clock           a lane's valid, maintenance, read and write-enable registers and the
+                                expander's ``remain`` and ``in_ready`` at their reset values 1 ps after
+                                ``rst_n`` falls, before any clock edge (power-up included)
+repeat in a sweep's drain       a repeat of an overflowing record, held in the record port while a long
+                                record holds the expander, is dropped by the filter after a sweep command,
+                                so one drop is counted and not two (partition run)
+set ids                         with the sweep counter loaded with 0x7FFFF, every result of the next two
+                                sweeps carries 0x7FFFF and then 0x80000 on both queues, which sets every
+                                ``set_id`` bit to both values (top run)
+=============================== ==========================================================================
+
+The reset check follows from the clocking plan, since a partition's clock can be gated when its
+reset asserts. The set ids need the loaded counter because no test makes the 2^19 sweeps that
+reach the top bit. Each run also stops itself after 40,000 (partition) or 60,000 (top) cycles, so
+a fault that leaves one of its waits without an end fails in seconds.
+
+``make xprop-fails`` runs each of these checks on a copy of the RTL with one fault, and each run
+must fail with the message of its check. The faults are the surviving mutants listed under
+Results: the root gate held open, a hold-over one cycle short, way 0's read enable tied high,
+``rec_ready`` without its ``hold`` term, ``hold`` reduced to ``sweep_cmd`` (which fails the record
+port checks in the clear and in the sweep), the filter's flush without its ``upstream_busy`` term,
+``d1_we`` and the expander's ``in_ready`` without their reset, and bit 50 of the hard-fail
+arbiter's word stuck at 0. The read enable copy fails both levels' runs.
+
+Two mutants are proved to change no port. ``make mutant-proof`` proves each copy equal to the RTL
+at its module's ports, in every cycle from reset, by k-induction on a miter of the two:
+
+* the record port with ``pop`` taken out of ``push``, where a full port moves into the tail a cycle
+  later;
+* the expander with bit 12 of lane 1's ``rest`` dropped from the first OR of the bit search in
+  ``rest_single``. The result differs only when a lane holds bits 12 and 13 and no lower one, and
+  the split by ``LANE0_BITS`` gives those bits to different lanes. The proof holds that split as an
+  invariant.
+
+``make mutant-proof-fails`` gives each miter a copy that does differ (``out_ready`` inverted in
+``pop``, and the expander's change moved to bits 7 and 8, which lane 1 holds together). Each must
+end in a counterexample from reset on an output.
+
 Regression
 ~~~~~~~~~~
 
@@ -656,7 +710,7 @@ by a one-second limit.
 Results
 ~~~~~~~
 
-The regression of commit d96b317 passed all 110 runs. Seeds 11 to 100 of every test (990 runs)
+The regression of commit d96b317 passed all 110 runs, as does the one named in the regression table. Seeds 11 to 100 of every test (990 runs)
 were run once on commit 488fbeb, which has the same bench and model, and passed. Before it, three runs of those seeds had failed in the
 bench alone. Hazards seed 29 and random seed 24 ran out of their cycle budgets, which stood within
 a few hundred cycles of seed 1. Queues seed 54 measured the refill delay of a take while partition
@@ -664,13 +718,13 @@ a few hundred cycles of seed 1. Queues seed 54 measured the refill delay of a ta
 at least 20 % above the longest seed seen, and the level test waits for the backlog behind full
 queues before each planned take. None of the failures was traced to the RTL.
 
-Sign-off's function checks (``--only lock,design,bench,coverage,mutants``) ran on commit 6d8c793
-at both levels, with the bench of commit 488fbeb:
+Sign-off's function checks (``--only lock,design,bench,coverage,mutants``) ran on commit 33625ae
+at both levels, with the twelve runs of the Tests table:
 
 ================================ ========================= =========================
 Check                            ``wfl_top``               ``wfl_part``
 ================================ ========================= =========================
-bench (12 runs)                  pass, 20.3 s with build   pass, 24.3 s with build
+bench (12 runs)                  pass, 25 s with build     pass, 29 s with build
 line coverage                    99.50 % (791 of 795)      98.90 % (360 of 364)
 branch coverage                  99.06 % (315 of 318)      97.90 % (140 of 143)
 mutants, all modules             29 of 30 caught           28 of 30 caught
@@ -682,21 +736,43 @@ state code, the wait in ``DRAIN`` that the top's own drain makes empty, and a co
 post-reset clear, which the top holds back. The saturation of ``OVERFLOW_COUNTn`` was not reached
 before the ``lane_fill`` case.
 
-The project's own checks pass on the same RTL: ``make xprop`` (both levels, with the checks
-above), ``make mutant-proof``, ``make bench-fails`` and ``make regress-fails``.
+Sign-off counts only its bench, so the checks inside the design and the proofs do not change its
+figures, and it still lists the survivors below. The default draw leaves these at the two levels,
+and a second draw (sign-off's ``--seed 2``) adds more. Every one is caught by a check of
+``make xprop`` or proved by ``make mutant-proof``, and each check fails on a copy with the
+mutant's change (``make xprop-fails``, ``make mutant-proof-fails``):
 
-The survivors cannot be seen at a port, and each has a check of its own or a reason:
+============ ============================================= ================================
+Mutant       Change                                        Caught or proved by
+============ ============================================= ================================
+part 4       ``pop`` out of the record port's ``push``     proof of the record port
+part 6       root clock gate's enable stuck at 1           root clock gate
+part 109     lane 1 way 0 ``rd_en`` stuck at 1             SRAM read enables
+top 19       ``u_dock3.hold_count`` loaded with 2, not 3   hold-over
+part 13 (2)  ``rec_ready`` without ``~hold``               record port in a sweep and in
+                                                           the clear
+part 103 (2) ``hold`` without ``(state != IDLE) |          record port in a sweep and in
+             pending``                                     the clear
+top 0 (2)    bit 12 of lane 1's ``rest`` out of            proof of the expander
+             ``rest_single``
+top 1 (2)    ``u_part2`` lane 0 way 0 ``rd_en`` stuck at 1 SRAM read enables
+top 21 (2)   bit 50 of the hard-fail arbiter's word        set ids
+             stuck at 0 (``set_id`` bit 6)
+top 28 (2)   ``d1_we`` of a lane without reset             reset without a clock
+top 91 (2)   the expander's ``in_ready`` without reset     reset without a clock
+top 99 (2)   the filter's flush without ``~upstream_busy`` repeat in a sweep's drain
+============ ============================================= ================================
 
-* Top 19 (``u_dock3.hold_count`` loaded with 2, not 3) shortens the clock hold-over to the three
-  cycles that Clock enables derives, without the margin. The hold-over check of ``make xprop``
-  fails on the same change, which is the hold fault of its negative cases.
-* Partition 4 (``pop`` taken out of the record port's push) is proved equal at the record port's
-  ports by ``make mutant-proof``.
-* Partition 6 (root clock gate always open) changes power alone. The gating check of
-  ``make xprop`` catches it.
-* Partition 109 (lane 1 way 0 read enable stuck at 1) reads the SRAM in cycles with no update. The
-  capture register then takes a word in every cycle, but stage M uses it only for an update that
-  stage I read, so no output changes. Sign-off's analysis of unused reads left it undecided.
+(2) marks the second draw. The read enable and root gate mutants change power alone, and the short
+hold-over removes the margin of the clock enables. The two registers without reset settle to their
+reset values in the first clock edges of a reset, which the bench always gives. The flush mutant
+counts a repeat's drop twice, but only for a repeat that waits upstream of the filter while a sweep
+starts, which the bench never sends. The faults of the copies are made in the module, so they act
+in every instance, where the mutant acts in one.
+
+The project's own checks pass on commit 4bd1b27: ``make xprop``, ``make xprop-fails``,
+``make mutant-proof``, ``make mutant-proof-fails`` and ``make bench-fails``. ``make regress`` passes
+all 110 runs with the same bench, model and RTL (regression table in ``runs/``).
 
 Open points
 ~~~~~~~~~~~
@@ -708,16 +784,12 @@ Open points
   of the RTL without that term, without the ``sts_overflow`` term of ``sts_busy``, or without the
   write and drop terms of a lane's busy flag pass the bench runs tried (``status`` for each, and
   ``workload``, ``resets``, ``hazards`` and ``lane_fill`` for the dock).
-* No run makes more than 18 sweeps, so the sweep counter stays below 32 and bits 19:5 of
-  ``SET_ID`` and of each result's ``set_id`` never read 1. A second draw of mutants (sign-off's
-  ``--seed 2``) left bit 50 of the hard-fail arbiter's data path as a survivor for this reason.
+* No bench run makes more than 18 sweeps, so bits 19:5 of ``SET_ID`` never read 1 at a port. The
+  set id check of the top's four-state run loads the counter and covers the results' ``set_id``
+  bits and the counter's carry into bit 19, but not a read of ``SET_ID`` through AXI.
 * The model does not time drops, so a count read in the middle of a burst is checked only in the
   cases above.
 * Gate-level simulation was not run with these tests.
-* ``make xprop-fails`` now stops at its copy of the partition without the reset of
-  ``sts_overflow``, because its pattern looks for a one-bit reset (``1'b0``) and the count resets
-  with ``'0``. Its gate, hold-over, ready and synchronizer cases before that step still fail as
-  they should. The pattern stands in the project's checks, which this change did not touch.
 
 RTL freeze
 ----------
