@@ -656,7 +656,7 @@ Check                           Requirement
 root clock gate                 no edge of a partition's gated clock while ``clk_en`` and ``scan_en``
                                 are low
 hold-over                       ``clk_en`` high for 4 cycles after a dock's last handshake or pulse, and
-                                the dock's counter running for exactly 3 of them
+                                the dock's counter running for exactly 3 of them (top run)
 SRAM read enables               ``A_REN`` and ``A_MEN`` of both ways of a lane high in exactly the cycles
                                 after the lane takes an update or a sweep read
 reset without a clock           a lane's valid, maintenance, read and write-enable registers and the
@@ -670,10 +670,11 @@ set ids                         with the sweep counter loaded with 0x7FFFF, ever
                                 ``set_id`` bit to both values (top run)
 =============================== ==========================================================================
 
-The reset check follows from the clocking plan, since a partition's clock can be gated when its
-reset asserts. The set ids need the loaded counter because no test makes the 2^19 sweeps that
-reach the top bit. Each run also stops itself after 40,000 (partition) or 60,000 (top) cycles, so
-a fault that leaves one of its waits without an end fails in seconds.
+The reset check follows from the clocking plan. A partition's clock can be gated at the moment its
+reset asserts (``clk_en`` low while idle), so its registers must reset without an edge. The set ids
+need the loaded counter because no test makes the 2^19 sweeps that reach the top bit. Each run also
+stops itself after 40,000 (partition) or 60,000 (top) cycles, so a fault that leaves one of its
+waits without an end fails in seconds.
 
 ``make xprop-fails`` runs each of these checks on a copy of the RTL with one fault, and each run
 must fail with the message of its check. The faults are the surviving mutants listed under
@@ -710,13 +711,14 @@ by a one-second limit.
 Results
 ~~~~~~~
 
-The regression of commit d96b317 passed all 110 runs, as does the one named in the regression table. Seeds 11 to 100 of every test (990 runs)
-were run once on commit 488fbeb, which has the same bench and model, and passed. Before it, three runs of those seeds had failed in the
-bench alone. Hazards seed 29 and random seed 24 ran out of their cycle budgets, which stood within
-a few hundred cycles of seed 1. Queues seed 54 measured the refill delay of a take while partition
-2's sweep was still passing 30 empty sets, so the refill came 24 cycles late. The budgets now stand
-at least 20 % above the longest seed seen, and the level test waits for the backlog behind full
-queues before each planned take. None of the failures was traced to the RTL.
+The regression of commit fe39fa3 passed all 110 runs, as did that of commit d96b317. Seeds 11 to
+100 of every test (990 runs) were run once on commit 488fbeb, which has the same bench and model,
+and passed. Before it, three runs of those seeds had failed in the bench alone. Hazards seed 29 and
+random seed 24 ran out of their cycle budgets, which stood within a few hundred cycles of seed 1.
+Queues seed 54 measured the refill delay of a take while partition 2's sweep was still passing 30
+empty sets, so the refill came 24 cycles late. The budgets now stand at least 20 % above the
+longest seed seen, and the level test waits for the backlog behind full queues before each planned
+take. None of the failures was traced to the RTL.
 
 Sign-off's function checks (``--only lock,design,bench,coverage,mutants``) ran on commit 33625ae
 at both levels, with the twelve runs of the Tests table:
@@ -770,9 +772,9 @@ counts a repeat's drop twice, but only for a repeat that waits upstream of the f
 starts, which the bench never sends. The faults of the copies are made in the module, so they act
 in every instance, where the mutant acts in one.
 
-The project's own checks pass on commit 4bd1b27: ``make xprop``, ``make xprop-fails``,
-``make mutant-proof``, ``make mutant-proof-fails`` and ``make bench-fails``. ``make regress`` passes
-all 110 runs with the same bench, model and RTL (regression table in ``runs/``).
+The project's own checks pass on commit 4bd1b27: ``make xprop``, ``make xprop-fails``, ``make
+mutant-proof``, ``make mutant-proof-fails`` and ``make bench-fails``, and ``make regress`` on
+commit fe39fa3, which has the same bench, model and RTL.
 
 Open points
 ~~~~~~~~~~~
