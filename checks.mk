@@ -121,6 +121,49 @@ xprop-faults: check-sim-threads
 
 .PHONY: xprop-faults
 
+# SURVIVING MUTANTS
+# Each mutant that no bench run catches has a check of the four-state runs, and each check must fail on a
+# copy with that mutant's change: a lane's way 0 read enable tied high, a record port ready that ignores hold,
+# a hold that only follows the command, a filter flushed while records are still on their way, a lane's
+# d1_we and the expander's in_ready without reset, and bit 50 of the hard-fail arbiter's word stuck at 0.
+# Make counts the brackets in a call's arguments, so a sed script that is not balanced takes these.
+COMMA := ,
+OPEN := (
+
+# $(call fault_run,LEVEL,RTL FILE,FOLDER)
+fault_run = $(call xprop,$(1),$(call faulty_rtl,$(if $(filter part,$(1)),$(PART_RTL),$(TOP_RTL)),$(2),$(3)),$(XPROP)/$(3)/wfl_$(1).log)
+
+xprop-fails: survivor-faults
+
+survivor-faults: check-sim-threads
+	$(call one_fault,wfl_lane.sv,0$(COMMA)/^ *\.rd_en *(rd_en)$(COMMA)$$/s/(rd_en)/(1'"'"'b1)/,read)
+	! $(call fault_run,part,wfl_lane.sv,read)
+	grep -q "gating: xprop_part.dut.g_lane\[[01]\].u_lane.u_read_check: SRAM read enables 01 and memory enables 01 in a cycle without a read" $(XPROP)/read/wfl_part.log
+	! $(call fault_run,top,wfl_lane.sv,read)
+	grep -q "gating: xprop_top.dut.u_part[0-3].g_lane\[[01]\].u_lane.u_read_check: SRAM read enables 01" $(XPROP)/read/wfl_top.log
+	$(call one_fault,wfl_rec_in.sv,s/^\( *rec_ready <= \)~hold & /\1/,port)
+	! $(call fault_run,part,wfl_rec_in.sv,port)
+	grep -q "xprop: rec_ready high in a sweep" $(XPROP)/port/wfl_part.log
+	$(call one_fault,wfl_sweep.sv,s/^\( *assign hold = \)(state != IDLE) | pending | sweep_cmd;$$/\1sweep_cmd;/,command)
+	! $(call fault_run,part,wfl_sweep.sv,command)
+	grep -q "xprop: rec_ready high [0-9]* cycles after reset, in the clear" $(XPROP)/command/wfl_part.log
+	grep -q "xprop: rec_ready high in a sweep" $(XPROP)/command/wfl_part.log
+	$(call one_fault,wfl_sweep.sv,s/^\( *assign flush = (state == DRAIN)\) & ~upstream_busy;$$/\1;/,flush)
+	! $(call fault_run,part,wfl_sweep.sv,flush)
+	grep -q "xprop: [2-9] drops counted for one overflow and its repeat held at a sweep command" $(XPROP)/flush/wfl_part.log
+	$(call one_fault,wfl_lane.sv,/^ *d1_we <= 2.b00;$$/d,unreset)
+	! $(call fault_run,part,wfl_lane.sv,unreset)
+	grep -q "gating: xprop_part.dut.g_lane\[[01]\].u_lane.u_reset_check: [01x]* as rst_n fell, expected 000000000000000" $(XPROP)/unreset/wfl_part.log
+	$(call one_fault,wfl_expand.sv,/^ *in_ready <= 1.b1;$$/d,ready_unreset)
+	! $(call fault_run,part,wfl_expand.sv,ready_unreset)
+	grep -q "gating: xprop_part.dut.u_expand.u_reset_check: [01x]* as rst_n fell, expected 001" $(XPROP)/ready_unreset/wfl_part.log
+	$(call one_fault,wfl_result_arb.sv,s/^\( *selected = selected | $(OPEN){64{grant\[d\]}} & head_data\[d\]\)/\1 \& ~(64'"'"'(!LOG) << 50)/,set_id)
+	! $(call fault_run,top,wfl_result_arb.sv,set_id)
+	grep -q "xprop: hf_data set_id 0x7ffbf, expected 0x7ffff" $(XPROP)/set_id/wfl_top.log
+	! grep -q "xprop: hl_data set_id" $(XPROP)/set_id/wfl_top.log
+
+.PHONY: survivor-faults
+
 # MUTANT PROOF
 # Mutant 4 of the partition takes pop out of the record port's push, so that a full port moves into the
 # tail a cycle later. The original and that copy, side by side on the same inputs, must have equal
@@ -139,16 +182,38 @@ rec_in_copy = mkdir -p $(PROOF)/$(2) && sed -e 's/^module wfl_rec_in (/module wf
 rec_in_proof = REC_IN_MUTANT=$(abspath $(PROOF)/$(1)/wfl_rec_in_mutant.sv) timeout --kill-after=30 $(PROOF_TIMEOUT) \
 	sby -f -j $(CHECK_THREADS) -d $(PROOF)/$(1)/sby tb/proof/rec_in.sby 2>&1 | tee $(PROOF)/$(1)/sby.log
 
+# Mutant 0 of the top's second draw drops bit 12 of lane 1's rest from the first OR of its bit search, so that
+# rest_single calls bits 12 and 13 alone a single bit. No lane ever holds both, because a record's mask is split
+# by LANE0_BITS, which gives bits 12 and 13 to different lanes. The expander's miter proves its ports equal in
+# the same way, with that split as an invariant of the original. The copy changes rest_single's line to give
+# exactly the mutant's value of below() in lane 1.
+# $(call expand_copy,BIT ABOVE THE PAIR,FOLDER)
+expand_copy = mkdir -p $(PROOF)/$(2) && sed -e 's/^module wfl_expand \#(/module wfl_expand_mutant \#(/' \
+	-e 's/^\( *rest_single\[l\] = ~(|(rest\[l\] & \)below(rest\[l\])));$$/\1(below(rest[l]) \& ~(64'"'"'(l == 1 \&\& rest[l][$(1)-2:0] == 0) << $(1)))));/' \
+	rtl/wfl_expand.sv > $(PROOF)/$(2)/wfl_expand_mutant.sv && test $$(diff rtl/wfl_expand.sv $(PROOF)/$(2)/wfl_expand_mutant.sv | grep -c '^<') -eq 2
+
+# $(call expand_proof,FOLDER)
+expand_proof = EXPAND_MUTANT=$(abspath $(PROOF)/$(1)/wfl_expand_mutant.sv) timeout --kill-after=30 $(PROOF_TIMEOUT) \
+	sby -f -j $(CHECK_THREADS) -d $(PROOF)/$(1)/sby tb/proof/expand.sby 2>&1 | tee $(PROOF)/$(1)/sby.log
+
 mutant-proof:
 	$(call rec_in_copy,s/^\( *assign push = port_valid & \)(~tail_valid | pop);$$/\1~tail_valid;/,stuck)
 	$(call rec_in_proof,stuck)
 	grep -q "DONE (PASS, rc=0)" $(PROOF)/stuck/sby.log
+	$(call expand_copy,13,pair)
+	$(call expand_proof,pair)
+	grep -q "DONE (PASS, rc=0)" $(PROOF)/pair/sby.log
 
-# The negative case inverts out_ready in pop. The proof must end in a counterexample from reset (exit 2)
-# in which an output differs, not in no answer or a broken relation alone.
+# The negative cases invert out_ready in pop, and move the expander's change to bits 7 and 8, which lane 1 does
+# hold together. Each proof must end in a counterexample from reset (exit 2) in which an output differs, not in
+# no answer or a broken relation alone.
 mutant-proof-fails:
 	$(call rec_in_copy,s/^\( *assign pop = head_valid & \)out_ready;$$/\1~out_ready;/,inverted)
 	$(call rec_in_proof,inverted); test $$? -eq 2
 	grep -q "DONE (FAIL, rc=2)" $(PROOF)/inverted/sby.log
 	grep -E "basecase: .* Assert failed in rec_in_miter: (ready|valid|busy|data)_equal$$" $(PROOF)/inverted/sby.log
 	test -s $(PROOF)/inverted/sby/engine_0/trace0.vcd
+	$(call expand_copy,8,adjacent)
+	$(call expand_proof,adjacent); test $$? -eq 2
+	grep -q "DONE (FAIL, rc=2)" $(PROOF)/adjacent/sby.log
+	grep -E "basecase: .* Assert failed in expand_miter: (ready|valid|busy|key|lane1_key|trial)_equal$$" $(PROOF)/adjacent/sby.log
