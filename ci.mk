@@ -16,6 +16,7 @@ ci: ci-clean
 	-$(CI_STEP) function_part signoff run signoff/wfl_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/wfl_part.function
 	-$(CI_STEP) xprop $(MAKE) xprop xprop-fails
 	-$(CI_STEP) mutant_proof $(MAKE) mutant-proof mutant-proof-fails
+	-$(CI_STEP) regression $(MAKE) regress regress-fails bench-fails
 	-$(CI_STEP) flow_part $(MAKE) wfl_part
 	-$(CI_STEP) early_part signoff run signoff/wfl_part.toml -j $(SIGNOFF_JOBS) --early build/wfl_part/place/place.def --out $(CI_OUT)/wfl_part.early
 	-$(CI_STEP) floorplan_part $(MAKE) wfl_part-check-floorplan wfl_part-check-floorplan-fails wfl_part-check-spares-fails
