@@ -162,8 +162,9 @@ route_holding $clock_dir route_0 {} $views $sdc_file $layers
 # LEAVES
 # Each leaf net with its driver's clock input, its sinks' mean arrival at the slow corner and what it
 # should have: the registers the reference, the partition pins the reference less the partition's own
-# insertion delay, and a queue SRAM its lead ahead of its capture flops, or of the reference where
-# they come earlier, since they will be delayed to it.
+# insertion delay, and a queue SRAM its lead ahead of its earliest capture flop, or of the reference
+# where they come earlier, since they will be delayed to it. The lead is judged on the earliest flop,
+# and aimed at the mean of its 32 flops it came out at 0.06 ns (top-final-8).
 proc leaf_table {} {
   global sram_master part_master part_clock_insertion
   set table {}
@@ -198,15 +199,15 @@ proc leaf_table {} {
 }
 
 proc leaf_target {kind reference} {
-  global part_clock_insertion sram_clock_lead sram_master
+  global part_clock_insertion sram_routed_lead sram_master
   switch [lindex $kind 0] {
     partition { return [expr {$reference - $part_clock_insertion}] }
     sram {
       set captures [lmap load [dict get [capture_loads $sram_master] [lindex $kind 1]] {
         clock_arrival [get_pins [[lindex $load 2] getName]/CLK] slow
       }]
-      set capture [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
-      return [expr {max($capture, $reference) - $sram_clock_lead}]
+      set capture [tcl::mathfunc::min {*}$captures]
+      return [expr {max($capture, $reference) - $sram_routed_lead}]
     }
     default { return $reference }
   }
