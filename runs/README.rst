@@ -155,6 +155,18 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``eco1-trial-22``   ECO          +0.095    0.000    +0.071    -          0      no overflow rounds, 1,273 rerouted
 ``eco1-trial-23``   ECO          -         -        -         -          stop   neighbours special: 29 pins unreachable
 ``eco1-final-1``    ECO          +0.095    0.000    +0.071    -          0      release 2.1, 131 added, 7 removed
+``part-place-4``    placement    +0.344    0.000    -0.224    -          -      349,646 um2, 61.51 %, spares
+``part-route-5``    routing      +0.426    0.000    +0.108    0          0      362,022 um2, 63.7 %, sign-off
+``top-place-20``    placement    -         -        -         -          -      release 2.0's outline: 64.54 %
+``top-place-21``    placement    +0.337    0.000    -0.665    -          -      439,264 um2, 63.15 %, spares
+``top-groute-30``   global route +0.331    0.000    -0.665    0          -      as ``top-place-21``
+``top-groute-31``   global route -         -        -         -          -      trial: no register-file spares
+``top-final-7``     final        +0.142    0.000    +0.087    0          0      spares, tree on estimates, sign-off
+``clock-trial-1``   final        -0.123    -        +0.092    -          0      clock routed first (2.0's netlist)
+``clock-trial-2``   clock        -         -        -         -          -      trial: stronger drivers, stopped
+``clock-trial-3``   final        +0.081    0.000    +0.095    -          0      trial: ECO slew margin 5 %
+``clock-trial-4``   final        +0.081    0.000    +0.100    -          0      clock routed first, held, trimmed
+``top-final-8``     final        +0.005    0.000    +0.100    0          0      clock stage, spares, sign-off
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -173,6 +185,14 @@ were not read; their dashes mean that. Of ``top-route-41`` to ``top-eco-14``, on
 three ECO trials went through sign-off's slack check; the others were judged by the skew check alone,
 their overflow was not read, and their final stage, which stops on any router marker, ended.
 ``top-route-43`` gives the flow's setup on global routes, where the route stage stopped.
+
+Of the release 3.0 runs, ``part-route-5``, ``top-final-7``, ``clock-trial-3``, ``clock-trial-4``
+and ``top-final-8`` give sign-off's slack check (the WNS of ``top-final-8`` is a recovery check on a
+reset of ``u_dock0``), ``clock-trial-1`` the flow's own report on sign-off's parasitics, and the
+placement and global route rows the flow's estimates. The ``clock-trial`` runs were made on release
+2.0's netlist and outline, the others on release 3.0's. The overflow of ``top-groute-30`` is that
+after the global router's own rounds (39,925 tracks on the first routes), and ``top-groute-31`` was
+judged by its congestion map alone.
 
 Of the ``eco1`` runs, the slacks of trials 16, 17, 20 and 22 and of ``eco1-final-1`` are sign-off's,
 and the others are the flow's own report on sign-off's SPEF; trials 1 and 23 stopped before a
@@ -216,5 +236,11 @@ Records of the runs that decided something:
 * ``eco1-trial-1`` to ``eco1-final-1``: release 2.1 as an ECO on release 2.0's final top, the patch
   computed from a new synthesis, the new cells in a full band, and the nets that the router moves
   besides the ECO's own (run record ``wfl_top_eco1``).
+* ``part-place-4`` to ``top-final-7``: spare cells at both levels, the outlines derived again with
+  them, and the settings repeaters within 0.8 mm (floorplan chapter, Spare cells and Outline).
+* ``clock-trial-1`` to ``clock-trial-4``: the top's clock nets routed before the signal nets, held,
+  and trimmed on their own routed wires (run record ``wfl_top_clock_1``).
+* ``top-final-8``: the first full build of release 3.0 with the clock stage, through the whole
+  sign-off of both levels.
 * ``release_1_0``, ``release_2_0`` and ``release_2_1``: the three releases, each made from a clean
   clone.
