@@ -83,7 +83,7 @@ text = open(source).read()
 end = text.index(");") + 2
 header, body = text[:end], text[end:]
 header, found = re.subn(r"([(,])\s*%s\s*(?=[,)])" % re.escape(port), r"\1", header, count=1)
-header = header.replace("(,", "(").replace(",)", ")")
+header = re.sub(r",\s*,", ",", header).replace("(,", "(").replace(",)", ")")
 body, declared = re.subn(r"^(\s*)output(\s+(\[[^]]*\]\s*)?%s\s*;)" % re.escape(port), r"\1wire\2", body,
                          count=1, flags=re.M)
 if not (found and declared):
