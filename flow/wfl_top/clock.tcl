@@ -162,9 +162,10 @@ route_holding $clock_dir route_0 {} $views $sdc_file $layers
 # LEAVES
 # Each leaf net with its driver's clock input, its sinks' mean arrival at the slow corner and what it
 # should have: the registers the reference, the partition pins the reference less the partition's own
-# insertion delay, and a queue SRAM its lead ahead of its earliest capture flop, or of the reference
-# where they come earlier, since they will be delayed to it. The lead is judged on the earliest flop,
-# and aimed at the mean of its 32 flops it came out at 0.06 ns (top-final-8).
+# insertion delay, and a queue SRAM its lead ahead of the middle of its capture flops' arrivals, or of
+# the reference where they come earlier, since they will be delayed to it. The lead window holds for
+# the earliest and the latest of the 32 flops: aimed at their mean, one SRAM led its earliest flop by
+# 0.06 ns (top-final-8), and aimed at the earliest, another led its latest by 0.34 ns.
 proc leaf_table {} {
   global sram_master part_master part_clock_insertion
   set table {}
@@ -206,7 +207,7 @@ proc leaf_target {kind reference} {
       set captures [lmap load [dict get [capture_loads $sram_master] [lindex $kind 1]] {
         clock_arrival [get_pins [[lindex $load 2] getName]/CLK] slow
       }]
-      set capture [tcl::mathfunc::min {*}$captures]
+      set capture [expr {([tcl::mathfunc::min {*}$captures] + [tcl::mathfunc::max {*}$captures]) / 2}]
       return [expr {max($capture, $reference) - $sram_routed_lead}]
     }
     default { return $reference }

@@ -144,7 +144,7 @@ set clock_trunk_rule clock_trunk    ;# double width and spacing
 set clock_trunk_height 3            ;# least levels of the tree below a trunk net: 1 and 2 overflowed the band in clock-trial-1
 set part_clock_insertion 1.34       ;# partition flops' mean arrival from the clock pin, slow corner (part-route-5)
 set clock_trim_rounds 3
-set sram_routed_lead 0.20           ;# queue SRAM clock pins ahead of their earliest capture flop, the middle of the 0.1 to 0.3 ns window
+set sram_routed_lead 0.22           ;# queue SRAM clock pins ahead of the middle of their capture flops: at 0.17 ns one led by 0.00 ns at the fast corner
 set clock_reference_share 0.99      ;# leaves at or before the reference, which take delay to reach it
 set clock_trim_tolerance 0.04       ;# ns from its target that a leaf is left alone
 set clock_delay_least 0.09          ;# least gap that a delay cell closes

@@ -39,8 +39,9 @@ proc route_around_clocks {tag {changed {}}} {
 # The tree is balanced on estimated wires. Once routed, a queue SRAM's clock can come further ahead of
 # its capture flops than the window of the specification allows (0.10 to 0.30 ns at the slow corner),
 # which costs the paths into the SRAM as much (top-route-45: 0.424 ns). Read on sign-off's parasitics
-# at the slow corner, each SRAM whose lead lies above sram_lead_max gets buffers in front of its clock
-# pins, beside them, one at a time until the lead is no more than that.
+# at the slow corner, each SRAM whose lead on its earliest capture flop lies above sram_lead_max, or
+# on its latest above the window, gets buffers in front of its clock pins, beside them, one at a time
+# until both are no more than that.
 proc clock_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
   if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -49,12 +50,15 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-proc sram_lead {macro corner} {
+proc sram_lead {macro corner {which first}} {
   set first ""
+  set latest ""
   foreach load [dict get [capture_loads $::sram_master] $macro] {
     set arrival [clock_arrival [get_pins [[lindex $load 2] getName]/CLK] $corner]
     if {$first eq "" || $arrival < $first} { set first $arrival }
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
   }
+  if {$which eq "latest"} { set first $latest }
   if {$first eq ""} {
     error "eco: no capture flop at [$macro getName]"
   }
@@ -94,7 +98,7 @@ foreach macro [dict keys [capture_loads $sram_master]] {
   set clock_pins [get_pins -of_objects [get_cells [$macro getName]] -filter "name =~ ?_CLK"]
   lassign [[$macro findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getAvgXY] found pin_x pin_y
   set count 0
-  while {$lead > $sram_lead_max && $count < $sram_lead_cells_max} {
+  while {($lead > $sram_lead_max || [sram_lead $macro slow latest] > $sram_lead_window) && $count < $sram_lead_cells_max} {
     set buffer [insert_buffer -buffer_cell $sram_lead_cell -load_pins $clock_pins -location [list [micron $pin_x] [micron $pin_y]] \
                   -buffer_name sram_lead_${lead_cells} -net_name sram_lead_${lead_cells}]
     [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
@@ -102,8 +106,8 @@ foreach macro [dict keys [capture_loads $sram_master]] {
     incr count
     incr lead_cells
   }
-  puts [format "eco: %s lead %.3f ns at the slow corner, %d buffers, now %.3f ns (fast %.3f ns)" \
-          [$macro getName] $before $count $lead [sram_lead $macro fast]]
+  puts [format "eco: %s lead %.3f ns at the slow corner, %d buffers, now %.3f to %.3f ns (fast %.3f ns)" \
+          [$macro getName] $before $count $lead [sram_lead $macro slow latest] [sram_lead $macro fast]]
   if {$lead > $sram_lead_window} {
     error "eco: [$macro getName] still leads by [format %.3f $lead] ns after $count buffers"
   }
