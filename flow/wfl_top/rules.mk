@@ -97,6 +97,23 @@ wfl_top-drc-extra: $(TOP)/final/final.gds
 	signoff run $(DRC_EXTRA)/wfl_top_extra_drc.toml --only drc -j 4 --out $(DRC_EXTRA)/run 2>&1 | tee $(DRC_EXTRA)/drc.log
 	grep -q '^PASS  drc ' $(DRC_EXTRA)/drc.log
 
+# With a whole sign-off run of the partition under build/signoff, the top's check takes the partition
+# as checked and leaves its inside out. This run starts from a root whose build/ holds only the two
+# levels' layouts, so the partitions' insides are checked too. It takes about two hours.
+DRC_INSIDE := $(BUILD)/drc_extra_inside
+
+wfl_top-drc-extra-inside: $(TOP)/final/final.gds
+	rm -rf $(DRC_INSIDE)
+	mkdir -p $(DRC_INSIDE)/root/build
+	for entry in *; do [ "$$entry" = build ] || ln -s $(CURDIR)/$$entry $(DRC_INSIDE)/root/$$entry; done
+	for level in wfl_part wfl_top; do ln -s $(abspath $(BUILD)/$$level) $(DRC_INSIDE)/root/build/$$level; done
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^include = .*/&\npatience = 12/' signoff/wfl_top.toml \
+	    > $(DRC_INSIDE)/root/wfl_top_extra_drc.toml
+	grep -q '^extra_rules = true' $(DRC_INSIDE)/root/wfl_top_extra_drc.toml
+	cd $(DRC_INSIDE)/root && signoff run wfl_top_extra_drc.toml --only drc -j 4 --out $(abspath $(DRC_INSIDE))/run \
+	    2>&1 | tee $(abspath $(DRC_INSIDE))/drc.log
+	grep -q '^PASS  drc ' $(DRC_INSIDE)/drc.log
+
 # $(call top_image,STAGE)
 define top_image
 wfl_top-$(1)-image: $(TOP)/$(1)/$(1).def
@@ -106,4 +123,4 @@ endef
 
 $(foreach stage,floorplan pdn place groute final,$(eval $(call top_image,$(stage))))
 
-.PHONY: wfl_top wfl_top-early wfl_top-check-floorplan wfl_top-check-channel-fails wfl_top-check-settings-fails wfl_top-drc-extra
+.PHONY: wfl_top wfl_top-early wfl_top-check-floorplan wfl_top-check-channel-fails wfl_top-check-settings-fails wfl_top-drc-extra wfl_top-drc-extra-inside
