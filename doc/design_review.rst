@@ -377,8 +377,9 @@ that covers it. Where the covering run does not exist yet, the row says so.
        and 64 % with the spares and release 2.1's logic, and the die-area
        ceilings become 1,199,000 um2 (partition, 223 rows) and
        6,400,000 um2 (top).
-     - floorplan check of each placed level and sign-off's die-area goals
-       (release 3.0 runs, pending)
+     - floorplan check of each placed level (``part-place-4``: 61.51 %,
+       ``top-place-21`` and ``top-final-9``: 63.15 %) and sign-off's die-area
+       goals (``top-final-9``: 1,188,111 and 6,319,196 um2)
    * - 34
      - Applying the settings nets' segment rule (row 23) to every net of the
        net table fails good nets: the 66 result nets of ``u_dock1`` run 1.8
@@ -388,8 +389,9 @@ that covers it. Where the covering run does not exist yet, the row says so.
      - medium
      - The floorplan check holds only the settings nets to row 23's rule.
        The other rows keep their own limits, measured on their routes.
-     - floorplan check of the placed top, seen to fail on a settings
-       repeater placed outside its window (release 3.0 runs, pending)
+     - floorplan check of the placed top (``top-final-9``: offsets at most
+       674 um together), seen to fail on a settings repeater placed outside
+       its window (``make wfl_top-check-settings-fails``)
    * - 35
      - Spares spread by cell count cannot carry a change of release 2.1's
        size where it lands: its 131 cells went into x = 1,700 to 2,180 um
@@ -402,8 +404,11 @@ that covers it. Where the covering run does not exist yet, the row says so.
        (about 130 cells), and the rest spread. The mix is XOR, XNOR, AOI,
        OAI, NAND, NOR, MUX2, inverters, buffers, tie cells and a few scan
        flops.
-     - the floorplan check's spare count by group, and a trial of release
-       2.1's change on the spares (release 3.0 runs, pending)
+     - the floorplan check's spare count by group (``top-final-9``: 333 in
+       seven groups, 73, 73 and 79 in the clusters), seen to fail on a short
+       group (``make wfl_top-check-spares-fails``). The trial of release
+       2.1's change on the spares is still to be run; the floorplan chapter
+       shows its cell list covered kind by kind on paper.
    * - 36
      - Routing only the clock trunks first leaves the part that moved. The
        0.552 ns spread of release 2.0 ran between band leaves (a host-log
@@ -416,6 +421,6 @@ that covers it. Where the covering run does not exist yet, the row says so.
        signal nets (the trunks with a double-width, double-spacing rule),
        held fixed, and balanced on that routed tree with sign-off's
        extraction. The post-route trim round stays.
-     - skew check at every corner on the release layout, and the routed
-       tree's arrivals against its estimate in the run record (release 3.0
-       runs, pending)
+     - skew check at every corner on the release layout (``top-final-9``:
+       0.412, 0.240 and 0.143 ns), and the routed tree's arrivals against its
+       estimate in run record ``wfl_top_clock_1``

@@ -167,6 +167,8 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``clock-trial-3``   final        +0.081    0.000    +0.095    -          0      trial: ECO slew margin 5 %
 ``clock-trial-4``   final        +0.081    0.000    +0.100    -          0      clock routed first, held, trimmed
 ``top-final-8``     final        +0.005    0.000    +0.100    0          0      clock stage, spares, sign-off
+``clock-trial-5``   final        +0.022    0.000    +0.091    0          0      trial: SRAMs aimed at the earliest flop
+``top-final-9``     final        +0.133    0.000    +0.095    0          0      release 3.0, sign-off
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -186,9 +188,10 @@ three ECO trials went through sign-off's slack check; the others were judged by 
 their overflow was not read, and their final stage, which stops on any router marker, ended.
 ``top-route-43`` gives the flow's setup on global routes, where the route stage stopped.
 
-Of the release 3.0 runs, ``part-route-5``, ``top-final-7``, ``clock-trial-3``, ``clock-trial-4``
-and ``top-final-8`` give sign-off's slack check (the WNS of ``top-final-8`` is a recovery check on a
-reset of ``u_dock0``), ``clock-trial-1`` the flow's own report on sign-off's parasitics, and the
+Of the release 3.0 runs, ``part-route-5``, ``top-final-7``, ``clock-trial-3``, ``clock-trial-4``,
+``top-final-8`` and ``top-final-9`` give sign-off's slack check (the WNS of ``top-final-8`` is a recovery check on a
+reset of ``u_dock0``), ``clock-trial-1`` and ``clock-trial-5`` the flow's own report on sign-off's
+parasitics, and the
 placement and global route rows the flow's estimates. The ``clock-trial`` runs were made on release
 2.0's netlist and outline, the others on release 3.0's. The overflow of ``top-groute-30`` is that
 after the global router's own rounds (39,925 tracks on the first routes), and ``top-groute-31`` was
@@ -240,7 +243,8 @@ Records of the runs that decided something:
   them, and the settings repeaters within 0.8 mm (floorplan chapter, Spare cells and Outline).
 * ``clock-trial-1`` to ``clock-trial-4``: the top's clock nets routed before the signal nets, held,
   and trimmed on their own routed wires (run record ``wfl_top_clock_1``).
-* ``top-final-8``: the first full build of release 3.0 with the clock stage, through the whole
-  sign-off of both levels.
+* ``top-final-8`` to ``top-final-9``: the first full builds of release 3.0 with the clock stage,
+  and the queue SRAMs' clock lead aimed at the middle of their capture flops (run record
+  ``wfl_top_final_9``).
 * ``release_1_0``, ``release_2_0`` and ``release_2_1``: the three releases, each made from a clean
   clone.
