@@ -23,7 +23,7 @@ source flow/common/settings.tcl
 # PIN EDGE
 # As the floorplan chapter of the specification places them.
 set design wfl_part
-set signal_pins 293
+set signal_pins 294
 set pin_layer Metal3
 set track 0.42
 set first_pin scan_en
