@@ -57,11 +57,15 @@ if {[catch {$reader eval [slurp $sdc]} message]} {
 }
 interp delete $reader
 
+# A bus's bare name takes every bit, as get_ports reads it.
 proc budget_of {port direction} {
     global budgets
     set found ""
+    set base [expr {[regexp {^(.*)\[\d+\]$} $port -> name] ? $name : $port}]
     dict for {pattern entry} $budgets {
-        if {[string match $pattern $port] && [lindex $entry 0] eq $direction} { set found [lindex $entry 1] }
+        if {([string match $pattern $port] || [string match $pattern $base]) && [lindex $entry 0] eq $direction} {
+            set found [lindex $entry 1]
+        }
     }
     return $found
 }
