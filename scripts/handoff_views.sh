@@ -56,7 +56,7 @@ for level in wfl_part wfl_top; do
     done
 done
 
-add doc/port_budgets.rst doc/port_budgets.rst "$(dirname "$HANDOFF_FLAT_LOG")/port_budgets.log" ""
+add doc/port_budgets.rst "$(dirname "$HANDOFF_FLAT_LOG")/port_budgets.rst" "$(dirname "$HANDOFF_FLAT_LOG")/port_budgets.log" ""
 add doc/pin_order.rst - readback/pin_order.log ""
 add doc/flat-timing.log "$HANDOFF_FLAT_LOG" "$HANDOFF_FLAT_LOG" ""
 add doc/idle-power.log "$HANDOFF_POWER_LOG" "$HANDOFF_POWER_LOG" ""
