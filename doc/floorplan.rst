@@ -452,8 +452,9 @@ on that estimate, the routed spread moved by 0.3 ns for small changes of the tre
   its own with small buffers or delay cells in front of it, a late one loses trim cells, and only
   the changed clock nets are routed again. Registers aim at the arrival that 99 % of the leaves
   can reach, each partition pin at that less the partition's mean insertion from its pin
-  (1.34 ns at the slow corner, ``part-route-5``), and each queue SRAM at a lead of 0.18 ns ahead of
-  its capture flops.
+  (1.34 ns at the slow corner, ``part-route-5``), and each queue SRAM at a lead of 0.22 ns ahead of
+  the middle of its capture flops' arrivals, so that the lead on the earliest and on the latest of
+  them stays inside the window (run record ``wfl_top_final_9``).
 * The route and ECO stages route every other net around the clock wires, which are held as
   special wires in a scratch session read from the DEF and copied back segment by segment. The ECO
   round routes a clock net again only where it changed one of the net's cells or put a cell under

@@ -7,24 +7,39 @@ cluster, the four SRAMs of the two result queues in a row along the south edge, 
 logic in a strip on the west and east sides of the cluster and in a queue band between the cluster
 and the SRAMs. The two channels between the partitions are 49.92 um (between the columns) and 49.14
 um (between the rows) wide. They carry routes, and the one between the rows also three rows of
-repeaters in its arms. The outline, placement and pins below are those of the next full build, from
-the RTL that carries release 2.1's logic, with spare cells at both levels (Spare cells). Release 2.1
-(``eco1-final-1``) kept release 2.0's outline of 3076.32 x 2050.86 um.
+repeaters in its arms.
 
-Figures name the run in the runs table that made them. Release 2.1 is ``eco1-final-1``, an ECO on
-release 2.0's final top ``top-final-6`` with the same partition. The partition is the layout signed
-off with ``top-final-6`` (and the same as in release 1.0, whose top was ``top-final-4``), so its
-figures still name ``top-final-6``. The ECO added 131 cells to the top, removed 7 and moved none.
-The router rerouted 1,273 nets to reach the new cells' pins, against the ECO's goal of 250, which
-the ECO's sign-off lists as a known miss. The views that the chip team receives, and how each
-is checked before it leaves, are listed under Hand-off.
+Release 3.0 is a full build of both levels from the RTL. Its top is ``top-final-9`` and its
+partition ``part-route-5``, and every figure below names the run in the runs table that made it.
+The RTL itself now holds the read-only register ``QUEUE_LEVEL`` and the ``SLVERR`` response to a
+write of a read-only register, and it counts every dropped update exactly (specification, sections
+RTL freeze and Overflow counting). Both levels carry spare cells for changes in the metal layers
+alone, and the top's outline was derived again with them and the new logic counted. The settings
+nets to the north docks keep their two repeaters within 0.8 mm of the band's buffer, and the top's
+clock nets are routed before the signal nets and held fixed while those are routed.
 
-Release 2.1 adds the read-only register ``QUEUE_LEVEL`` at 0x024, which gives the number of results
-held in each queue, and answers ``SLVERR`` to a write to any read-only register, where release 2.0
-answered ``OKAY`` (interface document, sections Register map and Queue level). Host software that
-writes read-only registers will now see the error response. The ECO added no port, no flop and no
-scan flop. The ports, pins and pin order are those of release 2.0, and the top still has 4,709
-flops on the same 20 chains, so the chip's scan patterns keep their chain lengths.
+For the chip, release 3.0 differs from release 2.1 in these points:
+
+* The top's ports, their order and their edges are those of release 2.1 (382 signal pins). The
+  outline grew from 3076.32 x 2050.86 um, so the east-edge pins lie 2.40 um further east, and the
+  ingress, hard-fail and host-log groups 2.10 um higher (see Pins).
+* The register map is that of release 2.1 (interface document, sections Register map and Queue
+  level), and a write to a read-only register still gets ``SLVERR``. ``OVERFLOW_COUNTn`` now counts
+  every drop. Releases 2.0 and 2.1 could count fewer when both lanes of a partition dropped in the
+  same cycles. A clear in a cycle with drops now leaves the count at that cycle's drops instead of
+  one.
+* The top has 4,717 flops and each partition 3,324, 18,013 in all, where release 2.1 had 4,709,
+  3,327 and 18,017. The 20 chains keep their ports and clocks, but 15 of them change their length
+  (see Scan), so the chip's scan patterns must be generated again.
+* The partition's ``sts_overflow`` is now two bits wide, so the partition has 294 signal pins
+  instead of 293. No port of the top changes with it.
+* The top holds 333 spare cells and each partition 324, fixed in place (see Spare cells). The 55
+  spare flops of both levels are on no chain and in no clock tree.
+
+Release 2.1 (``eco1-final-1``) was an ECO on release 2.0's final top ``top-final-6`` with release
+2.0's partition, on release 2.0's outline. Its records stay in the runs table, and no view of it is
+part of release 3.0. The views that the chip team receives, and how each is checked before it
+leaves, are listed under Hand-off.
 
 Outline
 -------
@@ -56,7 +71,9 @@ margin at the top and the bottom the die is 2052.54 um (4887 tracks of 0.42 um) 
 it is 3078.72 um (6414 sites) wide, 1.49996:1 and 6,319,196 um2 against the ceiling of
 6,400,000 um2. The core, inset by 4.80 um at the sides and 3.78 um at the top and bottom, is
 6,276,289 um2. In ``top-place-21`` the top's 439,264 um2 of cells fill 63.15 % of the 695,610 um2
-that the partitions, SRAMs and channels leave, as the floorplan check counts it.
+that the partitions, SRAMs and channels leave, as the floorplan check counts it. The placed top of
+``top-final-9`` comes to the same 439,264 um2 and 63.15 %. The partition keeps its outline of
+1422.24 x 835.38 um, and its placement in ``part-route-5`` comes to 61.51 % by the same count.
 
 The west strip is 85.92 um wide and the east strip 88.80 um, and the queue band (below the cluster)
 is 325.08 um tall, of which the SRAM row and its keep-out take 224.57 um.
@@ -85,7 +102,7 @@ Placement
 The partition's width is a whole number of 0.48 um sites and its height a whole number of 3.78 um
 rows, and every partition origin lies on a site and row boundary of the top. A partition pin at a
 multiple of 0.42 um from the partition's south edge therefore lands on a top track in every
-orientation.
+orientation. The places below are those of the final DEF of ``top-final-9``.
 
 ================== ======== ====================== ============= ==============================
 Instance           Orient   Origin (um)            Pin edge      Pins in top coordinates (um)
@@ -150,7 +167,8 @@ section Top channels and repeaters, with the net table and track count):
   ``sg13g2_buf_16`` and turns down over ``u_part3`` without a repeater;
 * each setting of the sweep control (44 nets) to the north docks leaves the band at the foot of the
   channel between the columns and gets an ``sg13g2_buf_8`` in each arm near the crossing, the two
-  within 0.8 mm of the band's buffer together;
+  within 0.8 mm of the band's buffer together (at most 674 um together in ``top-final-9``, by the
+  floorplan check);
 * each AXI4-Lite port net (107 nets) runs between its pin above the channel between the columns and
   its port buffer at the channel's foot. The AXI4-Lite ports leave the top 8.2 ns of their 15.6 ns
   period, so the 1.7 mm without repeaters costs little.
@@ -165,7 +183,7 @@ by place, eight to an ``sg13g2_buf_4``, and the buffers eight to the next level,
 A buffer whose loads lie more than 400 um apart (x plus y) is an ``sg13g2_buf_16``, and its net stays
 without repeaters, because repair would string small ones along it. Left to repair, the reset
 reached some docks through 22 buffers and missed recovery at global route. In ``top-groute-19`` the
-worst recovery slack was +2.36 ns at global route, and sign-off of ``eco1-final-1`` gives +0.174 ns
+worst recovery slack was +2.36 ns at global route, and sign-off of ``top-final-9`` gives +2.018 ns
 at the slow corner.
 
 Pins
@@ -200,6 +218,10 @@ both strips and the band through the channels, and the AXI4-Lite nets run down t
 in the band. The supply pins are described under Power. The hand-off lists every pin of the
 partition abstract in order (see Hand-off).
 
+The spans above are read from the final DEF of ``top-final-9``. Against release 2.1 the ingress,
+hard-fail and host-log spans lie 2.10 um higher and the east edge 2.40 um further east, while the
+test and north groups keep their places.
+
 Spare cells
 -----------
 
@@ -210,7 +232,8 @@ The groups are placed by query at the end of placement, around a point that the 
 finds from the placed design, on the nearest free sites, and are fixed there. None stands in a
 channel or a repeater row.
 
-The top's groups, in top coordinates (``top-place-21``):
+The top's groups, in top coordinates, as the final DEF of ``top-final-9`` holds them (the same
+places as in ``top-place-21``):
 
 ============== ========== ====== ============================================= ==========================
 Group          Mix        Cells  Placed around                                 Extent (um)
@@ -230,18 +253,21 @@ Group          Mix        Cells  Placed around                                 E
 ============== ========== ====== ============================================= ==========================
 
 The 333 cells cover 3,643 um2. Each partition holds twelve groups of the small mix (324 cells,
-3,701 um2), in partition coordinates in R0 (``part-place-4``):
+3,701 um2), in partition coordinates in R0 (final DEF of ``part-route-5``):
 
 =================== ===================================================== =========================
 Groups              Placed around                                         Extent (um)
 =================== ===================================================== =========================
-``band0`` to        a third of the logic band's height (y 352), at x      x 184 to 1258, y 333 to 378
+``band0`` to        a third of the logic band's height (y 352), at x      x 199 to 1258, y 333 to 378
 ``band3``           214, 558, 902 and 1246
 ``band4`` to        two thirds of its height (y 480), at the same x       x 184 to 1254, y 442 to 503
 ``band7``
 ``edge0`` to        the pin strip (x 23), at y 324, 386, 447 and 509      x 14 to 61, y 299 to 541
 ``edge3``
 =================== ===================================================== =========================
+
+The floorplan checks of the placed ``top-final-9`` and ``part-route-5`` find every group full and
+fixed, every spare input on a tie of its own group, and no spare in a channel.
 
 The spare flops (one in each group, 55 in all) are scan flops with their clock, data, scan and
 reset pins tied low. They are on no scan chain and in no clock tree, so the chain lengths and the
@@ -268,14 +294,14 @@ TopMetal2 carries the supply straps. We have not written an abstract of the top,
 treat Metal1 to TopMetal2 as taken over the whole outline and may only continue the TopMetal2 straps
 at the west and east edges.
 
-The top's route in ``eco1-final-1`` ends with no marker of the router, and sign-off finds no pin
-over its slew, capacitance or fanout limit at any corner. Setup is met by 0.095 ns at the slow
-corner and hold by 0.071 ns at the fast corner (see What was run). The worst slew is 2.319 ns
-against a limit of 2.507 ns, at ``eco1_106/A``, an input of the ECO's read terms on a decode net of
-the register file that the new loads lengthened. The worst capacitance is 267.5 fF against 300 fF.
-In ``top-final-4``, 17 pins of long result and settings nets in the queue band had reached 3.27 ns
-of slew at the slow corner, and setup had missed by up to 0.710 ns. The layouts tried on the way
-there are in the run records.
+The top's route in ``top-final-9`` ends with no marker of the router, and sign-off finds no pin
+over its slew, capacitance or fanout limit at any corner. Setup is met by 0.133 ns at the slow
+corner and hold by 0.095 ns at the fast corner (see What was run). At the slow corner the pin
+closest to its slew limit is ``B_DIN[7]`` of ``u_hl_queue.u_sram_high.u_macro``, with 0.347 ns
+against the SRAM's 0.595 ns, and the largest load is 269.1 fF against 300 fF, on the output of
+``u_hl_arb.push_data[58]``. In ``top-final-4``, 17 pins of long result and settings nets in the
+queue band had reached 3.27 ns of slew at the slow corner, and setup had missed by up to 0.710 ns.
+The layouts tried on the way there are in the run records.
 
 Power
 -----
@@ -300,8 +326,8 @@ has 1.5 %: the top from these ends to the partition pins, and the partition from
 =================== ============ ============== ===================================
 Level               Share        Static drop    Run
 =================== ============ ============== ===================================
-top                 1.5 %        0.16 %         ``eco1-final-1`` sign-off (1.94 mV)
-partition           1.5 %        0.97 %         ``top-final-6`` sign-off (11.7 mV)
+top                 1.5 %        0.15 %         ``top-final-9`` sign-off (1.84 mV)
+partition           1.5 %        1.08 %         ``part-route-5`` sign-off (13.0 mV)
 =================== ============ ============== ===================================
 
 Clocks
@@ -316,21 +342,26 @@ between them adds to the skew between the domains, which the specification limit
 both levels, and to the hold requirement of every crossing. The logger uses only rising edges of
 ``axi_clk``.
 
-The clock trees start at the two pins. The mean insertion delay at the top's own registers is the
-reference of every port budget (see Port budgets):
+The clock trees start at the two pins. The top's clock nets are routed before its signal nets and
+held while those are routed, and the tree is balanced on its own routed wires (floorplan chapter of
+the specification, section Clock balance across the levels). The mean insertion delay at the top's
+own registers is the reference of every port budget (see Port budgets):
 
 =============== ============ ============ ============
 Clock           slow (ns)    typ (ns)     fast (ns)
 =============== ============ ============ ============
-``core_clk``    3.314        2.183        1.534
-``axi_clk``     3.240        2.052        1.391
+``core_clk``    3.535        2.332        1.638
+``axi_clk``     3.536        2.239        1.524
 =============== ============ ============ ============
 
-These are the means over the top's own clock pins in the ``skew`` run on ``eco1-final-1``. The
-budgets' reference leaves out the eight SRAM clock pins among the 4,605 of ``core_clk``, which
-moves it by less than a picosecond. The spread of each leaf group and partition is given for
-``top-final-6`` in Results across both levels, section Skew and insertion delay. Those tables
-have not been written for ``eco1-final-1``.
+These are the means over the top's own clock pins (4,613 of ``core_clk``, eight of them on the queue
+SRAMs, and 112 of ``axi_clk``) in the ``skew`` check of ``top-final-9``. The budgets' reference is
+sign-off's mean over the registers alone, which lies within 2 ps of these figures. Over both levels
+and both clocks the spread is 0.412 ns at the slow corner, 0.240 ns at the typical and 0.169 ns at
+the fast corner, against the limit of 0.7 ns. The partitions' registers and SRAMs see the clock on
+average 1.345 ns after the partition's clock pin at the slow corner. Results across both levels,
+section Skew and insertion delay, gives the spread of each leaf group and partition for the run
+that its tables name.
 
 In shift both clocks run at 40 ns and rise together.
 
@@ -383,12 +414,13 @@ chip needs after an output leaves, both counted from the mean arrival. The shift
 the functional budgets, while sign-off's configuration gives every port 3.5 ns in shift. At 40 ns
 either leaves ample time.
 
-Flat timing of both levels on ``eco1-final-1`` meets these budgets in both modes at the slow and
-fast corners. The worst setup slack is +0.062 ns (functional mode, slow corner, from
-``u_hl_arb`` to ``scan_out[17]``) and the worst hold slack +0.071 ns (fast corner, inside the
-top from ``u_axi_regs`` to ``u_sweep_ctrl``). Every input, ``in_valid``, ``in_data`` and
-``hl_ready`` included, therefore meets the 0 ns hold budget, and the chip needs no extra hold
-margin at the logger's inputs.
+Flat timing of both levels on ``top-final-9`` meets these budgets in both modes at the slow and
+fast corners. The worst setup slack is +0.160 ns (functional mode, slow corner, from
+``scan_in[13]`` to a flop of ``u_part3``) and the worst hold slack +0.070 ns (fast corner, from
+``u_hl_queue.out_data[13]`` to the output ``hl_data[13]``). Every path from an input has at least
+that hold slack, so every input meets the 0 ns hold budget and the chip needs no extra hold margin
+at the logger's inputs. The smallest hold slack at an AXI4-Lite input is +0.095 ns
+(``s_axi_awaddr[2]``).
 
 Partition port budgets at the top
 ---------------------------------
@@ -401,47 +433,54 @@ Estimates of these on the placed top, and a proposal to widen the handshake outp
 the run records. The proposal was not taken, because the routed top meets the specification's
 budgets.
 
-On ``eco1-final-1`` flat timing of both levels, with each partition's own parasitics under its four
+On ``top-final-9`` flat timing of both levels, with each partition's own parasitics under its four
 instances, gives every partition port positive slack in all four placements. The smallest setup
-slacks are at the scan ports of ``u_part2`` (+0.132 ns at ``scan_in[3]``, +0.312 ns at
-``scan_out[0]``), ``rst_n`` has at least +0.897 ns (``u_part0``), and the smallest hold slack is
-+0.255 ns (``cfg_set_id[1]`` at ``u_part3``). The table below gives each
-port's budget, its flat slack (setup at the slow corner / hold at the fast corner) in each placement,
-and the pin order of the abstract. It is written by ``make port-budgets``.
+slacks are at the scan ports of the east partitions (+0.160 ns at ``scan_in[1]`` of ``u_part3``,
++0.241 ns at that of ``u_part2``, and +0.723 ns at ``scan_out[2]`` of ``u_part2``), ``rst_n`` has
+at least +1.182 ns (``u_part0``), and the smallest hold slack is +0.217 ns (``cfg_set_id[8]`` at
+``u_part0``). Both bits of ``sts_overflow`` have at least +5.327 ns of setup and +0.284 ns of hold
+slack.
+
+The table below gives each port's budget, its flat slack (setup at the slow corner / hold at the
+fast corner) in each placement, and the pin order of the abstract. It is written by ``make
+port-budgets`` from the flat timing of ``top-final-9``. A bus's bare name in the constraints
+(``sts_overflow``) gives its budget to every bit, as in the timer.
 
 .. include:: port_budgets.rst
 
 The scan ports of the partition are wired straight to the top's ``scan_in`` and ``scan_out``
 ports, whose own budgets are 3.5 ns in both modes, so the partition's 2.0 ns cannot hold for them
 in either mode as a budget of its own. In flat timing the whole path from the top's port to the
-partition's first flop is timed, and it passes in ``eco1-final-1``. The closest is ``scan_in[11]``
-to a flop of ``u_part2``, with +0.132 ns of setup slack in the functional mode at the slow corner.
+partition's first flop is timed, and it passes in ``top-final-9``. The closest is ``scan_in[13]``
+to a flop of ``u_part3``, with +0.160 ns of setup slack in the functional mode at the slow corner.
 
 Scan
 ----
 
-Every flip-flop of both levels is a scan flop on one of 20 chains, stitched by location after the
-first placement. In the partition the chains run in a serpentine over bands of 30.24 um. At the top
-they follow one way that starts beside the scan ports in the band corner, runs up and down the west
-strip, east along the queue band in columns of 30.24 um, and up and down the east strip, so that no
-chain steps between the two side strips. No chain ends on a reset synchronizer's first stage. ``scan_en`` high makes every flop take its scan input and every clock gate pass its
-clock. ``test_mode`` high bypasses the reset synchronizers. In shift both are high, and both clocks
-run at 40 ns. No capture mode is constrained, so capture with ``test_mode`` high is not timed.
+Every flip-flop of both levels but the spare flops is a scan flop on one of 20 chains, stitched by
+location after the first placement. In the partition the chains run in a serpentine over bands of
+30.24 um. At the top they follow one way that starts beside the scan ports in the band corner, runs
+up and down the west strip, east along the queue band in columns of 30.24 um, and up and down the
+east strip, so that no chain steps between the two side strips. No chain ends on a reset
+synchronizer's first stage. ``scan_en`` high makes every flop take its scan input and every clock
+gate pass its clock. ``test_mode`` high bypasses the reset synchronizers. In shift both are high,
+and both clocks run at 40 ns. No capture mode is constrained, so capture with ``test_mode`` high is
+not timed.
 
 =========== ============ ============================================== ==========================
 Chains      Clock        Flops                                          Length
 =========== ============ ============================================== ==========================
-0 to 15     ``core_clk`` chain ``i`` of ``u_partN`` for chain ``4*N+i``   832, or 831 for ``i`` = 3
-16, 17, 18  ``core_clk`` the top's own flops on the core clock          1533, 1533, 1531
+0 to 15     ``core_clk`` chain ``i`` of ``u_partN`` for chain ``4*N+i``   831
+16, 17, 18  ``core_clk`` the top's own flops on the core clock          1535
 19          ``axi_clk``  the register file                              112
 =========== ============ ============================================== ==========================
 
-The 18,017 flops are the 4 x 3,327 of the partitions and the 4,709 of the top. No chain inverts.
-The lengths are those that the layout flows' stitching reports for ``top-final-6`` and for the
-partition. The ECO added no scan flop, and on ``eco1-final-1`` the scan check finds all 4,709 of
-the top's flops on the chains with the same lengths. The scan-shift simulation on both levels'
-final netlists of ``eco1-final-1`` shifts every chain by its length (``make scan-shift``, run on
-the ECO'd top by ``make wfl_top_eco1-checks``).
+The 18,013 flops are the 4 x 3,324 of the partitions and the 4,717 of the top. No chain inverts.
+On the final layouts of ``top-final-9`` and ``part-route-5`` the scan check finds every flop of
+both levels on the chains with these lengths, and the scan-shift simulation on both final netlists
+shifts every chain by its length (``make scan-shift``, 7,987 shift cycles). Release 2.1 had 4 x
+3,327 and 4,709 flops, with partition chains of 832 flops (831 for ``i`` = 3) and top chains of
+1533, 1533 and 1531.
 
 SRAM models and estimates
 -------------------------
@@ -457,90 +496,91 @@ Some figures rest on a reduced view and are estimates:
 * Power and the idle ratio are computed at the typical corner alone, with the typical views of the
   cells and the SRAM. No slow or fast power figure exists.
 * Sign-off times the top with the partition's Liberty views, so its setup and hold slacks of the top
-  (+0.095 ns and +0.071 ns in ``eco1-final-1``) leave out every path inside the partitions. Flat
-  timing of both levels (``flat-timing``) times those paths, and passes on ``eco1-final-1`` with
-  +0.062 ns of setup and +0.071 ns of hold slack.
+  (+0.133 ns and +0.095 ns in ``top-final-9``) leave out every path inside the partitions. Flat
+  timing of both levels (``flat-timing``) times those paths, and passes on ``top-final-9`` with
+  +0.160 ns of setup and +0.070 ns of hold slack.
 * Sign-off's clock checks of the top count its own registers only. The skew over both levels is
-  ours (``skew``), and stays within the limit at every corner on ``eco1-final-1``.
+  ours (``skew``), and stays within the limit at every corner on ``top-final-9``.
 * The top's abstract of the partition covers its outline, pins and obstructions. Sign-off's LVS and
   DRC of the top ran on the merged GDS with the partition and the SRAMs as black boxes, and the
-  partition passed both in its own sign-off (``top-final-6``).
+  partition passed both in its own sign-off (``part-route-5``).
 
 What was run
 ------------
 
-=========================== ================ ====================================================================
-Check                       Run              Result
-=========================== ================ ====================================================================
-partition, whole sign-off   ``top-final-6``  SIGNOFF PASS, 29 checks
-top, whole sign-off         ``eco1-final-1`` SIGNOFF OPEN, 30 checks pass, one goal missed (1,273 nets rerouted
-                                             against 250, a listed miss)
-ECO on ``top-final-6``      ``eco1-final-1`` 131 cells added, 7 removed, none moved or resized
-flat timing, both levels    ``eco1-final-1`` setup +0.062 ns (func, slow), hold +0.071 ns (fast), both modes
-skew, both levels           ``eco1-final-1`` 0.596 ns slow, 0.370 ns typical, 0.246 ns fast, limit 0.7 ns;
-                                             every SRAM leads its capture flops within its window
-                                             (queue SRAMs 0.148 to 0.272 ns at slow)
-idle power                  ``eco1-final-1`` 5.29 % of full load, limit 15 %
-gated flip-flops            ``eco1-final-1`` 98.39 %, limit 92 %
-scan shift, 20 chains       ``eco1-final-1`` every chain shifts its length
-=========================== ================ ====================================================================
+Release 3.0 was built from a clean clone of commit 1acdc92 with ``make signoff``, which made both
+levels from their sources to GDS, ran the whole sign-off of each level and then the project's own
+checks. The release runs of sign-off and the equivalence check of both levels followed in the same
+clone. Every row below comes from that build.
 
-The top's whole sign-off of ``eco1-final-1`` gives a workload power of 90.91 mW at the typical
+============================= ================== =================================================================
+Check                         Run                Result
+============================= ================== =================================================================
+partition, whole sign-off     ``part-route-5``   SIGNOFF PASS, 29 checks, setup +0.426 ns, hold +0.100 ns
+top, whole sign-off           ``top-final-9``    SIGNOFF PASS, 30 checks, setup +0.133 ns, hold +0.095 ns
+partition, release run        ``part-route-5``   SIGNOFF PASS, 30 checks
+top, release run              ``top-final-9``    SIGNOFF PASS, 31 checks
+equivalence, both levels      ``top-final-9``    final netlists equivalent to the RTL, with ``scan_en`` held at 0
+flat timing, both levels      ``top-final-9``    setup +0.160 ns (func, slow), hold +0.070 ns (fast), both modes
+skew, both levels             ``top-final-9``    0.412 ns slow, 0.240 ns typical, 0.169 ns fast, limit 0.7 ns
+queue SRAM clock lead         ``top-final-9``    0.105 to 0.255 ns at slow (window 0.10 to 0.30 ns), at least
+                                                 0.000 ns at fast (``u_hf_queue.u_sram_low``)
+idle power                    ``top-final-9``    5.57 % of full load, limit 15 %
+gated flip-flops              ``top-final-9``    98.35 % (17,715 of 18,013), limit 92 %
+scan shift, 20 chains         ``top-final-9``    every chain shifts its length
+four-state runs, both levels  ``top-final-9``    every output known after reset
+floorplan checks              ``top-final-9``,   pass at both levels
+                              ``part-route-5``
+============================= ================== =================================================================
+
+The lead of ``u_hf_queue.u_sram_low`` over its earliest capture flop at the fast corner meets the
+rule (no SRAM clocked after its capture flops) with no margin, and ``u_hl_queue.u_sram_high`` leads
+its earliest flop by 0.105 ns at the slow corner, 5 ps inside its window. Sign-off's hold check
+into both SRAMs passes. The partition SRAMs lead their capture flops within their windows at every
+corner.
+
+The top's whole sign-off of ``top-final-9`` gives a workload power of 90.25 mW at the typical
 corner, the partitions included.
 
 Design rules were checked as follows:
 
-* The top's DRC in sign-off of ``eco1-final-1`` ran the kit's main rules (590) on the merged GDS
+* The top's DRC in sign-off of ``top-final-9`` ran the kit's main rules (590) on the merged GDS
   (``extra_rules = false``), as sign-off does at a release of a block of over 10,000 cells, with the
   partitions and SRAMs as black boxes, and found nothing.
-* The kit's extra rules ran on earlier tops: once on the GDS of ``top-final-3`` (862 rules,
-  0 markers, 12.5 minutes, the partitions as black boxes), once on that of ``top-final-4``
-  (``make wfl_top-drc-extra``, 0 markers, the partitions checked inside) and once on that of
-  ``top-final-6`` (``make wfl_top-drc-extra``, 862 rules, 0 markers, 828 s, the partitions as black
-  boxes).
-* The partition's DRC passed in its whole sign-off run (``top-final-6``) with the rule set that its
-  configuration gives (862 rules). The partition's layout is the same file as in ``top-final-4``.
+* The partition's DRC passed in its whole sign-off run (``part-route-5``) with the rule set that its
+  configuration gives (862 rules).
+* The kit's extra rules ran on earlier tops, each time with 0 markers. On the GDS of
+  ``top-final-3`` (862 rules, 12.5 minutes) and of ``top-final-6`` (862 rules, 828 s) the
+  partitions were black boxes. On that of ``top-final-4``, and of ``eco1-final-1`` (862 rules,
+  7,918 s), the partitions were checked inside. No run of them on the GDS of ``top-final-9`` has
+  finished yet. ``make wfl_top-drc-extra-inside`` runs them with the partitions checked inside.
 * No density check and no metal fill were run at either level.
-* Sign-off's antenna check passed at both levels (the top in ``eco1-final-1``, the partition in
-  ``top-final-6``). A stricter copy of the kit's antenna deck, which does not credit a driver joined
+* Sign-off's antenna check passed at both levels (the top in ``top-final-9``, the partition in
+  ``part-route-5``). A stricter copy of the kit's antenna deck, which does not credit a driver joined
   only by a higher metal, ran once on the top's GDS of ``top-final-3`` and gave no marker. It was
   not run on a later layout, and it was never tried on a layout with a known antenna fault, so its
   silence shows little.
-* LVS passed at both levels in sign-off (the top in ``eco1-final-1``, the partition in
-  ``top-final-6``).
+* LVS passed at both levels in sign-off (the top in ``top-final-9``, the partition in
+  ``part-route-5``).
 
-On release 2.1 the kit's extra rules ran on the GDS of ``eco1-final-1``, with the partitions checked
-inside (``make wfl_top_eco1-drc-extra``):
-
-862 rules, 0 markers, 7,918 s, with only the kit's SRAMs as black boxes. Density was not checked.
-
-The top's GDS of ``eco1-final-1`` holds the kit's cells twice: under their own names for the top's
+The top's GDS of ``top-final-9`` holds the kit's cells twice: under their own names for the top's
 instances, and under names ending in ``$1`` for those of the partition's GDS, which the merge takes
 whole.
 
 Hand-off
 --------
 
-``make handoff`` gathers the views below into ``build/handoff/``. The top is release 2.1's ECO'd
-top (``eco1-final-1``) and the partition is release 2.0's (``top-final-6``), whose files are
-identical by hash to those that release 2.0 was signed off with. The hand-off first looks for every
-layout file of both levels and fails when one is missing, without making anything. It then brings
-the partition up to date through its own make rules, which may run stages whose inputs have
-changed, and takes the ECO'd top as it stands. It writes the partition port budget table again
-from flat timing of the handed-off top (``make port-budgets``), copies every view into a staging
-folder, writes the constraint files, reads each copy back, and writes ``MANIFEST.tsv``. The staging
-folder replaces ``build/handoff/`` only when every read-back has passed. ``make handoff-views`` does
-the same without bringing the partition up to date or writing the budget table first.
+``make handoff`` gathers the views below into ``build/handoff/``. It first looks for every layout
+file of both levels and fails when one is missing, without making anything. It then brings both
+levels up to date through their own make rules, which may run stages whose inputs have changed,
+writes the partition port budget table again from flat timing of the handed-off top (``make
+port-budgets``), copies every view into a staging folder, writes the constraint files, reads each
+copy back, and writes ``MANIFEST.tsv``. The staging folder replaces ``build/handoff/`` only when
+every read-back has passed. ``make handoff-views`` does the same without making the levels or
+writing the budget table first.
 
-The budget table is handed off as ``doc/port_budgets.rst`` stands in the repository, so a table
-written again under ``build/timing/`` must be copied there before the hand-off.
-
-Release 2.0's top can still be handed off, with its own layout, parasitics, stage stamps, sign-off
-report and idle-power result::
-
-    make handoff HANDOFF_RELEASE=2.0
-
-That top is the flow's own, so the hand-off brings it up to date as well.
+The budget table that is handed off is the one that this run of ``make port-budgets`` writes under
+``build/timing/``, beside its log.
 
 ====================================== ============================================================
 File                                   Contents
@@ -588,7 +628,7 @@ Every view is read back once from its copy:
   one instance for every component of the final DEF, every SRAM and partition at its DEF place and
   orientation, 4 or 20 SRAMs through the hierarchy, and no placed master without layout.
 * The abstract in the router: a block of the partition's outline, ``VDD`` and ``VSS`` on
-  TopMetal1 alone, and 293 signal pins on Metal3 at the west edge on the 0.42 um tracks, from
+  TopMetal1 alone, and 294 signal pins on Metal3 at the west edge on the 0.42 um tracks, from
   ``scan_en`` to ``log_data[0]``.
 * Each Liberty file in the router's timer: one cell ``wfl_part`` in a library named for its corner,
   the abstract's signal pins with their directions, ``clk`` as a clock pin, and timing arcs.
@@ -598,16 +638,35 @@ Every view is read back once from its copy:
 * Each constraint file alone in the timer, on its level's copies (the top's with the partition's
   Liberty and abstract): propagated clocks, no message and nothing sourced. Its worst setup and
   hold slack must come within 5 ps of sign-off's for the same mode and corner, from a report of the
-  same layout, constraints and partition views (sign-off of ``eco1-final-1`` for the top and of
-  ``top-final-6`` for the partition). On release 2.1 all 24 figures came within 0.0 ps.
+  same layout, constraints and partition views (sign-off of ``top-final-9`` for the top and of
+  ``part-route-5`` for the partition).
 * The netlists in the simulator: the testbench's workload on both final netlists, and again on both
   physical netlists, must end in ``BENCH PASS``.
 * The flat timing and idle-power results must hold their verdict line and be newer than the
   netlists and parasitics they were made from. They are handed over whatever their verdict.
 
-The manifest of release 2.1 marks the top's GDS as coming from a stale stage, because the ECO'd
-top's folder holds no GDS stamp. The file is the GDS that sign-off of ``eco1-final-1`` checked
-(SHA-256 ``3b3996d2...``).
+The hand-off of ``top-final-9`` passed in the release build, at commit 7dd9fad, whose changes
+after the release commit touch only the hand-off's abstract check (294 signal pins) and the budget
+table that it takes. Its read-backs gave these results:
+
+=============================== =====================================================================
+Read-back                       Result in the hand-off of ``top-final-9``
+=============================== =====================================================================
+GDS, partition                  outline 1422.24 x 835.38 um, 40,155 instances as in the DEF, 4 SRAMs
+GDS, top                        outline 3078.72 x 2052.54 um, 43,049 instances as in the DEF, 8 macros
+                                in place, 20 SRAMs through the hierarchy
+abstract                        outline and supply pins as required, 294 signal pins
+Liberty, three corners          294 pins with their directions, ``clk`` the clock pin, 582 timing
+                                arc sets each
+SPEF, both levels, all corners  every loaded driver annotated, every name of the slow and fast
+                                constraints matched
+constraint files, 12            every worst setup and hold slack within 0.0 ps of sign-off's
+netlists in the simulator       ``BENCH PASS`` on the final and on the physical netlists
+flat timing, idle power         verdict PASS, newer than their inputs
+manifest                        33 files and 102 read-back records under ``7dd9fad-dirty`` (the
+                                sign-off and the regression write their records into the runs
+                                folder), none from a stale stage
+=============================== =====================================================================
 
 ``make handoff-fails`` shows the hand-off failing: on a missing partition view before any level is
 made, on an abstract one site too wide (the LEF check and the top's GDS check fail, and no

@@ -156,7 +156,7 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``eco1-trial-23``   ECO          -         -        -         -          stop   neighbours special: 29 pins unreachable
 ``eco1-final-1``    ECO          +0.095    0.000    +0.071    -          0      release 2.1, 131 added, 7 removed
 ``part-place-4``    placement    +0.344    0.000    -0.224    -          -      349,646 um2, 61.51 %, spares
-``part-route-5``    routing      +0.426    0.000    +0.108    0          0      362,022 um2, 63.7 %, sign-off
+``part-route-5``    routing      +0.426    0.000    +0.100    0          0      362,022 um2, 63.7 %, sign-off
 ``top-place-20``    placement    -         -        -         -          -      release 2.0's outline: 64.54 %
 ``top-place-21``    placement    +0.337    0.000    -0.665    -          -      439,264 um2, 63.15 %, spares
 ``top-groute-30``   global route +0.331    0.000    -0.665    0          -      as ``top-place-21``
@@ -203,8 +203,9 @@ route, and the ECO stage reads no overflow after its incremental global route.
 
 The sign-off command writes ``signoff.csv`` in this folder when it runs with ``--record``, and
 ``signoff-wfl_part.txt`` and ``signoff-wfl_top.txt`` hold the check lines of each level's whole
-sign-off run of ``top-final-6`` (``make signoff`` at commit 47cf5bb). ``signoff-wfl_top_eco1.txt``
-holds those of the ECO's configuration on ``eco1-final-1``, run with ``--record``.
+sign-off run of ``top-final-9`` (``make signoff`` in the clean clone of commit bc90946 that made
+release 3.0). ``signoff-wfl_top_eco1.txt`` holds those of release 2.1's ECO configuration on
+``eco1-final-1``, run with ``--record``.
 
 Records of the runs that decided something:
 
@@ -246,5 +247,5 @@ Records of the runs that decided something:
 * ``top-final-8`` to ``top-final-9``: the first full builds of release 3.0 with the clock stage,
   and the queue SRAMs' clock lead aimed at the middle of their capture flops (run record
   ``wfl_top_final_9``).
-* ``release_1_0``, ``release_2_0`` and ``release_2_1``: the three releases, each made from a clean
-  clone.
+* ``release_1_0``, ``release_2_0``, ``release_2_1`` and ``release_3_0``: the four releases, each
+  made from a clean clone.

@@ -1,41 +1,41 @@
 name,figure,value
-wfl_part,bench_cycles,7698
+wfl_part,bench_cycles,7714
 wfl_part,bench_full_end_ns,22933.6
 wfl_part,bench_full_start_ns,7308.59
 wfl_part,bench_idle_end_ns,40246.1
 wfl_part,bench_idle_start_ns,24621.1
 wfl_part,bench_records_per_kcycle,1000
-wfl_part,cell_area_um2,362051
+wfl_part,cell_area_um2,362022
 wfl_part,core_area_um2,1.171e+06
 wfl_part,die_area_um2,1.18811e+06
 wfl_part,excepted_endpoints,0
 wfl_part,exceptions,4
-wfl_part,hold_slack_ns,0.120842
+wfl_part,hold_slack_ns,0.10029
 wfl_part,period_ns,7.8125
-wfl_part,power_mw,19.5194
-wfl_part,setup_slack_ns,0.430931
-wfl_part,synth_cells,16061
-wfl_part,timed_endpoints,14550
-wfl_part,wire_length_um,1.09703e+06
-wfl_top,bench_cycles,7698
+wfl_part,power_mw,19.197
+wfl_part,setup_slack_ns,0.425587
+wfl_part,synth_cells,15664
+wfl_part,timed_endpoints,14534
+wfl_part,wire_length_um,1.11307e+06
+wfl_top,bench_cycles,7714
 wfl_top,bench_full_end_ns,22933.6
 wfl_top,bench_full_start_ns,7308.59
 wfl_top,bench_idle_end_ns,40246.1
 wfl_top,bench_idle_start_ns,24621.1
 wfl_top,bench_records_per_kcycle,1000
-wfl_top,cell_area_um2,485376
-wfl_top,core_area_um2,6.25979e+06
-wfl_top,die_area_um2,6.3091e+06
-wfl_top,excepted_endpoints,3442
+wfl_top,cell_area_um2,493644
+wfl_top,core_area_um2,6.27629e+06
+wfl_top,die_area_um2,6.3192e+06
+wfl_top,excepted_endpoints,3458
 wfl_top,exceptions,6
-wfl_top,hold_slack_ns,0.098068
+wfl_top,hold_slack_ns,0.09517
 wfl_top,max_delays_ns,47.8125
 wfl_top,period_ns,7.8125
-wfl_top,power_mw,90.8632
-wfl_top,setup_slack_ns,0.172462
-wfl_top,synth_cells,13793
-wfl_top,timed_endpoints,24477
-wfl_top,wire_length_um,3.56913e+06
+wfl_top,power_mw,90.2488
+wfl_top,setup_slack_ns,0.132664
+wfl_top,synth_cells,13947
+wfl_top,timed_endpoints,24531
+wfl_top,wire_length_um,3.56207e+06
 wfl_top_eco1,bench_cycles,7714
 wfl_top_eco1,bench_full_end_ns,22933.6
 wfl_top_eco1,bench_full_start_ns,7308.59
