@@ -56,6 +56,40 @@ repair had cut down to drive 1 and strung in chains. A trial that kept repair of
 and nets moved the worst path to the ``rst_n`` port's chain of 30 repair buffers, and the flow read
 -0.049 ns, so it was not kept. In ``top-final-9`` the worst setup is +0.133 ns.
 
+Arrivals against the estimate
+-----------------------------
+
+By unit at the slow corner, mean / least / latest in ns, from the clock stage of ``top-final-9``
+(``build/wfl_top/clock/clock.log``). The estimate is the tree stage's, on placement wires. The
+clock stage's figures are the untrimmed first route and the trimmed tree, each on sign-off's
+extraction of the clock wires with the scratch signal route in place. The reset synchronizers are
+left out.
+
+======================== ===== ======================= ======================= =======================
+Group                    Pins  Estimate (cts)          Clock stage, first      Clock stage, trimmed   
+======================== ===== ======================= ======================= =======================
+queue SRAMs              8     2.590 / 2.561 / 2.611   3.208 / 3.140 / 3.269   3.321 / 3.264 / 3.380
+partition pins           4     1.649 / 1.630 / 1.661   2.010 / 2.003 / 2.014   2.162 / 2.152 / 2.171
+``u_axi_regs``           108   3.204 / 3.191 / 3.217   3.512 / 3.495 / 3.531   3.535 / 3.507 / 3.551
+``u_class_count``        1024  2.803 / 2.783 / 2.825   3.351 / 3.271 / 3.465   3.547 / 3.377 / 3.667
+``u_dock0``              490   3.032 / 3.016 / 3.064   3.500 / 3.473 / 3.549   3.557 / 3.532 / 3.606
+``u_dock1``              490   3.037 / 3.012 / 3.052   3.504 / 3.473 / 3.561   3.560 / 3.527 / 3.611
+``u_dock2``              490   3.003 / 2.988 / 3.013   3.403 / 3.375 / 3.448   3.531 / 3.507 / 3.590
+``u_dock3``              490   3.010 / 2.766 / 3.049   3.422 / 3.149 / 3.450   3.554 / 3.512 / 3.589
+``u_hf_arb``             341   2.766 / 2.734 / 2.788   3.348 / 3.306 / 3.432   3.509 / 3.474 / 3.609
+``u_hf_queue``           224   2.768 / 2.739 / 2.786   3.343 / 3.289 / 3.435   3.530 / 3.472 / 3.606
+``u_hl_arb``             341   2.763 / 2.734 / 2.807   3.364 / 3.327 / 3.432   3.514 / 3.465 / 3.603
+``u_hl_queue``           224   2.786 / 2.732 / 2.824   3.353 / 3.307 / 3.426   3.546 / 3.458 / 3.615
+``u_ingress``            311   2.801 / 2.782 / 2.809   3.302 / 3.281 / 3.315   3.542 / 3.464 / 3.603
+``u_sweep_ctrl``         178   2.785 / 2.755 / 3.003   3.404 / 3.298 / 3.451   3.557 / 3.469 / 3.618
+======================== ===== ======================= ======================= =======================
+
+The estimate came out 0.33 to 0.74 ns short of the trimmed tree, as in run record
+``wfl_top_clock_1``. On the final layout the skew check reads the top's ``core_clk`` pins at 3.304
+to 3.708 ns (mean 3.535 ns) and its ``axi_clk`` pins at 3.505 to 3.553 ns, and the partitions' flops
+at 1.136 to 1.397 ns from their clock pins (mean 1.345 ns, against the 1.34 ns that the stage aims
+at).
+
 Open
 ----
 
