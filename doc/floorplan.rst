@@ -386,15 +386,17 @@ the settings nets alone, and the other rows keep their own windows.
      - along the strips and the band
      - 1.5 to 2.2
      - buffers in the strips and the band, placed by the flow and its repair
-   * - queue levels (release 2.1)
+   * - queue levels
      - 20
-     - from each queue's level sum in the band west along the band to the register file's read
-       data register at the foot of the channel between the columns
-     - 0.76 to 0.84 from the host-log sum, 1.0 to 1.34 from the hard-fail sum (``eco1-final-1``)
-     - an ``sg13g2_buf_8`` beside the sum at the start of each bit's run drives the whole way
-       (window: the first 0.4 mm from the sum, so the run stays under 1.7 mm); the sums read
-       ``out_valid`` ahead of its port buffer, so the ``hf_valid`` and ``hl_valid`` port nets gain
-       no branch
+     - in release 3.0 the placer stands each queue's level sum beside the register file, so the
+       long run is in the sum's inputs: the stored count and the valid flags of the queue's output
+       stage, from the band's east end west to the foot of the channel between the columns
+     - up to 1.10 (hard-fail) and 0.88 (host-log) from the farthest flag flop to the sum's last
+       cell, and 0.02 to 0.17 from the sum to the read data register, as Manhattan distances
+       between the cells (``top-final-9``), not routed lengths
+     - none held: the flow's repair buffers them, and sign-off's slew and capacitance checks pass
+       on them (``top-final-9``). Release 2.1's ECO (``eco1-final-1``) put an ``sg13g2_buf_8``
+       beside each sum instead, with runs of 0.76 to 1.34 mm.
 
 Track count
 ~~~~~~~~~~~
