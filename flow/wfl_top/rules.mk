@@ -124,3 +124,51 @@ endef
 $(foreach stage,floorplan pdn place groute final,$(eval $(call top_image,$(stage))))
 
 .PHONY: wfl_top wfl_top-early wfl_top-check-floorplan wfl_top-check-channel-fails wfl_top-check-settings-fails wfl_top-drc-extra wfl_top-drc-extra-inside
+
+# SPARE TRIAL
+# Release 2.1's level sum rebuilt on the spare cells of the released top, in the metal layers alone,
+# then its netlist proved against the RTL. The used spares and the spare ties that still hold one of
+# their inputs are renamed in the checked copy only, since the equivalence check takes every cell
+# named spare_* out of its netlist.
+# A run with both sums: make wfl_top-spare-trial SPARE_TRIAL_NAME=hf_hl SPARE_TRIAL_SUMS="u_hf_queue hf_queue
+# u_hl_queue hl_queue"
+SPARE_TRIAL_NAME ?= hf
+SPARE_TRIAL_SUMS ?= u_hf_queue hf_queue
+SPARE_TRIAL := $(TOP)/spare_trial/$(SPARE_TRIAL_NAME)
+SPARE_TRIAL_THREADS ?= 8
+
+wfl_top-spare-trial:
+	@mkdir -p $(SPARE_TRIAL)
+	TRIAL_NAME=$(SPARE_TRIAL_NAME) TRIAL_SUMS="$(SPARE_TRIAL_SUMS)" $(TOP_ENV) THREADS=$(SPARE_TRIAL_THREADS) $(PNR_CMD) flow/wfl_top/spare_trial.tcl 2>&1 | tee $(SPARE_TRIAL)/spare_trial.log
+	grep -q "^spare trial: route check" $(SPARE_TRIAL)/spare_trial.log
+	@mkdir -p $(SPARE_TRIAL)/equiv
+	NETLIST_DEF=$(PART)/final/final.def NETLIST_OUT=$(SPARE_TRIAL)/equiv/wfl_part.v $(EQUIV_NETLIST_CMD) \
+	    > $(SPARE_TRIAL)/equiv/wfl_part.log 2>&1
+	NETLIST_DEF=$(SPARE_TRIAL)/spare_trial.def NETLIST_OUT=$(SPARE_TRIAL)/equiv/netlist.v NETLIST_BLOCK_LEFS=$(EQUIV_PART_LEF) \
+	    NETLIST_BLOCK_CHAINS=$(SPARE_TRIAL)/equiv/wfl_part.chains $(EQUIV_NETLIST_CMD) > $(SPARE_TRIAL)/equiv/netlist.log 2>&1
+	awk '$$4 != "old" && $$1 ~ /^spare_/ { print $$1 }' $(SPARE_TRIAL)/used.txt > $(SPARE_TRIAL)/equiv/used_spares.txt
+	awk 'NR == FNR { used[$$1] = 1; next } $$1 ~ /^sg13g2_/ && ($$2 in used) { $$2 = "trial_" $$2 } { print }' \
+	    $(SPARE_TRIAL)/equiv/used_spares.txt $(SPARE_TRIAL)/equiv/netlist.v > $(SPARE_TRIAL)/equiv/wfl_top.v
+	test $$(grep -c " trial_spare_" $(SPARE_TRIAL)/equiv/wfl_top.v) -eq $$(wc -l < $(SPARE_TRIAL)/equiv/used_spares.txt)
+	$(EQUIV_ENV) tools/equiv.sh design.json $(SPARE_TRIAL)/equiv/wfl_top.v $(BUILD)/equiv_trial/$(SPARE_TRIAL_NAME) wfl_part
+
+# The negative case: the first used NAND2 of the checked copy becomes a NOR2, and the check must end
+# in a difference that names it.
+wfl_top-spare-trial-equiv-fails:
+	@mkdir -p $(SPARE_TRIAL)/equiv/fails
+	awk '!done && $$1 == "sg13g2_nand2_1" && $$2 ~ /^trial_spare_/ { print $$2 > "$(SPARE_TRIAL)/equiv/fails/swapped"; \
+	    $$1 = "sg13g2_nor2_1"; done = 1 } { print }' $(SPARE_TRIAL)/equiv/wfl_top.v > $(SPARE_TRIAL)/equiv/fails/wfl_top.v
+	test $$(diff $(SPARE_TRIAL)/equiv/wfl_top.v $(SPARE_TRIAL)/equiv/fails/wfl_top.v | grep -c '^>') -eq 1
+	$(EQUIV_ENV) tools/equiv.sh design.json $(SPARE_TRIAL)/equiv/fails/wfl_top.v $(BUILD)/equiv_trial/$(SPARE_TRIAL_NAME)_fails \
+	    wfl_part; test $$? -eq 1
+	grep -F "$$(cat $(SPARE_TRIAL)/equiv/fails/swapped)" $(BUILD)/equiv_trial/$(SPARE_TRIAL_NAME)_fails/equiv.log
+
+# Sign-off's slack, electrical and routing checks on the trial's DEF, from a copy of the top's
+# configuration that points at it.
+wfl_top-spare-trial-signoff:
+	sed -e 's|^def = .*|def = "$(SPARE_TRIAL)/spare_trial.def"|' signoff/wfl_top.toml > $(SPARE_TRIAL)/wfl_top_trial.toml
+	grep -q '^def = "$(SPARE_TRIAL)/spare_trial.def"' $(SPARE_TRIAL)/wfl_top_trial.toml
+	signoff run $(SPARE_TRIAL)/wfl_top_trial.toml --only slack,electrical,routing -j 4 \
+	    --out $(BUILD)/so_trial/$(SPARE_TRIAL_NAME) 2>&1 | tee $(SPARE_TRIAL)/signoff.log
+
+.PHONY: wfl_top-spare-trial wfl_top-spare-trial-equiv-fails wfl_top-spare-trial-signoff
