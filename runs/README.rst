@@ -169,6 +169,9 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-final-8``     final        +0.005    0.000    +0.100    0          0      clock stage, spares, sign-off
 ``clock-trial-5``   final        +0.022    0.000    +0.091    0          0      trial: SRAMs aimed at the earliest flop
 ``top-final-9``     final        +0.133    0.000    +0.095    0          0      release 3.0, sign-off
+``spare-trial-1``   metal ECO    -2.272    -8.099   +0.092    -          0      hard-fail sum on its spares
+``spare-trial-2``   metal ECO    -1.565    -11.498  +0.092    -          4      both sums, 1,140 nets rerouted
+``spare-trial-3``   metal ECO    -2.524    -18.472  +0.092    -          85     both sums, 241 nets rerouted
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -247,5 +250,7 @@ Records of the runs that decided something:
 * ``top-final-8`` to ``top-final-9``: the first full builds of release 3.0 with the clock stage,
   and the queue SRAMs' clock lead aimed at the middle of their capture flops (run record
   ``wfl_top_final_9``).
+* ``spare-trial-1`` to ``spare-trial-3``: release 2.1's level sums rebuilt on the spare clusters of
+  ``top-final-9`` in the metal layers alone (run record ``spare_trial_1``).
 * ``release_1_0``, ``release_2_0``, ``release_2_1`` and ``release_3_0``: the four releases, each
   made from a clean clone.
