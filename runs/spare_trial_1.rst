@@ -76,9 +76,11 @@ on Metal3 to Metal5.
 Results
 -------
 
-The release column is ``top-final-9``. The flow's figures are the trial stage's report on sign-off's SPEF, as
-the final stage reports. Sign-off ran ``--only slack,electrical,routing`` on the trial's DEF, from a
-copy of the top's configuration (``make wfl_top-spare-trial-signoff``).
+The release column is ``top-final-9``. The flow's figures are the trial stage's report on sign-off's
+SPEF, as the final stage reports. Sign-off ran ``--only slack,electrical,routing`` on the trial's
+DEF, from a copy of the top's configuration (``make wfl_top-spare-trial-signoff``). A second run of
+the committed target gave the DEF of ``spare-trial-1`` to the byte (SHA-256 1bd878490b7f3cc2...).
+The DEF of ``spare-trial-3`` is 462ea0d0e8d5c5a3...
 
 ========================== =========== ================== ================== ======================
 Figure                     Release     ``spare-trial-1``  ``spare-trial-2``  ``spare-trial-3``
