@@ -406,9 +406,12 @@ that covers it. Where the covering run does not exist yet, the row says so.
        flops.
      - the floorplan check's spare count by group (``top-final-9``: 333 in
        seven groups, 73, 73 and 79 in the clusters), seen to fail on a short
-       group (``make wfl_top-check-spares-fails``). The trial of release
-       2.1's change on the spares is still to be run; the floorplan chapter
-       shows its cell list covered kind by kind on paper.
+       group (``make wfl_top-check-spares-fails``); the trial of release
+       2.1's change on the spares (``spare-trial-1``, run record
+       ``spare_trial_1``): the hard-fail level sum fits its cluster and is
+       proved equal to the RTL, but misses setup by 2.27 ns, because the
+       cluster stands about 1 mm from the logic that the sum serves. The
+       row stays open.
    * - 36
      - Routing only the clock trunks first leaves the part that moved. The
        0.552 ns spread of release 2.0 ran between band leaves (a host-log
