@@ -552,8 +552,8 @@ Design rules were checked as follows:
 * The kit's extra rules ran on earlier tops, each time with 0 markers. On the GDS of
   ``top-final-3`` (862 rules, 12.5 minutes) and of ``top-final-6`` (862 rules, 828 s) the
   partitions were black boxes. On that of ``top-final-4``, and of ``eco1-final-1`` (862 rules,
-  7,918 s), the partitions were checked inside. No run of them on the GDS of ``top-final-9`` has
-  finished yet. ``make wfl_top-drc-extra-inside`` runs them with the partitions checked inside.
+  7,918 s), the partitions were checked inside. On that of ``top-final-9`` they ran with the partitions checked
+  inside (``make wfl_top-drc-extra-inside``, 8,010 s) and found nothing.
 * No density check and no metal fill were run at either level.
 * Sign-off's antenna check passed at both levels (the top in ``top-final-9``, the partition in
   ``part-route-5``). A stricter copy of the kit's antenna deck, which does not credit a driver joined
