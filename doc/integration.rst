@@ -368,25 +368,31 @@ In shift both clocks run at 40 ns and rise together.
 Resets
 ------
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain, both active low. Each asserts
-asynchronously and is released through a two-flop synchronizer on its own clock in the top, and the
-core reset also reaches the AXI domain through a synchronizer of its own. The chip can therefore
-release either reset at any time. The constraints bound each reset pin's paths by one core period
-(7.8125 ns, or 40 ns in shift) without clock latency, and check no hold on them. ``test_mode``
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain, both active low. Either pin can
+fall or rise at any time, and a low pulse of any length is seen. Each passes through a synchronizer
+whose first flip-flop the pin clears and whose next two flip-flops pass both edges on, so every
+register enters and leaves reset just after an edge of its clock. Both clocks must run while a
+reset is held. The core reset is synchronized on ``axi_clk`` first, and the core domain takes that
+copy two core edges later, so the register file has stopped its channels before a core register
+changes. The constraints bound each reset pin's path to its synchronizer by one core period
+(7.8125 ns, or 40 ns in shift) without clock latency, and check no hold on it. ``test_mode``
 bypasses every synchronizer, so in test the reset pins act directly.
 
-A reset of one domain alone does the following (the specification, section Resets):
+A reset of one domain alone does the following (the specification, section Resets, gives the
+edges):
 
-* Core reset alone: records, updates and results in flight are lost, both queues empty, the class,
-  overflow and parity counts, the sticky events and the sweep counter return to zero, and a
-  pending or running sweep is abandoned. ``in_ready``, ``hf_valid`` and ``hl_valid`` are low, and
-  after the release every partition clears its tables in 512 cycles, during which ``in_ready``
-  stays low. The AXI domain keeps its registers and gives a response already due, but takes no new
-  address or data until its copy of the core reset is released, and a read of a core-domain
-  register returns its reset value. No command follows the reset.
-* AXI reset alone: the masks return to their reset values, any AXI transaction in flight is
-  abandoned and no AXI channel is ready until the release. The core domain runs on, and a pending or
-  running sweep completes with the masks that its command copied. Events and counts are kept.
+* Core reset alone: the register file answers every transfer up to the third ``axi_clk`` edge after
+  ``rst_n`` falls, and a read returns the value at its transfer. The core domain then resets.
+  Records, updates and results in flight are lost, both queues empty, the class, overflow and
+  parity counts, the sticky events and the sweep counter return to zero, and a pending or running
+  sweep is abandoned. ``in_ready``, ``hf_valid`` and ``hl_valid`` are low, and after the release
+  every partition clears its tables in 512 cycles, during which ``in_ready`` stays low. No channel
+  is ready until the AXI-domain copy of the core reset is released, and no command follows the
+  reset.
+* AXI reset alone: the master must hold its valid outputs low. The masks return to their reset
+  values at the second ``axi_clk`` edge, any AXI transaction in flight is abandoned and no AXI
+  channel is ready until the release. The core domain runs on, and a command written before the
+  reset runs with the masks in force at its write. Events and counts are kept.
 
 Port budgets
 ------------

@@ -4,7 +4,7 @@ Wazn-FL interface
 Every valid/ready link transfers on a rising edge of its clock at which
 valid and ready are both high. A source holds valid and data stable until
 the transfer. Every data and handshake port meets a register next to its
-pin, and every output is driven from a register. Bit positions of the
+pin, and every output but ``scan_out`` is driven from a register. Bit positions of the
 record and result words are given in the specification, section Formats.
 
 Top ports (``wfl_top``)
@@ -44,7 +44,7 @@ The AXI4-Lite signals are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``,
 Chains 0 to 15 are the partitions' chains (chain ``4*N + i`` is chain ``i`` of
 ``u_partN``), 16 to 18 cover the top's core-domain flip-flops and 19 its
 AXI-domain flip-flops. Until the chains are stitched in the layout, each
-``scan_out`` bit follows its ``scan_in`` bit.
+``scan_out`` bit is wired to its ``scan_in`` bit.
 
 Partition ports (``wfl_part``)
 ------------------------------
@@ -93,9 +93,10 @@ through the 512-cycle clear after reset.
 Register map
 ------------
 
-The register file sits on ``axi_clk``. Addresses are byte addresses; bits
-1:0 of an address are ignored. A write takes effect on the bytes that
-``s_axi_wstrb`` enables.
+The register file sits on ``axi_clk``. Addresses are byte addresses, and
+bits 1:0 of an address are ignored. A write takes effect on the bytes that
+``s_axi_wstrb`` enables. Bits outside the named fields read 0, and writes to
+them are ignored.
 
 ======= ==================== ====== ========== ==================================================
 Address Name                 Access Reset      Function
@@ -126,9 +127,12 @@ Address Name                 Access Reset      Function
 Writing 1 to a bit of ``EVENTS`` clears that sticky bit. Writing 1 to
 ``EVENTS.PARITY_DROP`` also clears ``PARITY_COUNT``, and writing 1 to
 ``EVENTS.OVERFLOW[n]`` also clears ``OVERFLOW_COUNTn``. The clear reaches the
-core domain as a toggle with the written bits held beside it. A clear and an
-event in the same core cycle leave the event set, and the count at the
-number of drops of that cycle.
+core domain as a toggle with the written bits held beside it, and acts at
+the second ``axi_clk`` edge after the write's transfer. A read whose address
+transfers at the write's transfer edge or at either of the next two
+``axi_clk`` edges returns the value before the clear, and any later read
+returns the cleared value. A clear and an event in the same core cycle leave
+the event set, and the count at the number of drops of that cycle.
 
 An access to an address that is not in the table gets ``SLVERR`` (``2'b10``)
 and read data 0. A write to a read-only register gets ``SLVERR`` whatever its
@@ -154,7 +158,7 @@ Bits  Queue      Meaning
 25:16 host log   results held for ``hl_*``, 0 to 514
 ===== ========== =====================================================
 
-The other bits read 0. A read samples the level of the core cycle that ends
+A read samples the level of the core cycle that ends
 at its address transfer (the ``axi_clk`` edge at which ``s_axi_arvalid`` and
 ``s_axi_arready`` are both high). A push or a port transfer at that edge is
 not seen. A result that transfers at the port at that edge still counts, and
@@ -178,16 +182,24 @@ AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
 * ``s_axi_awready`` and ``s_axi_wready`` rise together when both ``s_axi_awvalid``
-  and ``s_axi_wvalid`` are high and no write response is waiting. The write
-  response follows on ``s_axi_bvalid`` one cycle after the transfer.
+  and ``s_axi_wvalid`` are high and no write response is waiting.
+  ``s_axi_bvalid`` is set at the transfer edge, so it is high from the next
+  ``axi_clk`` cycle.
 * ``s_axi_arready`` rises when ``s_axi_arvalid`` is high and no read response is
-  waiting. ``s_axi_rvalid`` and ``s_axi_rdata`` follow one cycle after the
-  transfer.
+  waiting. ``s_axi_rvalid`` and ``s_axi_rdata`` are set at the transfer edge,
+  so they are high from the next ``axi_clk`` cycle.
 * Read and write channels are independent. When a read and a write of the
   same register transfer at the same edge, the read returns the value from
   before the write.
-* No channel is ready while ``axi_rst_n`` or the AXI-domain copy of ``rst_n``
-  holds the AXI domain in reset.
+* A command written to ``CMD`` is accepted at the second ``axi_clk`` edge after
+  its transfer, with the masks in force at that edge.
+* No channel is ready from the third ``axi_clk`` edge after ``rst_n`` falls
+  until the core reset is released, nor from the second edge after
+  ``axi_rst_n`` falls until the AXI reset is released. A transfer that the core
+  reset lets through is answered, and a read returns the value at its
+  transfer, which for a core-domain register is its value before the reset.
+  The AXI reset abandons any transaction in flight. The specification, section
+  Resets, gives the edges.
 
 Where requests meet
 -------------------

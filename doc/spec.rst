@@ -167,7 +167,9 @@ The top registers ``in_valid`` and ``in_data`` at the west edge, checks
 parity and steers the record to the dock of the partition that ``bg``
 selects. A record with odd parity is dropped, counted in ``PARITY_COUNT`` and
 flagged in ``EVENTS``. The ingress stalls (``in_ready`` low) when the dock
-that the head record needs is full; records are never reordered.
+that the head record needs is full, and records are never reordered. A record
+with odd parity needs no dock. It is dropped as soon as it reaches the head of
+the ingress.
 
 In the partition a record passes the port register and a two-entry skid
 buffer (``wfl_rec_in``), then the filter, then the expander, which splits
@@ -260,14 +262,18 @@ closes in one cycle.
 Sweep
 ~~~~~
 
-Updates and sweeps never overlap. On ``cfg_sweep`` the partition stops taking
-records, lets its lanes drain, invalidates the filter, then for lane 0 and
-then lane 1 reads sets 0 to 511 in order. Each valid way, way 0 before way 1,
-is classified and sent as a result, and the set is then written to zero in
-both ways. The sweep stalls while the result port that it needs is not
-ready. ``sts_sweep`` is high from the cycle after ``cfg_sweep`` is sampled
-until the last set is cleared and the last result has been handed to the
-dock.
+Updates and sweeps never overlap. After ``cfg_sweep`` the partition stops
+taking records, lets its lanes drain, invalidates the filter, then for lane 0
+and then lane 1 reads sets 0 to 511 in order. Each valid way, way 0 before
+way 1, is classified and sent as a result, and the set is then written to
+zero in both ways. The sweep stalls while the result port that it needs is
+not ready.
+
+The partition registers ``cfg_sweep`` at the edge that samples it.
+``sts_sweep`` rises and ``rec_ready`` falls at the edge after the one that
+samples ``cfg_sweep``. A record taken up to that edge belongs to the sweep,
+and the drain sweeps it. ``sts_sweep`` stays high until the last set is
+cleared and the last result has been handed to the dock.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -462,8 +468,15 @@ and a one-cycle core pulse can fall between two AXI edges, so neither is
 used across the clocks.
 
 Every command toggle and its core-side copy are reset by the core reset
-alone (in the AXI domain through the AXI-domain copy of the core reset). An
-AXI reset changes neither, so it can never look like a command.
+alone. An AXI reset changes neither, so it can never look like a command. A
+toggle and the clear bits beside it load at the ``axi_clk`` edge after the
+write's transfer, from a register of that transfer and from the address and
+data registers, which skip the transfer edge. A reset changes none of these
+between edges, and a master's valid that its own reset lowers at the
+transfer edge can only leave the transfer register unsettled, which has a
+whole ``axi_clk`` cycle to settle. The core edge-detects the toggle two core
+edges later, so a command is accepted, and an ``EVENTS`` clear acts, at the
+second ``axi_clk`` edge after the write's transfer.
 
 Overflow counting
 ~~~~~~~~~~~~~~~~~
@@ -488,31 +501,54 @@ full set keeps dropping for as long as its updates arrive.
 Resets
 ------
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both assert
-asynchronously and release through ``wfl_reset_sync`` (two flip-flops) in the
-top. The core reset also reaches the AXI domain through a synchronizer of
-its own. ``test_mode`` bypasses every synchronizer, so the reset pins act
-directly in test.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Either pin
+can fall or rise at any moment, and a low pulse of any length is seen, but a
+reset acts only at clock edges. Each pin reaches its registers through a
+``wfl_reset_sync`` in the top. The pin clears the first flip-flop at once, and
+two more flip-flops pass both edges on. Every register therefore takes its
+reset value, and leaves it, just after a clock edge, so a register of the
+other reset domain, or the AXI master, never samples a register while a reset
+changes it. Both clocks must run while a reset is held. ``test_mode`` bypasses
+every synchronizer, so the reset pins act directly in test.
+
+The core reset is synchronized on ``axi_clk`` first. That copy stops the
+register file's channels, and a second synchronizer on ``clk`` passes it to
+the core domain two core edges later. Below, edge N after a pin changes is
+the Nth ``axi_clk`` edge that samples the pin's new level, counted from 1.
 
 Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
-* Records, updates and results in flight are lost, both queues empty, class
-  counts, overflow and parity counts, sticky events and the sweep counter
-  return to zero, and a pending or running sweep is abandoned.
-* ``in_ready``, ``hf_valid`` and ``hl_valid`` are low. After release every
-  partition clears its 512 sets of each lane (512 cycles), and ``in_ready``
-  stays low until every partition has finished.
-* The AXI domain keeps its registers. A read or write response already due
-  is still given; no new AXI address or data is accepted until the AXI-domain
-  copy of the core reset has released. A read of a core-domain register
-  returns its reset value during the reset.
-* The command toggles reset with it, so no command follows the reset.
+* The register file takes transfers up to and including edge 3 after
+  ``rst_n`` falls and answers each of them. A read returns the value at its
+  transfer, and a core-domain register still holds its value from before the
+  reset at edge 3. A write to a mask takes effect. A command or an ``EVENTS``
+  clear whose transfer comes after ``rst_n`` falls is lost with the reset.
+* From edge 3 on, no channel is ready. The AXI-domain copy is released just
+  after edge 3 after ``rst_n`` rises, so the first transfer can come at edge 5.
+* The core domain resets just after edge 3 after ``rst_n`` falls. Records,
+  updates and results in flight are lost, both queues empty, class counts,
+  overflow and parity counts, sticky events and the sweep counter return to
+  zero, and a pending or running sweep is abandoned. ``in_ready``,
+  ``hf_valid`` and ``hl_valid`` are low from then on.
+* The core domain is released one core cycle after edge 4 after ``rst_n``
+  rises. Every partition then clears its 512 sets of each lane (512 cycles),
+  and ``in_ready`` stays low until every partition has finished. A read of a
+  core-domain register from edge 5 returns the state after the release.
+* The command toggles reset with the core domain, so no command follows the
+  reset.
 
 AXI reset alone (``axi_rst_n`` low, ``rst_n`` high):
 
-* The masks return to their reset values, and any AXI transaction in flight
-  is abandoned (``bvalid`` and ``rvalid`` low). No AXI channel is ready until
-  release.
+* The master must hold its valid outputs low while ``axi_rst_n`` is low.
+* The AXI domain resets just after edge 2 after ``axi_rst_n`` falls. The masks
+  return to their reset values, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall,
+  any transaction in flight is abandoned and no channel is ready. The domain
+  is released just after edge 3 after ``axi_rst_n`` rises, and the first
+  transfer can come at edge 6.
+* A command whose transfer comes before ``axi_rst_n`` falls runs with the
+  masks written before it. The core copies them at the second ``axi_clk``
+  edge after the transfer, which is no later than the edge at which the AXI
+  reset acts, and the AXI reset never changes the command toggle.
 * The core domain runs on: records flow, the tables keep their histories and
   a pending or running sweep completes with the masks copied at its command.
   Sticky events and counts are kept.
@@ -528,7 +564,11 @@ the ingress must accept every record: 1,000 records per 1,000 cycles.
 
 Records with more bits in one lane than four, repeated fail bits that the
 filter removes, and parity drops change the rate, and the ingress then
-stalls.
+stalls. The ingress passes at most two records in five cycles to one
+partition, because the dock's two slots return their credits five cycles
+after use. A run of records to one bank group with fewer than three fail bits
+in a lane therefore stalls the ingress. Such a run of 600 records takes about
+1,500 cycles.
 
 Clocks and modes
 ----------------
@@ -601,12 +641,11 @@ first ``s_axi_arvalid`` or ``s_axi_awvalid`` edge to the
 transfer, on an idle channel                                4
 one read transfer to the next on the same channel           8
 ``EVENTS`` write transfer to the edge at which its clear
-acts                                                        2
+acts                                                        4
 =========================================================== ======
 
 A read returns the count held in the core cycle that ends at its address transfer, as for
-``QUEUE_LEVEL``. The clear's delay is not part of the interface, so a change in it fails the
-``status`` run until the bench takes the new value.
+``QUEUE_LEVEL``.
 
 The drop bursts fill the sets of one burst with two shadow records, then send that burst again
 with all 64 mask bits set, once for each trial. Each of these records makes both lanes of its

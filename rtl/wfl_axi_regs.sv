@@ -2,7 +2,8 @@
 module wfl_axi_regs (
   input  logic             axi_clk,
   input  logic             axi_rst_n,        // synchronized AXI reset
-  input  logic             core_rst_n,       // core reset, synchronized to axi_clk
+  input  logic             core_axi_rst_n,   // AXI-domain copy of the core reset
+  input  logic             core_rst_n,       // core reset, one axi_clk edge later
   input  logic             scan_en,
 
   // AXI4-Lite slave
@@ -57,16 +58,12 @@ module wfl_axi_regs (
   localparam logic [1:0]  SLVERR = 2'b10;
   localparam logic [7:0]  EVENT_BITS = 8'hF7;
 
-  // No channel is ready while either domain is held in reset.
-  logic accept_rst_n;
-
-  assign accept_rst_n = axi_rst_n & core_rst_n;
-
   // PORT REGISTERS
   // The address and data pins are held by the master while valid is high, so
   // these registers hold the values of the transfer by the time ready rises.
   // The sample right after a transfer is dropped, because a master may take
-  // one cycle to lower valid.
+  // one cycle to lower valid. The write registers skip the transfer edge, so
+  // they still hold the transfer at the next edge, where the commands load.
   logic        write_taken;
   logic        read_taken;
   logic        aw_valid;
@@ -92,17 +89,18 @@ module wfl_axi_regs (
   logic aw_clk;
   logic w_clk;
   logic ar_clk;
+  logic write_ready;
 
   wfl_clock_gate u_aw_gate (
     .clk         (axi_clk),
-    .enable      (s_axi_awvalid),
+    .enable      (s_axi_awvalid & ~write_ready),
     .test_enable (scan_en),
     .gated_clk   (aw_clk)
   );
 
   wfl_clock_gate u_w_gate (
     .clk         (axi_clk),
-    .enable      (s_axi_wvalid),
+    .enable      (s_axi_wvalid & ~write_ready),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
@@ -129,18 +127,19 @@ module wfl_axi_regs (
 
   // WRITE CHANNEL
   // awready and wready are one register, high for one cycle.
-  logic write_ready;
   logic write_take;
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
   assign write_take = write_ready & s_axi_awvalid & s_axi_wvalid;
 
-  always_ff @(posedge axi_clk or negedge accept_rst_n) begin
-    if (!accept_rst_n) begin
+  // The core reset stops the channels through the next value rather than the
+  // clear, so a ready that the master has already seen is always answered.
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= aw_valid & w_valid & ~write_ready & ~write_taken & ~s_axi_bvalid;
+      write_ready <= core_axi_rst_n & aw_valid & w_valid & ~write_ready & ~write_taken & ~s_axi_bvalid;
     end
   end
 
@@ -203,12 +202,15 @@ module wfl_axi_regs (
   // COMMAND TOGGLES
   // Only the core reset clears these, so an AXI reset alone never looks like
   // a command and a core reset leaves them equal to their core-side copies.
+  // They load one edge after the transfer, from registers that a reset changes
+  // only at an edge. A master's valid that its own reset lowers at the transfer
+  // edge can then upset write_taken alone, which settles within the cycle.
   always_ff @(posedge axi_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sweep_toggle <= 1'b0;
       clear_toggle <= 1'b0;
       clear_bits <= 8'd0;
-    end else if (write_low_byte) begin
+    end else if (write_taken & w_strb) begin
       if (write_word == 10'h001 && w_data[0]) begin
         sweep_toggle <= ~sweep_toggle;
       end
@@ -226,11 +228,11 @@ module wfl_axi_regs (
   assign s_axi_arready = read_ready;
   assign read_take = read_ready & s_axi_arvalid;
 
-  always_ff @(posedge axi_clk or negedge accept_rst_n) begin
-    if (!accept_rst_n) begin
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= ar_valid & ~read_ready & ~read_taken & ~s_axi_rvalid;
+      read_ready <= core_axi_rst_n & ar_valid & ~read_ready & ~read_taken & ~s_axi_rvalid;
     end
   end
 

@@ -1,26 +1,38 @@
-// Reset synchronizer with asynchronous assertion and a two-flop release.
+// Reset synchronizer that asserts and releases at clock edges.
 module wfl_reset_sync (
   input  logic clk,
-  input  logic rst_n,       // raw asynchronous reset
-  input  logic test_mode,   // 1: output follows rst_n directly
+  input  logic rst_n,       // reset to synchronize
+  input  logic test_rst_n,  // reset pin that test mode passes through
+  input  logic test_mode,
   output logic rst_sync_n
 );
 
-  // RELEASE STAGES
+  // CAPTURE
+  // The first stage is cleared by the raw reset, so a low pulse of any length
+  // is held until a clock edge finds the pin high again.
   logic first_stage;
-  logic second_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage <= 1'b0;
-      second_stage <= 1'b0;
     end else begin
       first_stage <= 1'b1;
-      second_stage <= first_stage;
     end
   end
 
+  // SYNCHRONIZING STAGES
+  // Both edges pass through two plain flip-flops, so every register behind the
+  // output changes just after a clock edge. A register of the other reset
+  // domain then never samples one of them mid-change.
+  logic second_stage;
+  logic third_stage;
+
+  always_ff @(posedge clk) begin
+    second_stage <= first_stage;
+    third_stage <= second_stage;
+  end
+
   // TEST BYPASS
-  assign rst_sync_n = test_mode ? rst_n : second_stage;
+  assign rst_sync_n = test_mode ? test_rst_n : third_stage;
 
 endmodule

@@ -47,20 +47,17 @@ module wfl_top (
 );
 
   // RESETS
+  // The core reset follows its AXI-domain copy by two clk edges. The register
+  // file takes its last transfer at the first axi_clk edge after the copy
+  // asserts, so that read samples the core registers before they reset.
   logic core_rst_n;
   logic axi_domain_rst_n;
   logic core_rst_axi_n;
 
-  wfl_reset_sync u_core_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
-  );
-
   wfl_reset_sync u_axi_reset_sync (
     .clk        (axi_clk),
     .rst_n      (axi_rst_n),
+    .test_rst_n (axi_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (axi_domain_rst_n)
   );
@@ -68,8 +65,17 @@ module wfl_top (
   wfl_reset_sync u_core_axi_reset_sync (
     .clk        (axi_clk),
     .rst_n      (rst_n),
+    .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_axi_n)
+  );
+
+  wfl_reset_sync u_core_reset_sync (
+    .clk        (clk),
+    .rst_n      (core_rst_axi_n),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_n)
   );
 
   // INGRESS
@@ -509,7 +515,8 @@ module wfl_top (
   wfl_axi_regs u_axi_regs (
     .axi_clk        (axi_clk),
     .axi_rst_n      (axi_domain_rst_n),
-    .core_rst_n     (core_rst_axi_n),
+    .core_axi_rst_n (core_rst_axi_n),
+    .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
