@@ -427,3 +427,26 @@ that covers it. Where the covering run does not exist yet, the row says so.
      - skew check at every corner on the release layout (``top-final-9``:
        0.412, 0.240 and 0.143 ns), and the routed tree's arrivals against its
        estimate in run record ``wfl_top_clock_1``
+   * - 37
+     - A reset of one domain, asserted asynchronously, changed registers
+       that the other domain or the AXI master sampled at their next edge.
+       A core reset that fell in the last nanoseconds before the edge of an
+       ``arready`` that the master had already taken cleared the ready
+       register, so the logger saw no transfer and never answered. An AXI
+       reset between the first and the second core edge after a
+       ``CMD.SWEEP`` write reset the masks before the core copied them, so
+       the sweep ran with 0x3F, 0x3E and 0xC0. The same reset could upset
+       the command toggle and the ``EVENTS`` clear bits, and a read of a
+       core register could sample it while the core reset changed it.
+     - high
+     - Every reset acts at clock edges: the pin clears the first flop of
+       its synchronizer and two plain flops pass both edges on. The core
+       domain takes the AXI-domain copy of the core reset two core edges
+       later, and the ready registers stop through their next value, so the
+       last transfer is answered and its read samples the core registers
+       before they reset. The command toggles and clear bits load one
+       ``axi_clk`` edge after the transfer from registers that a reset
+       changes only at an edge.
+     - ``resets`` test cases for a core reset after a sampled ready and an
+       AXI reset right after a command, each seen to fail on release 3.0's
+       RTL and on a one-line fault (``make bench-fails``)

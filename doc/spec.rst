@@ -514,7 +514,9 @@ every synchronizer, so the reset pins act directly in test.
 The core reset is synchronized on ``axi_clk`` first. That copy stops the
 register file's channels, and a second synchronizer on ``clk`` passes it to
 the core domain two core edges later. Below, edge N after a pin changes is
-the Nth ``axi_clk`` edge that samples the pin's new level, counted from 1.
+the Nth ``axi_clk`` edge that samples the pin's new level, counted from 1. A
+reset held low from power-up acts at the same edges, counted from the first
+``axi_clk`` edge, and every output is undefined until then.
 
 Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
