@@ -17,8 +17,13 @@ power_spefs = $(if $(POWER_SPEFS),$(MAKE) --no-print-directory $(POWER_SPEFS) \
 	|| { echo "FAIL parasitics not made: $(POWER_SPEFS)"; exit 1; })
 
 # The partition's root clock gate replaced by a buffer, so that the partitions' clocks always run.
+# $(call power_bypass,MORE ARGUMENTS)
 power_bypass = mkdir -p $(POWER)/bypass && \
-	python3 scripts/clock_gate_bypass.py $(POWER_PART_NETLIST) $(POWER_BYPASS) u_clock_gate.u_cell sg13g2_buf_1
+	python3 scripts/clock_gate_bypass.py $(POWER_PART_NETLIST) $(POWER_BYPASS) u_clock_gate.u_cell sg13g2_buf_1 $(1)
+
+# The bypassed partition's SPEF puts the buffer's pins on the gate's wires. Without it the clock nets
+# through the partition pins lack their load at the buffer, and the negative case fails on that too.
+POWER_BYPASS_PARASITICS = $(if $(POWER_SPEFS),$(word 1,$(POWER_SPEFS)) $(POWER)/bypass/$(notdir $(word 2,$(POWER_SPEFS))),none)
 
 .PHONY: power-windows idle-power idle-power-fails gated-share gated-share-fails
 
@@ -33,21 +38,21 @@ power-windows:
 # IDLE POWER
 # The power session runs in the router's timer, which joins the top's and the partition's parasitics
 # at the partition pins. OpenROAD's left 604 drivers on nets through those pins partly annotated.
-# $(call idle_power,FOLDER,PARTITION NETLIST)
-idle_power = POWER_STA_CMD="$(PNR_CMD)" POWER_PARASITICS="$(POWER_PARASITICS)" POWER_THREADS=$(POWER_THREADS) \
+# $(call idle_power,FOLDER,PARTITION NETLIST,PARASITICS)
+idle_power = POWER_STA_CMD="$(PNR_CMD)" POWER_PARASITICS="$(3)" POWER_THREADS=$(POWER_THREADS) \
 	scripts/idle_power.sh $(POWER)/$(1) $(2) $(POWER_TOP_NETLIST) $(POWER)/rtl/workload.log \
 	$(POWER_SIM_CMD) --top power_tb $(KIT_MODELS) $(BENCH) tb/power/power_tb.sv
 
 idle-power: power-windows
 	$(power_spefs)
-	$(call idle_power,workload,$(POWER_PART_NETLIST)) 2>&1 | tee $(POWER)/idle-power.log
+	$(call idle_power,workload,$(POWER_PART_NETLIST),$(POWER_PARASITICS)) 2>&1 | tee $(POWER)/idle-power.log
 
 # The negative case: the bypassed partition, whose clocks run in the idle window. The check must fail
 # on the ratio alone, beside the missing parasitics when it runs without them.
 idle-power-fails: power-windows
 	$(power_spefs)
-	$(power_bypass)
-	! $(call idle_power,bypass,$(POWER_BYPASS)) > $(POWER)/idle-power-fails.log 2>&1
+	$(call power_bypass,$(if $(POWER_SPEFS),--spef $(word 2,$(POWER_SPEFS)) $(word 2,$(POWER_BYPASS_PARASITICS))))
+	! $(call idle_power,bypass,$(POWER_BYPASS),$(POWER_BYPASS_PARASITICS)) > $(POWER)/idle-power-fails.log 2>&1
 	grep -E "^FAIL|^idle-power: " $(POWER)/idle-power-fails.log
 	grep -qE "^FAIL idle standard-cell power [0-9.]+ % of full load \(limit 15 %\)$$" $(POWER)/idle-power-fails.log
 	test $$(grep -v "^FAIL no parasitics$$" $(POWER)/idle-power-fails.log | grep -c "^FAIL") -eq 1
