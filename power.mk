@@ -5,8 +5,10 @@ POWER_THREADS := 4
 POWER_TOP_NETLIST ?= $(TOP)/final/final.v
 POWER_PART_NETLIST ?= $(PART)/final/final.v
 
-# Typical corner of both levels. POWER_PARASITICS=none runs without them, and the check then fails.
-POWER_PARASITICS ?= $(TOP)/spef/wfl_top_typ.spef $(PART)/spef/wfl_part_typ.spef
+# The slow corner, at which every target of the requirements is set. POWER_PARASITICS=none runs
+# without parasitics, and the check then fails.
+POWER_CORNER := slow
+POWER_PARASITICS ?= $(TOP)/spef/wfl_top_$(POWER_CORNER).spef $(PART)/spef/wfl_part_$(POWER_CORNER).spef
 POWER_SPEFS := $(filter-out none,$(POWER_PARASITICS))
 
 POWER_SIM_CMD = $(SIM_CMD) $(call SIM_THREADS,$(POWER_THREADS))
@@ -39,7 +41,7 @@ power-windows:
 # The power session runs in the router's timer, which joins the top's and the partition's parasitics
 # at the partition pins. OpenROAD's left 604 drivers on nets through those pins partly annotated.
 # $(call idle_power,FOLDER,PARTITION NETLIST,PARASITICS)
-idle_power = POWER_STA_CMD="$(PNR_CMD)" POWER_PARASITICS="$(3)" POWER_THREADS=$(POWER_THREADS) \
+idle_power = POWER_STA_CMD="$(PNR_CMD)" POWER_CORNER=$(POWER_CORNER) POWER_PARASITICS="$(3)" POWER_THREADS=$(POWER_THREADS) \
 	scripts/idle_power.sh $(POWER)/$(1) $(2) $(POWER_TOP_NETLIST) $(POWER)/rtl/workload.log \
 	$(POWER_SIM_CMD) --top power_tb $(KIT_MODELS) $(BENCH) tb/power/power_tb.sv
 

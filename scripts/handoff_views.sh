@@ -280,7 +280,7 @@ result() {
 result "$HANDOFF_FLAT_LOG" flat-timing flat-timing "$part_final/final.v" "$top_final/final.v" \
     "$HANDOFF_PART_SPEF"/wfl_part_{slow,fast}.spef "$HANDOFF_TOP_SPEF"/wfl_top_{slow,fast}.spef
 result "$HANDOFF_POWER_LOG" idle-power idle-power "$part_final/final.v" "$top_final/final.v" \
-    "$HANDOFF_PART_SPEF/wfl_part_typ.spef" "$HANDOFF_TOP_SPEF/wfl_top_typ.spef"
+    "$HANDOFF_PART_SPEF/wfl_part_slow.spef" "$HANDOFF_TOP_SPEF/wfl_top_slow.spef"
 
 # MANIFEST
 python3 scripts/handoff_manifest.py "$stage" "$sources" MANIFEST.tsv "${HANDOFF_RUN:-}" > "$readback/manifest.log" 2>&1

@@ -13,7 +13,7 @@ failed() {
     exit 1
 }
 
-for name in POWER_STA_CMD POWER_PARASITICS POWER_THREADS; do
+for name in POWER_STA_CMD POWER_CORNER POWER_PARASITICS POWER_THREADS; do
     [ -n "${!name:-}" ] || failed "$name is not set"
 done
 for file in "$part_netlist" "$top_netlist" "$rtl_log"; do

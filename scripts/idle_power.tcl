@@ -20,7 +20,7 @@ proc finish {} {
 }
 
 # INPUTS
-foreach name {POWER_TOP_NETLIST POWER_PART_NETLIST POWER_FULL_VCD POWER_IDLE_VCD POWER_PARASITICS} {
+foreach name {POWER_TOP_NETLIST POWER_PART_NETLIST POWER_FULL_VCD POWER_IDLE_VCD POWER_CORNER POWER_PARASITICS} {
     if {![info exists env($name)]} { fail "$name is not set"; finish }
 }
 set parasitics $env(POWER_PARASITICS)
@@ -38,12 +38,20 @@ if {$failures} finish
 source flow/common/settings.tcl
 
 # DESIGN
-# Typical corner alone. The partition is linked as a module, and the linker names its copies after
-# their instance (wfl_part_u_part1).
+# One corner, whose Liberty of the cells and the SRAM is read. The partition is linked as a module,
+# and the linker names its copies after their instance (wfl_part_u_part1).
+set corner $env(POWER_CORNER)
+if {![dict exists $view_libs $corner]} { fail "no libraries of a corner $corner"; finish }
+set libraries [dict get $view_libs $corner]
+foreach library $libraries {
+    if {![file exists $library]} { fail "missing $library" }
+}
+if {$failures} finish
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-foreach library [dict get $view_libs typ] { read_liberty $library }
+foreach library $libraries { read_liberty $library }
+puts "ok   $corner corner, [join [lmap library $libraries { file rootname [file tail $library] }] { and }]"
 read_verilog $env(POWER_PART_NETLIST)
 read_verilog $env(POWER_TOP_NETLIST)
 link_design -hier wfl_top
