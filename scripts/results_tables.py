@@ -80,6 +80,7 @@ def power_section(folder):
     log = read(folder / "idle-power.log")
     dump = read(folder / "workload" / "workload.log")
     gated = read(folder / "gated-share.log")
+    corner = one(r"^ok   (\w+) corner, .+$", log, "power corner")
     rows = []
     for window in ("full", "idle"):
         start = one(rf"^FIGURE {window}_start_ns ([\d.]+)$", dump, f"{window} window start")
@@ -87,8 +88,9 @@ def power_section(folder):
         total, sram, cells, clock = one(
             rf"^ok   {window} window: total ([\d.]+) mW, SRAM ([\d.]+) mW, standard cells ([\d.]+) mW, clock network ([\d.]+) mW$",
             log, f"{window} window power")
-        rows.append([{"full": "full load", "idle": "idle"}[window], f"{start} to {end}", cells, clock, sram, total])
-    windows = table(["Window", "Time (ns)", "Standard cells (mW)", "Clock network (mW)", "SRAM (mW)", "Total (mW)"], rows)
+        rows.append([{"full": "full load", "idle": "idle"}[window], corner, f"{start} to {end}", cells, clock, sram, total])
+    windows = table(["Window", "Corner", "Time (ns)", "Standard cells (mW)", "Clock network (mW)", "SRAM (mW)", "Total (mW)"],
+                    rows)
 
     ratio_state, ratio, ratio_limit = one(r"^(ok  |FAIL) idle standard-cell power ([\d.]+) % of full load \(limit ([\d.]+) %\)$",
                                           log, "idle ratio")
