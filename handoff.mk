@@ -170,15 +170,17 @@ handoff-fails:
 
 # RESULTS TABLES
 # Written into the results document from the build outputs. RESULTS_RUN names the run that made them,
-# as the runs table does.
+# as the runs table does, and RESULTS_SECTIONS the tables to write (flat, power and skew).
 RESULTS_RUN ?=
+RESULTS_SECTIONS ?= flat,power,skew
 RESULTS_FAILS := $(BUILD)/results_fails
 
 .PHONY: results results-fails
 
 results:
 	@test -n "$(RESULTS_RUN)" || { echo "FAIL results: RESULTS_RUN names no run"; exit 1; }
-	python3 scripts/results_tables.py --run '$(RESULTS_RUN)' --flat $(TIMING)/flat --power $(POWER) --skew $(TIMING)/skew
+	python3 scripts/results_tables.py --run '$(RESULTS_RUN)' --sections $(RESULTS_SECTIONS) \
+	    --flat $(TIMING)/flat --power $(POWER) --skew $(TIMING)/skew
 
 # The negative case: skew logs without their group lines must stop the tables and leave the
 # document as it was.
