@@ -493,8 +493,10 @@ the kit's Verilog model with its behavioural core, which has no timing.
 
 Some figures rest on a reduced view and are estimates:
 
-* Power and the idle ratio are computed at the typical corner alone, with the typical views of the
-  cells and the SRAM. No slow or fast power figure exists.
+* The idle-power check computes power and the idle ratio at the slow corner alone (1.08 V and
+  125 C), with the slow views of the cells and the SRAM and both levels' slow parasitics. The ratio
+  is 5.67 % on ``top-final-9`` (5.57 % at the typical corner, for comparison), and no fast figure
+  exists.
 * Sign-off times the top with the partition's Liberty views, so its setup and hold slacks of the top
   (+0.133 ns and +0.095 ns in ``top-final-9``) leave out every path inside the partitions. Flat
   timing of both levels (``flat-timing``) times those paths, and passes on ``top-final-9`` with
