@@ -27,20 +27,23 @@ module part_gating_check (
 
   logic enabled;
   bit   passed;
+  bit   reset_seen;                       // rst_n can read high at power-up before a reset has reached it
+
+  always @(rst_n) if (rst_n === 1'b0) reset_seen = 1'b1;
 
   always @(posedge clk) enabled = clk_en | scan_en;
 
   always @(posedge gated_clk) passed = 1'b1;
 
   always @(negedge clk) begin
-    if (rst_n === 1'b1 && enabled === 1'b0) begin
+    if (reset_seen && rst_n === 1'b1 && enabled === 1'b0) begin
       if (passed) gating::fail($sformatf("%m: root gate passed a clock edge with clk_en and scan_en low"));
       else gating::gated_edges++;
     end
     passed = 1'b0;
 
     // A count still to be passed on keeps the dock's clock enable through the copy of sts_busy.
-    if (rst_n === 1'b1 && (|sts_overflow) === 1'b1 && sts_busy !== 1'b1)
+    if (reset_seen && rst_n === 1'b1 && (|sts_overflow) === 1'b1 && sts_busy !== 1'b1)
       gating::fail($sformatf("%m: sts_overflow %0d with sts_busy %b", sts_overflow, sts_busy));
   end
 
@@ -79,13 +82,16 @@ module dock_hold_check #(
   localparam int NEVER = 1000;
 
   int   since = NEVER;                    // cycles since the last handshake or pulse
+  bit   reset_seen;                       // rst_n can read high at power-up before a reset has reached it
   logic handshake;
+
+  always @(rst_n) if (rst_n === 1'b0) reset_seen = 1'b1;
 
   assign handshake = clk_en & ((rec_valid & rec_ready) | (hard_valid & hard_ready) | (log_valid & log_ready)
                      | cfg_sweep);
 
   always @(negedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (!reset_seen || rst_n !== 1'b1) begin
       since = NEVER;
     end else begin
       if (since < NEVER) since++;
@@ -115,6 +121,9 @@ module lane_read_check (
 );
 
   logic reading;
+  bit   reset_seen;                       // rst_n can read high at power-up before a reset has reached it
+
+  always @(rst_n) if (rst_n === 1'b0) reset_seen = 1'b1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) reading <= 1'b0;
@@ -122,7 +131,7 @@ module lane_read_check (
   end
 
   always @(negedge clk) begin
-    if (rst_n === 1'b1 && {read_enable, memory_enable} !== {4{reading}})
+    if (reset_seen && rst_n === 1'b1 && {read_enable, memory_enable} !== {4{reading}})
       gating::fail($sformatf("%m: SRAM read enables %b and memory enables %b in a cycle %s a read", read_enable,
                              memory_enable, reading === 1'b1 ? "with" : "without"));
   end
@@ -142,7 +151,7 @@ bind wfl_lane lane_read_check u_read_check (
 // RESET WITHOUT A CLOCK
 // A partition's clock can be gated when its reset asserts, so a register with an asynchronous reset must take
 // its value from rst_n alone. The values are read 1 ps after rst_n falls, before any clock edge, which also
-// catches power-up, where rst_n falls from unknown.
+// catches power-up.
 module reset_value_check #(
   parameter int               WIDTH = 1,
   parameter logic [WIDTH-1:0] VALUE = '0
