@@ -5,17 +5,26 @@ module xprop_top;
   localparam time CORE_PERIOD = 7.8125ns;
   localparam int RESET_CYCLES = 16;
   localparam int CLEAR_CYCLES = 512;
-  localparam int SYNC_EDGES = 2;           // axi_clk edges of the reset synchronizer after a release
   localparam int WAIT_LIMIT = 4000;
+
+  // Reset edges, each the Nth axi_clk edge that samples the pin's new level
+  localparam int CORE_LAST_TRANSFER = 3;   // after rst_n falls; the core domain resets just after it
+  localparam int CORE_RELEASE = 4;         // after rst_n rises; the core domain leaves reset a core cycle later
+  localparam int CORE_FIRST_TRANSFER = 5;  // after rst_n rises
+  localparam int AXI_LAST_TRANSFER = 2;    // after axi_rst_n falls; the AXI domain resets just after it
+  localparam int AXI_RELEASE = 3;          // after axi_rst_n rises; the AXI domain leaves reset just after it
+  localparam int AXI_FIRST_TRANSFER = 6;   // after axi_rst_n rises
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CMD = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_HARD_MASK = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h5746_4C01;
 
   // PINS
   // Power comes up with the resets unknown. Data inputs stay unknown while their valid is low. Inputs change
-  // at the falling edge of clk, the AXI inputs only at one that falls in the high phase of axi_clk.
+  // at the falling edge of clk, the AXI inputs only at one that falls in the high phase of axi_clk. The AXI
+  // valids are low while axi_rst_n is low, as a master's must be.
   logic        clk = 1'b0;
   logic        axi_clk = 1'b0;
   logic        rst_n;
@@ -99,8 +108,12 @@ module xprop_top;
   int cycle;
   int axi_edge;
   int core_release_cycle = -1;
-  int core_release_edge = -1;
-  int axi_release_edge = -1;
+
+  // axi_edge when each pin last fell and rose, the rise -1 while the pin is low
+  int core_fall = 0;
+  int core_rise = -1;
+  int axi_fall = 0;
+  int axi_rise = -1;
 
   task automatic expect_known(string name, logic [63:0] value);
     if ($isunknown(value)) begin
@@ -118,8 +131,51 @@ module xprop_top;
     reported[why]++;
   endfunction
 
+  bit record_taken;
+  bit write_taken;
+  bit read_taken;
+  int records_taken;
+  int results_taken;
+  int writes_taken;
+  int reads_taken;
+  int write_edge;
+  int read_edge;
+
+  // STATE OF THE DOMAINS
+  // Each reset acts just after an axi_clk edge, or for the core release just after the clk edge between two,
+  // so the state read at a falling edge of clk holds until the next rising edge of either clock.
+  bit core_reset;
+  bit axi_reset;
+
+  function automatic bit core_in_reset();
+    if (axi_edge < core_fall + CORE_LAST_TRANSFER) return 1'b0;
+    return core_rise < 0 || axi_edge < core_rise + CORE_RELEASE
+        || (axi_edge == core_rise + CORE_RELEASE && axi_clk);
+  endfunction
+
+  function automatic bit axi_domain_in_reset();
+    return axi_edge >= axi_fall + AXI_LAST_TRANSFER && (axi_rise < 0 || axi_edge < axi_rise + AXI_RELEASE);
+  endfunction
+
+  // The reset that keeps every AXI channel from a transfer at edge `number`, named by that edge's count after
+  // the pin, or "" when none does
+  function automatic string stopped_at(int number);
+    if (number > core_fall + CORE_LAST_TRANSFER && (core_rise < 0 || number < core_rise + CORE_FIRST_TRANSFER))
+      return core_rise < 0 ? $sformatf("edge %0d after rst_n fell", number - core_fall)
+                           : $sformatf("edge %0d after rst_n rose", number - core_rise);
+    if (number > axi_fall + AXI_LAST_TRANSFER && (axi_rise < 0 || number < axi_rise + AXI_FIRST_TRANSFER))
+      return axi_rise < 0 ? $sformatf("edge %0d after axi_rst_n fell", number - axi_fall)
+                          : $sformatf("edge %0d after axi_rst_n rose", number - axi_rise);
+    return "";
+  endfunction
+
   always @(negedge clk) begin
+    string stopped;
     cycle++;
+    if (core_reset && !core_in_reset()) core_release_cycle = cycle;
+    core_reset = core_in_reset();
+    axi_reset = axi_domain_in_reset();
+    stopped = stopped_at(axi_edge + 1);
     if (checking) begin
       samples++;
       expect_known("in_ready", in_ready);
@@ -137,40 +193,29 @@ module xprop_top;
       if (s_axi_rvalid === 1'b1) expect_known("s_axi_rdata", s_axi_rdata);
 
       // Nothing offered or taken by a domain in reset
-      if (rst_n === 1'b0 && {in_ready, hf_valid, hl_valid} !== 3'b000)
+      if (core_reset && {in_ready, hf_valid, hl_valid} !== 3'b000)
         fail($sformatf("in_ready %b hf_valid %b hl_valid %b in core reset", in_ready, hf_valid, hl_valid));
-      if (axi_rst_n === 1'b0 && {s_axi_bvalid, s_axi_rvalid} !== 2'b00)
+      if (axi_reset && {s_axi_bvalid, s_axi_rvalid} !== 2'b00)
         fail($sformatf("bvalid %b rvalid %b in AXI reset", s_axi_bvalid, s_axi_rvalid));
-      if (axi_in_reset() && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
-        fail($sformatf("AXI channel ready in reset (rst_n %b axi_rst_n %b)", rst_n, axi_rst_n));
+      if (stopped != "" && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+        fail($sformatf("AXI channel ready in reset, for %s", stopped));
       if (core_release_cycle >= 0 && cycle - core_release_cycle <= CLEAR_CYCLES && in_ready === 1'b1)
         fail($sformatf("in_ready high %0d cycles after core reset, in the clear", cycle - core_release_cycle));
+
+      // Every transfer answered, unless the AXI reset abandons it
+      if (axi_clk && !axi_reset && write_edge == axi_edge && s_axi_bvalid !== 1'b1)
+        fail("no bvalid after a write transfer");
+      if (axi_clk && !axi_reset && read_edge == axi_edge && s_axi_rvalid !== 1'b1)
+        fail("no rvalid after a read transfer");
     end
   end
 
-  // The AXI domain stays in reset while either pin is low and until both synchronizers have released.
-  function automatic bit axi_in_reset();
-    return rst_n !== 1'b1 || axi_rst_n !== 1'b1
-        || (core_release_edge >= 0 && axi_edge - core_release_edge < SYNC_EDGES)
-        || (axi_release_edge >= 0 && axi_edge - axi_release_edge < SYNC_EDGES);
-  endfunction
-
   // TRANSFERS
   // Taken from the values just before the rising edge.
-  bit record_taken;
-  bit write_taken;
-  bit read_taken;
-  int records_taken;
-  int results_taken;
-  int writes_taken;
-  int reads_taken;
-  int write_edge;
-  int read_edge;
-
   always @(posedge clk) begin
     record_taken = 1'b0;
-    if (rst_n !== 1'b1 && in_valid && in_ready !== 1'b0) fail("record offered and in_ready not low in core reset");
-    if (rst_n === 1'b1) begin
+    if (core_reset && in_valid && in_ready !== 1'b0) fail("record offered and in_ready not low in core reset");
+    if (!core_reset) begin
       record_taken = in_valid && in_ready === 1'b1;
       if (record_taken) records_taken++;
       if (hf_valid === 1'b1 && hf_ready) results_taken++;
@@ -179,9 +224,11 @@ module xprop_top;
   end
 
   always @(posedge axi_clk) begin
+    string stopped;
     write_taken = s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
     read_taken = s_axi_arvalid && s_axi_arready === 1'b1;
-    if ((write_taken || read_taken) && axi_in_reset()) fail("AXI transfer while the AXI domain is in reset");
+    stopped = stopped_at(axi_edge + 1);
+    if ((write_taken || read_taken) && stopped != "") fail($sformatf("AXI transfer at %s", stopped));
     axi_edge++;
     if (write_taken) begin
       writes_taken++;
@@ -200,7 +247,7 @@ module xprop_top;
   int          set_id_results [2];          // hard, log
 
   always @(posedge clk) begin
-    if (set_id_due && rst_n === 1'b1) begin
+    if (set_id_due && !core_reset) begin
       if (hf_valid === 1'b1 && hf_ready) begin
         set_id_results[0]++;
         if (hf_data[63:44] !== set_id_expected)
@@ -252,8 +299,10 @@ module xprop_top;
     end
   endfunction
 
-  // AXI accesses: background writes of HARD_MASK and reads, and the sweep command on request
+  // AXI accesses: background writes of HARD_MASK and reads, and the sweep command on request. While a reset
+  // stops the channels, an access is always offered, so that the first edge that may take one does.
   bit axi_traffic;
+  bit axi_paused;
   bit command_due;
 
   always @(negedge clk) begin
@@ -283,7 +332,8 @@ module xprop_top;
         s_axi_arvalid = 1'b0;
         s_axi_araddr = 'x;
       end
-      if (!s_axi_awvalid && (command_due || (axi_traffic && (axi_in_reset() || random32() % 2 == 0)))) begin
+      if (!axi_paused && axi_rst_n === 1'b1 && !s_axi_awvalid
+          && (command_due || (axi_traffic && (stopped_at(axi_edge + 1) != "" || random32() % 2 == 0)))) begin
         s_axi_awaddr = command_due ? ADDR_CMD : ADDR_HARD_MASK;
         s_axi_wdata = 32'h1;
         s_axi_wstrb = 4'hF;
@@ -291,7 +341,8 @@ module xprop_top;
         s_axi_wvalid = 1'b1;
         command_due = 1'b0;
       end
-      if (!s_axi_arvalid && axi_traffic && (axi_in_reset() || random32() % 2 == 0)) begin
+      if (!axi_paused && axi_rst_n === 1'b1 && !s_axi_arvalid && axi_traffic
+          && (stopped_at(axi_edge + 1) != "" || random32() % 2 == 0)) begin
         s_axi_araddr = (random32() % 2) ? ADDR_ID : ADDR_STATUS;
         s_axi_arvalid = 1'b1;
       end
@@ -331,11 +382,10 @@ module xprop_top;
     wait_results(30, "a sweep command");
   endtask
 
-  // An AXI write and read offered from the first AXI edge after a release must be taken, though not before
-  // the synchronizers let them.
-  task automatic first_accesses(int release_edge, string step);
+  // A write and a read offered from the release of a pin on must be taken at the first edge that the
+  // documents allow.
+  task automatic first_accesses(int release_edge, int first_edge, string step);
     int writes = writes_taken, reads = reads_taken, waited = 0;
-    if (!s_axi_awvalid || !s_axi_arvalid) fail($sformatf("no AXI access in flight at the release %s", step));
     while (writes_taken == writes || reads_taken == reads) begin
       @(negedge clk);
       if (++waited > 40) begin
@@ -345,6 +395,47 @@ module xprop_top;
     end
     $display("xprop: reset %s, first write at AXI edge %0d and read at edge %0d after release", step,
              write_edge - release_edge, read_edge - release_edge);
+    if (write_edge - release_edge != first_edge || read_edge - release_edge != first_edge)
+      fail($sformatf("first write at edge %0d and read at edge %0d after the release %s, expected edge %0d",
+                     write_edge - release_edge, read_edge - release_edge, step, first_edge));
+  endtask
+
+  // The last transfers of a core reset. A write and a read offered on idle channels just before rst_n falls
+  // are sampled at edge 1, made ready at edge 2, and taken and answered at edge 3.
+  task automatic core_reset_in_transfers();
+    int writes, reads;
+    axi_paused = 1'b1;
+    while (s_axi_awvalid || s_axi_arvalid) @(negedge clk);
+    repeat (2) @(posedge axi_clk);
+    @(negedge clk);
+    #(CORE_PERIOD / 8);
+    writes = writes_taken;
+    reads = reads_taken;
+    s_axi_awaddr = ADDR_HARD_MASK;
+    s_axi_wdata = 32'h1;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    core_fall = axi_edge;
+    core_rise = -1;
+    rst_n = 1'b0;
+    axi_paused = 1'b0;
+
+    while (axi_edge < core_fall + CORE_LAST_TRANSFER) @(negedge clk);
+    if (writes_taken != writes + 1 || reads_taken != reads + 1)
+      fail($sformatf("%0d writes and %0d reads taken up to edge %0d after rst_n fell, expected one each",
+                     writes_taken - writes, reads_taken - reads, CORE_LAST_TRANSFER));
+    else if (write_edge - core_fall != CORE_LAST_TRANSFER || read_edge - core_fall != CORE_LAST_TRANSFER)
+      fail($sformatf("write at edge %0d and read at edge %0d after rst_n fell, expected edge %0d",
+                     write_edge - core_fall, read_edge - core_fall, CORE_LAST_TRANSFER));
+    else if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== ID_VALUE)
+      fail($sformatf("ID read at edge %0d after rst_n fell answered with rvalid %b rdata 0x%h", CORE_LAST_TRANSFER,
+                     s_axi_rvalid, s_axi_rdata));
+    else
+      $display("xprop: reset of the core alone, a write and a read taken at AXI edge %0d after rst_n fell",
+               write_edge - core_fall);
   endtask
 
   // The record offered in the first cycle after a core release waits out the clear and is then taken.
@@ -363,11 +454,23 @@ module xprop_top;
   task automatic set_resets(logic core, logic axi);
     @(negedge clk);
     #(CORE_PERIOD / 8);
-    if (core && !rst_n) begin
-      core_release_cycle = cycle + 1;
-      core_release_edge = axi_edge;
+    if (core !== rst_n) begin
+      if (core) core_rise = axi_edge;
+      else begin
+        core_fall = axi_edge;
+        core_rise = -1;
+      end
     end
-    if (axi && !axi_rst_n) axi_release_edge = axi_edge;
+    if (axi !== axi_rst_n) begin
+      if (axi) begin
+        axi_rise = axi_edge;
+      end else begin
+        axi_fall = axi_edge;
+        axi_rise = -1;
+        {s_axi_awvalid, s_axi_wvalid, s_axi_arvalid} = 3'b000;
+        {s_axi_awaddr, s_axi_wdata, s_axi_wstrb, s_axi_araddr} = 'x;
+      end
+    end
     rst_n = core;
     axi_rst_n = axi;
   endtask
@@ -392,11 +495,15 @@ module xprop_top;
       failures++;
     end
 
-    // Power-up, both resets with idle inputs
+    // Power-up, both resets with idle inputs. Until the synchronizers have filled, the core reset can read
+    // released while its AXI-domain copy is still unknown, and the design's own assertions fire on unknown
+    // registers. They are off until the core reset has acted.
+    $assertoff(0, dut);
     #0.5ns;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    repeat (4) @(negedge clk);
+    while (axi_edge < CORE_LAST_TRANSFER) @(negedge clk);
+    $asserton(0, dut);
     checking = 1'b1;
     repeat (RESET_CYCLES) @(negedge clk);
     set_resets(1'b1, 1'b1);
@@ -411,17 +518,17 @@ module xprop_top;
     set_resets(1'b0, 1'b0);
     wait_cycles(6);
     set_resets(1'b1, 1'b1);
-    first_accesses(axi_release_edge, "of both domains");
+    first_accesses(axi_rise, AXI_FIRST_TRANSFER, "of both domains");
     first_record("of both domains");
 
-    // Core reset alone in record traffic
+    // Core reset alone in record traffic, with a write and a read let through
     offers.delete();
     offer_records(600);
     wait_cycles(150);
-    set_resets(1'b0, 1'b1);
+    core_reset_in_transfers();
     wait_cycles(6);
     set_resets(1'b1, 1'b1);
-    first_accesses(core_release_edge, "of the core alone");
+    first_accesses(core_rise, CORE_FIRST_TRANSFER, "of the core alone");
     first_record("of the core alone");
 
     // AXI reset alone in a sweep: results keep leaving while no AXI channel is ready
@@ -434,7 +541,7 @@ module xprop_top;
     wait_cycles(8);
     if (results_taken == results) fail("no result taken during the AXI reset");
     set_resets(1'b1, 1'b1);
-    first_accesses(axi_release_edge, "of the AXI domain alone");
+    first_accesses(axi_rise, AXI_FIRST_TRANSFER, "of the AXI domain alone");
     offers.delete();
     offer_records(50);
     wait_in_ready("the sweep after the AXI reset");
