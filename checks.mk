@@ -93,7 +93,8 @@ xprop-fails: check-sim-threads
 
 # The checks of traffic across a reset and of the clock enables each fail on a copy with one fault
 # of their own: the partition's root gate held open, a dock hold-over one cycle short, a record port
-# left ready through reset, and reset synchronizers bypassed.
+# left ready through reset, and reset synchronizers bypassed. Without the synchronizers the core reset
+# stops the write and read due at its third edge, and both releases let transfers through too early.
 # $(call one_fault,RTL FILE,SED SCRIPT,FOLDER)
 one_fault = mkdir -p $(XPROP)/$(3) && sed '$(2)' rtl/$(1) > $(XPROP)/$(3)/$(1) \
 	&& test $$(diff rtl/$(1) $(XPROP)/$(3)/$(1) | grep -c '^<') -eq 1
@@ -114,9 +115,11 @@ xprop-faults: check-sim-threads
 	$(call one_fault,wfl_rec_in.sv,/^ *rec_ready <= 1.b0;$$/d,ready)
 	! $(call xprop,part,$(call faulty_rtl,$(PART_RTL),wfl_rec_in.sv,ready),$(XPROP)/ready/wfl_part.log)
 	grep -q "xprop: rec_ready 1 hard_valid 0 log_valid 0 in reset" $(XPROP)/ready/wfl_part.log
-	$(call one_fault,wfl_reset_sync.sv,s/? rst_n : second_stage;/? rst_n : rst_n;/,sync)
+	$(call one_fault,wfl_reset_sync.sv,s/? test_rst_n : third_stage;/? test_rst_n : test_rst_n;/,sync)
 	! $(call xprop,top,$(call faulty_rtl,$(TOP_RTL),wfl_reset_sync.sv,sync),$(XPROP)/sync/wfl_top.log)
-	grep -qE "xprop: AXI (transfer while the AXI domain is in reset|channel ready in reset)" $(XPROP)/sync/wfl_top.log
+	grep -q "xprop: 0 writes and 0 reads taken up to edge 3 after rst_n fell" $(XPROP)/sync/wfl_top.log
+	grep -q "xprop: AXI transfer at edge [1-4] after rst_n rose" $(XPROP)/sync/wfl_top.log
+	grep -q "xprop: AXI transfer at edge [1-5] after axi_rst_n rose" $(XPROP)/sync/wfl_top.log
 	! grep -q '^xprop: [a-z_]* unknown in' $(XPROP)/sync/wfl_top.log
 
 .PHONY: xprop-faults
