@@ -43,8 +43,20 @@ package wfl_bench;
   localparam int POLL_LIMIT = 40000;
   localparam int READ_LATENCY = 4;          // core cycles from an idle read channel's first arvalid edge to the transfer
   localparam int READ_SPACING = 8;          // core cycles between back-to-back reads
-  localparam int CLEAR_DELAY = 2;           // core cycles from an EVENTS write transfer to the edge at which the clear acts
+  localparam int CLEAR_DELAY = 4;           // core cycles from an EVENTS write transfer to the edge at which the clear acts
+  localparam int COMMAND_DELAY = 4;         // core cycles from a CMD write transfer to the edge that accepts the command
   localparam int CLEAR_SCAN = 10;           // AXI edges over which a clear is moved past a drop
+
+  // RESET EDGES
+  // In axi_clk edges after a pin change, counting the first edge that samples the new level as 1. In test mode
+  // the pins act at once, and the first transfer after a release comes three edges sooner.
+  localparam int CORE_RESET_EDGE = 3;       // the last transfer, and the core domain resets just after it
+  localparam int CORE_RELEASE_EDGE = 4;     // the core domain is released one core cycle after it
+  localparam int CORE_FIRST_TRANSFER = 5;
+  localparam int AXI_RESET_EDGE = 2;
+  localparam int AXI_FIRST_TRANSFER = 6;
+  localparam int DIRECT_SOONER = 3;
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   class testbench;
     virtual wfl_pins pins;
@@ -64,11 +76,25 @@ package wfl_bench;
     bit          short_core_reset = 1'b0;     // a core reset pulse between two clock edges
     bit          short_release = 1'b0;        // both reset pins high between two clock edges
     bit          want_axi_rst_n = 1'b1;
-    longint      core_release_cycle = -100000;
+    longint      core_release_cycle = -100000;  // first cycle with rst_n high again
     longint      axi_release_cycle = -100000;
-    longint      axi_edges = 0;               // axi_clk rising edges since time zero
-    longint      core_release_edge = 0;       // axi_edges when rst_n last rose
-    longint      axi_release_edge = 0;        // axi_edges when axi_rst_n last rose
+    longint      axi_edges = 0;               // axi_clk rising edges since the first cycle
+    longint      edges_seen = 0;              // of these, the edges already past
+    longint      core_release_edge = 0;       // edges_seen when rst_n last rose
+    longint      axi_release_edge = 0;        // edges_seen when axi_rst_n last rose
+
+    // Each pin change is kept as the axi_clk edges before it, and test mode makes the pin act at once.
+    longint      core_fall_base = -100;
+    longint      core_rise_base = NEVER;
+    bit          core_direct = 1'b0;
+    bit          core_reset_due = 1'b0;
+    bit          core_release_due = 1'b0;
+    longint      core_reset_cycle = -1;       // the core domain is held after this cycle's edge
+    longint      core_run_cycle = NEVER;      // and runs again from this cycle's edge
+    longint      axi_fall_base = -100;
+    longint      axi_rise_base = NEVER;
+    bit          axi_direct = 1'b0;
+    bit          axi_reset_due = 1'b0;
 
     // Records to offer, an entry with gap set is one idle cycle.
     typedef struct {
@@ -81,6 +107,7 @@ package wfl_bench;
 
     // A command is accepted; its records are held until the sweep is known to have cut the ingress.
     bit          cut_pending = 1'b0;
+    longint      command_edge = 0;            // the edge that accepts the command
     logic [95:0] limbo[$];
     int          ready_low_run = 0;
 
@@ -188,15 +215,15 @@ package wfl_bench;
     task run_cycles();
       forever begin
         @(negedge pins.clk);
+        edges_seen = axi_edges;
         apply_resets();
         if (short_core_reset) begin
           short_core_reset = 0;
           pins.rst_n = 1'b0;
-          core_reset_taken();
+          core_pin_fell();
           #(period_ns / 8.0);
           pins.rst_n = 1'b1;
-          core_release_cycle = cycle + 1;
-          core_release_edge = axi_edges;
+          core_pin_rose();
           #(period_ns / 8.0);
         end else if (short_release) begin
           short_release = 0;
@@ -217,7 +244,10 @@ package wfl_bench;
         check_pins();
         drive_results();
         drive_records();
-        if (pins.axi_clk == 1'b0) axi_step();
+        if (pins.axi_clk == 1'b0) begin
+          axi_step();
+          reset_edges();
+        end
         watch_command();
         watch_timing();
         ->pins.cycle_done;
@@ -235,23 +265,72 @@ package wfl_bench;
     function void apply_resets();
       if (want_rst_n != pins.rst_n) begin
         pins.rst_n = want_rst_n;
-        if (!pins.rst_n) begin
-          core_reset_taken();
-        end else begin
-          core_release_cycle = cycle + 1;
-          core_release_edge = axi_edges;
-        end
+        if (!pins.rst_n) core_pin_fell();
+        else core_pin_rose();
       end
       if (want_axi_rst_n != pins.axi_rst_n) begin
         pins.axi_rst_n = want_axi_rst_n;
-        if (!pins.axi_rst_n) begin
-          model.axi_reset();
-          axi_abort();
-        end else begin
-          axi_release_cycle = cycle + 1;
-          axi_release_edge = axi_edges;
-        end
+        if (!pins.axi_rst_n) axi_pin_fell();
+        else axi_pin_rose();
       end
+    endfunction
+
+    // RESETS
+    // A reset reaches the model and the pin checks at the edges of the specification. The AXI master
+    // shares axi_rst_n, so it drops its accesses at the pin itself.
+    function void core_pin_fell();
+      core_fall_base = edges_seen;
+      core_rise_base = NEVER;
+      core_direct = pins.test_mode;
+      core_release_due = 0;
+      if (core_direct) core_reset_now();
+      else core_reset_due = 1;
+    endfunction
+
+    function void core_pin_rose();
+      core_rise_base = edges_seen;
+      core_release_cycle = cycle + 1;
+      core_release_edge = edges_seen;
+      if (core_direct) core_run_cycle = cycle + 1;
+      else core_release_due = 1;
+    endfunction
+
+    function void axi_pin_fell();
+      axi_fall_base = edges_seen;
+      axi_rise_base = NEVER;
+      axi_direct = pins.test_mode;
+      axi_abort();
+      if (axi_direct) model.axi_reset();
+      else axi_reset_due = 1;
+    endfunction
+
+    function void axi_pin_rose();
+      axi_rise_base = edges_seen;
+      axi_release_cycle = cycle + 1;
+      axi_release_edge = edges_seen;
+    endfunction
+
+    // Runs after the transfers of the coming axi_clk edge, so a read at the core reset's own edge still
+    // sees the state from before it.
+    function void reset_edges();
+      if (core_reset_due && axi_edges == core_fall_base + CORE_RESET_EDGE) begin
+        core_reset_due = 0;
+        core_reset_now();
+      end
+      if (core_release_due && axi_edges == core_rise_base + CORE_RELEASE_EDGE) begin
+        core_release_due = 0;
+        core_run_cycle = cycle + 2;
+      end
+      if (axi_reset_due && axi_edges == axi_fall_base + AXI_RESET_EDGE) begin
+        axi_reset_due = 0;
+        model.axi_reset();
+      end
+    endfunction
+
+    function void core_reset_now();
+      core_reset_cycle = cycle;
+      core_run_cycle = NEVER;
+      core_reset_taken();
     endfunction
 
     function void core_reset_taken();
@@ -261,6 +340,41 @@ package wfl_bench;
       limbo.delete();
     endfunction
 
+    // The core domain's outputs hold their reset values.
+    function bit core_held();
+      return cycle > core_reset_cycle && cycle <= core_run_cycle;
+    endfunction
+
+    // No channel may be ready at the coming axi_clk edge. The core reset stops the channels through the ready
+    // registers' next value, so a ready already high at the pin's fall in test mode still takes its transfer.
+    function bit channels_stopped();
+      longint first, last;
+      first = core_fall_base + (core_direct ? 1 : CORE_RESET_EDGE);
+      last = core_rise_base + first_transfer(core_direct, CORE_FIRST_TRANSFER) - 2;
+      if (edges_seen >= first && edges_seen <= last) return 1;
+      return axi_quiet(0);
+    endfunction
+
+    // The AXI domain is in reset, or released too recently for a channel to be ready at the coming edge, or
+    // with response set, for a response to be out.
+    function bit axi_quiet(bit response);
+      longint first, last;
+      first = axi_fall_base + (axi_direct ? 0 : AXI_RESET_EDGE);
+      last = axi_rise_base + first_transfer(axi_direct, AXI_FIRST_TRANSFER) - 2 + response;
+      return edges_seen >= first && edges_seen <= last;
+    endfunction
+
+    function int first_transfer(bit direct, int edge_number);
+      return direct ? edge_number - DIRECT_SOONER : edge_number;
+    endfunction
+
+    // The coming axi_clk edge counted from each pin's last change.
+    function string edge_text();
+      return $sformatf("AXI edge %0d after rst_n %s, %0d after axi_rst_n %s",
+                       edges_seen + 1 - (pins.rst_n ? core_rise_base : core_fall_base), pins.rst_n ? "rose" : "fell",
+                       edges_seen + 1 - (pins.axi_rst_n ? axi_rise_base : axi_fall_base), pins.axi_rst_n ? "rose" : "fell");
+    endfunction
+
     // Pin rules that hold in every cycle once reset has acted.
     function void check_pins();
       if (!armed) return;
@@ -268,20 +382,19 @@ package wfl_bench;
         fail($sformatf("unknown handshake output: in_ready %b hf_valid %b hl_valid %b", pins.in_ready, pins.hf_valid, pins.hl_valid));
       if ($isunknown({pins.s_axi_awready, pins.s_axi_wready, pins.s_axi_arready, pins.s_axi_bvalid, pins.s_axi_rvalid}))
         fail("unknown AXI handshake output");
-      if (!pins.rst_n) begin
+      if (core_held()) begin
         if (pins.in_ready !== 1'b0) fail("in_ready high during core reset");
         if (pins.hf_valid !== 1'b0) fail("hf_valid high during core reset");
         if (pins.hl_valid !== 1'b0) fail("hl_valid high during core reset");
-      end
-      if (!pins.rst_n || !pins.axi_rst_n) begin
+      end else if (pins.in_ready === 1'b1 && cycle - core_run_cycle < CLEAR_CYCLES)
+        fail($sformatf("in_ready high %0d cycles after core reset, before the clear can end", cycle - core_run_cycle));
+      if (channels_stopped()) begin
         if (pins.s_axi_awready !== 1'b0 || pins.s_axi_wready !== 1'b0 || pins.s_axi_arready !== 1'b0)
-          fail($sformatf("AXI channel ready during reset (rst_n %b axi_rst_n %b)", pins.rst_n, pins.axi_rst_n));
+          fail($sformatf("AXI channel ready during reset (rst_n %b axi_rst_n %b, %s)", pins.rst_n, pins.axi_rst_n, edge_text()));
       end
-      if (!pins.axi_rst_n) begin
+      if (axi_quiet(1)) begin
         if (pins.s_axi_bvalid !== 1'b0 || pins.s_axi_rvalid !== 1'b0) fail("AXI response valid during AXI reset");
       end
-      if (pins.in_ready === 1'b1 && cycle - core_release_cycle < CLEAR_CYCLES)
-        fail($sformatf("in_ready high %0d cycles after core reset, before the clear can end", cycle - core_release_cycle));
     endfunction
 
     // RESULT PORTS
@@ -327,7 +440,7 @@ package wfl_bench;
         if (queue == 0) pins.hf_ready = choose_ready(0, valid === 1'b1);
         else pins.hl_ready = choose_ready(1, valid === 1'b1);
         popped[queue] = 0;
-        if (!armed || !pins.rst_n) begin
+        if (!armed || core_held()) begin
           last_valid[queue] = 0;
           continue;
         end
@@ -370,7 +483,10 @@ package wfl_bench;
       if (holding && pins.in_ready === 1'b1 && armed) begin
         holding = 1'b0;
         accepted++;
-        if (!pins.rst_n) fail("record accepted during core reset");
+        if (core_held()) fail("record accepted during core reset");
+        if (cut_pending && cycle > command_edge)
+          fail($sformatf("record taken %0d cycles after a command's transfer, past the edge that accepts it",
+                         cycle - command_edge + COMMAND_DELAY));
         if (model.sweep_active && !cut_pending && (model.outstanding(0) > QUEUE_HOLD || model.outstanding(1) > QUEUE_HOLD))
           fail("record accepted while the sweep still has results outside the queues");
         if (cut_pending) limbo.push_back(pins.in_data);
@@ -411,6 +527,7 @@ package wfl_bench;
     endfunction
 
     function void command_accepted();
+      command_edge = cycle + COMMAND_DELAY;
       cut_pending = 1;
       limbo.delete();
       ready_low_run = 0;
@@ -710,7 +827,9 @@ package wfl_bench;
     // Both resets from power-up, released together. The simulator starts an asynchronous reset only on a falling
     // edge, and a register behind a clock gate sees no clock edge in reset, so from a random start state it would
     // stay unreset. The pins are therefore low from time zero in test mode, where they act directly, then high for
-    // a fraction of a cycle between two clock edges, and low again before test mode ends.
+    // a fraction of a cycle between two clock edges, and low again before test mode ends. Test mode then stays on
+    // until the synchronizers' plain flip-flops have clocked in the low level, since their unknown start values
+    // would otherwise reach every reset net.
     task power_up();
       want_rst_n = 0;
       want_axi_rst_n = 0;
@@ -718,7 +837,7 @@ package wfl_bench;
       model.axi_reset();
       ticks(2);
       short_release = 1;
-      tick();
+      ticks(6);
       pins.test_mode = 1'b0;
       ticks(2);
       armed = 1;
@@ -1167,7 +1286,7 @@ package wfl_bench;
       want_rst_n = 1;
       read_id = start_read(ADDR_OVERFLOW_COUNT + 12'h4);
       wait_access(read_id);
-      check_first_transfer(read_id, core_release_edge, "read of OVERFLOW_COUNT1 after the core reset");
+      check_first_transfer(read_id, core_release_edge, CORE_FIRST_TRANSFER, "read of OVERFLOW_COUNT1 after the core reset");
       expect_equal("OVERFLOW_COUNT1 after a core reset during drops", access_data[read_id], 32'h0);
       check_register(ADDR_EVENTS, "EVENTS after a core reset during drops");
       wait_clear();
@@ -1186,7 +1305,7 @@ package wfl_bench;
       want_axi_rst_n = 1;
       read_id = start_read(ADDR_OVERFLOW_COUNT + 12'h8);
       wait_access(read_id);
-      check_first_transfer(read_id, axi_release_edge, "read of OVERFLOW_COUNT2 after the AXI reset");
+      check_first_transfer(read_id, axi_release_edge, AXI_FIRST_TRANSFER, "read of OVERFLOW_COUNT2 after the AXI reset");
       expected = value + 2 * (access_cycle[read_id] - value_at);
       if (access_data[read_id] != expected)
         fail($sformatf("OVERFLOW_COUNT2 is %0d after an AXI reset during drops, expected %0d", access_data[read_id],
@@ -1298,14 +1417,14 @@ package wfl_bench;
                part_taken[1][0] + part_taken[1][1] + part_taken[1][2] + part_taken[1][3] + model.outstanding(1));
     endtask
 
-    // The reset synchronizer releases on the second axi_clk edge after the pin, so the third edge is the earliest
-    // that can take a transfer.
-    function void check_first_transfer(int id, longint release_edge, string what);
+    // An access offered from the first axi_clk edge after a release must transfer at the first edge that the
+    // release allows.
+    function void check_first_transfer(int id, longint release_edge, int first, string what);
       longint edges;
       edges = access_edge[id] - release_edge;
       if (access_offered[id] - release_edge != 1)
         fail($sformatf("%s first offered at AXI edge %0d after release", what, access_offered[id] - release_edge));
-      if (edges < 3) fail($sformatf("%s transferred at AXI edge %0d after release", what, edges));
+      if (edges != first) fail($sformatf("%s transferred at AXI edge %0d after release, not at edge %0d", what, edges, first));
       else $display("%s offered from the first AXI edge after release, transferred at edge %0d", what, edges);
     endfunction
 
@@ -1351,8 +1470,8 @@ package wfl_bench;
       write_id = start_write(ADDR_RET_MASK, 32'h1E);
       wait_access(read_id);
       wait_access(write_id);
-      check_first_transfer(read_id, axi_release_edge, "read of HARD_MASK after the AXI reset");
-      check_first_transfer(write_id, axi_release_edge, "write of RET_MASK after the AXI reset");
+      check_first_transfer(read_id, axi_release_edge, AXI_FIRST_TRANSFER, "read of HARD_MASK after the AXI reset");
+      check_first_transfer(write_id, axi_release_edge, AXI_FIRST_TRANSFER, "write of RET_MASK after the AXI reset");
       expect_equal("HARD_MASK after the AXI reset", access_data[read_id], 32'h3F);
 
       wait_sweep_done();
@@ -1398,8 +1517,8 @@ package wfl_bench;
         fail("no record offered in the first cycle after the core reset");
       wait_access(read_id);
       wait_access(write_id);
-      check_first_transfer(read_id, core_release_edge, "read of STATUS after the core reset");
-      check_first_transfer(write_id, core_release_edge, "write of DIST_MASK after the core reset");
+      check_first_transfer(read_id, core_release_edge, CORE_FIRST_TRANSFER, "read of STATUS after the core reset");
+      check_first_transfer(write_id, core_release_edge, CORE_FIRST_TRANSFER, "write of DIST_MASK after the core reset");
       expect_equal("STATUS in the clear after the core reset", access_data[read_id], 32'h4);
 
       // Nothing of the old set
@@ -3210,9 +3329,9 @@ package wfl_bench;
         wait_access(read_id);
         wait_access(write_id);
         check_first_transfer(read_id, round ? axi_release_edge : core_release_edge,
-                             $sformatf("read of QUEUE_LEVEL after the %s reset", which));
+                             round ? AXI_FIRST_TRANSFER : CORE_FIRST_TRANSFER, $sformatf("read of QUEUE_LEVEL after the %s reset", which));
         check_first_transfer(write_id, round ? axi_release_edge : core_release_edge,
-                             $sformatf("read-only write after the %s reset", which));
+                             round ? AXI_FIRST_TRANSFER : CORE_FIRST_TRANSFER, $sformatf("read-only write after the %s reset", which));
         if (!access_level_exact[read_id]) fail("QUEUE_LEVEL after the reset checked against the bound only");
         if (round == 0 && access_data[read_id] !== 32'h0)
           fail($sformatf("QUEUE_LEVEL 0x%08h in the first cycle after the core reset", access_data[read_id]));
