@@ -95,6 +95,10 @@ package wfl_bench;
     longint      axi_rise_base = NEVER;
     bit          axi_direct = 1'b0;
     bit          axi_reset_due = 1'b0;
+    longint      late_fall_cycle = -1;        // rst_n falls an eighth of a period before this cycle's edge
+    bit          late_rise = 1'b0;            // and rises again an eighth of a period after it
+    string       case_name = "";
+    string       hard_only = "";              // why every result must come out on hf_* as hard
 
     // Records to offer, an entry with gap set is one idle cycle.
     typedef struct {
@@ -201,7 +205,9 @@ package wfl_bench;
     function void fail(string why);
       errors++;
       if (errors <= 25) begin
-        $display("BENCH FAIL %s [test %s, cycle %0d, %0.3f ns]", why, test_name, cycle, $realtime);
+        if (case_name != "")
+          $display("BENCH FAIL %s [test %s, case %s, cycle %0d, %0.3f ns]", why, test_name, case_name, cycle, $realtime);
+        else $display("BENCH FAIL %s [test %s, cycle %0d, %0.3f ns]", why, test_name, cycle, $realtime);
         $error("%s", why);
       end
     endfunction
@@ -250,6 +256,21 @@ package wfl_bench;
         end
         watch_command();
         watch_timing();
+
+        // A fall after the master has sampled the outputs for this edge
+        if (cycle == late_fall_cycle) begin
+          #(period_ns / 8.0);
+          want_rst_n = 0;
+          pins.rst_n = 1'b0;
+          core_pin_fell();
+          if (late_rise) begin
+            #(period_ns / 4.0);
+            edges_seen = axi_edges;
+            want_rst_n = 1;
+            pins.rst_n = 1'b1;
+            core_pin_rose();
+          end
+        end
         ->pins.cycle_done;
       end
     endtask
@@ -444,6 +465,8 @@ package wfl_bench;
           last_valid[queue] = 0;
           continue;
         end
+        if (hard_only != "" && valid === 1'b1 && !(last_valid[queue] && !last_taken[queue]) && (queue == 1 || data[43:42] != 2'd0))
+          fail($sformatf("class %0d result on %s_* %s: %s", data[43:42], queue ? "hl" : "hf", hard_only, result_text(data)));
         if (last_valid[queue] && !last_taken[queue]) begin
           if (valid !== 1'b1) fail($sformatf("%s_valid dropped before its result was taken", queue ? "hl" : "hf"));
           else if (data !== last_data[queue]) fail($sformatf("%s_data changed while waiting", queue ? "hl" : "hf"));
@@ -571,7 +594,10 @@ package wfl_bench;
       bit accepted_command;
       logic [1:0] response;
       axi_edges++;
-      if (!pins.axi_rst_n) return;
+
+      // The master holds off until the AXI domain has reset, because until then the slave can still show a
+      // response of the accesses that the reset abandoned.
+      if (!pins.axi_rst_n || axi_reset_due) return;
       if (armed) begin
         if (pins.s_axi_awready !== pins.s_axi_wready) fail($sformatf("awready %b and wready %b differ", pins.s_axi_awready, pins.s_axi_wready));
         if (waiting_bvalid && pins.s_axi_bvalid !== 1'b1) fail("bvalid dropped before the response was taken");
@@ -854,6 +880,7 @@ package wfl_bench;
     task wait_clear();
       int waited;
       waited = 0;
+      while (core_reset_due || core_release_due) tick();
       while (pins.in_ready !== 1'b1) begin
         tick();
         if (++waited > 3000) begin
@@ -1099,8 +1126,19 @@ package wfl_bench;
       logic [31:0] value;
       wfl_reference plan;
       logic [25:0] target[PARTS];
-      cycle_budget = 80000;
+      string only;
+      cycle_budget = 120000;
       start();
+
+      // One named case alone
+      if ($value$plusargs("case=%s", only)) begin
+        case (only)
+          "reset_at_ready": reset_at_ready();
+          "reset_after_command": reset_after_command();
+          default: fail($sformatf("no case %s in test resets", only));
+        endcase
+        return;
+      end
 
       // Set 0 with events, under changed masks
       write_masks(8'h01, 8'h0E, 8'hF0);
@@ -1265,6 +1303,153 @@ package wfl_bench;
       core_reset_in_backlog(1);
 
       level_across_resets();
+      reset_at_ready();
+      reset_after_command();
+    endtask
+
+    // CORE RESET AT A SEEN READY
+    // rst_n falls an eighth of a period before an axi_clk edge, timed so that a read of SET_ID or PARITY_COUNT, or a
+    // write of HARD_MASK, transfers at edge 1, 2, 3 or 4 after the fall. At edge 1 the master has already sampled the
+    // ready high when the pin falls. Transfers up to edge 3 must be answered, a read with the value from before the
+    // reset, and at edge 4 no channel may be ready, so the access waits for the release. One fall at edge 1 comes
+    // with a pulse a quarter period long.
+    task reset_at_ready();
+      logic [11:0] addresses[3] = '{ADDR_SET_ID, ADDR_PARITY_COUNT, ADDR_HARD_MASK};
+      case_name = "reset_at_ready";
+      for (int kind = 0; kind < 3; kind++)
+        for (int edge_number = 1; edge_number <= CORE_RESET_EDGE + 1; edge_number++)
+          access_at_core_reset(addresses[kind], edge_number, kind == 1 && edge_number == 1);
+      case_name = "";
+    endtask
+
+    task access_at_core_reset(logic [11:0] address, int edge_number, bit short_pulse);
+      logic [31:0] held, value;
+      longint transfer;
+      string name, what;
+      bit is_write;
+      int id, waited;
+      is_write = address == ADDR_HARD_MASK;
+      name = address == ADDR_SET_ID ? "SET_ID" : address == ADDR_PARITY_COUNT ? "PARITY_COUNT" : "HARD_MASK";
+      what = is_write ? $sformatf("write of 0x55 to %s", name) : $sformatf("read of %s", name);
+
+      // Core-domain registers away from their reset values
+      for (int i = 0; i < 3; i++) offer(make_record(2'(i), random_burst(), 3'd2, 64'h30, 1));
+      settle(100);
+      if (address == ADDR_SET_ID) sweep(0);
+      check_status_registers();
+      held = model.read_value(address);
+      if (!is_write && held == 0) fail($sformatf("%s holds its reset value before the core reset", name));
+
+      // Fall timed against the access, which is offered four AXI edges ahead
+      while (pins.axi_clk !== 1'b1) tick();
+      transfer = cycle + 9 + READ_LATENCY;
+      late_fall_cycle = transfer - 2 * (edge_number - 1);
+      late_rise = short_pulse;
+      while (cycle < transfer - READ_LATENCY - 1) tick();
+      id = is_write ? start_write(address, 32'h55) : start_read(address);
+      while (cycle < transfer) tick();
+      late_fall_cycle = -1;
+      late_rise = 0;
+      if (axi_edges - core_fall_base != edge_number)
+        fail($sformatf("%s planned for AXI edge %0d after rst_n fell, which comes at edge %0d", what, edge_number,
+                       axi_edges - core_fall_base));
+
+      // Answered with the state before the reset up to edge 3
+      if (edge_number <= CORE_RESET_EDGE) begin
+        if (!access_cycle.exists(id) || access_cycle[id] != transfer)
+          fail($sformatf("%s not taken at AXI edge %0d after rst_n fell", what, edge_number));
+        waited = 0;
+        while (!access_done[id]) begin
+          tick();
+          if (++waited > 40) begin
+            fail($sformatf("no response to the %s at AXI edge %0d after rst_n fell", what, edge_number));
+            finish_run();
+          end
+        end
+        if (access_response[id] !== RESP_OKAY)
+          fail($sformatf("%s at AXI edge %0d after rst_n fell answered %b, expected OKAY", what, edge_number, access_response[id]));
+        if (!is_write && access_data[id] !== held)
+          fail($sformatf("%s at AXI edge %0d after rst_n fell returned 0x%08h, expected 0x%08h from before the reset", what,
+                         edge_number, access_data[id], held));
+        $display("%s at AXI edge %0d after rst_n fell%s: %s 0x%08h", what, edge_number, short_pulse ? " for a quarter period" : "",
+                 is_write ? "answered" : "read", is_write ? 32'(access_response[id]) : access_data[id]);
+        if (!short_pulse) ticks(6);
+        want_rst_n = 1;
+      end else begin
+        if (access_cycle.exists(id)) fail($sformatf("%s taken at AXI edge %0d after rst_n fell", what, edge_number));
+        ticks(6);
+        want_rst_n = 1;
+        wait_access(id);
+        if (access_edge[id] - core_release_edge != CORE_FIRST_TRANSFER)
+          fail($sformatf("%s held over the core reset transferred at AXI edge %0d after rst_n rose, not at edge %0d", what,
+                         access_edge[id] - core_release_edge, CORE_FIRST_TRANSFER));
+        if (access_response[id] !== RESP_OKAY)
+          fail($sformatf("%s held over the core reset answered %b, expected OKAY", what, access_response[id]));
+        if (!is_write && access_data[id] !== access_expect[id])
+          fail($sformatf("%s held over the core reset returned 0x%08h, expected 0x%08h", what, access_data[id], access_expect[id]));
+      end
+
+      // The reset is whole, and a mask write stays
+      wait_clear();
+      check_status_registers();
+      check_class_counts();
+      if (is_write) begin
+        read_register(address, value);
+        expect_equal($sformatf("%s after its write at AXI edge %0d after rst_n fell", name, edge_number), value, 32'h55);
+        write_register(address, {24'h0, HARD_RESET});
+      end
+    endtask
+
+    // AXI RESET AFTER A COMMAND
+    // HARD_MASK 0x01 with the other masks 0 makes every cell of trial 0 alone hard, and the reset masks make it
+    // intermittent. axi_rst_n falls between core edges 1 and 2 after the CMD write's transfer, then one core cycle
+    // later each time up to edges 4 and 5, and last between the transfer edge and core edge 1. It rises two cycles
+    // after it falls. Every fall comes after the transfer, so every result must come out on hf_* as hard.
+    task reset_after_command();
+      logic [25:0] burst;
+      logic [31:0] value;
+      logic [11:0] masks[3] = '{ADDR_HARD_MASK, ADDR_RET_MASK, ADDR_DIST_MASK};
+      logic [7:0] resets[3] = '{HARD_RESET, RET_RESET, DIST_RESET};
+      int id, after;
+      longint transfer;
+      case_name = "reset_after_command";
+      for (int step = 1; step <= 5; step++) begin
+        after = step % 5;
+        write_masks(8'h01, 8'h00, 8'h00);
+        for (int p = 0; p < PARTS; p++) begin
+          burst = random_burst();
+          offer(make_record(2'(p), burst, 3'd0, even_mask(burst)));
+        end
+        settle(200);
+        check_status_registers();
+        if (model.event_sweep_done) write_register(ADDR_EVENTS, 32'h1);
+
+        // Command, then the reset
+        hard_only = $sformatf("after a command and an AXI reset falling between core edges %0d and %0d after its transfer",
+                              after, after + 1);
+        id = start_write(ADDR_CMD, 32'h1);
+        while (!access_cycle.exists(id)) tick();
+        transfer = access_cycle[id];
+        while (cycle < transfer + after) tick();
+        want_axi_rst_n = 0;
+        ticks(2);
+        want_axi_rst_n = 1;
+        $display("AXI reset falling between core edges %0d and %0d after a command: edge 1 is AXI edge %0d after the transfer",
+                 after, after + 1, axi_fall_base + 1 - access_edge[id]);
+
+        // The masks are back at their reset values, and the sweep runs with the written ones
+        foreach (masks[m]) begin
+          read_register(masks[m], value);
+          expect_equal($sformatf("mask at 0x%03h after an AXI reset %0d core edges after a command", masks[m], after), value,
+                       {24'h0, resets[m]});
+        end
+        wait_sweep_done();
+        check_class_counts();
+        wait_results();
+        hard_only = "";
+        check_status_registers();
+      end
+      case_name = "";
     endtask
 
     // Core reset alone, then AXI reset alone, each in a burst of double drops in one partition, with a read of its
