@@ -36,7 +36,10 @@ regress-fails: check-sim-threads
 # The overflow cases of the bench and the checks added to the partition's four-state run each fail on a copy
 # of the RTL with one fault of their own: a clear that loses its own cycle's drops, a clear that wins over the
 # sticky bit, a count that wraps at 0xFFFF, a partition count on the ungated clock, which is lost while the
-# clock is gated, and a record port that is ready again once the post-reset clear is over, sweep or not.
+# clock is gated, and a record port that is ready again once the post-reset clear is over, sweep or not. The
+# two reset cases of resets run alone, on a core domain that takes rst_n itself and so resets before the last
+# answered read, and on synchronizers one flop short, where the AXI reset clears the masks before the command
+# copies them.
 BENCH_FAULTS := $(BUILD)/bench_faults
 
 # $(call bench_fault,RTL FILE,SED SCRIPT,FOLDER)
@@ -65,3 +68,9 @@ bench-fails: check-sim-threads
 	$(call bench_fault,wfl_sweep.sv,s/^\( *assign hold = \)(state != IDLE) | pending | sweep_cmd;$$/\1(state == CLEAR) | pending | sweep_cmd;/,sweep_ready)
 	! $(call xprop,part,$(subst rtl/wfl_sweep.sv,$(BENCH_FAULTS)/sweep_ready/wfl_sweep.sv,$(PART_RTL)),$(BENCH_FAULTS)/sweep_ready/xprop.log)
 	grep -q "xprop: rec_ready high in a sweep" $(BENCH_FAULTS)/sweep_ready/xprop.log
+	$(call bench_fault,wfl_top.sv,s/^\(    \.rst_n      \)(core_rst_axi_n)/\1(rst_n)/,core_early)
+	! $(call bench_run,wfl_top.sv,core_early,resets +case=reset_at_ready)
+	grep -q "BENCH FAIL read of SET_ID at AXI edge 2 after rst_n fell returned 0x00000000, expected 0x0*[1-9a-f][0-9a-f]* from before the reset" $(BENCH_FAULTS)/core_early/run.log
+	$(call bench_fault,wfl_reset_sync.sv,s/^\(  assign rst_sync_n = test_mode ? test_rst_n : \)third_stage;$$/\1second_stage;/,sync_short)
+	! $(call bench_run,wfl_reset_sync.sv,sync_short,resets +case=reset_after_command)
+	grep -q "BENCH FAIL class 3 result on hl_\* after a command and an AXI reset falling between core edges 1 and 2 after its transfer" $(BENCH_FAULTS)/sync_short/run.log
