@@ -606,7 +606,9 @@ Test            Checks
 =============== =====================================================================================
 ``workload``    2,000 records taken in 2,000 cycles at full load, then an idle window for power
 ``resets``      core reset alone and AXI reset alone with records, responses, sweeps, results and
-                drops in flight, the resets in test mode, and ``QUEUE_LEVEL`` across each reset
+                drops in flight, the resets in test mode, ``QUEUE_LEVEL`` across each reset, a core
+                reset timed against an access (``reset_at_ready``) and an AXI reset right after a
+                command (``reset_after_command``)
 ``hazards``     hits, misses and drops to one set at lane distances 1 to 4, forwarding from each write
                 stage to each way, also with the expander kept busy
 ``lane_fill``   two cells in every set of lane 0 and one drop, then ``OVERFLOW_COUNT3`` saturated and
@@ -625,6 +627,26 @@ Test            Checks
                 unmapped addresses, a read and a write at one edge, and slow responses
 ``random``      random records, masks, trials and stalls on both ports over two trial sets
 =============== =====================================================================================
+
+The bench applies each reset to the model and to its pin checks at the edges given in section
+Resets, not at the pin. Records, results and AXI transfers up to those edges are checked as in normal
+operation. An access offered from the first ``axi_clk`` edge after a release must transfer at edge 5
+after a core reset and at edge 6 after an AXI reset, and a record taken after the edge that accepts a
+command fails the run. In test mode the pins act at once.
+
+The two named cases of ``resets`` run at the end of the test, and alone with ``+case=NAME``:
+
+* ``reset_at_ready``. ``rst_n`` falls an eighth of a period before an ``axi_clk`` edge, timed so that
+  a read of ``SET_ID`` or ``PARITY_COUNT``, or a write of 0x55 to ``HARD_MASK``, transfers at edge 1,
+  2, 3 or 4 after the fall. At edge 1 the bench has already sampled the ready when the pin falls, and
+  one of these falls is a pulse a quarter period long. Up to edge 3 the access must be answered
+  ``OKAY``, a read with the value from before the reset. At edge 4 no channel may be ready, and the
+  access must transfer at edge 5 after the release. ``HARD_MASK`` must read 0x55 after the reset.
+* ``reset_after_command``. ``HARD_MASK`` is 0x01, ``RET_MASK`` and ``DIST_MASK`` are 0, and every
+  partition holds cells that failed in trial 0 alone. ``axi_rst_n`` falls for two cycles after the
+  ``CMD.SWEEP`` write, once in each gap between the transfer edge and core edge 5 after it. Every
+  result must come out on ``hf_*`` as hard, and the masks must read their reset values after the
+  release.
 
 Overflow counts
 ~~~~~~~~~~~~~~~
@@ -680,7 +702,11 @@ which no top-level run can see, because the top never offers a record to a sweep
 must fail with its own message: a clear that loses its own cycle's drops and a clear that wins over
 the sticky bit (``status``), a count that wraps at 0xFFFF (``lane_fill``), a partition count on
 the ungated clock, and a record port that is ready again after the post-reset clear, sweep or not
-(both in the partition's four-state run).
+(both in the partition's four-state run). The two reset cases run alone on two more copies. A core
+synchronizer fed from ``rst_n`` itself resets the core before the last answered read, and
+``reset_at_ready`` must fail on the value of ``SET_ID`` read at edge 2. Synchronizers that take their
+output from the second flip-flop let the AXI reset clear the masks before the command copies them,
+and ``reset_after_command`` must fail on a result of class 3.
 
 Checks inside the design
 ~~~~~~~~~~~~~~~~~~~~~~~~
