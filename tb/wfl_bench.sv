@@ -43,8 +43,20 @@ package wfl_bench;
   localparam int POLL_LIMIT = 40000;
   localparam int READ_LATENCY = 4;          // core cycles from an idle read channel's first arvalid edge to the transfer
   localparam int READ_SPACING = 8;          // core cycles between back-to-back reads
-  localparam int CLEAR_DELAY = 2;           // core cycles from an EVENTS write transfer to the edge at which the clear acts
+  localparam int CLEAR_DELAY = 4;           // core cycles from an EVENTS write transfer to the edge at which the clear acts
+  localparam int COMMAND_DELAY = 4;         // core cycles from a CMD write transfer to the edge that accepts the command
   localparam int CLEAR_SCAN = 10;           // AXI edges over which a clear is moved past a drop
+
+  // RESET EDGES
+  // In axi_clk edges after a pin change, counting the first edge that samples the new level as 1. In test mode
+  // the pins act at once, and the first transfer after a release comes three edges sooner.
+  localparam int CORE_RESET_EDGE = 3;       // the last transfer, and the core domain resets just after it
+  localparam int CORE_RELEASE_EDGE = 4;     // the core domain is released one core cycle after it
+  localparam int CORE_FIRST_TRANSFER = 5;
+  localparam int AXI_RESET_EDGE = 2;
+  localparam int AXI_FIRST_TRANSFER = 6;
+  localparam int DIRECT_SOONER = 3;
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   class testbench;
     virtual wfl_pins pins;
@@ -64,11 +76,29 @@ package wfl_bench;
     bit          short_core_reset = 1'b0;     // a core reset pulse between two clock edges
     bit          short_release = 1'b0;        // both reset pins high between two clock edges
     bit          want_axi_rst_n = 1'b1;
-    longint      core_release_cycle = -100000;
+    longint      core_release_cycle = -100000;  // first cycle with rst_n high again
     longint      axi_release_cycle = -100000;
-    longint      axi_edges = 0;               // axi_clk rising edges since time zero
-    longint      core_release_edge = 0;       // axi_edges when rst_n last rose
-    longint      axi_release_edge = 0;        // axi_edges when axi_rst_n last rose
+    longint      axi_edges = 0;               // axi_clk rising edges since the first cycle
+    longint      edges_seen = 0;              // of these, the edges already past
+    longint      core_release_edge = 0;       // edges_seen when rst_n last rose
+    longint      axi_release_edge = 0;        // edges_seen when axi_rst_n last rose
+
+    // Each pin change is kept as the axi_clk edges before it, and test mode makes the pin act at once.
+    longint      core_fall_base = -100;
+    longint      core_rise_base = NEVER;
+    bit          core_direct = 1'b0;
+    bit          core_reset_due = 1'b0;
+    bit          core_release_due = 1'b0;
+    longint      core_reset_cycle = -1;       // the core domain is held after this cycle's edge
+    longint      core_run_cycle = NEVER;      // and runs again from this cycle's edge
+    longint      axi_fall_base = -100;
+    longint      axi_rise_base = NEVER;
+    bit          axi_direct = 1'b0;
+    bit          axi_reset_due = 1'b0;
+    longint      late_fall_cycle = -1;        // rst_n falls an eighth of a period before this cycle's edge
+    bit          late_rise = 1'b0;            // and rises again an eighth of a period after it
+    string       case_name = "";
+    string       hard_only = "";              // why every result must come out on hf_* as hard
 
     // Records to offer, an entry with gap set is one idle cycle.
     typedef struct {
@@ -81,6 +111,7 @@ package wfl_bench;
 
     // A command is accepted; its records are held until the sweep is known to have cut the ingress.
     bit          cut_pending = 1'b0;
+    longint      command_edge = 0;            // the edge that accepts the command
     logic [95:0] limbo[$];
     int          ready_low_run = 0;
 
@@ -174,7 +205,9 @@ package wfl_bench;
     function void fail(string why);
       errors++;
       if (errors <= 25) begin
-        $display("BENCH FAIL %s [test %s, cycle %0d, %0.3f ns]", why, test_name, cycle, $realtime);
+        if (case_name != "")
+          $display("BENCH FAIL %s [test %s, case %s, cycle %0d, %0.3f ns]", why, test_name, case_name, cycle, $realtime);
+        else $display("BENCH FAIL %s [test %s, cycle %0d, %0.3f ns]", why, test_name, cycle, $realtime);
         $error("%s", why);
       end
     endfunction
@@ -188,15 +221,15 @@ package wfl_bench;
     task run_cycles();
       forever begin
         @(negedge pins.clk);
+        edges_seen = axi_edges;
         apply_resets();
         if (short_core_reset) begin
           short_core_reset = 0;
           pins.rst_n = 1'b0;
-          core_reset_taken();
+          core_pin_fell();
           #(period_ns / 8.0);
           pins.rst_n = 1'b1;
-          core_release_cycle = cycle + 1;
-          core_release_edge = axi_edges;
+          core_pin_rose();
           #(period_ns / 8.0);
         end else if (short_release) begin
           short_release = 0;
@@ -217,9 +250,27 @@ package wfl_bench;
         check_pins();
         drive_results();
         drive_records();
-        if (pins.axi_clk == 1'b0) axi_step();
+        if (pins.axi_clk == 1'b0) begin
+          axi_step();
+          reset_edges();
+        end
         watch_command();
         watch_timing();
+
+        // A fall after the master has sampled the outputs for this edge
+        if (cycle == late_fall_cycle) begin
+          #(period_ns / 8.0);
+          want_rst_n = 0;
+          pins.rst_n = 1'b0;
+          core_pin_fell();
+          if (late_rise) begin
+            #(period_ns / 4.0);
+            edges_seen = axi_edges;
+            want_rst_n = 1;
+            pins.rst_n = 1'b1;
+            core_pin_rose();
+          end
+        end
         ->pins.cycle_done;
       end
     endtask
@@ -235,23 +286,72 @@ package wfl_bench;
     function void apply_resets();
       if (want_rst_n != pins.rst_n) begin
         pins.rst_n = want_rst_n;
-        if (!pins.rst_n) begin
-          core_reset_taken();
-        end else begin
-          core_release_cycle = cycle + 1;
-          core_release_edge = axi_edges;
-        end
+        if (!pins.rst_n) core_pin_fell();
+        else core_pin_rose();
       end
       if (want_axi_rst_n != pins.axi_rst_n) begin
         pins.axi_rst_n = want_axi_rst_n;
-        if (!pins.axi_rst_n) begin
-          model.axi_reset();
-          axi_abort();
-        end else begin
-          axi_release_cycle = cycle + 1;
-          axi_release_edge = axi_edges;
-        end
+        if (!pins.axi_rst_n) axi_pin_fell();
+        else axi_pin_rose();
       end
+    endfunction
+
+    // RESETS
+    // A reset reaches the model and the pin checks at the edges of the specification. The AXI master
+    // shares axi_rst_n, so it drops its accesses at the pin itself.
+    function void core_pin_fell();
+      core_fall_base = edges_seen;
+      core_rise_base = NEVER;
+      core_direct = pins.test_mode;
+      core_release_due = 0;
+      if (core_direct) core_reset_now();
+      else core_reset_due = 1;
+    endfunction
+
+    function void core_pin_rose();
+      core_rise_base = edges_seen;
+      core_release_cycle = cycle + 1;
+      core_release_edge = edges_seen;
+      if (core_direct) core_run_cycle = cycle + 1;
+      else core_release_due = 1;
+    endfunction
+
+    function void axi_pin_fell();
+      axi_fall_base = edges_seen;
+      axi_rise_base = NEVER;
+      axi_direct = pins.test_mode;
+      axi_abort();
+      if (axi_direct) model.axi_reset();
+      else axi_reset_due = 1;
+    endfunction
+
+    function void axi_pin_rose();
+      axi_rise_base = edges_seen;
+      axi_release_cycle = cycle + 1;
+      axi_release_edge = edges_seen;
+    endfunction
+
+    // Runs after the transfers of the coming axi_clk edge, so a read at the core reset's own edge still
+    // sees the state from before it.
+    function void reset_edges();
+      if (core_reset_due && axi_edges == core_fall_base + CORE_RESET_EDGE) begin
+        core_reset_due = 0;
+        core_reset_now();
+      end
+      if (core_release_due && axi_edges == core_rise_base + CORE_RELEASE_EDGE) begin
+        core_release_due = 0;
+        core_run_cycle = cycle + 2;
+      end
+      if (axi_reset_due && axi_edges == axi_fall_base + AXI_RESET_EDGE) begin
+        axi_reset_due = 0;
+        model.axi_reset();
+      end
+    endfunction
+
+    function void core_reset_now();
+      core_reset_cycle = cycle;
+      core_run_cycle = NEVER;
+      core_reset_taken();
     endfunction
 
     function void core_reset_taken();
@@ -261,6 +361,41 @@ package wfl_bench;
       limbo.delete();
     endfunction
 
+    // The core domain's outputs hold their reset values.
+    function bit core_held();
+      return cycle > core_reset_cycle && cycle <= core_run_cycle;
+    endfunction
+
+    // No channel may be ready at the coming axi_clk edge. The core reset stops the channels through the ready
+    // registers' next value, so a ready already high at the pin's fall in test mode still takes its transfer.
+    function bit channels_stopped();
+      longint first, last;
+      first = core_fall_base + (core_direct ? 1 : CORE_RESET_EDGE);
+      last = core_rise_base + first_transfer(core_direct, CORE_FIRST_TRANSFER) - 2;
+      if (edges_seen >= first && edges_seen <= last) return 1;
+      return axi_quiet(0);
+    endfunction
+
+    // The AXI domain is in reset, or released too recently for a channel to be ready at the coming edge, or
+    // with response set, for a response to be out.
+    function bit axi_quiet(bit response);
+      longint first, last;
+      first = axi_fall_base + (axi_direct ? 0 : AXI_RESET_EDGE);
+      last = axi_rise_base + first_transfer(axi_direct, AXI_FIRST_TRANSFER) - 2 + response;
+      return edges_seen >= first && edges_seen <= last;
+    endfunction
+
+    function int first_transfer(bit direct, int edge_number);
+      return direct ? edge_number - DIRECT_SOONER : edge_number;
+    endfunction
+
+    // The coming axi_clk edge counted from each pin's last change.
+    function string edge_text();
+      return $sformatf("AXI edge %0d after rst_n %s, %0d after axi_rst_n %s",
+                       edges_seen + 1 - (pins.rst_n ? core_rise_base : core_fall_base), pins.rst_n ? "rose" : "fell",
+                       edges_seen + 1 - (pins.axi_rst_n ? axi_rise_base : axi_fall_base), pins.axi_rst_n ? "rose" : "fell");
+    endfunction
+
     // Pin rules that hold in every cycle once reset has acted.
     function void check_pins();
       if (!armed) return;
@@ -268,20 +403,19 @@ package wfl_bench;
         fail($sformatf("unknown handshake output: in_ready %b hf_valid %b hl_valid %b", pins.in_ready, pins.hf_valid, pins.hl_valid));
       if ($isunknown({pins.s_axi_awready, pins.s_axi_wready, pins.s_axi_arready, pins.s_axi_bvalid, pins.s_axi_rvalid}))
         fail("unknown AXI handshake output");
-      if (!pins.rst_n) begin
+      if (core_held()) begin
         if (pins.in_ready !== 1'b0) fail("in_ready high during core reset");
         if (pins.hf_valid !== 1'b0) fail("hf_valid high during core reset");
         if (pins.hl_valid !== 1'b0) fail("hl_valid high during core reset");
-      end
-      if (!pins.rst_n || !pins.axi_rst_n) begin
+      end else if (pins.in_ready === 1'b1 && cycle - core_run_cycle < CLEAR_CYCLES)
+        fail($sformatf("in_ready high %0d cycles after core reset, before the clear can end", cycle - core_run_cycle));
+      if (channels_stopped()) begin
         if (pins.s_axi_awready !== 1'b0 || pins.s_axi_wready !== 1'b0 || pins.s_axi_arready !== 1'b0)
-          fail($sformatf("AXI channel ready during reset (rst_n %b axi_rst_n %b)", pins.rst_n, pins.axi_rst_n));
+          fail($sformatf("AXI channel ready during reset (rst_n %b axi_rst_n %b, %s)", pins.rst_n, pins.axi_rst_n, edge_text()));
       end
-      if (!pins.axi_rst_n) begin
+      if (axi_quiet(1)) begin
         if (pins.s_axi_bvalid !== 1'b0 || pins.s_axi_rvalid !== 1'b0) fail("AXI response valid during AXI reset");
       end
-      if (pins.in_ready === 1'b1 && cycle - core_release_cycle < CLEAR_CYCLES)
-        fail($sformatf("in_ready high %0d cycles after core reset, before the clear can end", cycle - core_release_cycle));
     endfunction
 
     // RESULT PORTS
@@ -327,10 +461,12 @@ package wfl_bench;
         if (queue == 0) pins.hf_ready = choose_ready(0, valid === 1'b1);
         else pins.hl_ready = choose_ready(1, valid === 1'b1);
         popped[queue] = 0;
-        if (!armed || !pins.rst_n) begin
+        if (!armed || core_held()) begin
           last_valid[queue] = 0;
           continue;
         end
+        if (hard_only != "" && valid === 1'b1 && !(last_valid[queue] && !last_taken[queue]) && (queue == 1 || data[43:42] != 2'd0))
+          fail($sformatf("class %0d result on %s_* %s: %s", data[43:42], queue ? "hl" : "hf", hard_only, result_text(data)));
         if (last_valid[queue] && !last_taken[queue]) begin
           if (valid !== 1'b1) fail($sformatf("%s_valid dropped before its result was taken", queue ? "hl" : "hf"));
           else if (data !== last_data[queue]) fail($sformatf("%s_data changed while waiting", queue ? "hl" : "hf"));
@@ -370,7 +506,10 @@ package wfl_bench;
       if (holding && pins.in_ready === 1'b1 && armed) begin
         holding = 1'b0;
         accepted++;
-        if (!pins.rst_n) fail("record accepted during core reset");
+        if (core_held()) fail("record accepted during core reset");
+        if (cut_pending && cycle > command_edge)
+          fail($sformatf("record taken %0d cycles after a command's transfer, past the edge that accepts it",
+                         cycle - command_edge + COMMAND_DELAY));
         if (model.sweep_active && !cut_pending && (model.outstanding(0) > QUEUE_HOLD || model.outstanding(1) > QUEUE_HOLD))
           fail("record accepted while the sweep still has results outside the queues");
         if (cut_pending) limbo.push_back(pins.in_data);
@@ -411,6 +550,7 @@ package wfl_bench;
     endfunction
 
     function void command_accepted();
+      command_edge = cycle + COMMAND_DELAY;
       cut_pending = 1;
       limbo.delete();
       ready_low_run = 0;
@@ -454,7 +594,10 @@ package wfl_bench;
       bit accepted_command;
       logic [1:0] response;
       axi_edges++;
-      if (!pins.axi_rst_n) return;
+
+      // The master holds off until the AXI domain has reset, because until then the slave can still show a
+      // response of the accesses that the reset abandoned.
+      if (!pins.axi_rst_n || axi_reset_due) return;
       if (armed) begin
         if (pins.s_axi_awready !== pins.s_axi_wready) fail($sformatf("awready %b and wready %b differ", pins.s_axi_awready, pins.s_axi_wready));
         if (waiting_bvalid && pins.s_axi_bvalid !== 1'b1) fail("bvalid dropped before the response was taken");
@@ -710,7 +853,9 @@ package wfl_bench;
     // Both resets from power-up, released together. The simulator starts an asynchronous reset only on a falling
     // edge, and a register behind a clock gate sees no clock edge in reset, so from a random start state it would
     // stay unreset. The pins are therefore low from time zero in test mode, where they act directly, then high for
-    // a fraction of a cycle between two clock edges, and low again before test mode ends.
+    // a fraction of a cycle between two clock edges, and low again before test mode ends. Test mode then stays on
+    // until the synchronizers' plain flip-flops have clocked in the low level, since their unknown start values
+    // would otherwise reach every reset net.
     task power_up();
       want_rst_n = 0;
       want_axi_rst_n = 0;
@@ -718,7 +863,7 @@ package wfl_bench;
       model.axi_reset();
       ticks(2);
       short_release = 1;
-      tick();
+      ticks(6);
       pins.test_mode = 1'b0;
       ticks(2);
       armed = 1;
@@ -735,6 +880,7 @@ package wfl_bench;
     task wait_clear();
       int waited;
       waited = 0;
+      while (core_reset_due || core_release_due) tick();
       while (pins.in_ready !== 1'b1) begin
         tick();
         if (++waited > 3000) begin
@@ -980,8 +1126,19 @@ package wfl_bench;
       logic [31:0] value;
       wfl_reference plan;
       logic [25:0] target[PARTS];
-      cycle_budget = 80000;
+      string only;
+      cycle_budget = 120000;
       start();
+
+      // One named case alone
+      if ($value$plusargs("case=%s", only)) begin
+        case (only)
+          "reset_at_ready": reset_at_ready();
+          "reset_after_command": reset_after_command();
+          default: fail($sformatf("no case %s in test resets", only));
+        endcase
+        return;
+      end
 
       // Set 0 with events, under changed masks
       write_masks(8'h01, 8'h0E, 8'hF0);
@@ -1146,6 +1303,153 @@ package wfl_bench;
       core_reset_in_backlog(1);
 
       level_across_resets();
+      reset_at_ready();
+      reset_after_command();
+    endtask
+
+    // CORE RESET AT A SEEN READY
+    // rst_n falls an eighth of a period before an axi_clk edge, timed so that a read of SET_ID or PARITY_COUNT, or a
+    // write of HARD_MASK, transfers at edge 1, 2, 3 or 4 after the fall. At edge 1 the master has already sampled the
+    // ready high when the pin falls. Transfers up to edge 3 must be answered, a read with the value from before the
+    // reset, and at edge 4 no channel may be ready, so the access waits for the release. One fall at edge 1 comes
+    // with a pulse a quarter period long.
+    task reset_at_ready();
+      logic [11:0] addresses[3] = '{ADDR_SET_ID, ADDR_PARITY_COUNT, ADDR_HARD_MASK};
+      case_name = "reset_at_ready";
+      for (int kind = 0; kind < 3; kind++)
+        for (int edge_number = 1; edge_number <= CORE_RESET_EDGE + 1; edge_number++)
+          access_at_core_reset(addresses[kind], edge_number, kind == 1 && edge_number == 1);
+      case_name = "";
+    endtask
+
+    task access_at_core_reset(logic [11:0] address, int edge_number, bit short_pulse);
+      logic [31:0] held, value;
+      longint transfer;
+      string name, what;
+      bit is_write;
+      int id, waited;
+      is_write = address == ADDR_HARD_MASK;
+      name = address == ADDR_SET_ID ? "SET_ID" : address == ADDR_PARITY_COUNT ? "PARITY_COUNT" : "HARD_MASK";
+      what = is_write ? $sformatf("write of 0x55 to %s", name) : $sformatf("read of %s", name);
+
+      // Core-domain registers away from their reset values
+      for (int i = 0; i < 3; i++) offer(make_record(2'(i), random_burst(), 3'd2, 64'h30, 1));
+      settle(100);
+      if (address == ADDR_SET_ID) sweep(0);
+      check_status_registers();
+      held = model.read_value(address);
+      if (!is_write && held == 0) fail($sformatf("%s holds its reset value before the core reset", name));
+
+      // Fall timed against the access, which is offered four AXI edges ahead
+      while (pins.axi_clk !== 1'b1) tick();
+      transfer = cycle + 9 + READ_LATENCY;
+      late_fall_cycle = transfer - 2 * (edge_number - 1);
+      late_rise = short_pulse;
+      while (cycle < transfer - READ_LATENCY - 1) tick();
+      id = is_write ? start_write(address, 32'h55) : start_read(address);
+      while (cycle < transfer) tick();
+      late_fall_cycle = -1;
+      late_rise = 0;
+      if (axi_edges - core_fall_base != edge_number)
+        fail($sformatf("%s planned for AXI edge %0d after rst_n fell, which comes at edge %0d", what, edge_number,
+                       axi_edges - core_fall_base));
+
+      // Answered with the state before the reset up to edge 3
+      if (edge_number <= CORE_RESET_EDGE) begin
+        if (!access_cycle.exists(id) || access_cycle[id] != transfer)
+          fail($sformatf("%s not taken at AXI edge %0d after rst_n fell", what, edge_number));
+        waited = 0;
+        while (!access_done[id]) begin
+          tick();
+          if (++waited > 40) begin
+            fail($sformatf("no response to the %s at AXI edge %0d after rst_n fell", what, edge_number));
+            finish_run();
+          end
+        end
+        if (access_response[id] !== RESP_OKAY)
+          fail($sformatf("%s at AXI edge %0d after rst_n fell answered %b, expected OKAY", what, edge_number, access_response[id]));
+        if (!is_write && access_data[id] !== held)
+          fail($sformatf("%s at AXI edge %0d after rst_n fell returned 0x%08h, expected 0x%08h from before the reset", what,
+                         edge_number, access_data[id], held));
+        $display("%s at AXI edge %0d after rst_n fell%s: %s 0x%08h", what, edge_number, short_pulse ? " for a quarter period" : "",
+                 is_write ? "answered" : "read", is_write ? 32'(access_response[id]) : access_data[id]);
+        if (!short_pulse) ticks(6);
+        want_rst_n = 1;
+      end else begin
+        if (access_cycle.exists(id)) fail($sformatf("%s taken at AXI edge %0d after rst_n fell", what, edge_number));
+        ticks(6);
+        want_rst_n = 1;
+        wait_access(id);
+        if (access_edge[id] - core_release_edge != CORE_FIRST_TRANSFER)
+          fail($sformatf("%s held over the core reset transferred at AXI edge %0d after rst_n rose, not at edge %0d", what,
+                         access_edge[id] - core_release_edge, CORE_FIRST_TRANSFER));
+        if (access_response[id] !== RESP_OKAY)
+          fail($sformatf("%s held over the core reset answered %b, expected OKAY", what, access_response[id]));
+        if (!is_write && access_data[id] !== access_expect[id])
+          fail($sformatf("%s held over the core reset returned 0x%08h, expected 0x%08h", what, access_data[id], access_expect[id]));
+      end
+
+      // The reset is whole, and a mask write stays
+      wait_clear();
+      check_status_registers();
+      check_class_counts();
+      if (is_write) begin
+        read_register(address, value);
+        expect_equal($sformatf("%s after its write at AXI edge %0d after rst_n fell", name, edge_number), value, 32'h55);
+        write_register(address, {24'h0, HARD_RESET});
+      end
+    endtask
+
+    // AXI RESET AFTER A COMMAND
+    // HARD_MASK 0x01 with the other masks 0 makes every cell of trial 0 alone hard, and the reset masks make it
+    // intermittent. axi_rst_n falls between core edges 1 and 2 after the CMD write's transfer, then one core cycle
+    // later each time up to edges 4 and 5, and last between the transfer edge and core edge 1. It rises two cycles
+    // after it falls. Every fall comes after the transfer, so every result must come out on hf_* as hard.
+    task reset_after_command();
+      logic [25:0] burst;
+      logic [31:0] value;
+      logic [11:0] masks[3] = '{ADDR_HARD_MASK, ADDR_RET_MASK, ADDR_DIST_MASK};
+      logic [7:0] resets[3] = '{HARD_RESET, RET_RESET, DIST_RESET};
+      int id, after;
+      longint transfer;
+      case_name = "reset_after_command";
+      for (int step = 1; step <= 5; step++) begin
+        after = step % 5;
+        write_masks(8'h01, 8'h00, 8'h00);
+        for (int p = 0; p < PARTS; p++) begin
+          burst = random_burst();
+          offer(make_record(2'(p), burst, 3'd0, even_mask(burst)));
+        end
+        settle(200);
+        check_status_registers();
+        if (model.event_sweep_done) write_register(ADDR_EVENTS, 32'h1);
+
+        // Command, then the reset
+        hard_only = $sformatf("after a command and an AXI reset falling between core edges %0d and %0d after its transfer",
+                              after, after + 1);
+        id = start_write(ADDR_CMD, 32'h1);
+        while (!access_cycle.exists(id)) tick();
+        transfer = access_cycle[id];
+        while (cycle < transfer + after) tick();
+        want_axi_rst_n = 0;
+        ticks(2);
+        want_axi_rst_n = 1;
+        $display("AXI reset falling between core edges %0d and %0d after a command: edge 1 is AXI edge %0d after the transfer",
+                 after, after + 1, axi_fall_base + 1 - access_edge[id]);
+
+        // The masks are back at their reset values, and the sweep runs with the written ones
+        foreach (masks[m]) begin
+          read_register(masks[m], value);
+          expect_equal($sformatf("mask at 0x%03h after an AXI reset %0d core edges after a command", masks[m], after), value,
+                       {24'h0, resets[m]});
+        end
+        wait_sweep_done();
+        check_class_counts();
+        wait_results();
+        hard_only = "";
+        check_status_registers();
+      end
+      case_name = "";
     endtask
 
     // Core reset alone, then AXI reset alone, each in a burst of double drops in one partition, with a read of its
@@ -1167,7 +1471,7 @@ package wfl_bench;
       want_rst_n = 1;
       read_id = start_read(ADDR_OVERFLOW_COUNT + 12'h4);
       wait_access(read_id);
-      check_first_transfer(read_id, core_release_edge, "read of OVERFLOW_COUNT1 after the core reset");
+      check_first_transfer(read_id, core_release_edge, CORE_FIRST_TRANSFER, "read of OVERFLOW_COUNT1 after the core reset");
       expect_equal("OVERFLOW_COUNT1 after a core reset during drops", access_data[read_id], 32'h0);
       check_register(ADDR_EVENTS, "EVENTS after a core reset during drops");
       wait_clear();
@@ -1186,7 +1490,7 @@ package wfl_bench;
       want_axi_rst_n = 1;
       read_id = start_read(ADDR_OVERFLOW_COUNT + 12'h8);
       wait_access(read_id);
-      check_first_transfer(read_id, axi_release_edge, "read of OVERFLOW_COUNT2 after the AXI reset");
+      check_first_transfer(read_id, axi_release_edge, AXI_FIRST_TRANSFER, "read of OVERFLOW_COUNT2 after the AXI reset");
       expected = value + 2 * (access_cycle[read_id] - value_at);
       if (access_data[read_id] != expected)
         fail($sformatf("OVERFLOW_COUNT2 is %0d after an AXI reset during drops, expected %0d", access_data[read_id],
@@ -1298,14 +1602,14 @@ package wfl_bench;
                part_taken[1][0] + part_taken[1][1] + part_taken[1][2] + part_taken[1][3] + model.outstanding(1));
     endtask
 
-    // The reset synchronizer releases on the second axi_clk edge after the pin, so the third edge is the earliest
-    // that can take a transfer.
-    function void check_first_transfer(int id, longint release_edge, string what);
+    // An access offered from the first axi_clk edge after a release must transfer at the first edge that the
+    // release allows.
+    function void check_first_transfer(int id, longint release_edge, int first, string what);
       longint edges;
       edges = access_edge[id] - release_edge;
       if (access_offered[id] - release_edge != 1)
         fail($sformatf("%s first offered at AXI edge %0d after release", what, access_offered[id] - release_edge));
-      if (edges < 3) fail($sformatf("%s transferred at AXI edge %0d after release", what, edges));
+      if (edges != first) fail($sformatf("%s transferred at AXI edge %0d after release, not at edge %0d", what, edges, first));
       else $display("%s offered from the first AXI edge after release, transferred at edge %0d", what, edges);
     endfunction
 
@@ -1351,8 +1655,8 @@ package wfl_bench;
       write_id = start_write(ADDR_RET_MASK, 32'h1E);
       wait_access(read_id);
       wait_access(write_id);
-      check_first_transfer(read_id, axi_release_edge, "read of HARD_MASK after the AXI reset");
-      check_first_transfer(write_id, axi_release_edge, "write of RET_MASK after the AXI reset");
+      check_first_transfer(read_id, axi_release_edge, AXI_FIRST_TRANSFER, "read of HARD_MASK after the AXI reset");
+      check_first_transfer(write_id, axi_release_edge, AXI_FIRST_TRANSFER, "write of RET_MASK after the AXI reset");
       expect_equal("HARD_MASK after the AXI reset", access_data[read_id], 32'h3F);
 
       wait_sweep_done();
@@ -1398,8 +1702,8 @@ package wfl_bench;
         fail("no record offered in the first cycle after the core reset");
       wait_access(read_id);
       wait_access(write_id);
-      check_first_transfer(read_id, core_release_edge, "read of STATUS after the core reset");
-      check_first_transfer(write_id, core_release_edge, "write of DIST_MASK after the core reset");
+      check_first_transfer(read_id, core_release_edge, CORE_FIRST_TRANSFER, "read of STATUS after the core reset");
+      check_first_transfer(write_id, core_release_edge, CORE_FIRST_TRANSFER, "write of DIST_MASK after the core reset");
       expect_equal("STATUS in the clear after the core reset", access_data[read_id], 32'h4);
 
       // Nothing of the old set
@@ -3210,9 +3514,9 @@ package wfl_bench;
         wait_access(read_id);
         wait_access(write_id);
         check_first_transfer(read_id, round ? axi_release_edge : core_release_edge,
-                             $sformatf("read of QUEUE_LEVEL after the %s reset", which));
+                             round ? AXI_FIRST_TRANSFER : CORE_FIRST_TRANSFER, $sformatf("read of QUEUE_LEVEL after the %s reset", which));
         check_first_transfer(write_id, round ? axi_release_edge : core_release_edge,
-                             $sformatf("read-only write after the %s reset", which));
+                             round ? AXI_FIRST_TRANSFER : CORE_FIRST_TRANSFER, $sformatf("read-only write after the %s reset", which));
         if (!access_level_exact[read_id]) fail("QUEUE_LEVEL after the reset checked against the bound only");
         if (round == 0 && access_data[read_id] !== 32'h0)
           fail($sformatf("QUEUE_LEVEL 0x%08h in the first cycle after the core reset", access_data[read_id]));
