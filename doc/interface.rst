@@ -104,8 +104,9 @@ Address Name                 Access Reset      Function
 0x000   ``ID``               RO     0x57464C01 identification
 0x004   ``CMD``              WO     0          bit 0 ``SWEEP``: writing 1 issues a sweep command;
                                                reads 0
-0x008   ``STATUS``           RO     0          bit 0 ``SWEEP_PENDING``, bit 1 ``SWEEP_RUNNING``,
-                                               bit 2 ``INIT_BUSY`` (post-reset clear)
+0x008   ``STATUS``           RO     0x4        bit 0 ``SWEEP_PENDING``, bit 1 ``SWEEP_RUNNING``,
+                                               bit 2 ``INIT_BUSY`` (from the core reset until
+                                               the post-reset clear ends)
 0x00C   ``EVENTS``           RW1C   0          bit 0 ``SWEEP_DONE``, bit 1 ``CMD_REJECTED``,
                                                bit 2 ``PARITY_DROP``, bits 7:4 ``OVERFLOW[3:0]``
                                                (one per partition); sticky, core domain

@@ -71,6 +71,8 @@ module wfl_sweep_ctrl (
 
   // INIT
   // The post-reset clear is over when every dock first finds its partition idle.
+  // INIT_BUSY is set from the reset on, because the first read after the
+  // release can transfer before the clear's first cycle has been counted.
   logic init_done;
   logic all_docks_idle;
 
@@ -79,7 +81,7 @@ module wfl_sweep_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_done <= 1'b0;
-      init_busy <= 1'b0;
+      init_busy <= 1'b1;
     end else begin
       init_done <= init_done | all_docks_idle;
       init_busy <= ~(init_done | all_docks_idle);
