@@ -167,7 +167,7 @@ route_holding $clock_dir route_0 {} $views $sdc_file $layers
 # the earliest and the latest of the 32 flops: aimed at their mean, one SRAM led its earliest flop by
 # 0.06 ns (top-final-8), and aimed at the earliest, another led its latest by 0.34 ns.
 proc leaf_table {} {
-  global sram_master part_master part_clock_insertion
+  global sram_master part_master part_clock_insertion capture_flops
   set table {}
   foreach net [clock_nets] {
     if {[tree_height $net] > 0} continue
@@ -180,6 +180,7 @@ proc leaf_table {} {
       }
     }
     set kind register
+    set capture 0
     set arrivals {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -188,13 +189,16 @@ proc leaf_table {} {
       if {[string match sg13g2_antenna* $master]} continue
       if {$master eq $sram_master} {
         set kind [list sram $inst]
+        set capture 1
       } elseif {$master eq $part_master} {
         set kind partition
+      } elseif {[dict exists $capture_flops [$inst getName]]} {
+        set capture 1
       }
       lappend arrivals [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slow]
     }
     if {![llength $arrivals] || $input eq ""} continue
-    lappend table [list $net $driver $input [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $kind]
+    lappend table [list $net $driver $input [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $kind $capture]
   }
   return $table
 }
@@ -256,8 +260,18 @@ proc remove_trim {cell} {
   return $input
 }
 
+# A queue SRAM's lead on its capture flops must hold at every corner, but a delay cell's delay
+# scales over the corners unlike a buffer's: in top-final-11 capture leaves behind delay cells came
+# 0.07 to 0.12 ns ahead of their SRAM at the fast corner while level with it at the slow one. The
+# leaves of the SRAMs and of their capture flops are therefore trimmed with buffers alone.
+set capture_flops {}
+foreach loads [dict values [capture_loads $sram_master]] {
+  foreach load $loads {
+    dict set capture_flops [[lindex $load 2] getName] 1
+  }
+}
+
 set block [ord::get_db_block]
-set delays [dict create {*}$clock_delay_cells]
 for {set round 0} {$round < $clock_trim_rounds} {incr round} {
   measure_tree $round
   array unset tree_heights
@@ -280,7 +294,9 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
   set log [open $clock_dir/round_$round/leaves.rpt w]
   puts $log [format "%-40s %-22s %8s %8s  %s" leaf driver arrival gap edit]
   foreach leaf $table {
-    lassign $leaf net driver input arrival kind
+    lassign $leaf net driver input arrival kind capture
+    set cell_choices [expr {$capture ? $clock_capture_cells : $clock_delay_cells}]
+    set delays [dict create {*}$cell_choices]
     set target [leaf_target $kind $reference]
     set gap [expr {$target - $arrival}]
     set cell [$driver getInst]
@@ -306,8 +322,8 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
         set load [get_pins [$cell getName]/[[$input getMTerm] getName]]
       }
       while {$gap >= $clock_delay_least} {
-        set choice [lrange $clock_delay_cells 0 1]
-        foreach {master delay} $clock_delay_cells {
+        set choice [lrange $cell_choices 0 1]
+        foreach {master delay} $cell_choices {
           if {$delay <= $gap + $clock_trim_tolerance} {
             set choice [list $master $delay]
           }

@@ -135,6 +135,7 @@ set eco_setup_margin 0.05
 set eco_slew_margin 20              ;# percent of each slew limit, on sign-off's parasitics: 5 left an unbuffered 610 um net at 95 % (clock-trial-3)
 set sram_lead_max 0.25              ;# routed lead of a queue SRAM's clock, slow corner, above which buffers delay it
 set sram_lead_window 0.30           ;# the specification's upper limit on that lead
+set sram_lead_min 0.12              ;# routed lead below which the SRAM's leaf loses trim cells, slow corner (window from 0.10)
 set sram_lead_cell sg13g2_buf_4
 set sram_lead_cells_max 6
 set eco_sram_hold_margin 0.03       ;# SRAM inputs nearer a hold miss at the fast corner get a delay cell
@@ -151,6 +152,7 @@ set clock_delay_least 0.09          ;# least gap that a delay cell closes
 set clock_leaf_buffer sg13g2_buf_8  ;# a trimmed leaf's own driver
 set clock_leaf_buffer_delay 0.15    ;# what it adds to the leaf, slow: 0.10 left leaves up to 0.25 ns late
 set clock_delay_cells {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.245 sg13g2_dlygate4sd2_1 0.295 sg13g2_dlygate4sd3_1 0.59} ;# in front of a leaf's buffer, with their delay at the slow corner
+set clock_capture_cells {sg13g2_buf_2 0.12} ;# the same for the leaves of queue SRAMs and their capture flops
 
 # ROUTING
 set min_routing_layer Metal2              ;# Metal1 stays with the cells' pins and rails

@@ -91,6 +91,30 @@ set placed [cell_places]
 remove_fillers
 global_route -start_incremental -allow_congestion
 
+# The delay cells that the clock stage put in front of a leaf's buffer, nearest the buffer first.
+proc trim_chain {input} {
+  set cells {}
+  set net [$input getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_trim_\[0-9\]* [[$driver getInst] getName]]} {
+    lappend cells [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc remove_trim_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  return $input
+}
+
 set lead_cells 0
 foreach macro [dict keys [capture_loads $sram_master]] {
   set lead [sram_lead $macro slow]
@@ -106,8 +130,27 @@ foreach macro [dict keys [capture_loads $sram_master]] {
     incr count
     incr lead_cells
   }
-  puts [format "eco: %s lead %.3f ns at the slow corner, %d buffers, now %.3f to %.3f ns (fast %.3f ns)" \
-          [$macro getName] $before $count $lead [sram_lead $macro slow latest] [sram_lead $macro fast]]
+
+  # An SRAM that comes too late loses the trim cells of its leaf, last first, while that keeps the
+  # lead on its latest flop inside the window. The net in front of a removed cell takes its loads and
+  # loses its wire, so that the round routes it again.
+  set removed 0
+  while {$lead < $sram_lead_min} {
+    set leaf_driver [[[$macro findITerm [get_property [lindex $clock_pins 0] lib_pin_name]] getNet] getFirstOutput]
+    set trims [trim_chain [[$leaf_driver getInst] findITerm A]]
+    if {![llength $trims]} break
+    set trim [lindex $trims 0]
+    set delay [dict get [dict create {*}$clock_delay_cells] [[$trim getMaster] getName]]
+    if {[sram_lead $macro slow latest] + $delay > $sram_lead_window} break
+    set input [remove_trim_cell $trim]
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    set lead [sram_lead $macro slow]
+    incr removed
+  }
+  puts [format "eco: %s lead %.3f ns at the slow corner, %d buffers, %d trim cells out, now %.3f to %.3f ns (fast %.3f ns)" \
+          [$macro getName] $before $count $removed $lead [sram_lead $macro slow latest] [sram_lead $macro fast]]
   if {$lead > $sram_lead_window} {
     error "eco: [$macro getName] still leads by [format %.3f $lead] ns after $count buffers"
   }

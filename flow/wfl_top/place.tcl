@@ -702,6 +702,36 @@ proc scan_way {x y} {
 }
 stitch_scan_chains $scan_chains $scan_band scan_way $scan_no_end
 
+# SCAN INPUT BUFFERS
+# The ports were buffered before the chains were stitched, so each chain's first flop hangs on its
+# scan_in port's own net, and the port buffer has lost its load (scan_in[19] in top-final-11 reached
+# its flop with no buffer between). The first flop moves behind the port buffer again.
+set block [ord::get_db_block]
+foreach chain $scan_chains {
+  set port [lindex $chain 0]
+  set port_net [[$block findBTerm $port] getNet]
+  set buffer ""
+  set flops {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL"} {
+      set buffer [$iterm getInst]
+    } else {
+      lappend flops $iterm
+    }
+  }
+  if {$buffer eq "" || ![llength $flops]} {
+    error "place: $port has no port buffer and chain head on its net"
+  }
+  set buffered [[$buffer findITerm X] getNet]
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  puts "place: $port reaches [llength $flops] flop through [$buffer getName]"
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
