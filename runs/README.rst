@@ -172,6 +172,10 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``spare-trial-1``   metal ECO    -2.272    -8.099   +0.092    -          0      hard-fail sum on its spares
 ``spare-trial-2``   metal ECO    -1.565    -11.498  +0.092    -          4      both sums, 1,140 nets rerouted
 ``spare-trial-3``   metal ECO    -2.524    -18.472  +0.092    -          85     both sums, 241 nets rerouted
+``top-final-10``    final        +0.033    0.000    +0.095    -          0      reset-crossing mend, checks
+``top-final-11``    final        -0.036    -0.036   +0.026    -          0      INIT_BUSY set from reset
+``top-final-12``    final        +0.075    0.000    +0.095    -          0      capture leaves on buffers
+``top-final-13``    final        +0.063    0.000    +0.095    -          0      late SRAM leaves trimmed, sign-off
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -209,6 +213,10 @@ The sign-off command writes ``signoff.csv`` in this folder when it runs with ``-
 sign-off run of ``top-final-9`` (``make signoff`` in the clean clone of commit bc90946 that made
 release 3.0). ``signoff-wfl_top_eco1.txt`` holds those of release 2.1's ECO configuration on
 ``eco1-final-1``, run with ``--record``.
+
+Of ``top-final-10`` to ``top-final-13``, the slacks of ``top-final-10``, ``top-final-11`` and
+``top-final-13`` are sign-off's slack check, those of ``top-final-12`` the flow's own report on
+sign-off's parasitics. Their overflow was not read.
 
 Records of the runs that decided something:
 
@@ -252,5 +260,8 @@ Records of the runs that decided something:
   ``wfl_top_final_9``).
 * ``spare-trial-1`` to ``spare-trial-3``: release 2.1's level sums rebuilt on the spare clusters of
   ``top-final-9`` in the metal layers alone (run record ``spare_trial_1``).
+* ``top-final-10`` to ``top-final-13``: the reset-crossing mend laid out, the queue SRAMs' capture
+  leaves trimmed with buffers alone and late SRAM leaves trimmed in the ECO round (run record
+  ``wfl_top_final_13``).
 * ``release_1_0``, ``release_2_0``, ``release_2_1`` and ``release_3_0``: the four releases, each
   made from a clean clone.

@@ -1,9 +1,9 @@
 name,figure,value
-wfl_part,bench_cycles,7714
-wfl_part,bench_full_end_ns,22933.6
-wfl_part,bench_full_start_ns,7308.59
-wfl_part,bench_idle_end_ns,40246.1
-wfl_part,bench_idle_start_ns,24621.1
+wfl_part,bench_cycles,7726
+wfl_part,bench_full_end_ns,23027.3
+wfl_part,bench_full_start_ns,7402.34
+wfl_part,bench_idle_end_ns,40339.8
+wfl_part,bench_idle_start_ns,24714.8
 wfl_part,bench_records_per_kcycle,1000
 wfl_part,cell_area_um2,362022
 wfl_part,core_area_um2,1.171e+06
@@ -12,30 +12,30 @@ wfl_part,excepted_endpoints,0
 wfl_part,exceptions,4
 wfl_part,hold_slack_ns,0.10029
 wfl_part,period_ns,7.8125
-wfl_part,power_mw,19.197
+wfl_part,power_mw,19.2022
 wfl_part,setup_slack_ns,0.425587
 wfl_part,synth_cells,15664
 wfl_part,timed_endpoints,14534
 wfl_part,wire_length_um,1.11307e+06
-wfl_top,bench_cycles,7714
-wfl_top,bench_full_end_ns,22933.6
-wfl_top,bench_full_start_ns,7308.59
-wfl_top,bench_idle_end_ns,40246.1
-wfl_top,bench_idle_start_ns,24621.1
+wfl_top,bench_cycles,7726
+wfl_top,bench_full_end_ns,23027.3
+wfl_top,bench_full_start_ns,7402.34
+wfl_top,bench_idle_end_ns,40339.8
+wfl_top,bench_idle_start_ns,24714.8
 wfl_top,bench_records_per_kcycle,1000
-wfl_top,cell_area_um2,493644
+wfl_top,cell_area_um2,507266
 wfl_top,core_area_um2,6.27629e+06
 wfl_top,die_area_um2,6.3192e+06
-wfl_top,excepted_endpoints,3458
+wfl_top,excepted_endpoints,3450
 wfl_top,exceptions,6
-wfl_top,hold_slack_ns,0.09517
+wfl_top,hold_slack_ns,0.094847
 wfl_top,max_delays_ns,47.8125
 wfl_top,period_ns,7.8125
-wfl_top,power_mw,90.2488
-wfl_top,setup_slack_ns,0.132664
-wfl_top,synth_cells,13947
-wfl_top,timed_endpoints,24531
-wfl_top,wire_length_um,3.56207e+06
+wfl_top,power_mw,91.0084
+wfl_top,setup_slack_ns,0.062577
+wfl_top,synth_cells,13944
+wfl_top,timed_endpoints,24522
+wfl_top,wire_length_um,3.60573e+06
 wfl_top_eco1,bench_cycles,7714
 wfl_top_eco1,bench_full_end_ns,22933.6
 wfl_top_eco1,bench_full_start_ns,7308.59

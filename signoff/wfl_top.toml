@@ -48,14 +48,14 @@ reason = "the layout flow swaps every flop for its scan twin after the floorplan
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_axi_reset_sync.first_stage", "u_core_axi_reset_sync.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+to = ["u_core_axi_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the core reset clears the first flop of a synchronizer on axi_clk, whose two plain flops pass both edges on at axi_clk edges; the core domain takes that copy through a second such synchronizer on clk"
+reason = "the core reset clears the first flop of a synchronizer on axi_clk, whose two plain flops pass both edges on at axi_clk edges; the core domain takes that copy through a second such synchronizer on clk, a timed path between the related clocks"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
-to = ["u_axi_reset_sync.first_stage", "u_axi_reset_sync.second_stage"]
+to = ["u_axi_reset_sync.first_stage"]
 modes = ["func"]
 reason = "the AXI reset clears the first flop of a synchronizer on axi_clk, whose two plain flops pass both edges on at axi_clk edges"
 
