@@ -456,11 +456,16 @@ on that estimate, the routed spread moved by 0.3 ns for small changes of the tre
   can reach, each partition pin at that less the partition's mean insertion from its pin
   (1.34 ns at the slow corner, ``part-route-5``), and each queue SRAM at a lead of 0.22 ns ahead of
   the middle of its capture flops' arrivals, so that the lead on the earliest and on the latest of
-  them stays inside the window (run record ``wfl_top_final_9``).
+  them stays inside the window (run record ``wfl_top_final_9``). The leaves of the queue SRAMs and
+  of their capture flops take ``sg13g2_buf_2`` alone, because a delay cell's delay scales over the
+  corners unlike a buffer's, and the lead must hold at every corner (run record
+  ``wfl_top_final_13``).
 * The route and ECO stages route every other net around the clock wires, which are held as
   special wires in a scratch session read from the DEF and copied back segment by segment. The ECO
   round routes a clock net again only where it changed one of the net's cells or put a cell under
-  its wires.
+  its wires. On sign-off's parasitics it delays a queue SRAM that leads by more than 0.25 ns, and
+  takes trim cells off the leaf of one that leads by less than 0.12 ns, while the lead on its
+  latest flop stays inside the window.
 
 The SRAM lead of 0.1 to 0.3 ns holds at the slow corner, and at the typical and fast corners no
 SRAM may be clocked after its capture flops. The skew script checks all of this on the final

@@ -839,9 +839,9 @@ counts a repeat's drop twice, but only for a repeat that waits upstream of the f
 starts, which the bench never sends. The faults of the copies are made in the module, so they act
 in every instance, where the mutant acts in one.
 
-The project's own checks pass on commit 4bd1b27: ``make xprop``, ``make xprop-fails``, ``make
-mutant-proof``, ``make mutant-proof-fails`` and ``make bench-fails``, and ``make regress`` on
-commit fe39fa3, which has the same bench, model and RTL.
+The project's own checks pass on commit 880804a, in a CI run on a clean clone: ``make xprop``,
+``make xprop-fails``, ``make mutant-proof``, ``make mutant-proof-fails``, ``make regress``, ``make
+regress-fails`` and ``make bench-fails``.
 
 Open points
 ~~~~~~~~~~~
