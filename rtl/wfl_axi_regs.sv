@@ -2,6 +2,7 @@
 module wfl_axi_regs (
   input  logic             axi_clk,
   input  logic             axi_rst_n,        // synchronized AXI reset
+  input  logic             response_rst_n,   // AXI reset from the pin's fall
   input  logic             core_axi_rst_n,   // AXI-domain copy of the core reset
   input  logic             core_rst_n,       // core reset, one axi_clk edge later
   input  logic             scan_en,
@@ -166,14 +167,23 @@ module wfl_axi_regs (
   end
 
   // WRITE RESPONSE
+  // AXI requires bvalid and rvalid low while the pin is low, so they clear at
+  // its fall. write_taken and read_taken keep the synchronized reset, so a
+  // command whose write transferred just before the fall still loads.
+  always_ff @(posedge axi_clk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+    end else begin
+      s_axi_bvalid <= write_take | (s_axi_bvalid & ~s_axi_bready);
+    end
+  end
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       write_taken <= 1'b0;
-      s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else begin
       write_taken <= write_take;
-      s_axi_bvalid <= write_take | (s_axi_bvalid & ~s_axi_bready);
       if (write_take) begin
         s_axi_bresp <= write_mapped ? OKAY : SLVERR;
       end
@@ -281,13 +291,19 @@ module wfl_axi_regs (
   assign read_mapped = register_mapped | level_read;
 
   // READ RESPONSE
+  always_ff @(posedge axi_clk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_rvalid <= read_take | (s_axi_rvalid & ~s_axi_rready);
+    end
+  end
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       read_taken <= 1'b0;
-      s_axi_rvalid <= 1'b0;
     end else begin
       read_taken <= read_take;
-      s_axi_rvalid <= read_take | (s_axi_rvalid & ~s_axi_rready);
     end
   end
 

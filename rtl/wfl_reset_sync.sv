@@ -4,7 +4,8 @@ module wfl_reset_sync (
   input  logic rst_n,       // reset to synchronize
   input  logic test_rst_n,  // reset pin that test mode passes through
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_early_n  // asserts with rst_n, releases with rst_sync_n
 );
 
   // CAPTURE
@@ -34,5 +35,11 @@ module wfl_reset_sync (
 
   // TEST BYPASS
   assign rst_sync_n = test_mode ? test_rst_n : third_stage;
+
+  // EARLY RESET
+  // For outputs that a protocol requires low while the pin is low. The pin's
+  // release reaches these registers before the synchronized reset asserts when
+  // the pulse is short, so their inputs must be low by then.
+  assign rst_early_n = test_mode ? test_rst_n : (rst_n & third_stage);
 
 endmodule

@@ -52,30 +52,34 @@ module wfl_top (
   // asserts, so that read samples the core registers before they reset.
   logic core_rst_n;
   logic axi_domain_rst_n;
+  logic axi_response_rst_n;
   logic core_rst_axi_n;
 
   wfl_reset_sync u_axi_reset_sync (
     .clk        (axi_clk),
     .rst_n      (axi_rst_n),
     .test_rst_n (axi_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (axi_domain_rst_n)
+    .test_mode   (test_mode),
+    .rst_sync_n  (axi_domain_rst_n),
+    .rst_early_n (axi_response_rst_n)
   );
 
   wfl_reset_sync u_core_axi_reset_sync (
     .clk        (axi_clk),
     .rst_n      (rst_n),
     .test_rst_n (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_axi_n)
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_rst_axi_n),
+    .rst_early_n ()
   );
 
   wfl_reset_sync u_core_reset_sync (
     .clk        (clk),
     .rst_n      (core_rst_axi_n),
     .test_rst_n (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_rst_n),
+    .rst_early_n ()
   );
 
   // INGRESS
@@ -515,6 +519,7 @@ module wfl_top (
   wfl_axi_regs u_axi_regs (
     .axi_clk        (axi_clk),
     .axi_rst_n      (axi_domain_rst_n),
+    .response_rst_n (axi_response_rst_n),
     .core_axi_rst_n (core_rst_axi_n),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
