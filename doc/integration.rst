@@ -372,14 +372,18 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain, both active low. Either pin can
-fall or rise at any time, and a low pulse of any length is seen. Each passes through a synchronizer
-whose first flip-flop the pin clears and whose next two flip-flops pass both edges on, so every
-register enters and leaves reset just after an edge of its clock. Both clocks must run while a
-reset is held. The core reset is synchronized on ``axi_clk`` first, and the core domain takes that
+fall at any moment. ``rst_n`` can rise at any moment, and ``axi_rst_n`` rises just after an
+``axi_clk`` edge, as AXI requires, so at least one ``axi_clk`` edge samples it low. Each passes
+through a synchronizer whose first flip-flop the pin clears, so a low pulse of ``rst_n`` of any
+length is seen, and whose next two flip-flops pass both edges on, so every register enters and
+leaves reset just after an edge of its clock. The exceptions are ``s_axi_bvalid`` and
+``s_axi_rvalid``, which fall with ``axi_rst_n`` itself, as AXI requires. Both clocks must run while
+a reset is held. The core reset is synchronized on ``axi_clk`` first, and the core domain takes that
 copy two core edges later, so the register file has stopped its channels before a core register
-changes. The constraints bound each reset pin's path to its synchronizer by one core period
-(7.8125 ns, or 40 ns in shift) without clock latency, and check no hold on it. ``test_mode``
-bypasses every synchronizer, so in test the reset pins act directly.
+changes. The constraints bound each reset pin's path to its synchronizer, and that of
+``axi_rst_n`` to the two response registers, by one core period (7.8125 ns, or 40 ns in shift)
+without clock latency, and check no hold on it. ``test_mode`` bypasses every synchronizer, so in
+test the reset pins act directly.
 
 A reset of one domain alone does the following (the specification, section Resets, gives the
 edges):
@@ -392,9 +396,11 @@ edges):
   every partition clears its tables in 512 cycles, during which ``in_ready`` stays low. No channel
   is ready until the AXI-domain copy of the core reset is released, and no command follows the
   reset.
-* AXI reset alone: the master must hold its valid outputs low. The masks return to their reset
-  values at the second ``axi_clk`` edge, any AXI transaction in flight is abandoned and no AXI
-  channel is ready until the release. The core domain runs on, and a command written before the
+* AXI reset alone: the master must hold its valid outputs low. ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` fall as soon as ``axi_rst_n`` falls, so a waiting response is lost, and stay
+  low until the response of a transaction that transfers after the release. The masks return to
+  their reset values at the second ``axi_clk`` edge, any AXI transaction in flight is abandoned and
+  no AXI channel is ready until the release. The core domain runs on, and a command written before the
   reset runs with the masks in force at its write. Events and counts are kept.
 
 Port budgets

@@ -199,8 +199,10 @@ AXI4-Lite slave
   ``axi_rst_n`` falls until the AXI reset is released. A transfer that the core
   reset lets through is answered, and a read returns the value at its
   transfer, which for a core-domain register is its value before the reset.
-  The AXI reset abandons any transaction in flight. The specification, section
-  Resets, gives the edges.
+  The AXI reset abandons any transaction in flight. ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` fall as soon as ``axi_rst_n`` falls, so a waiting response
+  is lost, and stay low until the response of a transaction that transfers
+  after the release. The specification, section Resets, gives the edges.
 
 Where requests meet
 -------------------

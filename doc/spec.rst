@@ -502,21 +502,27 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Either pin
-can fall or rise at any moment, and a low pulse of any length is seen, but a
-reset acts only at clock edges. Each pin reaches its registers through a
-``wfl_reset_sync`` in the top. The pin clears the first flip-flop at once, and
-two more flip-flops pass both edges on. Every register therefore takes its
-reset value, and leaves it, just after a clock edge, so a register of the
-other reset domain, or the AXI master, never samples a register while a reset
-changes it. Both clocks must run while a reset is held. ``test_mode`` bypasses
-every synchronizer, so the reset pins act directly in test.
+can fall at any moment. ``rst_n`` can rise at any moment, and ``axi_rst_n``
+rises just after an ``axi_clk`` edge, as AXI requires, so at least one
+``axi_clk`` edge samples it low. Each pin reaches its registers through a
+``wfl_reset_sync`` in the top. The pin clears the first flip-flop at once, so
+a low pulse of ``rst_n`` of any length is seen, and two more flip-flops pass
+both edges on. Every register therefore takes its reset value, and leaves it,
+just after a clock edge, so a register of the other reset domain, or the AXI
+master, never samples a register while a reset changes it. The exceptions are
+``s_axi_bvalid`` and ``s_axi_rvalid``, which AXI requires low while
+``axi_rst_n`` is low: they fall with the pin itself. Both clocks must run
+while a reset is held. ``test_mode`` bypasses every synchronizer, so the reset
+pins act directly in test.
 
 The core reset is synchronized on ``axi_clk`` first. That copy stops the
 register file's channels, and a second synchronizer on ``clk`` passes it to
-the core domain two core edges later. Below, edge N after a pin changes is
-the Nth ``axi_clk`` edge that samples the pin's new level, counted from 1. A
+the core domain two core edges later. Below, edge N after a pin falls or
+rises is the Nth ``axi_clk`` edge after that change, counted from 1, so after
+a short pulse the edges counted from its fall and from its rise overlap. A
 reset held low from power-up acts at the same edges, counted from the first
-``axi_clk`` edge, and every output is undefined until then.
+``axi_clk`` edge. Until then every output is undefined, except that
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low whenever ``axi_rst_n`` is low.
 
 Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 
@@ -542,11 +548,14 @@ Core reset alone (``rst_n`` low, ``axi_rst_n`` high):
 AXI reset alone (``axi_rst_n`` low, ``rst_n`` high):
 
 * The master must hold its valid outputs low while ``axi_rst_n`` is low.
+* ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``axi_rst_n`` falls,
+  and a response that was waiting is never offered. Both stay low at every
+  edge at which the pin is low and after it, until the response of a
+  transaction that transfers after the release.
 * The AXI domain resets just after edge 2 after ``axi_rst_n`` falls. The masks
-  return to their reset values, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall,
-  any transaction in flight is abandoned and no channel is ready. The domain
-  is released just after edge 3 after ``axi_rst_n`` rises, and the first
-  transfer can come at edge 6.
+  return to their reset values, any transaction in flight is abandoned and no
+  channel is ready. The domain is released just after edge 3 after
+  ``axi_rst_n`` rises, and the first transfer can come at edge 6.
 * A command whose transfer comes before ``axi_rst_n`` falls runs with the
   masks written before it. The core copies them at the second ``axi_clk``
   edge after the transfer, which is no later than the edge at which the AXI

@@ -53,6 +53,13 @@ modes = ["func"]
 reason = "the core reset clears the first flop of a synchronizer on axi_clk, whose two plain flops pass both edges on at axi_clk edges; the core domain takes that copy through a second such synchronizer on clk, a timed path between the related clocks"
 
 [[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_regs.s_axi_bvalid*", "u_axi_regs.s_axi_rvalid*"]
+modes = ["func"]
+reason = "AXI requires bvalid and rvalid low while the reset is low, so the pin clears both at once; the master releases it just after an axi_clk edge with its valids low, so both inputs are low at the next edge, and the SDC bounds the path to one core period"
+
+[[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset_sync.first_stage"]
