@@ -168,6 +168,8 @@ package wfl_bench;
     int          level_last_epoch = -1;
     logic [31:0] level_last = '0;
     bit          hold_rready = 1'b0;
+    bit          hold_bready = 1'b0;
+    bit          idle_ready = 1'b0;           // bready and rready high also with no response due
     bit          slow_responses = 1'b0;       // hold bready and rready low for a few AXI cycles
     int          bready_delay = 0;
     int          rready_delay = 0;
@@ -595,9 +597,9 @@ package wfl_bench;
       logic [1:0] response;
       axi_edges++;
 
-      // The master holds off until the AXI domain has reset, because until then the slave can still show a
-      // response of the accesses that the reset abandoned.
-      if (!pins.axi_rst_n || axi_reset_due) return;
+      // The master holds off while axi_rst_n is low. A pulse that no edge sampled still resets the domain after
+      // edge 2, so the master waits for that edge too.
+      if (!pins.axi_rst_n || (axi_reset_due && axi_edges < axi_fall_base + AXI_RESET_EDGE)) return;
       if (armed) begin
         if (pins.s_axi_awready !== pins.s_axi_wready) fail($sformatf("awready %b and wready %b differ", pins.s_axi_awready, pins.s_axi_wready));
         if (waiting_bvalid && pins.s_axi_bvalid !== 1'b1) fail("bvalid dropped before the response was taken");
@@ -633,7 +635,7 @@ package wfl_bench;
         read_state = 2;
         rready_delay = slow_responses ? random_below(6) : 0;
       end
-      pins.s_axi_rready = (read_state >= 2) && !hold_rready && rready_delay == 0;
+      pins.s_axi_rready = (read_state >= 2 || idle_ready) && !hold_rready && rready_delay == 0;
       if (read_state == 3 && rready_delay > 0) rready_delay--;
       if (read_state == 3 && pins.s_axi_rvalid === 1'b1 && pins.s_axi_rready) begin
         access_data[read_now.id] = pins.s_axi_rdata;
@@ -677,7 +679,7 @@ package wfl_bench;
         write_state = 2;
         bready_delay = slow_responses ? random_below(6) : 0;
       end
-      pins.s_axi_bready = (write_state >= 2) && bready_delay == 0;
+      pins.s_axi_bready = (write_state >= 2 || idle_ready) && !hold_bready && bready_delay == 0;
       if (write_state == 3 && bready_delay > 0) bready_delay--;
       if (write_state == 3 && pins.s_axi_bvalid === 1'b1 && pins.s_axi_bready) begin
         access_response[write_now.id] = pins.s_axi_bresp;
@@ -1135,6 +1137,7 @@ package wfl_bench;
         case (only)
           "reset_at_ready": reset_at_ready();
           "reset_after_command": reset_after_command();
+          "responses_at_axi_reset": responses_at_axi_reset();
           default: fail($sformatf("no case %s in test resets", only));
         endcase
         return;
@@ -1305,6 +1308,7 @@ package wfl_bench;
       level_across_resets();
       reset_at_ready();
       reset_after_command();
+      responses_at_axi_reset();
     endtask
 
     // CORE RESET AT A SEEN READY
@@ -1451,6 +1455,100 @@ package wfl_bench;
       end
       case_name = "";
     endtask
+
+    // RESPONSES AT AN AXI RESET
+    // A read of ID and a write of 0x2A to HARD_MASK transfer while bready and rready are low, so both responses wait
+    // when axi_rst_n falls between edges E0 and E1. The pin rises just after E1, or in the second round just after
+    // E2, and bready and rready are high from E1 on. Neither response may be offered from the fall on, so bvalid
+    // and rvalid must be low before E1 and at every edge up to the transfer of a read of HARD_MASK offered from the
+    // first edge after the release, which must come at edge 6 after the rise. No write follows, so bvalid must stay
+    // low until that read and one of ID have been answered.
+    task responses_at_axi_reset();
+      case_name = "responses_at_axi_reset";
+      for (int low_edges = 1; low_edges <= 2; low_edges++) responses_in_reset(low_edges);
+      case_name = "";
+    endtask
+
+    task responses_in_reset(int low_edges);
+      int read_id, write_id, mask_id, id_id, edge_number;
+      longint first;
+      string held;
+      held = low_edges == 1 ? "axi_rst_n low at E1 alone" : "axi_rst_n low at E1 and E2";
+
+      // Both responses waiting at E0
+      hold_rready = 1;
+      hold_bready = 1;
+      read_id = start_read(ADDR_ID);
+      write_id = start_write(ADDR_HARD_MASK, 32'h2A);
+      while (read_state < 3 || write_state < 3 || pins.axi_clk !== 1'b0) tick();
+      if (pins.s_axi_rvalid !== 1'b1 || pins.s_axi_bvalid !== 1'b1)
+        fail($sformatf("responses not waiting at E0: s_axi_rvalid %b s_axi_bvalid %b", pins.s_axi_rvalid,
+                       pins.s_axi_bvalid));
+      first = axi_edges;
+      want_axi_rst_n = 0;
+
+      // The fall comes half a core period after E0, and the responses must be gone before the next clock edge.
+      tick();
+      if (pins.axi_rst_n !== 1'b0 || axi_edges != first) fail("axi_rst_n not low between E0 and E1");
+      responses_low($sformatf("%0.3f ns after axi_rst_n fell, before E1", period_ns / 4.0), held);
+      if (!access_aborted[read_id] || !access_aborted[write_id]) fail("read or write not abandoned by the AXI reset");
+
+      // Every edge from E1 to the transfer of the first read after the release
+      hold_rready = 0;
+      hold_bready = 0;
+      idle_ready = 1;
+      for (edge_number = 1; edge_number <= low_edges + AXI_FIRST_TRANSFER + 2; edge_number++) begin
+        do tick(); while (pins.axi_clk !== 1'b0);
+        if (axi_edges != first + edge_number)
+          fail($sformatf("E%0d is AXI edge %0d, not %0d", edge_number, axi_edges, first + edge_number));
+        if (edge_number == 1) begin
+          pins.s_axi_rready = 1'b1;
+          pins.s_axi_bready = 1'b1;
+        end
+        responses_low(edge_number <= low_edges ? $sformatf("at E%0d, with axi_rst_n low", edge_number)
+                      : $sformatf("at E%0d, edge %0d after axi_rst_n rose", edge_number, edge_number - low_edges), held);
+        if (edge_number == low_edges) begin
+          want_axi_rst_n = 1;
+          mask_id = start_read(ADDR_HARD_MASK);
+          id_id = start_read(ADDR_ID);
+        end
+        if (access_edge.exists(mask_id)) break;
+      end
+      if (!access_edge.exists(mask_id)) begin
+        fail($sformatf("read of HARD_MASK offered from the release not taken by E%0d", edge_number - 1));
+        finish_run();
+      end
+
+      // The reads are answered with the reset masks, and no write response comes
+      while (!access_done[id_id]) begin
+        do tick(); while (pins.axi_clk !== 1'b0);
+        edge_number++;
+        if (pins.s_axi_bvalid !== 1'b0)
+          fail($sformatf("s_axi_bvalid %s at E%0d, edge %0d after axi_rst_n rose, with no write since the reset (%s)",
+                         pins.s_axi_bvalid === 1'b1 ? "high" : "unknown", edge_number, edge_number - low_edges, held));
+        if (edge_number > low_edges + 40) begin
+          fail("reads after the AXI reset not answered within 40 AXI edges");
+          finish_run();
+        end
+      end
+      check_first_transfer(mask_id, axi_release_edge, AXI_FIRST_TRANSFER,
+                           $sformatf("read of HARD_MASK after responses cleared with %s", held));
+      expect_equal($sformatf("HARD_MASK after an AXI reset with %s", held), access_data[mask_id], {24'h0, HARD_RESET});
+      expect_equal($sformatf("ID after an AXI reset with %s", held), access_data[id_id], ID_VALUE);
+      if (access_response[mask_id] !== RESP_OKAY || access_response[id_id] !== RESP_OKAY)
+        fail($sformatf("reads after an AXI reset with %s answered %b and %b, expected OKAY", held,
+                       access_response[mask_id], access_response[id_id]));
+      idle_ready = 0;
+      check_status_registers();
+    endtask
+
+    // bvalid and rvalid at the coming axi_clk edge, or at the time named
+    function void responses_low(string when, string held);
+      if (pins.s_axi_rvalid !== 1'b0)
+        fail($sformatf("s_axi_rvalid %s %s (%s)", pins.s_axi_rvalid === 1'b1 ? "high" : "unknown", when, held));
+      if (pins.s_axi_bvalid !== 1'b0)
+        fail($sformatf("s_axi_bvalid %s %s (%s)", pins.s_axi_bvalid === 1'b1 ? "high" : "unknown", when, held));
+    endfunction
 
     // Core reset alone, then AXI reset alone, each in a burst of double drops in one partition, with a read of its
     // count offered from the first cycle after the release. The core reset leaves 0. The AXI reset leaves the count
