@@ -37,9 +37,9 @@ regress-fails: check-sim-threads
 # of the RTL with one fault of their own: a clear that loses its own cycle's drops, a clear that wins over the
 # sticky bit, a count that wraps at 0xFFFF, a partition count on the ungated clock, which is lost while the
 # clock is gated, and a record port that is ready again once the post-reset clear is over, sweep or not. The
-# two reset cases of resets run alone, on a core domain that takes rst_n itself and so resets before the last
-# answered read, and on synchronizers one flop short, where the AXI reset clears the masks before the command
-# copies them.
+# three reset cases of resets run alone, on a core domain that takes rst_n itself and so resets before the last
+# answered read, on synchronizers one flop short, where the AXI reset clears the masks before the command
+# copies them, and on responses that take the synchronized AXI reset and so stay offered after axi_rst_n falls.
 BENCH_FAULTS := $(BUILD)/bench_faults
 
 # $(call bench_fault,RTL FILE,SED SCRIPT,FOLDER)
@@ -74,3 +74,6 @@ bench-fails: check-sim-threads
 	$(call bench_fault,wfl_reset_sync.sv,s/^\(  assign rst_sync_n = test_mode ? test_rst_n : \)third_stage;$$/\1second_stage;/,sync_short)
 	! $(call bench_run,wfl_reset_sync.sv,sync_short,resets +case=reset_after_command)
 	grep -q "BENCH FAIL class 3 result on hl_\* after a command and an AXI reset falling between core edges 1 and 2 after its transfer" $(BENCH_FAULTS)/sync_short/run.log
+	$(call bench_fault,wfl_top.sv,s/^\(    \.response_rst_n \)(axi_response_rst_n)/\1(axi_domain_rst_n)/,response_late)
+	! $(call bench_run,wfl_top.sv,response_late,resets +case=responses_at_axi_reset)
+	grep -q "BENCH FAIL s_axi_rvalid high 1.953 ns after axi_rst_n fell, before E1 (axi_rst_n low at E1 alone)" $(BENCH_FAULTS)/response_late/run.log
