@@ -93,8 +93,10 @@ xprop-fails: check-sim-threads
 
 # The checks of traffic across a reset and of the clock enables each fail on a copy with one fault
 # of their own: the partition's root gate held open, a dock hold-over one cycle short, a record port
-# left ready through reset, and reset synchronizers bypassed. Without the synchronizers the core reset
-# stops the write and read due at its third edge, and both releases let transfers through too early.
+# left ready through reset, reset synchronizers bypassed, and responses on the synchronized AXI reset.
+# Without the synchronizers the core reset stops the write and read due at its third edge, and both
+# releases let transfers through too early. Responses on the synchronized reset are still unknown at
+# the first edge after power-up.
 # $(call one_fault,RTL FILE,SED SCRIPT,FOLDER)
 one_fault = mkdir -p $(XPROP)/$(3) && sed '$(2)' rtl/$(1) > $(XPROP)/$(3)/$(1) \
 	&& test $$(diff rtl/$(1) $(XPROP)/$(3)/$(1) | grep -c '^<') -eq 1
@@ -121,6 +123,9 @@ xprop-faults: check-sim-threads
 	grep -q "xprop: AXI transfer at edge [1-4] after rst_n rose" $(XPROP)/sync/wfl_top.log
 	grep -q "xprop: AXI transfer at edge [1-5] after axi_rst_n rose" $(XPROP)/sync/wfl_top.log
 	! grep -q '^xprop: [a-z_]* unknown in' $(XPROP)/sync/wfl_top.log
+	$(call one_fault,wfl_top.sv,s/^\(    \.response_rst_n \)(axi_response_rst_n)/\1(axi_domain_rst_n)/,response)
+	! $(call xprop,top,$(call faulty_rtl,$(TOP_RTL),wfl_top.sv,response),$(XPROP)/response/wfl_top.log)
+	grep -q "xprop: bvalid x rvalid x at edge 1 after axi_rst_n fell" $(XPROP)/response/wfl_top.log
 
 .PHONY: xprop-faults
 

@@ -140,6 +140,8 @@ module xprop_top;
   int reads_taken;
   int write_edge;
   int read_edge;
+  bit axi_low_before;                       // axi_rst_n low at the last axi_clk edge
+  int response_edges;
 
   // STATE OF THE DOMAINS
   // Each reset acts just after an axi_clk edge, or for the core release just after the clk edge between two,
@@ -229,6 +231,16 @@ module xprop_top;
     read_taken = s_axi_arvalid && s_axi_arready === 1'b1;
     stopped = stopped_at(axi_edge + 1);
     if ((write_taken || read_taken) && stopped != "") fail($sformatf("AXI transfer at %s", stopped));
+
+    // No response from the first edge with axi_rst_n low, power-up included, to the first edge after its rise
+    if (axi_rst_n === 1'b0 || axi_low_before) begin
+      response_edges++;
+      if ({s_axi_bvalid, s_axi_rvalid} !== 2'b00)
+        fail($sformatf("bvalid %b rvalid %b at edge %0d after axi_rst_n %s", s_axi_bvalid, s_axi_rvalid,
+                       axi_rst_n === 1'b0 ? axi_edge + 1 - axi_fall : axi_edge + 1 - axi_rise,
+                       axi_rst_n === 1'b0 ? "fell" : "rose"));
+    end
+    axi_low_before = axi_rst_n === 1'b0;
     axi_edge++;
     if (write_taken) begin
       writes_taken++;
@@ -598,6 +610,8 @@ module xprop_top;
     end
     $display("xprop: %0d records, %0d results, %0d AXI writes and %0d reads taken, %0d partition clock edges gated",
              records_taken, results_taken, writes_taken, reads_taken, gating::gated_edges);
+    $display("xprop: bvalid and rvalid checked at %0d AXI edges in or just after an AXI reset", response_edges);
+    if (response_edges == 0) fail("no AXI edge checked in an AXI reset");
     if (failures == 0 && gating::failures == 0 && samples > 0) begin
       $display("xprop: PASS, wfl_top outputs known in all %0d samples after reset", samples);
     end
