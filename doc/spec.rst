@@ -609,8 +609,9 @@ Test            Checks
 ``workload``    2,000 records taken in 2,000 cycles at full load, then an idle window for power
 ``resets``      core reset alone and AXI reset alone with records, responses, sweeps, results and
                 drops in flight, the resets in test mode, ``QUEUE_LEVEL`` across each reset, a core
-                reset timed against an access (``reset_at_ready``) and an AXI reset right after a
-                command (``reset_after_command``)
+                reset timed against an access (``reset_at_ready``), an AXI reset right after a
+                command (``reset_after_command``) and an AXI reset with both responses waiting
+                (``responses_at_axi_reset``)
 ``hazards``     hits, misses and drops to one set at lane distances 1 to 4, forwarding from each write
                 stage to each way, also with the expander kept busy
 ``lane_fill``   two cells in every set of lane 0 and one drop, then ``OVERFLOW_COUNT3`` saturated and
@@ -636,7 +637,7 @@ operation. An access offered from the first ``axi_clk`` edge after a release mus
 after a core reset and at edge 6 after an AXI reset, and a record taken after the edge that accepts a
 command fails the run. In test mode the pins act at once.
 
-The two named cases of ``resets`` run at the end of the test, and alone with ``+case=NAME``:
+The three named cases of ``resets`` run at the end of the test, and alone with ``+case=NAME``:
 
 * ``reset_at_ready``. ``rst_n`` falls an eighth of a period before an ``axi_clk`` edge, timed so that
   a read of ``SET_ID`` or ``PARITY_COUNT``, or a write of 0x55 to ``HARD_MASK``, transfers at edge 1,
@@ -649,6 +650,14 @@ The two named cases of ``resets`` run at the end of the test, and alone with ``+
   ``CMD.SWEEP`` write, once in each gap between the transfer edge and core edge 5 after it. Every
   result must come out on ``hf_*`` as hard, and the masks must read their reset values after the
   release.
+* ``responses_at_axi_reset``. A read of ``ID`` and a write of 0x2A to ``HARD_MASK`` transfer while
+  ``s_axi_rready`` and ``s_axi_bready`` are low, so both responses are waiting at an ``axi_clk`` edge
+  E0. ``axi_rst_n`` falls half a core period after E0 and rises just after the next edge E1, and in a
+  second round just after E2. The master holds its valids low from the fall and both ready inputs
+  high from E1 on. ``s_axi_rvalid`` and ``s_axi_bvalid`` must be low a quarter core period after the
+  fall and at every edge from E1 until a read of ``HARD_MASK``, offered from the first edge after the
+  release, transfers at edge 6 after the rise. It must read 0x3F and a read of ``ID`` after it
+  0x57464C01, with ``s_axi_bvalid`` still low.
 
 Overflow counts
 ~~~~~~~~~~~~~~~
@@ -704,11 +713,13 @@ which no top-level run can see, because the top never offers a record to a sweep
 must fail with its own message: a clear that loses its own cycle's drops and a clear that wins over
 the sticky bit (``status``), a count that wraps at 0xFFFF (``lane_fill``), a partition count on
 the ungated clock, and a record port that is ready again after the post-reset clear, sweep or not
-(both in the partition's four-state run). The two reset cases run alone on two more copies. A core
-synchronizer fed from ``rst_n`` itself resets the core before the last answered read, and
+(both in the partition's four-state run). The three reset cases run alone on three more copies. A
+core synchronizer fed from ``rst_n`` itself resets the core before the last answered read, and
 ``reset_at_ready`` must fail on the value of ``SET_ID`` read at edge 2. Synchronizers that take their
 output from the second flip-flop let the AXI reset clear the masks before the command copies them,
-and ``reset_after_command`` must fail on a result of class 3.
+and ``reset_after_command`` must fail on a result of class 3. Responses that take the synchronized
+AXI reset are still offered after ``axi_rst_n`` falls, and ``responses_at_axi_reset`` must fail on
+``s_axi_rvalid`` before E1.
 
 Checks inside the design
 ~~~~~~~~~~~~~~~~~~~~~~~~
