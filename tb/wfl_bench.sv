@@ -1523,9 +1523,9 @@ package wfl_bench;
       while (!access_done[id_id]) begin
         do tick(); while (pins.axi_clk !== 1'b0);
         edge_number++;
-        if (pins.s_axi_bvalid !== 1'b0)
-          fail($sformatf("s_axi_bvalid %s at E%0d, edge %0d after axi_rst_n rose, with no write since the reset (%s)",
-                         pins.s_axi_bvalid === 1'b1 ? "high" : "unknown", edge_number, edge_number - low_edges, held));
+        response_low("s_axi_bvalid", pins.s_axi_bvalid,
+                     $sformatf("at E%0d, edge %0d after axi_rst_n rose, with no write since the reset (%s)", edge_number,
+                               edge_number - low_edges, held));
         if (edge_number > low_edges + 40) begin
           fail("reads after the AXI reset not answered within 40 AXI edges");
           finish_run();
@@ -1544,10 +1544,15 @@ package wfl_bench;
 
     // bvalid and rvalid at the coming axi_clk edge, or at the time named
     function void responses_low(string when, string held);
-      if (pins.s_axi_rvalid !== 1'b0)
-        fail($sformatf("s_axi_rvalid %s %s (%s)", pins.s_axi_rvalid === 1'b1 ? "high" : "unknown", when, held));
-      if (pins.s_axi_bvalid !== 1'b0)
-        fail($sformatf("s_axi_bvalid %s %s (%s)", pins.s_axi_bvalid === 1'b1 ? "high" : "unknown", when, held));
+      response_low("s_axi_rvalid", pins.s_axi_rvalid, $sformatf("%s (%s)", when, held));
+      response_low("s_axi_bvalid", pins.s_axi_bvalid, $sformatf("%s (%s)", when, held));
+    endfunction
+
+    // Each level has its own format, because Verilator folds a choice between two words of different lengths
+    // into one padded vector.
+    function void response_low(string name, logic value, string when);
+      if (value === 1'b1) fail($sformatf("%s high %s", name, when));
+      else if (value !== 1'b0) fail($sformatf("%s unknown %s", name, when));
     endfunction
 
     // Core reset alone, then AXI reset alone, each in a burst of double drops in one partition, with a read of its
