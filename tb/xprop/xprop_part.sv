@@ -2,7 +2,7 @@
 
 module xprop_part;
 
-  localparam time CORE_PERIOD = 7.8125ns;
+  localparam realtime CORE_PERIOD = 7.8125ns;
   localparam int RESET_CYCLES = 16;
   localparam int CLEAR_CYCLES = 512;
   localparam int WAIT_LIMIT = 3000;
@@ -72,7 +72,7 @@ module xprop_part;
 
   task automatic expect_known(string name, logic [63:0] value);
     if ($isunknown(value)) begin
-      if (!unknown.exists(name)) $display("xprop: %s unknown at %t", name, $time);
+      if (!unknown.exists(name)) $display("xprop: %s unknown at %t", name, $realtime);
       unknown[name]++;
     end
   endtask
@@ -82,7 +82,7 @@ module xprop_part;
 
   function automatic void fail(string why);
     failures++;
-    if (!reported.exists(why)) $error("xprop: %s at %t", why, $time);
+    if (!reported.exists(why)) $error("xprop: %s at %t", why, $realtime);
     reported[why]++;
   endfunction
 

@@ -2,7 +2,7 @@
 
 module xprop_top;
 
-  localparam time CORE_PERIOD = 7.8125ns;
+  localparam realtime CORE_PERIOD = 7.8125ns;
   localparam int RESET_CYCLES = 16;
   localparam int CLEAR_CYCLES = 512;
   localparam int WAIT_LIMIT = 4000;
@@ -117,7 +117,7 @@ module xprop_top;
 
   task automatic expect_known(string name, logic [63:0] value);
     if ($isunknown(value)) begin
-      if (!unknown.exists(name)) $display("xprop: %s unknown at %t", name, $time);
+      if (!unknown.exists(name)) $display("xprop: %s unknown at %t", name, $realtime);
       unknown[name]++;
     end
   endtask
@@ -127,7 +127,7 @@ module xprop_top;
 
   function automatic void fail(string why);
     failures++;
-    if (!reported.exists(why)) $error("xprop: %s at %t", why, $time);
+    if (!reported.exists(why)) $error("xprop: %s at %t", why, $realtime);
     reported[why]++;
   endfunction
 
