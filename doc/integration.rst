@@ -10,7 +10,7 @@ um (between the rows) wide. They carry routes, and the one between the rows also
 repeaters in its arms.
 
 Release 3.0 is a full build of both levels from the RTL. Its top is ``top-final-9`` and its
-partition ``part-route-5``. The main line since then is ``top-final-13`` on the same partition, with
+partition ``part-route-5``. The main line since then is ``top-final-14`` on the same partition, with
 the resets acting at clock edges (specification, section Resets). Every figure below names the run
 in the runs table that made it.
 The RTL itself now holds the read-only register ``QUEUE_LEVEL`` and the ``SLVERR`` response to a
@@ -328,7 +328,7 @@ has 1.5 %: the top from these ends to the partition pins, and the partition from
 =================== ============ ============== ===================================
 Level               Share        Static drop    Run
 =================== ============ ============== ===================================
-top                 1.5 %        0.15 %         ``top-final-13`` sign-off (1.84 mV)
+top                 1.5 %        0.15 %         ``top-final-14`` sign-off (1.81 mV)
 partition           1.5 %        1.08 %         ``part-route-5`` sign-off (13.0 mV)
 =================== ============ ============== ===================================
 
@@ -352,16 +352,16 @@ own registers is the reference of every port budget (see Port budgets):
 =============== ============ ============ ============
 Clock           slow (ns)    typ (ns)     fast (ns)
 =============== ============ ============ ============
-``core_clk``    3.757        2.485        1.758
-``axi_clk``     3.763        2.363        1.594
+``core_clk``    3.403        2.284        1.633
+``axi_clk``     3.396        2.186        1.521
 =============== ============ ============ ============
 
 These are the means over the top's own clock pins (4,614 of ``core_clk``, eight of them on the queue
-SRAMs, and 114 of ``axi_clk``) in the ``skew`` check of ``top-final-13``. The budgets' reference is
+SRAMs, and 114 of ``axi_clk``) in the ``skew`` check of ``top-final-14``. The budgets' reference is
 sign-off's mean over the registers alone; its distance from these figures was read to be within
 2 ps on ``top-final-9`` and was not read again. Over both levels and both clocks the spread is
-0.407 ns at the slow corner, 0.279 ns at the typical and 0.311 ns at the fast corner, against the
-limit of 0.7 ns. The partitions' registers and SRAMs see the clock on average 1.359 ns after the
+0.335 ns at the slow corner, 0.280 ns at the typical and 0.270 ns at the fast corner, against the
+limit of 0.7 ns. The partitions' registers and SRAMs see the clock on average 1.333 ns after the
 partition's clock pin at the slow corner. Results across both levels,
 section Skew and insertion delay, gives the spread of each leaf group and partition for the run
 that its tables name.
@@ -429,10 +429,10 @@ chip needs after an output leaves, both counted from the mean arrival. The shift
 the functional budgets, while sign-off's configuration gives every port 3.5 ns in shift. At 40 ns
 either leaves ample time.
 
-Flat timing of both levels on ``top-final-13`` meets these budgets in both modes at the slow and
-fast corners. The worst setup slack is +0.048 ns (functional mode, slow corner, from the input
-``hl_ready`` to the clock gate of ``u_hl_queue``'s output stage) and the worst hold slack +0.077 ns
-(fast corner, from ``u_hl_queue.out_data[46]`` to the output ``hl_data[46]``). Every path from an
+Flat timing of both levels on ``top-final-14`` meets these budgets in both modes at the slow and
+fast corners. The worst setup slack is +0.066 ns (functional mode, slow corner, from the input
+``scan_in[12]`` to a scan input of ``u_part3``) and the worst hold slack +0.061 ns (fast corner,
+from ``u_hf_queue.out_data[2]`` to the output ``hf_data[2]``). Every path from an
 input has at least that hold slack, so every input meets the 0 ns hold budget and the chip needs
 no extra hold margin at the logger's inputs.
 
@@ -447,17 +447,17 @@ Estimates of these on the placed top, and a proposal to widen the handshake outp
 the run records. The proposal was not taken, because the routed top meets the specification's
 budgets.
 
-On ``top-final-13`` flat timing of both levels, with each partition's own parasitics under its four
+On ``top-final-14`` flat timing of both levels, with each partition's own parasitics under its four
 instances, gives every partition port positive slack in all four placements. The smallest setup
-slacks are at the scan ports of the east partitions (+0.219 ns at ``scan_in[0]`` of ``u_part3``,
-+0.330 ns at ``scan_in[1]`` of ``u_part2``, and +0.387 ns at ``scan_out[2]`` of ``u_part2``),
-``rst_n`` has at least +1.328 ns (``u_part2``), and the smallest hold slack is +0.166 ns
-(``cfg_set_id[0]`` at ``u_part0``). Both bits of ``sts_overflow`` have at least +5.343 ns of setup
-and +0.213 ns of hold slack.
+slacks are at the scan ports of the east partitions (+0.066 ns at ``scan_in[0]`` of ``u_part3``,
++0.242 ns at ``scan_in[2]`` of ``u_part2``, and +0.481 ns at ``scan_out[3]`` of ``u_part2``),
+``rst_n`` has at least +0.531 ns (``u_part0``), and the smallest hold slack is +0.177 ns
+(``cfg_set_id[1]`` at ``u_part1``). Both bits of ``sts_overflow`` have at least +5.313 ns of setup
+and +0.231 ns of hold slack.
 
 The table below gives each port's budget, its flat slack (setup at the slow corner / hold at the
 fast corner) in each placement, and the pin order of the abstract. It is written by ``make
-port-budgets`` from the flat timing of ``top-final-13``. A bus's bare name in the constraints
+port-budgets`` from the flat timing of ``top-final-14``. A bus's bare name in the constraints
 (``sts_overflow``) gives its budget to every bit, as in the timer.
 
 .. include:: port_budgets.rst
@@ -465,8 +465,8 @@ port-budgets`` from the flat timing of ``top-final-13``. A bus's bare name in th
 The scan ports of the partition are wired straight to the top's ``scan_in`` and ``scan_out``
 ports, whose own budgets are 3.5 ns in both modes, so the partition's 2.0 ns cannot hold for them
 in either mode as a budget of its own. In flat timing the whole path from the top's port to the
-partition's first flop is timed, and it passes in ``top-final-13``. The closest is ``scan_in[12]``
-to a flop of ``u_part3``, with +0.219 ns of setup slack in the functional mode at the slow corner.
+partition's first flop is timed, and it passes in ``top-final-14``. The closest is ``scan_in[12]``
+to a flop of ``u_part3``, with +0.066 ns of setup slack in the functional mode at the slow corner.
 
 Scan
 ----
@@ -509,16 +509,20 @@ Some figures rest on a reduced view and are estimates:
 
 * The idle-power check computes power and the idle ratio at the slow corner alone (1.08 V and
   125 C), with the slow views of the cells and the SRAM and both levels' slow parasitics. The ratio
-  is 6.13 % on ``top-final-13`` (on ``top-final-9`` it was 5.67 %, and 5.57 % at the typical
+  is 6.02 % on ``top-final-14`` (on ``top-final-9`` it was 5.67 %, and 5.57 % at the typical
   corner), and no fast figure exists.
 * Sign-off times the top with the partition's Liberty views, so its setup and hold slacks of the top
-  (+0.063 ns and +0.095 ns in ``top-final-13``) leave out every path inside the partitions. Flat
-  timing of both levels (``flat-timing``) times those paths, and passes on ``top-final-13`` with
-  +0.048 ns of setup and +0.077 ns of hold slack.
+  (+0.065 ns and +0.094 ns in ``top-final-14``) leave out every path inside the partitions. Flat
+  timing of both levels (``flat-timing``) times those paths, and passes on ``top-final-14`` with
+  +0.066 ns of setup and +0.061 ns of hold slack.
 * Sign-off's clock checks of the top count its own registers only. The skew over both levels is
-  ours (``skew``), and stays within the limit at every corner on ``top-final-13``.
+  ours (``skew``), and stays within the limit at every corner on ``top-final-14``.
 * A reset's clear arcs are not timed, so a path from a reset synchronizer through a register's clear
-  to a register of the other domain rests on reasoning (specification, section Resets).
+  to a register of the other domain rests on reasoning (specification, section Resets). So does the
+  path from ``axi_rst_n`` through the clear of ``s_axi_bvalid`` and ``s_axi_rvalid`` to the ready
+  registers, which can go metastable at the first edge after the fall while the master's valids
+  are low, and which the synchronized reset clears one edge later. Sign-off's crossings check takes
+  the pin's path to the two response registers as a listed crossing that it does not verify.
 * The top's abstract of the partition covers its outline, pins and obstructions. Sign-off's LVS and
   DRC of the top ran on the merged GDS with the partition and the SRAMs as black boxes, and the
   partition passed both in its own sign-off (``part-route-5``).
@@ -526,41 +530,39 @@ Some figures rest on a reduced view and are estimates:
 What was run
 ------------
 
-``top-final-13`` was built in the working build with ``make signoff``: the partition's whole
-sign-off at commit 3f39360, then the top's, which failed on its reset-crossing lists alone. With
-those lists corrected (commit c915f53) the top's whole sign-off and the project's own checks ran
-again on the same layout. A CI run on a clean clone of commit 880804a with an empty ``HOME``
-rebuilt both levels to the same final DEFs (top ``8c2f87ca19c0...``, partition
-``5635b2423aad...``) and passed its 17 steps. Release 3.0's own runs are in its release record.
+``top-final-14`` was built in the working build with one ``make signoff`` at commit f2376d2: both
+levels' whole sign-off, then the project's own checks. Release 3.0's own runs are in its release
+record.
 
 ============================= ================== =================================================================
 Check                         Run                Result
 ============================= ================== =================================================================
 partition, whole sign-off     ``part-route-5``   SIGNOFF PASS, 29 checks, setup +0.426 ns, hold +0.100 ns
-top, whole sign-off           ``top-final-13``   SIGNOFF PASS, 30 checks, setup +0.063 ns, hold +0.095 ns
-equivalence, both levels      ``top-final-13``   final netlists equivalent to the RTL, with ``scan_en`` held at 0
-flat timing, both levels      ``top-final-13``   setup +0.048 ns (func, slow), hold +0.077 ns (fast), both modes
-skew, both levels             ``top-final-13``   0.407 ns slow, 0.279 ns typical, 0.311 ns fast, limit 0.7 ns
-queue SRAM clock lead         ``top-final-13``   0.142 to 0.275 ns at slow (window 0.10 to 0.30 ns), at least
-                                                 0.040 ns at fast (``u_hf_queue.u_sram_low``)
-idle power, slow corner       ``top-final-13``   6.13 % of full load, limit 15 %
-gated flip-flops              ``top-final-13``   98.13 % (17,679 of 18,016), limit 92 %
-scan shift, 20 chains         ``top-final-13``   every chain shifts its length
+top, whole sign-off           ``top-final-14``   SIGNOFF PASS, 30 checks, setup +0.065 ns, hold +0.094 ns
+equivalence, both levels      ``top-final-14``   final netlists equivalent to the RTL, with ``scan_en`` held at 0
+flat timing, both levels      ``top-final-14``   setup +0.066 ns (func, slow), hold +0.061 ns (fast), both modes
+skew, both levels             ``top-final-14``   0.335 ns slow, 0.280 ns typical, 0.270 ns fast, limit 0.7 ns
+queue SRAM clock lead         ``top-final-14``   0.185 to 0.282 ns at slow (window 0.10 to 0.30 ns), at least
+                                                 0.043 ns at fast (``u_hf_queue.u_sram_low``)
+idle power, slow corner       ``top-final-14``   6.02 % of full load, limit 15 %
+gated flip-flops              ``top-final-14``   98.13 % (17,679 of 18,016), limit 92 %
+scan shift, 20 chains         ``top-final-14``   every chain shifts its length
+top DRC, kit's extra rules    ``top-final-14``   no marker, partitions and SRAMs as black boxes (1,295 s)
 four-state runs, both levels  RTL                every output known after reset
-floorplan checks              ``top-final-13``,  pass at both levels
+floorplan checks              ``top-final-14``,  pass at both levels
                               ``part-route-5``
 regression, seeds 1 to 10     RTL                110 of 110 runs pass
 ============================= ================== =================================================================
 
-The release runs of sign-off (``--release``) were not made on ``top-final-13``. The partition SRAMs
+The release runs of sign-off (``--release``) were not made on ``top-final-14``. The partition SRAMs
 lead their capture flops within their windows at every corner.
 
-The top's whole sign-off of ``top-final-13`` gives a workload power of 91.01 mW at the typical
+The top's whole sign-off of ``top-final-14`` gives a workload power of 90.61 mW at the typical
 corner, the partitions included.
 
 Design rules were checked as follows:
 
-* The top's DRC in sign-off of ``top-final-13`` ran the kit's main rules (590) on the merged GDS
+* The top's DRC in sign-off of ``top-final-14`` ran the kit's main rules (590) on the merged GDS
   (``extra_rules = false``), as sign-off does at a release of a block of over 10,000 cells, with the
   partitions and SRAMs as black boxes, and found nothing.
 * The partition's DRC passed in its whole sign-off run (``part-route-5``) with the rule set that its
@@ -569,15 +571,16 @@ Design rules were checked as follows:
   ``top-final-3`` (862 rules, 12.5 minutes) and of ``top-final-6`` (862 rules, 828 s) the
   partitions were black boxes. On that of ``top-final-4``, and of ``eco1-final-1`` (862 rules,
   7,918 s), the partitions were checked inside. On that of ``top-final-9`` they ran with the partitions checked
-  inside (``make wfl_top-drc-extra-inside``, 8,010 s) and found nothing. They were not run on
-  ``top-final-13``.
+  inside (``make wfl_top-drc-extra-inside``, 8,010 s) and found nothing. On that of
+  ``top-final-14`` they ran with the partitions as black boxes (``make wfl_top-drc-extra``, 1,295 s)
+  and found nothing.
 * No density check and no metal fill were run at either level.
-* Sign-off's antenna check passed at both levels (the top in ``top-final-13``, the partition in
+* Sign-off's antenna check passed at both levels (the top in ``top-final-14``, the partition in
   ``part-route-5``). A stricter copy of the kit's antenna deck, which does not credit a driver joined
   only by a higher metal, ran once on the top's GDS of ``top-final-3`` and gave no marker. It was
   not run on a later layout, and it was never tried on a layout with a known antenna fault, so its
   silence shows little.
-* LVS passed at both levels in sign-off (the top in ``top-final-13``, the partition in
+* LVS passed at both levels in sign-off (the top in ``top-final-14``, the partition in
   ``part-route-5``).
 
 The top's GDS of ``top-final-9`` holds the kit's cells twice: under their own names for the top's
@@ -655,21 +658,21 @@ Every view is read back once from its copy:
 * Each constraint file alone in the timer, on its level's copies (the top's with the partition's
   Liberty and abstract): propagated clocks, no message and nothing sourced. Its worst setup and
   hold slack must come within 5 ps of sign-off's for the same mode and corner, from a report of the
-  same layout, constraints and partition views (sign-off of ``top-final-13`` for the top and of
+  same layout, constraints and partition views (sign-off of ``top-final-14`` for the top and of
   ``part-route-5`` for the partition).
 * The netlists in the simulator: the testbench's workload on both final netlists, and again on both
   physical netlists, must end in ``BENCH PASS``.
 * The flat timing and idle-power results must hold their verdict line and be newer than the
   netlists and parasitics they were made from. They are handed over whatever their verdict.
 
-The hand-off of ``top-final-13`` passed in the working build at commit 880804a. Its read-backs gave
+The hand-off of ``top-final-14`` passed in the working build at commit f2376d2. Its read-backs gave
 these results:
 
 =============================== =====================================================================
-Read-back                       Result in the hand-off of ``top-final-13``
+Read-back                       Result in the hand-off of ``top-final-14``
 =============================== =====================================================================
 GDS, partition                  outline 1422.24 x 835.38 um, 40,155 instances as in the DEF, 4 SRAMs
-GDS, top                        outline 3078.72 x 2052.54 um, 42,940 instances as in the DEF, 8 macros
+GDS, top                        outline 3078.72 x 2052.54 um, 43,288 instances as in the DEF, 8 macros
                                 in place, 20 SRAMs through the hierarchy
 abstract                        outline and supply pins as required, 294 signal pins
 Liberty, three corners          294 pins with their directions, ``clk`` the clock pin, 582 timing
@@ -679,7 +682,7 @@ SPEF, both levels, all corners  every loaded driver annotated, every name of the
 constraint files, 12            every worst setup and hold slack within 0.0 ps of sign-off's
 netlists in the simulator       ``BENCH PASS`` on the final and on the physical netlists
 flat timing, idle power         verdict PASS, newer than their inputs
-manifest                        33 files and 102 read-back records under ``880804a-dirty`` (the
+manifest                        33 files and 102 read-back records under ``f2376d2-dirty`` (the
                                 documents were being edited), none from a stale stage
 =============================== =====================================================================
 

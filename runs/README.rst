@@ -176,6 +176,7 @@ Run                 Stage        WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    
 ``top-final-11``    final        -0.036    -0.036   +0.026    -          0      INIT_BUSY set from reset
 ``top-final-12``    final        +0.075    0.000    +0.095    -          0      capture leaves on buffers
 ``top-final-13``    final        +0.063    0.000    +0.095    -          0      late SRAM leaves trimmed, sign-off
+``top-final-14``    final        +0.065    0.000    +0.094    -          0      AXI responses cleared at the pin
 =================== ============ ========= ======== ========= ========== ====== ============================
 
 Synthesis slacks are its own estimate, by ideal clocks and fan-out wires before any repair. Hold
@@ -210,13 +211,14 @@ route, and the ECO stage reads no overflow after its incremental global route.
 
 The sign-off command writes ``signoff.csv`` in this folder when it runs with ``--record``, and
 ``signoff-wfl_part.txt`` and ``signoff-wfl_top.txt`` hold the check lines of each level's whole
-sign-off run of ``top-final-9`` (``make signoff`` in the clean clone of commit bc90946 that made
-release 3.0). ``signoff-wfl_top_eco1.txt`` holds those of release 2.1's ECO configuration on
-``eco1-final-1``, run with ``--record``.
+sign-off run of ``top-final-14`` (``make signoff`` in the working build at commit f2376d2); those of
+release 3.0 are in the files at its commit, and its verdict lines in its release record.
+``signoff-wfl_top_eco1.txt`` holds those of release 2.1's ECO configuration on ``eco1-final-1``,
+run with ``--record``.
 
-Of ``top-final-10`` to ``top-final-13``, the slacks of ``top-final-10``, ``top-final-11`` and
-``top-final-13`` are sign-off's slack check, those of ``top-final-12`` the flow's own report on
-sign-off's parasitics. Their overflow was not read.
+Of ``top-final-10`` to ``top-final-14``, the slacks of ``top-final-10``, ``top-final-11``,
+``top-final-13`` and ``top-final-14`` are sign-off's slack check, those of ``top-final-12`` the flow's
+own report on sign-off's parasitics. Their overflow was not read.
 
 Records of the runs that decided something:
 
@@ -263,5 +265,7 @@ Records of the runs that decided something:
 * ``top-final-10`` to ``top-final-13``: the reset-crossing mend laid out, the queue SRAMs' capture
   leaves trimmed with buffers alone and late SRAM leaves trimmed in the ECO round (run record
   ``wfl_top_final_13``).
+* ``top-final-14``: the AXI reset's response registers cleared at the pin, laid out with the flow
+  of ``top-final-13`` (run record ``wfl_top_final_14``).
 * ``release_1_0``, ``release_2_0``, ``release_2_1`` and ``release_3_0``: the four releases, each
   made from a clean clone.

@@ -23,19 +23,19 @@ wfl_top,bench_full_start_ns,7402.34
 wfl_top,bench_idle_end_ns,40339.8
 wfl_top,bench_idle_start_ns,24714.8
 wfl_top,bench_records_per_kcycle,1000
-wfl_top,cell_area_um2,507266
+wfl_top,cell_area_um2,497242
 wfl_top,core_area_um2,6.27629e+06
 wfl_top,die_area_um2,6.3192e+06
-wfl_top,excepted_endpoints,3450
+wfl_top,excepted_endpoints,3466
 wfl_top,exceptions,6
-wfl_top,hold_slack_ns,0.094847
+wfl_top,hold_slack_ns,0.094268
 wfl_top,max_delays_ns,47.8125
 wfl_top,period_ns,7.8125
-wfl_top,power_mw,91.0084
-wfl_top,setup_slack_ns,0.062577
-wfl_top,synth_cells,13944
-wfl_top,timed_endpoints,24522
-wfl_top,wire_length_um,3.60573e+06
+wfl_top,power_mw,90.6131
+wfl_top,setup_slack_ns,0.065365
+wfl_top,synth_cells,13962
+wfl_top,timed_endpoints,24528
+wfl_top,wire_length_um,3.56249e+06
 wfl_top_eco1,bench_cycles,7714
 wfl_top_eco1,bench_full_end_ns,22933.6
 wfl_top_eco1,bench_full_start_ns,7308.59
