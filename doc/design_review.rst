@@ -450,3 +450,20 @@ that covers it. Where the covering run does not exist yet, the row says so.
      - ``resets`` test cases for a core reset after a sampled ready and an
        AXI reset right after a command, each seen to fail on release 3.0's
        RTL and on a one-line fault (``make bench-fails``)
+   * - 38
+     - With every reset acting at clock edges, an AXI reset left
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` high until just after the second
+       ``axi_clk`` edge after ``axi_rst_n`` fell. With a read of ``ID`` and a
+       write waiting, and the pin low across one edge, the master was offered
+       both responses at the first edge after the release, for transactions
+       that its reset had ended. AXI requires both low during the reset and
+       in the first cycle after it.
+     - high
+     - The pin clears both response registers at once, through an output of
+       the AXI reset synchronizer that asserts with the pin and releases with
+       the synchronized reset. The rest of the AXI domain keeps the
+       synchronized reset, so a command written just before the fall still
+       loads. ``axi_rst_n`` must rise just after an ``axi_clk`` edge.
+     - ``resets`` case ``responses_at_axi_reset``, seen to fail on the RTL
+       before the mend and on a one-line fault (``make bench-fails``), and
+       the top's four-state run from power-up (``make xprop-faults``)
