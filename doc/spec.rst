@@ -718,6 +718,11 @@ partition drop in every cycle for 32 cycles. The cases are:
 The partition's four-state run also requires ``rec_ready`` low whenever ``sts_sweep`` is high,
 which no top-level run can see, because the top never offers a record to a sweeping partition.
 
+The top's four-state run requires ``s_axi_bvalid`` and ``s_axi_rvalid`` to be 0 at every
+``axi_clk`` edge at which ``axi_rst_n`` is low, from power-up on, and at the first edge after it
+rises. A copy whose response registers take the synchronized AXI reset must fail it, with both
+unknown at the first edge of power-up (``make xprop-faults``).
+
 ``make bench-fails`` runs these checks on copies of the RTL with one fault each, and each run
 must fail with its own message: a clear that loses its own cycle's drops and a clear that wins over
 the sticky bit (``status``), a count that wraps at 0xFFFF (``lane_fill``), a partition count on
